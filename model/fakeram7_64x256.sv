@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x256.sv
+// Behavioral model of the 64x256 SRAM macro
+// ============================================================================
+
+// The kit ships only an empty stub for this macro. Read data changes only on a
+// read and is held otherwise, and a write leaves it alone.
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

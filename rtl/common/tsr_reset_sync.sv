@@ -1,0 +1,28 @@
+// ============================================================================
+// tsr_reset_sync.sv
+// Reset synchronizer, asynchronous assert and synchronous release
+// ============================================================================
+
+module tsr_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Only flops of the block with an asynchronous clear
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_sync_n = stage2;
+
+endmodule
