@@ -1,0 +1,35 @@
+{
+  "top": "tsr_top",
+  "files": [
+    "rtl/common/tsr_pkg.sv",
+    "rtl/common/tsr_clock_gate.sv",
+    "rtl/common/tsr_sync.sv",
+    "rtl/common/tsr_reset_sync.sv",
+    "rtl/common/tsr_sram.sv",
+    "rtl/slice/tsr_slice.sv",
+    "rtl/top/tsr_reset.sv",
+    "rtl/top/tsr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "fab_clk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "tsr_tb",
+    "files": ["tb/tsr_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tsr_reference.sv",
+  "macros": ["fakeram7_64x256", "tsr_slice"],
+  "platform": "asap7",
+  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/tsr_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
