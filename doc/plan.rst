@@ -1,0 +1,512 @@
+.. ============================================================================
+   plan.rst
+   Design specification with floorplan and clocking
+   ============================================================================
+
+##############
+TSR Block Plan
+##############
+
+========
+1 Design
+========
+
+The TSR block is the texture request splitter and reassembler of one wave64
+shader core. It takes a sample instruction from the wave sequencer, reads the
+coordinates of the active lanes from the eight register-file banks, sends
+them to the sampler one quad per cycle, gathers the texels that come back out
+of order, writes each completed instruction back to the register file, and
+reports to the sequencer when the coordinates have been read and when the
+results have been written. The GPU has 64 shader cores, each with one
+instance.
+
+The block has two levels. The slice ``tsr_slice`` owns L lanes (eight as
+planned), is hardened once and is placed eight times. The top ``tsr_top``
+holds the shared control, the sampler, sequencer and AHB-Lite ports, and the
+eight slice instances. Both levels run on ``core_clk`` (1.35 GHz). Only the
+top's register port runs on ``fab_clk`` (500 MHz). The block is about 270,000
+cells and 32 SRAM macros, in ASAP7.
+
+============
+2 Parameters
+============
+
+The sizing parameter is ``LANES_PER_SLICE`` (L) in the RTL package. It is 8
+as planned and 4 is also supported. The sizes below follow from it or are
+fixed by the requirements.
+
+==================================  =============  ==========================================
+Size                                L = 8          Derivation
+==================================  =============  ==========================================
+Lanes per wave                      64             8L
+Quads per wave, per slice           16, 2          lanes / 4
+Cycles per fully active wave        16             one quad per cycle, 2L
+Instruction slots                   64             depth of the texel SRAMs
+Sequence tags                       128            fixed, one per packet
+Quads per packet                    1 to 4         empty quads skipped
+Texel SRAMs per slice               4              L/2, ``fakeram7_64x256``
+Coordinate staging entries          2              section 4.3
+Return queue depth, return credits  8              section 5.3
+Request credit limit                16             section 5.3
+Core and fabric clock periods       740.7, 2000    1.35 GHz, 500 MHz (ps)
+==================================  =============  ==========================================
+
+A slot is addressed in the SRAM by its number. A word of 256 bits holds two
+lanes of four 32-bit channels, so L lanes need L/2 SRAMs, grouped in pairs of
+four lanes. At L = 4 a slice has one pair and the wave has 32 lanes.
+
+============
+3 Interfaces
+============
+
+The ports, fields, transfers, registers and reset behavior are specified in
+the TSR Block Interface Specification. The interfaces are summarized below.
+Each group has one name prefix, one clock and one external delay.
+
+===================  ===============  ==========  ================  =========================
+Interface            Prefix           Clock       External delay    Transfer
+===================  ===============  ==========  ================  =========================
+Sequencer            ``seq_``         core        296 ps            valid and ready, pulses
+Sampler request      ``smp_req_``     core        333 ps            one quad per cycle, credits
+Sampler return       ``smp_rsp_``     core        333 ps            one quad per cycle, credits
+Register file        ``rf_``          core        482 ps            one read and one write per
+                                                                    cycle per slice
+AHB-Lite             ``ahb_``         fabric      800 ps            zero wait states
+===================  ===============  ==========  ================  =========================
+
+=======================
+4 Units and pipeline
+=======================
+
+4.1 Top units
+-------------
+
+The top holds the shared control in the units below, one module each.
+
+====================  ===========================================================================
+Unit                  Function
+====================  ===========================================================================
+Intake                Takes ``seq_instr`` into the in-order issue queue. A non-empty instruction
+                      takes a slot and a staging entry at acceptance, and the slot table records
+                      wave, destination, channel mask, active mask, coordinate register,
+                      descriptor and quad count.
+Issue                 Pops the issue queue and sends an issue command on the control bus, at most
+                      one every four cycles. An empty instruction is popped without a command.
+                      Raises ``seq_src_valid`` seven edges after each pop.
+Packetizer            Scans the active mask into packets of up to four non-empty quads, takes a
+                      tag per packet and sends one select per quad while it holds a request
+                      credit, no earlier than seven edges after the issue that filled the entry.
+                      Sideband fields wait in a delay line matched to the bus.
+Request output        Captures the request bus at the north edge of the top region, joins the
+                      sideband and drives ``smp_req_*``.
+Return input          Registers ``smp_rsp_*`` into the return queue, which is bypassed when empty.
+Return lookup         Reads the tag table, drops and counts bad beats, counts returns per slot
+                      with a bypass for back-to-back returns, and frees a tag after its final
+                      return.
+Completion scheduler  Reads the slot at the head of the completion queue under the rules of
+                      section 6, sends its write-back information, raises ``seq_done_valid`` and
+                      frees the slot.
+Return broadcast      Registers each return-bus beat at the north edge of the top region and sends
+                      its capture enables one beat early on the control bus.
+Registers             AHB-Lite slave on ``fab_clk``. Limits cross to the core and the status
+                      snapshot crosses back by request and acknowledge handshakes.
+Reset                 Synchronizes ``core_rst_n``, gates ``seq_ready``, ``smp_req_valid`` and
+                      ``smp_rsp_credit``, and sends the registered reset to the slices.
+====================  ===========================================================================
+
+4.2 Slice units
+---------------
+
+Each slice does the same work for its own lanes in the units below.
+
+====================  ===========================================================================
+Unit                  Function
+====================  ===========================================================================
+Control capture       Registers ``ctl_in`` and ``rst_in_n`` and repeats them north.
+Register-file reader  Reads the four coordinate registers of an issued instruction into one
+                      staging entry, 32L bits per cycle.
+Request launch        Loads a selected quad into the launch register, which is zero otherwise,
+                      and ORs it onto the request bus.
+Return capture        Captures a return-bus beat with the enable registered from the control bus
+                      one cycle before, and repeats the bus north.
+SRAM pairs            Pair A (SRAMs 0 and 1, lanes 0 to 3) and pair B (SRAMs 2 and 3, lanes 4 to
+                      7), each with a one-entry write hold register.
+Write-back            A 32L-bit buffer and two information registers. Channel 0 is taken straight
+                      from the second pair's SRAM output, and one enabled channel is written per
+                      cycle to ``rf_wr_*``.
+====================  ===========================================================================
+
+4.3 Staging entries
+-------------------
+
+An entry is filled in four cycles, and its first select can go seven edges
+after the issue. It then drains at one quad per cycle for 2L cycles. While
+one entry drains the other is refilled, and the refill needs eight cycles
+from the issue, fewer than the 16 cycles of a drain at L = 8 and the 8 at
+L = 4. Two entries therefore keep the request link busy.
+
+=====================
+5 Buses and latency
+=====================
+
+5.1 Buses
+---------
+
+Three buses and the slice reset run the length of the strip. No bus has a
+register inside a slice that it passes through, so every slice can be placed
+at any position. The widths are given below at L = 8.
+
+=========  ===============  ====  ==============================================================
+Bus        Direction        Bits  Content
+=========  ===============  ====  ==============================================================
+Request    north to south   512   OR of the launch registers
+Return     south to north   614   pair write, pair read, write-back information
+Control    south to north   27    issue command, select command, early capture enables
+Reset      south to north   1     registered core reset
+=========  ===============  ====  ==============================================================
+
+The field layouts are given in the TSR Block Interface Specification,
+section 10.
+
+5.2 Request latency
+-------------------
+
+The request path from the staging entry of slice 7 to the sampler port has
+three registers, against the limit of five.
+
+=====  ==============================================
+Edge   Register
+=====  ==============================================
+S      select command in the top's control register
+S+1    control capture, slice 7
+S+2    launch register, slice 7 (request latency 1)
+S+3    request capture, top (2)
+S+4    request output, ``smp_req_data`` (3)
+=====  ==============================================
+
+5.3 Return latency and credits
+------------------------------
+
+The return path from the sampler port to the SRAM write in slice 7 has four
+registers and the SRAM edge, against the limit of six.
+
+=====  =================================================
+Edge   Register
+=====  =================================================
+R      return input, top (return latency 1)
+R+1    return lookup, top (2)
+R+2    return broadcast, top (3)
+R+3    return capture, slice 7 (4)
+R+4    SRAM write, slice 7 (5), or R+5 when held (6)
+=====  =================================================
+
+A write is held only when a read of the same pair shares its beat, or when
+the write before it to the same pair was held. The top sends every write in
+the beat after its lookup and delays only reads, so the return queue stays
+empty while returns arrive at one per cycle, and the limit holds at every
+load.
+
+The return credit for a beat is sent two cycles after the beat, and the
+sampler can use it in the following cycle, so the return credit loop is
+three cycles plus the sampler's own registers. Eight credits cover a loop of
+up to eight cycles. The request credit loop is about eight cycles (three
+register stages out, the sampler's input stage and the credit back), and
+the limit of 16 leaves room for a sampler with a deeper input stage.
+
+5.4 Return-link occupancy
+-------------------------
+
+A fully active wave at L = 8 needs 16 pair writes and two pair reads. A beat
+carries one write and one read, so the reads fit in the beats of the writes
+and the return link runs at one quad per cycle. Its write-back takes four
+cycles for four channels.
+
+===========================
+6 Memories and access rules
+===========================
+
+Each slice holds L/2 single-port ``fakeram7_64x256`` SRAMs addressed by slot.
+A returned quad writes one pair in one slice, and a write-back reads every
+pair of every slice. The return bus is the only path to the SRAMs, so the top
+sees every access and enforces the rules below.
+
+1. A beat carries at most one pair write and one pair read, and the
+   write-back information rides with the second read.
+2. In the slice that the write names, a read of the same pair goes first and
+   the write waits one cycle in that pair's hold register. A hold register
+   can be reloaded in the cycle it drains, so writes in a row to one pair
+   each wait one cycle.
+3. The top never sends a read of pair p in a beat in which the hold register
+   of pair p in any slice is full. At most one hold register can be full,
+   because a beat carries at most one write, and the top tracks it. Reads
+   are delayed, never writes.
+4. A slot's reads enter the bus at least two beats after its last write, so
+   a held write lands before the read.
+5. The write-back information enters the slice's second information register
+   and becomes current when channel 0 of its slot is written, so the next slot
+   can be read while the current one is still being written.
+6. Only the slot at the head of the completion queue is read. A slot is freed
+   when both of its reads are on the bus.
+7. The next slot's first read enters the bus at least max(N-1, 1) beats after
+   the current slot's last read, where N is the current slot's number of
+   enabled channels. The write-back buffer is then never overwritten before
+   its last channel has been taken.
+
+Rule 7 follows from the buffer timing. With the first read in beat e, the
+buffer is loaded at edge e+3 and channel k leaves at edge e+4+k, so the last
+use is at e+3+N. The next slot's buffer load at e'+3 must not come earlier,
+which gives e' >= e+N, one beat less after the second read at e+1. At L = 4
+the single read is the last read, and the same bound holds when channel 0
+leaves from the SRAM output one edge earlier.
+
+The SRAM model is the project's own, because the kit ships only a stub. Its
+timing is typical only, so every figure that rests on it is an estimate.
+
+==========================
+7 Clocks, resets and modes
+==========================
+
+The block has two asynchronous clocks, listed below.
+
+=============  ==============  ===========  =========================================
+Clock          Functional      Shift        Sinks
+=============  ==============  ===========  =========================================
+``core_clk``   740.7 ps        10 ns        top logic, eight slices, 32 SRAMs
+``fab_clk``    2000 ps         10 ns        AHB-Lite slave and its side of the handshakes
+=============  ==============  ===========  =========================================
+
+``core_rst_n`` is the shader core's reset, shared with the sequencer, the
+sampler's side of the link and the register-file banks. It asserts
+asynchronously and is released through a two-stage synchronizer, whose output
+gates ``seq_ready``, ``smp_req_valid`` and ``smp_rsp_credit`` at once. The top
+registers the reset before sending it north, and each slice registers it
+again, so the slices enter and leave reset two edges after the top. The top
+sends no control command in its first two cycles after release, because a
+command then would reach slices that are still in reset.
+
+``fab_rst_n`` is HRESETn with a synchronous release, so the fabric domain
+takes it as a timed synchronous reset and can accept a transfer in the first
+cycle after it. After either reset the fabric side sends its whole register
+image to the core once, and the core runs on the defaults until it arrives.
+The core sends its status snapshot continuously, so the AHB-Lite copies
+follow a reset of either side without a special case. A handshake's held word
+is not reset, and a send starts only when request and acknowledge are both
+low.
+
+All flip-flops except the synchronizers have synchronous reset, because the
+kit has no scan flip-flop with an asynchronous reset.
+
+The two modes are below.
+
+========  ===========  =============  ==============================================
+Mode      ``scan_en``  ``test_mode``  Use
+========  ===========  =============  ==============================================
+func      0            0              normal operation at the functional periods
+shift     1            1              scan shift with both clocks at 100 MHz
+========  ===========  =============  ==============================================
+
+Every clock gate is an ``ICGx1`` cell behind the clock-gate wrapper, with its
+test enable on ``scan_en``. Scan flip-flops are swapped in after the
+floorplan and stitched by location into chains of about 1000 flip-flops at
+most, with a lockup latch where a chain leaves a slice and no chain ending on
+a synchronizer's first stage. The flow's own constraints leave ``scan_en``
+free, so that shift paths get hold repair.
+
+===========
+8 Floorplan
+===========
+
+The outline below is the first estimate. It is replaced by the outline that
+the first synthesis gives at 58% slice utilization, and it is fixed at RTL
+freeze.
+
+=====================  ==============  ===============================================
+Region                 Size (um)       Position
+=====================  ==============  ===============================================
+Die                    204 x 848       strip, about four times as tall as wide
+Top region             204 x 58        south end, full width
+West column (top)      8 wide          west edge, from the top region to the north edge
+Slices 0 to 7          196 x 88 each   stacked north of the top region, slice 0 south
+Channels               10              between the top region and slice 0, and between
+                                       slices, 12 at most
+North strip (top)      4 tall          above slice 7, tie cells for unused inputs
+=====================  ==============  ===============================================
+
+The height is 58 + 8 x 88 + 8 x 10 + 4 = 846 um, rounded up to 848 um. The
+width is 8 + 196 = 204 um. The slice and top areas are derived below. The
+macro size is that of the abstract SRAM model, so the figures are estimates.
+
+=====================================  ==========  ============================================
+Item                                   Value       Derivation
+=====================================  ==========  ============================================
+Slice outline                          17,248 um2  196 x 88
+SRAMs                                  6,224 um2   4 x 33.25 x 46.8
+SRAM pin channels                      1,872 um2   2 x 20 x 46.8
+Standard-cell area available           9,152 um2   outline less SRAMs and channels
+Cell area at 58%                       5,308 um2   about 0.18 um2 for each of 30,000 cells
+SRAM row width                         173 um      4 x 33.25 + 2 x 20, leaving 23 um west of it
+Top region                             11,832 um2  204 x 58
+Top logic                              6,200 um2   about 11,000 flip-flops and the return queue
+Top utilization                        52%         6,200 / 11,832
+=====================================  ==========  ============================================
+
+The register-file pins of slice s lie on the die's west edge beside slice s,
+and each passes through one buffer in the west column, because every top
+port needs a buffer. The sampler, sequencer, AHB-Lite, clock, reset and scan
+pins lie on the south edge. The east and north edges have no pins. The top's
+request capture and return broadcast registers sit along the north edge of
+the top region, so the rest of its height faces the sampler.
+
+Inside a slice the SRAMs form one row along the south edge at the east end,
+as two face-to-face pairs (orientations MY and R0) with a pin channel of
+about 20 um in each pair. The register-file port registers sit along the west
+edge. The band north of the SRAM row holds the staging entries, the launch
+and capture registers and the bus repeaters. The bus plan is given in the TSR
+Bus Plan.
+
+The routing layers are used as follows.
+
+======  ==============================================  ==============================================
+Layer   Slice                                           Top
+======  ==============================================  ==============================================
+M1, M2  cell rails and local routing                    the same
+M3, M4  local routing, west pins on M4                  the same, port hops in the west column
+M5      bus pins and feedthroughs, vertical straps      channel wires between slices
+M6      horizontal straps, supply pins                  the same in the top region
+M7      not used                                        clock spine, scan and reset wires over slices
+M8, M9  not used                                        power straps, stacked vias to the slice M6
+======  ==============================================  ==============================================
+
+The core clock enters on the south edge, drives the tree of the top region
+and a spine in the west column, and reaches each slice's clock pin on its
+west edge. The tree is balanced so that slice and top registers share one
+mean arrival.
+
+=========
+9 Budgets
+=========
+
+9.1 Strip traverse
+------------------
+
+The critical path is the strip traverse. A bit leaves slice 7 and is
+captured in the top in the same cycle, or the reverse. A slice crossing is
+one SLVT gate and 98 um of M5 (88 um of slice and 10 um of channel). The
+budget at the slow corner with the 5% derate is derived below.
+
+===================================  ============  ============
+Item                                 Request (ps)  Return (ps)
+===================================  ============  ============
+Period                               740.7         740.7
+Setup uncertainty                    22            22
+Derate on clock latency              46            46
+Launch                               120           80
+Seven slices passed through          455 (7 x 65)  350 (7 x 50)
+Capture with setup                   30            40
+Margin                               67.7          202.7
+===================================  ============  ============
+
+The derate is 5% of about 460 ps of clock latency on each side of the path
+that is not common, 2 x 460 x 0.05 = 46 ps. The request launch runs from the
+clock pin of slice 7 to its ``req_out`` pin, and its capture from the top
+region's north edge to the capture register. The return launch runs from the
+broadcast register to the top region's north edge, and its capture from the
+``ret_in`` pin of slice 7 to the capture register.
+
+At the slow corner a request crossing takes about 59 ps in SLVT and 69 ps in
+LVT, so the request bus needs SLVT to meet 65 ps. The margin would be about
+40 ps in LVT.
+
+9.2 Port budgets
+----------------
+
+Each slice port has a budget, measured pin to pin at the slow corner with
+derates. The register-file budget is derived from the external delay.
+
+==========================================  =========  ==========================================
+Slice path                                  Budget     Derivation
+==========================================  =========  ==========================================
+``req_in`` to ``req_out``                   65 ps      section 9.1
+``ret_in`` to ``ret_out``                   50 ps      section 9.1
+``ctl_in`` to ``ctl_out``                   50 ps      section 9.1
+Clock to ``req_out``                        120 ps     section 9.1
+``ret_in`` or ``ctl_in`` to a register      40 ps      section 9.1
+``rf_*`` pin to or from a register          230 ps     740.7 - 482 - 25, rounded down
+==========================================  =========  ==========================================
+
+The 25 ps is the west-column buffer and its wires between the top port and
+the slice pin.
+
+The timer also takes the 22 ps setup uncertainty from the register-file
+paths, so about 210 ps remain for the logic behind each of those pins. The
+top's own port paths keep 444.7 ps at the sequencer, 407.7 ps at the sampler
+and 1200 ps at the AHB-Lite port.
+
+9.3 Other budgets
+-----------------
+
+The static IR drop limit of 3% per rail is shared as 2.0% for the top level
+and 1.0% for the slice, because the drops of the two levels add. Each SRAM
+is assumed to draw 3 mW. At most 35% of cells are SLVT. The bus cells of a
+slice are 1,154 (512 OR2 and 642 buffers), about 4% of its cells.
+
+===============================
+10 Verification and sign-off
+===============================
+
+The sign-off levels are ``tsr_slice`` and ``tsr_top``, each in the modes
+``func`` and ``shift``. The slice is tested in place by the top-level
+testbench. The checks are distributed as follows.
+
+================================  ===================================================================
+Where                             What runs
+================================  ===================================================================
+Testbench (simulator)             Self-checking top-level testbench against a reference model, with
+                                  the directed cases of the TSR Design Review, random traffic, each
+                                  reset alone in mid-traffic, and the sustained workload that
+                                  reports the throughput figure and gives the activity for power.
+                                  It checks both latencies cycle-exact and the return queue depth.
+Protocol models                   A message model of the tag, credit and slot protocol and a
+                                  cycle model of the return-bus pipeline, run by ``make model``.
+CI                                Lock, design and testbench checks of the sign-off command with
+                                  mutants, the flow through detailed routing at both levels, the
+                                  equivalence check, the early sign-off check and the floorplan and
+                                  scan target check.
+Project scripts                   Scan shift through every chain, the four-state reset check,
+                                  flat timing of both levels with extracted parasitics, the register
+                                  count on every bus bit, utilization, channel width, SLVT share,
+                                  pin sides, the sum of the two IR drops and the slice port budgets.
+``make signoff``                  Every level from a clean checkout to GDS, then the sign-off
+                                  command and the project scripts.
+================================  ===================================================================
+
+The protocol models are written before the RTL of the tag, credit and slot
+logic and of the return-bus scheduler. The message model is sized at the
+smallest size at which returns collide, and a message that a state does not
+expect is an error. The cycle model follows a slice's two pairs, their hold registers, the
+buffer and the information registers, with only the stalls and bypasses of
+section 6. Both check ownership, data, order and deadlock. Their results and
+what they leave out will be recorded here. They have not been run yet.
+
+=========
+11 Risks
+=========
+
+The main risks and their responses are listed below.
+
+==================================  ==============================================================
+Risk                                Response
+==================================  ==============================================================
+Request traverse margin             The margin is 68 ps in SLVT and about 40 ps in LVT. If placed
+                                    timing shows less than 30 ps, a request-bus station is added
+                                    in every slice behind a bypass selected by ``slice_id``, as
+                                    the TSR Bus Plan describes.
+Congested SRAM pin channels         Each channel carries about 1000 nets. A global route of the
+                                    slice floorplan with only the SRAMs, pins, supply grid and bus
+                                    nets is run before the outline is frozen.
+Top region utilization              Trial synthesis of the top's own logic gives its area before
+                                    the outline is frozen.
+Cell count beyond sign-off          L is lowered to 4, which roughly halves the slice and needs
+                                    two SRAMs in each.
+Typical-only SRAM model             Figures that rest on it are marked as estimates.
+==================================  ==============================================================
