@@ -1,0 +1,93 @@
+# ============================================================================
+# tsr_slice.sdc
+# Slice constraints for layout, test inputs free
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists core_period]} {
+  set core_period 740.7
+}
+
+# ---------------------------------------------------------------- core_clk
+set setup_uncertainty 22
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold  8                  [get_clocks core_clk]
+
+# ---------------------------------------------------------------- mode
+if {[info exists test_inputs]} {
+  # Sign-off modes hold scan_en and test_mode. The flow leaves them free, so
+  # that shift paths through the scan muxes get hold repair.
+  set_case_analysis $test_inputs [get_ports {scan_en test_mode}]
+}
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ---------------------------------------------------------------- drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set core [at_mean_arrival core_clk]
+
+# ---------------------------------------------------------------- register file
+# The bank keeps 482 ps and the top's west-column buffer takes 25 ps.
+set rf_outside 507
+
+set_input_delay  {*}$core -max $rf_outside [get_ports rf_rd_data*]
+set_input_delay  {*}$core -min 0           [get_ports rf_rd_data*]
+set_output_delay {*}$core -max $rf_outside [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]
+set_output_delay {*}$core -min 0           [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]
+
+# ---------------------------------------------------------------- request bus
+# A launch must reach req_out within 120 ps of the clock. req_in is given the
+# same 120 ps less one 65 ps crossing, so a bit that passes through leaves
+# within its crossing budget.
+set launch_budget   120
+set request_cross   65
+set request_out     [expr {$core_period - $setup_uncertainty - $launch_budget}]
+set request_in      [expr {$launch_budget - $request_cross}]
+
+set_input_delay  {*}$core -max $request_in  [get_ports req_in*]
+set_input_delay  {*}$core -min 0            [get_ports req_in*]
+set_output_delay {*}$core -max $request_out [get_ports req_out*]
+set_output_delay {*}$core -min 0            [get_ports req_out*]
+
+# ---------------------------------------------------------------- return, control and reset
+# Each bit reaches its capture register within 40 ps of the south pin.
+set capture_budget  40
+set return_cross    50
+set capture_in      [expr {$core_period - $setup_uncertainty - $capture_budget}]
+
+set_input_delay  {*}$core -max $capture_in [get_ports {ret_in* ctl_in* rst_in_n}]
+set_input_delay  {*}$core -min 0           [get_ports {ret_in* ctl_in* rst_in_n}]
+set_output_delay {*}$core -max 0           [get_ports {ret_out* ctl_out* rst_out_n}]
+set_output_delay {*}$core -min 0           [get_ports {ret_out* ctl_out* rst_out_n}]
+
+# Each bit also crosses to its north pin in 50 ps. The timer starts the bound
+# at the input delay and takes the setup uncertainty off it, so both are added
+# to the crossing.
+set return_bound    [expr {$capture_in + $setup_uncertainty + $return_cross}]
+
+set_max_delay $return_bound -from [get_ports ret_in*]  -to [get_ports ret_out*]
+set_max_delay $return_bound -from [get_ports ctl_in*]  -to [get_ports ctl_out*]
+set_max_delay $return_bound -from [get_ports rst_in_n] -to [get_ports rst_out_n]
+
+# ---------------------------------------------------------------- test and strap
+# Every slice chain runs straight to its own scan port at the top.
+set_input_delay  {*}$core -max 200 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 200 [get_ports scan_out*]
+set_output_delay {*}$core -min 0   [get_ports scan_out*]
+
+# slice_id is tied at the top and never switches.
+set_input_delay  {*}$core 0 [get_ports slice_id*]

@@ -1,0 +1,53 @@
+# ============================================================================
+# common.tcl
+# Views, settings and stage hand-over
+# ============================================================================
+
+set level     $env(LEVEL)
+set level_dir $env(LEVEL_DIR)
+set platform  $env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+
+source flow/settings/$level.tcl
+
+# ---------------------------------------------------------------- views
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef]
+
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeram7_64x256.lib
+
+# Small cells crowd the pins, DFFHQx4 has no scan twin, and scan cells and
+# clock gates come from the scripts and wrappers only.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG*}
+
+proc read_timing_views {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  set_dont_use $::dont_use_cells
+}
+
+# ---------------------------------------------------------------- stages
+proc open_stage {name} {
+  read_db $::level_dir/$name.odb
+  read_timing_views
+  read_sdc constraints/$::level.sdc
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::level_dir/$name.odb
+}

@@ -1,0 +1,51 @@
+# ============================================================================
+# tsr_slice.tcl
+# Layout settings of the slice partition
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+set core_utilization  0.58
+set die_width         196.020
+set height_step       1.080
+set die_height        {}
+
+set site              asap7sc7p5t
+set row_height        0.270
+set sram_master       fakeram7_64x256
+set sram_channel      20.0
+set sram_halo         2.0
+
+set signal_layers     M2-M6
+set clock_layers      M4-M6
+
+# ---------------------------------------------------------------- pins
+set side_pin_layer    M4
+set bus_pin_layer     M5
+set bus_pin_margin    2.0
+set side_pin_margin   1.0
+
+# ---------------------------------------------------------------- taps
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      24
+
+# ---------------------------------------------------------------- power grid
+set rail_width        0.018
+set rail_pitch        0.540
+set m5_strap_width    0.120
+set m5_strap_spacing  0.072
+set m5_strap_pitch    5.400
+set m5_strap_offset   0.300
+set m6_strap_width    0.288
+set m6_strap_spacing  0.096
+set m6_strap_pitch    5.400
+set m6_strap_offset   0.513
+
+# ---------------------------------------------------------------- placement
+set place_density     0.70
+set place_seed        1
+
+# ---------------------------------------------------------------- scan
+set scan_chains       8
+set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master     DLLx1_ASAP7_75t_R
+set synchronizer_pattern {}
