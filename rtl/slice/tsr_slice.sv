@@ -34,41 +34,196 @@ module tsr_slice
   input  logic                       rst_in_n
 );
 
-  // PLACEHOLDER BODY: pass-through and SRAMs only, replaced by the slice RTL
+  // ==========================================================================
+  // Bus repeaters
+  // ==========================================================================
+
+  // Buses pass through without a register, so any slice fits any position
   assign ret_out   = ret_in;
   assign ctl_out   = ctl_in;
   assign rst_out_n = rst_in_n;
-  assign scan_out  = '0;
 
-  logic [QUAD_DATA_BITS-1:0] launch_q;
-  logic [RF_DATA_BITS-1:0]   read_q;
-  ret_beat_t                 beat_q;
-  logic [SRAM_WORD_BITS-1:0] sram_data [SRAMS];
+  // Chains are stitched in the layout flow
+  assign scan_out = '0;
 
-  always_ff @(posedge core_clk) begin
-    beat_q   <= ret_in;
-    read_q   <= rf_rd_data;
-    launch_q <= {2{read_q}} ^ {sram_data[0], sram_data[1]};
-  end
+  // ==========================================================================
+  // Control capture
+  // ==========================================================================
 
-  assign req_out = req_in | launch_q;
+  ctl_t      ctl_bus;
+  ret_beat_t ret_beat;
+  ctl_t      ctl_q;
+  logic      rst_q_n;
 
-  for (genvar m = 0; m < SRAMS; m++) begin : g_sram
-    tsr_sram u_sram (
-      .clk         (core_clk),
-      .chip_enable (beat_q.wr_valid & ~test_mode),
-      .write_enable(beat_q.wr_quad[0] == m[0]),
-      .address     (beat_q.wr_slot),
-      .write_data  (beat_q.wr_data[m[0]*256 +: 256]),
-      .read_data   (sram_data[m])
+  assign ctl_bus  = ctl_in;
+  assign ret_beat = ret_in;
+
+  tsr_slice_control u_control (
+    .core_clk(core_clk),
+    .ctl_in  (ctl_bus),
+    .rst_in_n(rst_in_n),
+    .ctl_q   (ctl_q),
+    .rst_q_n (rst_q_n)
+  );
+
+  // ==========================================================================
+  // Register-file reader and staging
+  // ==========================================================================
+
+  logic                                             stage_valid;
+  logic                                             stage_entry;
+  logic [1:0]                                       stage_coord;
+  logic [RF_DATA_BITS-1:0]                          stage_data;
+  logic [STAGING_ENTRIES-1:0][3:0][RF_DATA_BITS-1:0] entries;
+
+  tsr_rf_reader u_reader (
+    .clk        (core_clk),
+    .rst_n      (rst_q_n),
+    .scan_en    (scan_en),
+    .issue_valid(ctl_q.iss_valid),
+    .issue_entry(ctl_q.iss_entry),
+    .issue_wave (ctl_q.iss_wave),
+    .issue_reg  (ctl_q.iss_reg),
+    .rf_rd_en   (rf_rd_en),
+    .rf_rd_addr (rf_rd_addr),
+    .rf_rd_data (rf_rd_data),
+    .stage_valid(stage_valid),
+    .stage_entry(stage_entry),
+    .stage_coord(stage_coord),
+    .stage_data (stage_data)
+  );
+
+  tsr_staging u_staging (
+    .clk        (core_clk),
+    .scan_en    (scan_en),
+    .write_valid(stage_valid),
+    .write_entry(stage_entry),
+    .write_coord(stage_coord),
+    .write_data (stage_data),
+    .entries    (entries)
+  );
+
+  // ==========================================================================
+  // Request launch
+  // ==========================================================================
+
+  logic launch_valid;
+
+  tsr_request_launch u_launch (
+    .clk         (core_clk),
+    .rst_n       (rst_q_n),
+    .scan_en     (scan_en),
+    .slice_id    (slice_id),
+    .select_valid(ctl_q.sel_valid),
+    .select_entry(ctl_q.sel_entry),
+    .select_quad (ctl_q.sel_quad),
+    .entries     (entries),
+    .req_in      (req_in),
+    .req_out     (req_out),
+    .launch_valid(launch_valid)
+  );
+
+  // ==========================================================================
+  // Return capture
+  // ==========================================================================
+
+  logic                      write_valid;
+  logic [PAIR_BITS-1:0]      write_pair;
+  logic [SLOT_BITS-1:0]      write_slot;
+  logic [QUAD_DATA_BITS-1:0] write_data;
+  logic                      read_valid;
+  logic [PAIR_BITS-1:0]      read_pair;
+  logic [SLOT_BITS-1:0]      read_slot;
+  logic                      info_valid;
+  logic [WAVE_BITS-1:0]      info_wave;
+  logic [REG_BITS-1:0]       info_dest;
+  logic [CHANNELS-1:0]       info_channel_mask;
+  logic [WAVE_LANES-1:0]     info_active_mask;
+
+  tsr_return_capture u_capture (
+    .clk              (core_clk),
+    .rst_n            (rst_q_n),
+    .scan_en          (scan_en),
+    .slice_id         (slice_id),
+    .write_enable     (ctl_q.ret_wr_en),
+    .write_slice      (ctl_q.ret_wr_slice),
+    .read_enable      (ctl_q.ret_rd_en),
+    .ret_in           (ret_beat),
+    .write_valid      (write_valid),
+    .write_pair       (write_pair),
+    .write_slot       (write_slot),
+    .write_data       (write_data),
+    .read_valid       (read_valid),
+    .read_pair        (read_pair),
+    .read_slot        (read_slot),
+    .info_valid       (info_valid),
+    .info_wave        (info_wave),
+    .info_dest        (info_dest),
+    .info_channel_mask(info_channel_mask),
+    .info_active_mask (info_active_mask)
+  );
+
+  // ==========================================================================
+  // SRAM pairs
+  // ==========================================================================
+
+  logic [PAIRS-1:0]                     read_done;
+  logic [PAIRS-1:0][QUAD_DATA_BITS-1:0] read_data;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    tsr_sram_pair #(
+      .PAIR(p)
+    ) u_pair (
+      .clk        (core_clk),
+      .rst_n      (rst_q_n),
+      .scan_en    (scan_en),
+      .test_mode  (test_mode),
+      .write_valid(write_valid),
+      .write_pair (write_pair),
+      .write_slot (write_slot),
+      .write_data (write_data),
+      .read_valid (read_valid),
+      .read_pair  (read_pair),
+      .read_slot  (read_slot),
+      .read_done  (read_done[p]),
+      .read_data  (read_data[p])
     );
   end
 
-  assign rf_rd_en   = beat_q.rd_valid;
-  assign rf_rd_addr = {beat_q.info_wave, beat_q.info_dest};
-  assign rf_wr_en   = beat_q.info_valid;
-  assign rf_wr_addr = {beat_q.info_wave, beat_q.info_dest};
-  assign rf_wr_mask = beat_q.info_active_mask[LANES_PER_SLICE-1:0];
-  assign rf_wr_data = sram_data[2] ^ sram_data[3] ^ {scan_en, slice_id};
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
+
+  tsr_writeback u_writeback (
+    .clk              (core_clk),
+    .rst_n            (rst_q_n),
+    .scan_en          (scan_en),
+    .slice_id         (slice_id),
+    .read_done        (read_done),
+    .read_data        (read_data),
+    .info_valid       (info_valid),
+    .info_wave        (info_wave),
+    .info_dest        (info_dest),
+    .info_channel_mask(info_channel_mask),
+    .info_active_mask (info_active_mask),
+    .rf_wr_en         (rf_wr_en),
+    .rf_wr_addr       (rf_wr_addr),
+    .rf_wr_mask       (rf_wr_mask),
+    .rf_wr_data       (rf_wr_data)
+  );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  logic select_here;
+
+  assign select_here = ctl_bus.sel_valid && quad_slice(ctl_bus.sel_quad) == slice_id;
+
+  // A select on ctl_in fills the launch register two edges later
+  select_to_launch: assert property (
+    @(posedge core_clk) disable iff (!rst_q_n)
+    launch_valid == $past(select_here, 2)
+  );
 
 endmodule

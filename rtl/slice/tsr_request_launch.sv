@@ -1,0 +1,100 @@
+// ============================================================================
+// tsr_request_launch.sv
+// Launch register and request bus OR
+// ============================================================================
+
+module tsr_request_launch
+  import tsr_pkg::*;
+(
+  input  logic                                             clk,
+  input  logic                                             rst_n,
+  input  logic                                             scan_en,
+  input  logic [2:0]                                       slice_id,
+
+  // select command
+  input  logic                                             select_valid,
+  input  logic                                             select_entry,
+  input  logic [QUAD_BITS-1:0]                             select_quad,
+
+  // staging entries
+  input  logic [STAGING_ENTRIES-1:0][3:0][RF_DATA_BITS-1:0] entries,
+
+  // request bus
+  input  logic [QUAD_DATA_BITS-1:0]                        req_in,
+  output logic [QUAD_DATA_BITS-1:0]                        req_out,
+  output logic                                             launch_valid
+);
+
+  // ==========================================================================
+  // Quad selection
+  // ==========================================================================
+
+  logic                                hit;
+  logic [PAIR_BITS-1:0]                pair;
+  logic [3:0][RF_DATA_BITS-1:0]        entry_coords;
+  logic [PAIRS-1:0][QUAD_DATA_BITS-1:0] pair_words;
+  logic [QUAD_DATA_BITS-1:0]           quad_word;
+
+  assign hit          = select_valid && quad_slice(select_quad) == slice_id;
+  assign pair         = quad_pair(select_quad);
+  assign entry_coords = entries[select_entry];
+
+  // Lane j of a pair's quad is local lane 4p+j, coordinate c at [32c +: 32]
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    for (genvar j = 0; j < 4; j++) begin : g_lane
+      for (genvar c = 0; c < 4; c++) begin : g_coord
+        assign pair_words[p][128*j + 32*c +: 32] = entry_coords[c][32*(4*p + j) +: 32];
+      end
+    end
+  end
+
+  assign quad_word = pair_words[pair];
+
+  // ==========================================================================
+  // Launch register
+  // ==========================================================================
+
+  logic                      launch_enable;
+  logic                      launch_clk;
+  logic [QUAD_DATA_BITS-1:0] launch_q;
+
+  // The register also loads in the cycle after a launch and during reset, so
+  // that it drives zero onto the bus whenever it holds no quad.
+  assign launch_enable = hit || launch_valid || !rst_n;
+
+  tsr_clock_gate u_launch_gate (
+    .clk        (clk),
+    .enable     (launch_enable),
+    .test_enable(scan_en),
+    .gated_clk  (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    launch_q <= hit ? quad_word : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_valid <= 1'b0;
+    end else begin
+      launch_valid <= hit;
+    end
+  end
+
+  assign req_out = req_in | launch_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  launch_holds_quad: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    hit |=> launch_q == $past(quad_word)
+  );
+
+  launch_idle_zero: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !hit |=> launch_q == '0
+  );
+
+endmodule
