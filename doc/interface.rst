@@ -231,13 +231,14 @@ exactly, empty instructions included, and at most one occurs per cycle.
 
 An instruction is complete when every quad of every one of its packets has
 been returned and counted (section 5.5). Its results are then written back.
-With N enabled channels, every slice asserts ``rf_wr_en`` in N consecutive
-cycles W to W+N-1, and all eight slices write in the same cycles. In cycle
+With N enabled channels, every slice that has at least one active lane
+asserts ``rf_wr_en`` in N consecutive cycles W to W+N-1, and all such slices
+write in the same cycles. In cycle
 W+k the slice writes the k-th enabled channel, in ascending channel order,
 to register destination + k of the wave. ``rf_wr_mask`` holds the slice's
-own lanes of the active mask, and a slice whose lanes are all inactive still
-asserts ``rf_wr_en`` with a zero mask. The data of a lane whose mask bit is 0
-is not specified.
+own lanes of the active mask. A slice whose lanes are all inactive writes
+nothing for that instruction. The data of a lane whose mask bit is 0 is not
+specified.
 
 For example, channel mask 1010 (g and a) and destination register 20 write g
 to register 20 in cycle W and a to register 21 in cycle W+1.
