@@ -12,6 +12,7 @@ include tools/tools.mk
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/top.mk
 -include mk/checks.mk
 
 .PHONY: help
