@@ -196,25 +196,38 @@ module tsr_intake
     logic [REG_BITS-1:0]  dest_reg;
   } queue_entry_t;
 
+  // An empty queue is bypassed, so an instruction can be issued in the
+  // cycle after it is accepted. At four lanes per slice that keeps the next
+  // wave's selects right behind the current one's.
   queue_entry_t queue [QUEUE_DEPTH];
+  queue_entry_t intake_entry;
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
   logic [2:0]   queue_count;
   logic [2:0]   queue_count_next;
+  logic         queue_empty;
+  logic         push;
+  logic         pop;
+
+  assign intake_entry = '{
+    empty:     empty,
+    entry:     entry_pointer,
+    wave:      intake_instr.wave,
+    coord_reg: intake_instr.coord_reg,
+    dest_reg:  intake_instr.dest_reg
+  };
+
+  assign queue_empty = queue_count == '0;
+  assign push        = intake_valid && !(queue_empty && head_pop);
+  assign pop         = head_pop && !queue_empty;
 
   always_ff @(posedge clk) begin
-    if (intake_valid) begin
-      queue[write_pointer] <= '{
-        empty:     empty,
-        entry:     entry_pointer,
-        wave:      intake_instr.wave,
-        coord_reg: intake_instr.coord_reg,
-        dest_reg:  intake_instr.dest_reg
-      };
+    if (push) begin
+      queue[write_pointer] <= intake_entry;
     end
   end
 
-  assign queue_count_next = queue_count + 3'(intake_valid) - 3'(head_pop);
+  assign queue_count_next = queue_count + 3'(push) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,21 +236,24 @@ module tsr_intake
       queue_count   <= '0;
     end else begin
       queue_count <= queue_count_next;
-      if (intake_valid) begin
+      if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (head_pop) begin
+      if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
     end
   end
 
-  assign head_valid     = queue_count != '0;
-  assign head_empty     = queue[read_pointer].empty;
-  assign head_entry     = queue[read_pointer].entry;
-  assign head_wave      = queue[read_pointer].wave;
-  assign head_coord_reg = queue[read_pointer].coord_reg;
-  assign head_dest_reg  = queue[read_pointer].dest_reg;
+  queue_entry_t head;
+
+  assign head           = queue_empty ? intake_entry : queue[read_pointer];
+  assign head_valid     = !queue_empty || intake_valid;
+  assign head_empty     = head.empty;
+  assign head_entry     = head.entry;
+  assign head_wave      = head.wave;
+  assign head_coord_reg = head.coord_reg;
+  assign head_dest_reg  = head.dest_reg;
 
   // ==========================================================================
   // Ready

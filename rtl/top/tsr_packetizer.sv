@@ -127,6 +127,11 @@ module tsr_packetizer
   assign select_length = left >= (QUAD_BITS+1)'(4) ? 2'd3 : 2'(left - 1'b1);
   assign alloc_take    = select_valid && first;
 
+  // The entry is free from the edge of its last select. The slice launches
+  // that quad two edges later, and a new issue writes the entry no earlier
+  // than five edges after it is sent.
+  assign entry_release = job_done;
+
   // ==========================================================================
   // Job and packet state
   // ==========================================================================
@@ -148,9 +153,8 @@ module tsr_packetizer
       for (int e = 0; e < STAGING_ENTRIES; e++) begin
         ready[e] <= 1'b0;
       end
-      current       <= 1'b0;
-      pos           <= '0;
-      entry_release <= 1'b0;
+      current <= 1'b0;
+      pos     <= '0;
     end else begin
       for (int e = 0; e < STAGING_ENTRIES; e++) begin
         if (entry_ready && entry_ready_index == e[0]) begin
@@ -165,7 +169,6 @@ module tsr_packetizer
       if (select_valid) begin
         pos <= last ? 2'd0 : pos + 1'b1;
       end
-      entry_release <= job_done;
     end
   end
 
