@@ -79,7 +79,9 @@ set_output_delay {*}$core -min 0           [get_ports {ret_out* ctl_out* rst_out
 set return_bound    [expr {$capture_in + $setup_uncertainty + $return_cross}]
 
 set_max_delay $return_bound -from [get_ports ret_in*]  -to [get_ports ret_out*]
+# Control bus crossing, same budget
 set_max_delay $return_bound -from [get_ports ctl_in*]  -to [get_ports ctl_out*]
+# Reset crossing, same budget
 set_max_delay $return_bound -from [get_ports rst_in_n] -to [get_ports rst_out_n]
 
 # ---------------------------------------------------------------- test and strap
