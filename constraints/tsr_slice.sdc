@@ -63,8 +63,10 @@ set_output_delay {*}$core -max $request_out [get_ports req_out*]
 set_output_delay {*}$core -min 0            [get_ports req_out*]
 
 # ---------------------------------------------------------------- return, control and reset
-# Each bit reaches its capture register within 40 ps of the south pin.
-set capture_budget  40
+# Each bit reaches its capture register within 100 ps of the south pin,
+# setup included. A scan flop's setup alone is about 50 ps at the slow corner,
+# so the plan's first 40 ps could not be met; the return path keeps 142 ps.
+set capture_budget  100
 set return_cross    50
 set capture_in      [expr {$core_period - $setup_uncertainty - $capture_budget}]
 

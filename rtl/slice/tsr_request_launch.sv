@@ -81,7 +81,11 @@ module tsr_request_launch
     end
   end
 
-  assign req_out = req_in | launch_q;
+  tsr_bus_or #(.WIDTH(QUAD_DATA_BITS)) u_merge (
+    .upstream  (req_in),
+    .local_data(launch_q),
+    .downstream(req_out)
+  );
 
   // ==========================================================================
   // Checks

@@ -39,9 +39,15 @@ module tsr_slice
   // ==========================================================================
 
   // Buses pass through without a register, so any slice fits any position
-  assign ret_out   = ret_in;
-  assign ctl_out   = ctl_in;
-  assign rst_out_n = rst_in_n;
+  tsr_bus_repeater #(.WIDTH(RET_BITS)) u_return_repeater (
+    .upstream  (ret_in),
+    .downstream(ret_out)
+  );
+
+  tsr_bus_repeater #(.WIDTH(CTL_BITS + 1)) u_control_repeater (
+    .upstream  ({ctl_in, rst_in_n}),
+    .downstream({ctl_out, rst_out_n})
+  );
 
   // Chains are stitched in the layout flow
   assign scan_out = '0;
