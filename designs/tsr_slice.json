@@ -4,29 +4,76 @@
     "rtl/common/tsr_pkg.sv",
     "rtl/common/tsr_clock_gate.sv",
     "rtl/common/tsr_sram.sv",
+    "rtl/common/tsr_bus_or.sv",
+    "rtl/common/tsr_bus_repeater.sv",
+    "rtl/slice/tsr_request_launch.sv",
+    "rtl/slice/tsr_return_capture.sv",
+    "rtl/slice/tsr_rf_reader.sv",
+    "rtl/slice/tsr_slice_control.sv",
+    "rtl/slice/tsr_sram_pair.sv",
+    "rtl/slice/tsr_staging.sv",
+    "rtl/slice/tsr_writeback.sv",
     "rtl/slice/tsr_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407}],
-  "reset": {"port": "rst_in_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_in_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tsr_tb",
     "files": [
       "rtl/common/tsr_sync.sv",
       "rtl/common/tsr_reset_sync.sv",
+      "rtl/top/tsr_completion.sv",
+      "rtl/top/tsr_control_bus.sv",
+      "rtl/top/tsr_core.sv",
+      "rtl/top/tsr_intake.sv",
+      "rtl/top/tsr_issue.sv",
+      "rtl/top/tsr_packetizer.sv",
+      "rtl/top/tsr_regs.sv",
+      "rtl/top/tsr_regs_core.sv",
+      "rtl/top/tsr_regs_fabric.sv",
+      "rtl/top/tsr_request_output.sv",
       "rtl/top/tsr_reset.sv",
+      "rtl/top/tsr_return_broadcast.sv",
+      "rtl/top/tsr_return_input.sv",
+      "rtl/top/tsr_return_lookup.sv",
+      "rtl/top/tsr_slot_table.sv",
+      "rtl/top/tsr_tag_allocator.sv",
+      "rtl/top/tsr_tag_table.sv",
       "rtl/top/tsr_top.sv",
       "tb/tsr_tb.sv"
     ],
     "inc": [],
     "instance": "dut.g_slice[7].u_slice",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/tsr_slice.func.sdc"]},
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/tsr_slice.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

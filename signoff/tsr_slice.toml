@@ -11,6 +11,68 @@ synth = "build/tsr_slice/1_synth.v"
 def   = "build/tsr_slice/final.def"
 gds   = "build/tsr_slice/final.gds"
 
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsr_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsr_slice.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The slice's own budgets, from the strip traverse in the plan's budget table.
+[[timing.port]]
+name      = ["rf_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.507]
+output_ns = [0.0, 0.507]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["req_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.055]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["req_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5987]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ret_in*", "ctl_in*", "rst_in_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6187]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ret_out*", "ctl_out*", "rst_out_n"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_*", "test_mode", "slice_id*"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+# ---------------------------------------------------------------- memories
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
