@@ -94,10 +94,9 @@ free, and the sign-off modes set it by case analysis.
 2 Second review
 ==================
 
-The access rules and the protocol were reviewed a second time in the same
-way, by reviewers who had no part in the plan and worked from the
-requirements alone. The four failing cases they found and their
-dispositions are listed below.
+A second reading of the plan against the requirements found the four cases
+below by working them through the access rules and the protocol. Nothing was
+run for that reading. Each case and its disposition are listed below.
 
 ===  ==========================================  ========  ==========================================  ==========================================  ===========
 ID   Failing case                                Severity  Disposition                                 Covered by                                  Result
@@ -119,4 +118,27 @@ S3   Only quad 6 is active, one quad per cycle   medium    Fixed. A hold registe
 S4   After a reset of one domain, the error      medium    Settled. A core reset clears the counters   ``test=reset_crossing``, counters read      not run yet
      counters and their AHB-Lite copies                    in the core, which sends its snapshot       after each reset alone.
      disagree.                                             continuously.
+===  ==========================================  ========  ==========================================  ==========================================  ===========
+
+=============================
+3 Changes after the reviews
+=============================
+
+The changes below were made after the reviews, on evidence from a run. Each
+was checked by recomputing the affected budget against the requirements. None
+has had a separate review yet.
+
+===  ==========================================  ========  ==========================================  ==========================================  ===========
+ID   Failing case                                Severity  Change                                      Covered by                                  Result
+===  ==========================================  ========  ==========================================  ==========================================  ===========
+C1   The first placed slice missed the capture   medium    Capture budgets of 60 ps (request, at the   Slice timing of ``ret_in`` to the capture   not run yet
+     budget from ``ret_in`` by 35 to 44 ps,                top) and 100 ps (return and control, in     registers, and flat timing of the
+     because a scan flop's setup time alone is             the slice), setup included. The request     traverse.
+     about 50 ps at the slow corner.                       margin falls to 37.7 ps and the return
+                                                           margin to 142.7 ps.
+C2   Repair split each bus crossing into two     medium    The bus cells are instantiated in the RTL   Slice timing of every crossing against its  not run yet
+     cells (inverter and NAND on the request               (one SLVT OR2x6 per request bit, one SLVT   budget.
+     bus, two buffers on the return bus), so               BUFx12f per return, control and reset bit)
+     crossings took 109 and 116 ps against 65              and kept by the layout flow.
+     and 50.
 ===  ==========================================  ========  ==========================================  ==========================================  ===========

@@ -402,8 +402,8 @@ Setup uncertainty                    22            22
 Derate on clock latency              46            46
 Launch                               120           80
 Seven slices passed through          455 (7 x 65)  350 (7 x 50)
-Capture with setup                   30            40
-Margin                               67.7          202.7
+Capture with setup                   60            100
+Margin                               37.7          142.7
 ===================================  ============  ============
 
 The derate is 5% of about 460 ps of clock latency on each side of the path
@@ -415,7 +415,13 @@ broadcast register to the top region's north edge, and its capture from the
 
 At the slow corner a request crossing takes about 59 ps in SLVT and 69 ps in
 LVT, so the request bus needs SLVT to meet 65 ps. The margin would be about
-40 ps in LVT.
+10 ps in LVT.
+
+The capture figures include the capturing flop's setup time. The first plan
+gave 30 ps and 40 ps, which no scan flop of the kit can meet because its
+setup alone is about 50 ps at the slow corner (seen on the first placed
+slice). They were raised to 60 ps and 100 ps, which leaves the request
+traverse 37.7 ps and the return traverse 142.7 ps.
 
 9.2 Port budgets
 ----------------
@@ -430,7 +436,7 @@ Slice path                                  Budget     Derivation
 ``ret_in`` to ``ret_out``                   50 ps      section 9.1
 ``ctl_in`` to ``ctl_out``                   50 ps      section 9.1
 Clock to ``req_out``                        120 ps     section 9.1
-``ret_in`` or ``ctl_in`` to a register      40 ps      section 9.1
+``ret_in`` or ``ctl_in`` to a register      100 ps     section 9.1, setup included
 ``rf_*`` pin to or from a register          230 ps     740.7 - 482 - 25, rounded down
 ==========================================  =========  ==========================================
 
@@ -497,7 +503,7 @@ The main risks and their responses are listed below.
 ==================================  ==============================================================
 Risk                                Response
 ==================================  ==============================================================
-Request traverse margin             The margin is 68 ps in SLVT and about 40 ps in LVT. If placed
+Request traverse margin             The margin is 38 ps in SLVT and about 10 ps in LVT. If placed
                                     timing shows less than 30 ps, a request-bus station is added
                                     in every slice behind a bypass selected by ``slice_id``, as
                                     the TSR Bus Plan describes.
