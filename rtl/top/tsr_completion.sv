@@ -29,6 +29,7 @@ module tsr_completion
   output logic                 read_valid,
   output logic [PAIR_BITS-1:0] read_pair,
   output logic [SLOT_BITS-1:0] read_slot,
+  output logic [SLOTS-1:0]     read_select,
   output logic                 read_info,
 
   output logic                 slot_release,
@@ -162,21 +163,30 @@ module tsr_completion
   assign blocked   = hold_next && write_pair == pair_now;
   assign done_room = 3'(done_count + 3'(read_valid && read_info)) < 3'(DONE_DEPTH);
 
+  // The channel mask of a new current slot is registered one cycle after
+  // it loads. With two pairs its first read covers that cycle, and with one
+  // pair the read waits for it.
+  logic current_new;
+
   assign read_decide = current_valid
                     && !blocked
                     && (!first_now || gap == '0)
-                    && (!info_now || done_room);
+                    && (!info_now || done_room)
+                    && !(PAIRS == 1 && current_new);
 
   assign current_free = !current_valid || (read_decide && info_now);
 
   assign channel_read_slot = current_slot;
 
+  logic [CHANNELS-1:0] channel_mask;
+
+  always_ff @(posedge clk) begin
+    channel_mask <= channel_read_mask;
+  end
+
   always_comb begin
-    channels = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      channels = channels + 3'(channel_read_mask[c]);
-    end
-    spacing = channels < 3'd2 ? 3'd2 : channels;
+    channels = 3'(channel_mask[0]) + 3'(channel_mask[1]) + 3'(channel_mask[2]) + 3'(channel_mask[3]);
+    spacing  = channels < 3'd2 ? 3'd2 : channels;
     if (PAIRS == 2) begin
       spacing = spacing - 1'b1;
     end
@@ -186,8 +196,10 @@ module tsr_completion
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_phase <= 1'b0;
+      current_new   <= 1'b0;
       gap           <= '0;
     end else begin
+      current_new <= current_free;
       if (current_free) begin
         current_valid <= !queue_empty || completed_valid;
         current_phase <= 1'b0;
@@ -216,10 +228,13 @@ module tsr_completion
     end
   end
 
+  // The slot is also kept decoded, which leaves the next cycle's wide
+  // slot table read to the broadcast register a plain AND-OR.
   always_ff @(posedge clk) begin
-    read_pair <= pair_now;
-    read_slot <= current_slot;
-    read_info <= info_now;
+    read_pair   <= pair_now;
+    read_slot   <= current_slot;
+    read_select <= SLOTS'(1) << current_slot;
+    read_info   <= info_now;
   end
 
   // Freed as the info read enters the return bus

@@ -81,6 +81,7 @@ module tsr_core
   tsr_intake u_intake (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .seq_valid         (seq_valid),
     .seq_ready         (seq_ready),
     .seq_instr         (seq_instr),
@@ -148,6 +149,7 @@ module tsr_core
   // Packetizer and tags
   // ==========================================================================
 
+  logic                  credit_returned;
   logic                  alloc_valid;
   logic [TAG_BITS-1:0]   alloc_tag;
   logic                  alloc_take;
@@ -182,6 +184,7 @@ module tsr_core
     .entry_release    (entry_release),
     .cfg_req_credits  (cfg_req_credits),
     .smp_req_credit   (smp_req_credit),
+    .credit_returned  (credit_returned),
     .alloc_valid      (alloc_valid),
     .alloc_tag        (alloc_tag),
     .alloc_take       (alloc_take),
@@ -206,7 +209,7 @@ module tsr_core
   logic [TAG_BITS-1:0]   update_tag;
   logic [1:0]            update_pos;
   logic                  update_complete;
-  logic [TAG_BITS-1:0]   read_tag;
+  logic [TAGS-1:0]       read_tag_select;
   logic                  read_in_use;
   logic [SLOT_BITS-1:0]  read_slot;
   logic [1:0]            read_length;
@@ -240,7 +243,7 @@ module tsr_core
     .update_tag     (update_tag),
     .update_pos     (update_pos),
     .update_complete(update_complete),
-    .read_tag       (read_tag),
+    .read_select    (read_tag_select),
     .read_in_use    (read_in_use),
     .read_slot      (read_slot),
     .read_length    (read_length),
@@ -271,7 +274,7 @@ module tsr_core
     .smp_req_last        (smp_req_last),
     .smp_req_lanes       (smp_req_lanes),
     .smp_req_desc        (smp_req_desc),
-    .smp_req_credit      (smp_req_credit),
+    .credit_returned     (credit_returned),
     .stat_req_outstanding(stat_req_outstanding)
   );
 
@@ -282,6 +285,7 @@ module tsr_core
   logic                      beat_valid;
   logic [QUAD_DATA_BITS-1:0] beat_data;
   logic [TAG_BITS-1:0]       beat_tag;
+  logic [TAGS-1:0]           beat_tag_select;
   logic [1:0]                beat_pos;
   logic                      write_valid;
   logic [QUAD_BITS-1:0]      write_quad;
@@ -291,18 +295,19 @@ module tsr_core
   logic [2:0]                early_slice;
 
   tsr_return_input u_return_input (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .smp_rsp_valid (smp_rsp_valid),
-    .smp_rsp_data  (smp_rsp_data),
-    .smp_rsp_tag   (smp_rsp_tag),
-    .smp_rsp_pos   (smp_rsp_pos),
-    .smp_rsp_credit(smp_rsp_credit),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_tag      (beat_tag),
-    .beat_pos      (beat_pos)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .smp_rsp_valid  (smp_rsp_valid),
+    .smp_rsp_data   (smp_rsp_data),
+    .smp_rsp_tag    (smp_rsp_tag),
+    .smp_rsp_pos    (smp_rsp_pos),
+    .smp_rsp_credit (smp_rsp_credit),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_tag       (beat_tag),
+    .beat_tag_select(beat_tag_select),
+    .beat_pos       (beat_pos)
   );
 
   tsr_return_lookup u_return_lookup (
@@ -312,8 +317,9 @@ module tsr_core
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_tag       (beat_tag),
+    .beat_tag_select(beat_tag_select),
     .beat_pos       (beat_pos),
-    .read_tag       (read_tag),
+    .read_select    (read_tag_select),
     .read_in_use    (read_in_use),
     .read_slot      (read_slot),
     .read_length    (read_length),
@@ -344,6 +350,7 @@ module tsr_core
   logic                  read_valid;
   logic [PAIR_BITS-1:0]  read_pair;
   logic [SLOT_BITS-1:0]  read_slot_index;
+  logic [SLOTS-1:0]      read_select;
   logic                  read_info;
   logic                  read_decide;
   logic [WAVE_BITS-1:0]  info_wave;
@@ -367,7 +374,7 @@ module tsr_core
     .complete          (complete),
     .channel_read_slot (channel_read_slot),
     .channel_read_mask (channel_read_mask),
-    .info_read_slot    (read_slot_index),
+    .info_read_select  (read_select),
     .info_wave         (info_wave),
     .info_dest_reg     (info_dest_reg),
     .info_channel_mask (info_channel_mask),
@@ -394,6 +401,7 @@ module tsr_core
     .read_valid        (read_valid),
     .read_pair         (read_pair),
     .read_slot         (read_slot_index),
+    .read_select       (read_select),
     .read_info         (read_info),
     .slot_release      (slot_release),
     .slot_release_index(slot_release_index),

@@ -8,6 +8,7 @@ module tsr_intake
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // sequencer
   input  logic                  seq_valid,
@@ -53,9 +54,26 @@ module tsr_intake
   logic   accept;
   logic   intake_valid;
   instr_t intake_instr;
+  instr_t port_instr;
+  logic   intake_clk;
+  logic   empty;
 
-  assign seq_ready = ready_q;
-  assign accept    = seq_valid && ready_q;
+  assign seq_ready  = ready_q;
+  assign accept     = seq_valid && ready_q;
+  assign port_instr = instr_t'(seq_instr);
+
+  tsr_clock_gate u_intake_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (intake_clk)
+  );
+
+  // Emptiness is found at the port, so the take decision starts from a flop
+  always_ff @(posedge intake_clk) begin
+    intake_instr <= port_instr;
+    empty        <= port_instr.active_mask == '0 || port_instr.channel_mask == '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,19 +83,12 @@ module tsr_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      intake_instr <= instr_t'(seq_instr);
-    end
-  end
-
   // ==========================================================================
   // Decode
   // ==========================================================================
 
   logic [QUADS-1:0]   quads;
   logic [QUAD_BITS:0] quad_count;
-  logic               empty;
 
   always_comb begin
     quad_count = '0;
@@ -87,68 +98,64 @@ module tsr_intake
     end
   end
 
-  assign empty = intake_instr.active_mask == '0 || intake_instr.channel_mask == '0;
-  assign take  = intake_valid && !empty;
+  assign take = intake_valid && !empty;
 
   // ==========================================================================
   // Slot allocation
   // ==========================================================================
 
-  // The next slot is found a cycle ahead and excluded from the following
-  // search, so the search never waits on the take decision.
-  logic [SLOTS-1:0]     slot_free;
+  // The next slot is found a cycle ahead and marked unavailable as it is
+  // loaded, so the search never waits on the take decision and needs no
+  // decode of the held slot in front of it.
+  logic [SLOTS-1:0]     slot_available;
   logic [SLOT_BITS-1:0] next_slot;
   logic                 next_slot_valid;
-  logic [SLOTS-1:0]     search;
+  logic [SLOTS-1:0]     found_select;
   logic [SLOT_BITS-1:0] found_slot;
   logic                 found_valid;
-  logic [6:0]           free_count;
-  logic [6:0]           free_count_next;
+  logic                 reload;
+  logic [6:0]           used_count;
 
-  always_comb begin
-    search = slot_free;
-    if (next_slot_valid) begin
-      search[next_slot] = 1'b0;
-    end
-    found_slot  = '0;
-    found_valid = 1'b0;
-    for (int s = SLOTS-1; s >= 0; s--) begin
-      if (search[s]) begin
-        found_slot  = SLOT_BITS'(s);
-        found_valid = 1'b1;
-      end
-    end
-  end
+  tsr_first_set #(
+    .WIDTH(SLOTS)
+  ) u_slot_search (
+    .bits (slot_available),
+    .found(found_valid),
+    .index(found_slot)
+  );
+
+  assign found_select = SLOTS'(found_valid) << found_slot;
+
+  assign reload = take || !next_slot_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_free       <= '1;
+      slot_available  <= '1;
       next_slot_valid <= 1'b0;
     end else begin
-      if (take) begin
-        slot_free[next_slot] <= 1'b0;
-      end
-      if (slot_release) begin
-        slot_free[slot_release_index] <= 1'b1;
-      end
-      if (take || !next_slot_valid) begin
+      slot_available <= (slot_available & ~(reload ? found_select : '0))
+                      | (slot_release ? SLOTS'(1) << slot_release_index : '0);
+      if (reload) begin
         next_slot_valid <= found_valid;
-        next_slot       <= found_slot;
       end
     end
   end
 
-  assign free_count_next = free_count - 7'(take) + 7'(slot_release);
+  always_ff @(posedge clk) begin
+    if (reload) begin
+      next_slot <= found_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_count <= 7'(SLOTS);
+      used_count <= '0;
     end else begin
-      free_count <= free_count_next;
+      used_count <= used_count + 7'(take) - 7'(slot_release);
     end
   end
 
-  assign stat_slots = 7'(SLOTS) - free_count;
+  assign stat_slots = used_count;
 
   // ==========================================================================
   // Staging entries
@@ -261,10 +268,25 @@ module tsr_intake
 
   // Each accepted instruction is counted as non-empty until it is decoded,
   // so the instruction taken in this cycle and the one that ready admits in
-  // the next both find a slot, an entry and a queue place.
-  logic ready_next;
+  // the next both find a slot, an entry and a queue place. The slot limit
+  // is compared on the registered count, shifted by this cycle's take and
+  // release, to keep the adder off the path.
+  logic [6:0] slot_limit;
+  logic       slots_ok;
+  logic       ready_next;
 
-  assign ready_next = free_count_next > 7'(accept)
+  always_comb begin
+    slot_limit = 7'(SLOTS - 1) - 7'(accept);
+    if (take && !slot_release) begin
+      slots_ok = used_count < slot_limit;
+    end else if (slot_release && !take) begin
+      slots_ok = used_count <= slot_limit + 1'b1;
+    end else begin
+      slots_ok = used_count <= slot_limit;
+    end
+  end
+
+  assign ready_next = slots_ok
                    && entries_free_next > 2'(accept)
                    && 3'(queue_count_next + 3'(accept)) < 3'(QUEUE_DEPTH);
 
@@ -282,7 +304,7 @@ module tsr_intake
 
   take_has_slot: assert property (
     @(posedge clk) disable iff (!rst_n)
-    take |-> next_slot_valid && slot_free[next_slot]
+    take |-> next_slot_valid && !slot_available[next_slot]
   );
 
   take_has_entry: assert property (
@@ -290,9 +312,11 @@ module tsr_intake
     take |-> entries_free != '0
   );
 
+  // A slot is never freed twice
   release_of_used_slot: assert property (
     @(posedge clk) disable iff (!rst_n)
-    slot_release |-> !slot_free[slot_release_index]
+    slot_release |-> !slot_available[slot_release_index]
+                  && !(next_slot_valid && next_slot == slot_release_index)
   );
 
   queue_no_overflow: assert property (

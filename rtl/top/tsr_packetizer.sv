@@ -27,6 +27,7 @@ module tsr_packetizer
   // request credits
   input  logic [4:0]            cfg_req_credits,
   input  logic                  smp_req_credit,
+  output logic                  credit_returned,
 
   // tag allocator
   input  logic                  alloc_valid,
@@ -100,19 +101,19 @@ module tsr_packetizer
   logic                 last;
   logic                 job_done;
   logic [QUAD_BITS-1:0] quad;
+  logic                 quad_found;
   logic [QUAD_BITS:0]   left;
 
   assign left  = remaining[current];
   assign first = pos == 2'd0;
 
-  always_comb begin
-    quad = '0;
-    for (int q = QUADS-1; q >= 0; q--) begin
-      if (pending[current][q]) begin
-        quad = QUAD_BITS'(q);
-      end
-    end
-  end
+  tsr_first_set #(
+    .WIDTH(QUADS)
+  ) u_quad_search (
+    .bits (pending[current]),
+    .found(quad_found),
+    .index(quad)
+  );
 
   assign select_valid = ready[current] && credit_ok && (!first || alloc_valid);
   assign last         = pos == 2'd3 || left == (QUAD_BITS+1)'(1);
@@ -183,21 +184,24 @@ module tsr_packetizer
   // ==========================================================================
 
   // Beats are counted from their select, so the ones still on their way to
-  // the port are covered by the limit.
+  // the port are covered by the limit. A credit is counted one edge after
+  // it arrives.
   logic [4:0] outstanding;
   logic [4:0] outstanding_next;
   logic [4:0] credit_limit;
 
   assign credit_limit     = cfg_req_credits > 5'(REQ_CREDITS_MAX) ? 5'(REQ_CREDITS_MAX) : cfg_req_credits;
-  assign outstanding_next = outstanding + 5'(select_valid) - 5'(smp_req_credit);
+  assign outstanding_next = outstanding + 5'(select_valid) - 5'(credit_returned);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
-      credit_ok   <= 1'b0;
+      credit_returned <= 1'b0;
+      outstanding     <= '0;
+      credit_ok       <= 1'b0;
     end else begin
-      outstanding <= outstanding_next;
-      credit_ok   <= outstanding_next < credit_limit;
+      credit_returned <= smp_req_credit;
+      outstanding     <= outstanding_next;
+      credit_ok       <= outstanding_next < credit_limit;
     end
   end
 
@@ -205,6 +209,9 @@ module tsr_packetizer
   // Sideband delay line
   // ==========================================================================
 
+  // Lanes and descriptor are read from the job one edge after the select,
+  // off the select path. The job cannot be rewritten before its last
+  // select's second edge.
   typedef struct packed {
     logic [TAG_BITS-1:0]  tag;
     logic [1:0]           pos;
@@ -215,30 +222,43 @@ module tsr_packetizer
 
   localparam int SIDE_STAGES = 3;
 
-  logic  stage_valid [SIDE_STAGES];
-  side_t stage       [SIDE_STAGES];
+  logic                 select_stage_valid;
+  logic                 select_stage_entry;
+  logic [QUAD_BITS-1:0] select_stage_quad;
+  logic [TAG_BITS-1:0]  select_stage_tag;
+  logic [1:0]           select_stage_pos;
+  logic                 select_stage_last;
+  logic                 stage_valid [1:SIDE_STAGES-1];
+  side_t                stage       [1:SIDE_STAGES-1];
 
   always_ff @(posedge clk) begin
-    stage[0] <= '{
-      tag:   select_tag,
-      pos:   pos,
-      last:  last,
-      lanes: active_mask[current][4*quad +: 4],
-      desc:  desc[current]
+    select_stage_entry <= current;
+    select_stage_quad  <= quad;
+    select_stage_tag   <= select_tag;
+    select_stage_pos   <= pos;
+    select_stage_last  <= last;
+    stage[1] <= '{
+      tag:   select_stage_tag,
+      pos:   select_stage_pos,
+      last:  select_stage_last,
+      lanes: active_mask[select_stage_entry][4*select_stage_quad +: 4],
+      desc:  desc[select_stage_entry]
     };
-    for (int k = 1; k < SIDE_STAGES; k++) begin
+    for (int k = 2; k < SIDE_STAGES; k++) begin
       stage[k] <= stage[k-1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < SIDE_STAGES; k++) begin
+      select_stage_valid <= 1'b0;
+      for (int k = 1; k < SIDE_STAGES; k++) begin
         stage_valid[k] <= 1'b0;
       end
     end else begin
-      stage_valid[0] <= select_valid;
-      for (int k = 1; k < SIDE_STAGES; k++) begin
+      select_stage_valid <= select_valid;
+      stage_valid[1]     <= select_stage_valid;
+      for (int k = 2; k < SIDE_STAGES; k++) begin
         stage_valid[k] <= stage_valid[k-1];
       end
     end
@@ -257,12 +277,12 @@ module tsr_packetizer
 
   select_has_quad: assert property (
     @(posedge clk) disable iff (!rst_n)
-    select_valid |-> pending[current] != '0 && left != '0
+    select_valid |-> quad_found && left != '0
   );
 
   credit_for_beat: assert property (
     @(posedge clk) disable iff (!rst_n)
-    smp_req_credit |-> outstanding != '0
+    credit_returned |-> outstanding != '0
   );
 
   credits_within_limit: assert property (

@@ -29,7 +29,7 @@ module tsr_request_output
   output logic                      smp_req_last,
   output logic [3:0]                smp_req_lanes,
   output logic [DESC_BITS-1:0]      smp_req_desc,
-  input  logic                      smp_req_credit,
+  input  logic                      credit_returned,
 
   output logic [4:0]                stat_req_outstanding
 );
@@ -118,7 +118,7 @@ module tsr_request_output
     if (!rst_n) begin
       sent <= '0;
     end else begin
-      sent <= sent + 5'(smp_req_valid) - 5'(smp_req_credit);
+      sent <= sent + 5'(smp_req_valid) - 5'(credit_returned);
     end
   end
 

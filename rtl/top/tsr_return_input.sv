@@ -21,6 +21,7 @@ module tsr_return_input
   output logic                      beat_valid,
   output logic [QUAD_DATA_BITS-1:0] beat_data,
   output logic [TAG_BITS-1:0]       beat_tag,
+  output logic [TAGS-1:0]           beat_tag_select,
   output logic [1:0]                beat_pos
 );
 
@@ -37,10 +38,13 @@ module tsr_return_input
     .gated_clk  (data_clk)
   );
 
+  // The tag is also kept decoded, which takes the decode out of the tag
+  // table read in the lookup cycle.
   always_ff @(posedge data_clk) begin
-    beat_data <= smp_rsp_data;
-    beat_tag  <= smp_rsp_tag;
-    beat_pos  <= smp_rsp_pos;
+    beat_data       <= smp_rsp_data;
+    beat_tag        <= smp_rsp_tag;
+    beat_tag_select <= TAGS'(1) << smp_rsp_tag;
+    beat_pos        <= smp_rsp_pos;
   end
 
   // The lookup takes a beat in every cycle, so a beat never waits here and

@@ -14,10 +14,11 @@ module tsr_return_lookup
   input  logic                      beat_valid,
   input  logic [QUAD_DATA_BITS-1:0] beat_data,
   input  logic [TAG_BITS-1:0]       beat_tag,
+  input  logic [TAGS-1:0]           beat_tag_select,
   input  logic [1:0]                beat_pos,
 
   // tag table
-  output logic [TAG_BITS-1:0]       read_tag,
+  output logic [TAGS-1:0]           read_select,
   input  logic                      read_in_use,
   input  logic [SLOT_BITS-1:0]      read_slot,
   input  logic [1:0]                read_length,
@@ -59,7 +60,7 @@ module tsr_return_lookup
   logic [3:0] packet_positions;
   logic       complete;
 
-  assign read_tag = beat_tag;
+  assign read_select = beat_tag_select;
 
   assign bypass   = update_valid && update_tag == beat_tag;
   assign in_use   = read_in_use && !(bypass && update_complete);

@@ -29,7 +29,7 @@ module tsr_slot_table
   output logic [CHANNELS-1:0]   channel_read_mask,
 
   // write-back information of the slot being read
-  input  logic [SLOT_BITS-1:0]  info_read_slot,
+  input  logic [SLOTS-1:0]      info_read_select,
   output logic [WAVE_BITS-1:0]  info_wave,
   output logic [REG_BITS-1:0]   info_dest_reg,
   output logic [CHANNELS-1:0]   info_channel_mask,
@@ -75,10 +75,18 @@ module tsr_slot_table
 
   assign channel_read_mask = channel_mask[channel_read_slot];
 
-  assign info_wave         = wave[info_read_slot];
-  assign info_dest_reg     = dest_reg[info_read_slot];
-  assign info_channel_mask = channel_mask[info_read_slot];
-  assign info_active_mask  = active_mask[info_read_slot];
+  always_comb begin
+    info_wave         = '0;
+    info_dest_reg     = '0;
+    info_channel_mask = '0;
+    info_active_mask  = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      info_wave         = info_wave | ({WAVE_BITS{info_read_select[s]}} & wave[s]);
+      info_dest_reg     = info_dest_reg | ({REG_BITS{info_read_select[s]}} & dest_reg[s]);
+      info_channel_mask = info_channel_mask | ({CHANNELS{info_read_select[s]}} & channel_mask[s]);
+      info_active_mask  = info_active_mask | ({WAVE_LANES{info_read_select[s]}} & active_mask[s]);
+    end
+  end
 
   // ==========================================================================
   // Return counts

@@ -23,87 +23,65 @@ module tsr_tag_allocator
 
   localparam int BANKS     = 4;
   localparam int BANK_TAGS = TAGS / BANKS;
-  localparam int BANK_BITS = $clog2(BANK_TAGS);
 
   // ==========================================================================
   // Search
   // ==========================================================================
 
-  // The lowest allowed free tag is held in a register and found again every
-  // cycle, so a lowered limit or a freed lower tag takes effect. The search
-  // runs in four banks of 32, twice per bank: with the held tag still free,
-  // and with it taken, which the late take decision then picks.
-  logic                 tag_valid;
-  logic [TAG_BITS-1:0]  tag_held;
-  logic [TAGS-1:0]      allowed;
-  logic [TAGS-1:0]      allowed_taken;
-  logic [BANKS-1:0]     bank_found;
-  logic [BANKS-1:0]     bank_found_taken;
-  logic [BANK_BITS-1:0] bank_tag       [BANKS];
-  logic [BANK_BITS-1:0] bank_tag_taken [BANKS];
+  // The lowest allowed free tag is found again every cycle, so a freed
+  // lower tag or a lowered limit takes effect. A taken tag shows in
+  // tag_in_use one edge later, so the held tag is not offered in the cycle
+  // after a take and two packets never start in consecutive cycles.
+  logic                tag_valid;
+  logic [TAG_BITS-1:0] tag_held;
+  logic [TAGS-1:0]     allowed;
+  logic                found;
+  logic [TAG_BITS-1:0] found_tag;
 
-  always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      allowed[t] = !tag_in_use[t] && 8'(t) < cfg_tag_limit;
+  // The limit is decoded into whole banks of 32 tags and a threshold within
+  // the bank it ends in, and registered, which keeps the register-block
+  // copy's fanout off the search. A new limit applies one edge later.
+  logic [BANKS-1:0]     bank_below;
+  logic [BANKS-1:0]     bank_partial;
+  logic [BANK_TAGS-1:0] partial_below;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_below[b]   <= cfg_tag_limit[7] || cfg_tag_limit[6:5] > 2'(b);
+      bank_partial[b] <= !cfg_tag_limit[7] && cfg_tag_limit[6:5] == 2'(b);
     end
-    allowed_taken = allowed;
-    if (tag_valid) begin
-      allowed_taken[tag_held] = 1'b0;
+    for (int t = 0; t < BANK_TAGS; t++) begin
+      partial_below[t] <= 5'(t) < cfg_tag_limit[4:0];
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_found[b]       = 1'b0;
-      bank_found_taken[b] = 1'b0;
-      bank_tag[b]         = '0;
-      bank_tag_taken[b]   = '0;
-      for (int t = BANK_TAGS-1; t >= 0; t--) begin
-        if (allowed[BANK_TAGS*b + t]) begin
-          bank_found[b] = 1'b1;
-          bank_tag[b]   = BANK_BITS'(t);
-        end
-        if (allowed_taken[BANK_TAGS*b + t]) begin
-          bank_found_taken[b] = 1'b1;
-          bank_tag_taken[b]   = BANK_BITS'(t);
-        end
+      for (int t = 0; t < BANK_TAGS; t++) begin
+        allowed[BANK_TAGS*b + t] = !tag_in_use[BANK_TAGS*b + t]
+                                && (bank_below[b] || (bank_partial[b] && partial_below[t]));
       end
     end
   end
 
-  logic                found;
-  logic [TAG_BITS-1:0] found_tag;
-  logic                found_taken;
-  logic [TAG_BITS-1:0] found_tag_taken;
-
-  always_comb begin
-    found           = 1'b0;
-    found_tag       = '0;
-    found_taken     = 1'b0;
-    found_tag_taken = '0;
-    for (int b = BANKS-1; b >= 0; b--) begin
-      if (bank_found[b]) begin
-        found     = 1'b1;
-        found_tag = {2'(b), bank_tag[b]};
-      end
-      if (bank_found_taken[b]) begin
-        found_taken     = 1'b1;
-        found_tag_taken = {2'(b), bank_tag_taken[b]};
-      end
-    end
-  end
+  tsr_first_set #(
+    .WIDTH(TAGS)
+  ) u_tag_search (
+    .bits (allowed),
+    .found(found),
+    .index(found_tag)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= 1'b0;
-      tag_held  <= '0;
-    end else if (take) begin
-      tag_valid <= found_taken;
-      tag_held  <= found_tag_taken;
     end else begin
-      tag_valid <= found;
-      tag_held  <= found_tag;
+      tag_valid <= found && !take;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_held <= found_tag;
   end
 
   // ==========================================================================
@@ -136,7 +114,7 @@ module tsr_tag_allocator
 
   take_when_valid: assert property (
     @(posedge clk) disable iff (!rst_n)
-    take |-> alloc_valid && !tag_in_use[alloc_tag]
+    take |-> alloc_valid && !tag_in_use[alloc_tag] && 8'(alloc_tag) < cfg_tag_limit
   );
 
   count_in_range: assert property (

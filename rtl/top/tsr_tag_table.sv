@@ -26,7 +26,7 @@ module tsr_tag_table
   input  logic                 update_complete,
 
   // lookup
-  input  logic [TAG_BITS-1:0]  read_tag,
+  input  logic [TAGS-1:0]      read_select,
   output logic                 read_in_use,
   output logic [SLOT_BITS-1:0] read_slot,
   output logic [1:0]           read_length,
@@ -110,11 +110,23 @@ module tsr_tag_table
   // Lookup
   // ==========================================================================
 
-  assign read_in_use   = tag_in_use[read_tag];
-  assign read_slot     = slot[read_tag];
-  assign read_length   = length[read_tag];
-  assign read_quads    = quads[read_tag];
-  assign read_received = received[read_tag];
+  always_comb begin
+    read_in_use   = |(tag_in_use & read_select);
+    read_slot     = '0;
+    read_length   = '0;
+    read_received = '0;
+    for (int k = 0; k < 4; k++) begin
+      read_quads[k] = '0;
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      read_slot     = read_slot | ({SLOT_BITS{read_select[t]}} & slot[t]);
+      read_length   = read_length | ({2{read_select[t]}} & length[t]);
+      read_received = read_received | ({4{read_select[t]}} & received[t]);
+      for (int k = 0; k < 4; k++) begin
+        read_quads[k] = read_quads[k] | ({QUAD_BITS{read_select[t]}} & quads[t][k]);
+      end
+    end
+  end
 
   // ==========================================================================
   // Checks
