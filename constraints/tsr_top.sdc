@@ -1,0 +1,116 @@
+# ============================================================================
+# tsr_top.sdc
+# Top-level constraints for layout, test inputs free
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists core_period]} {
+  set core_period 740.7
+}
+if {![info exists fabric_period]} {
+  set fabric_period 2000
+}
+
+# ---------------------------------------------------------------- clocks
+create_clock -name core_clk -period $core_period   [get_ports core_clk]
+create_clock -name fab_clk  -period $fabric_period [get_ports fab_clk]
+
+set_clock_uncertainty -setup 22 [get_clocks {core_clk fab_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk fab_clk}]
+
+# ---------------------------------------------------------------- mode
+if {[info exists test_inputs]} {
+  # Sign-off modes hold scan_en and test_mode. The flow leaves them free, so
+  # that shift paths through the scan muxes get hold repair.
+  set_case_analysis $test_inputs [get_ports {scan_en test_mode}]
+}
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ---------------------------------------------------------------- drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set core   [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fab_clk]
+
+# ================================================================ core_clk
+
+# ---------------------------------------------------------------- register file
+set rf_outside 482
+
+set_input_delay  {*}$core -max $rf_outside [get_ports rf_rd_data*]
+set_input_delay  {*}$core -min 0           [get_ports rf_rd_data*]
+set_output_delay {*}$core -max $rf_outside [get_ports {rf_rd_en* rf_rd_addr* rf_wr_*}]
+set_output_delay {*}$core -min 0           [get_ports {rf_rd_en* rf_rd_addr* rf_wr_*}]
+
+# ---------------------------------------------------------------- sampler
+set sampler_outside 333
+set sampler_inputs  [get_ports {smp_req_credit smp_rsp_valid smp_rsp_data* smp_rsp_tag* smp_rsp_pos*}]
+set sampler_outputs [get_ports {smp_req_valid smp_req_data* smp_req_tag* smp_req_pos* smp_req_last smp_req_lanes* smp_req_desc* smp_rsp_credit}]
+
+set_input_delay  {*}$core -max $sampler_outside $sampler_inputs
+set_input_delay  {*}$core -min 0                $sampler_inputs
+set_output_delay {*}$core -max $sampler_outside $sampler_outputs
+set_output_delay {*}$core -min 0                $sampler_outputs
+
+# ---------------------------------------------------------------- sequencer
+set sequencer_outside 296
+
+set_input_delay  {*}$core -max $sequencer_outside [get_ports {seq_valid seq_instr*}]
+set_input_delay  {*}$core -min 0                  [get_ports {seq_valid seq_instr*}]
+set_output_delay {*}$core -max $sequencer_outside [get_ports {seq_ready seq_src_* seq_done_*}]
+set_output_delay {*}$core -min 0                  [get_ports {seq_ready seq_src_* seq_done_*}]
+
+# ---------------------------------------------------------------- test
+# Every chain, of the top or of a slice, starts and ends at its own port.
+set_input_delay  {*}$core -max 200 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 200 [get_ports scan_out*]
+set_output_delay {*}$core -min 0   [get_ports scan_out*]
+
+# ---------------------------------------------------------------- core reset
+# core_rst_n asserts at any time and reaches the synchronizer's clear pins,
+# and the flops directly only in test mode. It gets no input delay, and the
+# bound of one core period keeps its wire short.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# No hold check on an asynchronous assertion
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ================================================================ fab_clk
+
+# ---------------------------------------------------------------- AHB-Lite
+set bus_outside 800
+
+set_input_delay  {*}$fabric -max $bus_outside [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay  {*}$fabric -min 0            [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$fabric -max $bus_outside [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$fabric -min 0            [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+
+# ---------------------------------------------------------------- fabric reset
+# fab_rst_n is released on a fabric edge and only fabric flops take it, as a
+# synchronous reset, so it is timed like the bus it belongs to.
+set_input_delay  {*}$fabric -max $bus_outside [get_ports fab_rst_n]
+set_input_delay  {*}$fabric -min 0            [get_ports fab_rst_n]
+
+# ================================================================ crossings
+
+# The clocks are asynchronous. Every crossing enters a two-flop synchronizer
+# or a held word that is read only after the synchronized request, at least
+# two receiving clocks later, so one core period bounds the skew between
+# the bits of a word and keeps it ahead of its request.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk]  -to [get_clocks core_clk]
+
+# No hold check between unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks core_clk]
