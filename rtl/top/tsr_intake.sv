@@ -181,15 +181,15 @@ module tsr_intake
     end
   end
 
-  assign take_slot       = next_slot;
-  assign take_entry      = entry_pointer;
+  assign take_slot         = next_slot;
+  assign take_entry        = entry_pointer;
   assign take_wave         = intake_instr.wave;
   assign take_dest_reg     = intake_instr.dest_reg;
   assign take_channel_mask = intake_instr.channel_mask;
   assign take_active_mask  = intake_instr.active_mask;
   assign take_desc         = intake_instr.desc;
-  assign take_quads      = quads;
-  assign take_quad_count = quad_count;
+  assign take_quads        = quads;
+  assign take_quad_count   = quad_count;
 
   // ==========================================================================
   // Issue queue

@@ -65,7 +65,10 @@ module tsr_packetizer
   logic                  ready       [STAGING_ENTRIES];
 
   for (genvar e = 0; e < STAGING_ENTRIES; e++) begin : g_job
-    logic job_clk;
+    logic                  job_clk;
+    logic [SLOT_BITS-1:0]  slot_q;
+    logic [DESC_BITS-1:0]  desc_q;
+    logic [WAVE_LANES-1:0] active_mask_q;
 
     tsr_clock_gate u_gate (
       .clk        (clk),
@@ -73,10 +76,6 @@ module tsr_packetizer
       .test_enable(scan_en),
       .gated_clk  (job_clk)
     );
-
-    logic [SLOT_BITS-1:0]  slot_q;
-    logic [DESC_BITS-1:0]  desc_q;
-    logic [WAVE_LANES-1:0] active_mask_q;
 
     always_ff @(posedge job_clk) begin
       slot_q        <= job_slot;

@@ -46,7 +46,11 @@ module tsr_slot_table
   logic [WAVE_LANES-1:0] active_mask  [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic entry_clk;
+    logic                  entry_clk;
+    logic [WAVE_BITS-1:0]  wave_q;
+    logic [REG_BITS-1:0]   dest_reg_q;
+    logic [CHANNELS-1:0]   channel_mask_q;
+    logic [WAVE_LANES-1:0] active_mask_q;
 
     tsr_clock_gate u_gate (
       .clk        (clk),
@@ -54,11 +58,6 @@ module tsr_slot_table
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
-
-    logic [WAVE_BITS-1:0]  wave_q;
-    logic [REG_BITS-1:0]   dest_reg_q;
-    logic [CHANNELS-1:0]   channel_mask_q;
-    logic [WAVE_LANES-1:0] active_mask_q;
 
     always_ff @(posedge entry_clk) begin
       wave_q         <= write_wave;

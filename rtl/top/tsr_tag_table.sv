@@ -47,8 +47,11 @@ module tsr_tag_table
   logic [QUAD_BITS-1:0] quads    [TAGS][4];
 
   for (genvar t = 0; t < TAGS; t++) begin : g_tag
-    logic write_enable;
-    logic entry_clk;
+    logic                 write_enable;
+    logic                 entry_clk;
+    logic [SLOT_BITS-1:0] slot_q;
+    logic [1:0]           length_q;
+    logic [QUAD_BITS-1:0] quads_q [4];
 
     assign write_enable = select_valid && select_tag == TAG_BITS'(t);
 
@@ -58,10 +61,6 @@ module tsr_tag_table
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
-
-    logic [SLOT_BITS-1:0] slot_q;
-    logic [1:0]           length_q;
-    logic [QUAD_BITS-1:0] quads_q [4];
 
     always_ff @(posedge entry_clk) begin
       if (select_first) begin
