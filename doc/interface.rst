@@ -412,10 +412,10 @@ is then dropped as an unknown tag.
 
 The sampler holds 8 return credits after a core reset and sends a beat only
 while it holds one. The block returns exactly one ``smp_rsp_credit`` pulse
-per beat that it takes, dropped beats included. When its return queue is
-empty, the credit for a beat driven in cycle c is asserted in cycle c+2.
-Queued beats get their credits later, in arrival order. No credit is sent to
-announce a reset.
+per beat that it takes, dropped beats included. The credit for a beat
+driven in cycle c is asserted in cycle c+2. The return path takes one beat in
+every cycle and never stalls, so the block holds no beat waiting. No credit is
+sent to announce a reset.
 
 5.7 Throughput
 --------------
@@ -454,8 +454,8 @@ into its launch register to the edge that loads ``smp_req_data``, both
 included. Return latency counts the edges from the one that takes a beat
 from ``smp_rsp_data`` to the edge that writes it into the SRAM, both
 included. A write is held for one cycle when it meets a read of the same SRAM
-pair. Both latencies hold at every load, and the return queue stays empty
-while returns arrive at one per cycle.
+pair. Both latencies hold at every load, including one return in every
+cycle.
 
 ===========
 7 Registers
@@ -606,7 +606,8 @@ Back-to-back returns, one slot      Both are counted. The instruction completes 
 Packet returned in reverse order    Accepted. The tag is freed after the final return counted,
                                     whatever its position.
 Repeat, packet outstanding          Dropped and counted in ERR_REPEAT, credit returned. The first
-                                    copy's data is kept, also while the first copy is queued.
+                                    copy's data is kept, also when the repeat follows the first copy in the
+                                    next cycle.
 Position beyond the packet          Dropped and counted in ERR_POS, credit returned.
 Unknown tag                         Dropped and counted in ERR_TAG, credit returned. A beat that
                                     fails several checks counts only in the first.

@@ -46,7 +46,7 @@ Sequence tags                       128            fixed, one per packet
 Quads per packet                    1 to 4         empty quads skipped
 Texel SRAMs per slice               4              L/2, ``fakeram7_64x256``
 Coordinate staging entries          2              section 4.3
-Return queue depth, return credits  8              section 5.3
+Return credits                      8              section 5.3
 Request credit limit                16             section 5.3
 Core and fabric clock periods       740.7, 2000    1.35 GHz, 500 MHz (ps)
 ==================================  =============  ==========================================
@@ -99,7 +99,7 @@ Packetizer            Scans the active mask into packets of up to four non-empty
                       Sideband fields wait in a delay line matched to the bus.
 Request output        Captures the request bus at the north edge of the top region, joins the
                       sideband and drives ``smp_req_*``.
-Return input          Registers ``smp_rsp_*`` into the return queue, which is bypassed when empty.
+Return input          Registers ``smp_rsp_*`` and returns the beat's credit two cycles later.
 Return lookup         Reads the tag table, drops and counts bad beats, counts returns per slot
                       with a bypass for back-to-back returns, and frees a tag after its final
                       return.
@@ -202,9 +202,11 @@ R+4    SRAM write, slice 7 (5), or R+5 when held (6)
 
 A write is held only when a read of the same pair shares its beat, or when
 the write before it to the same pair was held. The top sends every write in
-the beat after its lookup and delays only reads, so the return queue stays
-empty while returns arrive at one per cycle, and the limit holds at every
-load.
+the beat after its lookup and delays only reads, so the return path never
+stalls and the limit holds at every load. A return queue in front of the
+lookup, as the first plan had with eight entries, could therefore never hold
+a beat, and it is left out. The sampler's eight return credits cover the
+loop of about four cycles from a beat to its credit.
 
 The return credit for a beat is sent two cycles after the beat, and the
 sampler can use it in the following cycle, so the return credit loop is
@@ -346,7 +348,7 @@ Standard-cell area available           9,152 um2   outline less SRAMs and channe
 Cell area at 58%                       5,308 um2   about 0.18 um2 for each of 30,000 cells
 SRAM row width                         173 um      4 x 33.25 + 2 x 20, leaving 23 um west of it
 Top region                             11,832 um2  204 x 58
-Top logic                              6,200 um2   about 11,000 flip-flops and the return queue
+Top logic                              6,200 um2   about 13,500 flip-flops (first synthesis)
 Top utilization                        52%         6,200 / 11,832
 =====================================  ==========  ============================================
 
@@ -471,7 +473,7 @@ Testbench (simulator)             Self-checking top-level testbench against a re
                                   the directed cases of the TSR Design Review, random traffic, each
                                   reset alone in mid-traffic, and the sustained workload that
                                   reports the throughput figure and gives the activity for power.
-                                  It checks both latencies cycle-exact and the return queue depth.
+                                  It checks both latencies cycle-exact.
 Protocol models                   A message model of the tag, credit and slot protocol and a
                                   cycle model of the return-bus pipeline, run by ``make model``.
 CI                                Lock, design and testbench checks of the sign-off command with
