@@ -1,0 +1,85 @@
+// ============================================================================
+// tsr_ahb_master.svh
+// AHB-Lite master for register accesses
+// ============================================================================
+
+class tsr_ahb_master;
+
+  localparam logic [1:0] IDLE   = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] WORD   = 3'b010;
+
+  function new();
+    bus_idle();
+    ahb_hsize = WORD;
+    ahb_hwdata = '0;
+  endfunction
+
+  // ------------------------------------------------------------ phases
+  // Every task leaves a skew after a rising edge of the fabric clock.
+  function void address_phase(bit select, bit write, logic [11:0] address, logic [2:0] size, logic [1:0] trans);
+    ahb_hsel = select;
+    ahb_haddr = address;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endfunction
+
+  function void bus_idle();
+    ahb_hsel = 0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 0;
+    ahb_haddr = '0;
+  endfunction
+
+  task next_edge();
+    @(fabric_rise);
+    #(skew_ns);
+  endtask
+
+  // ------------------------------------------------------------ transfers
+  // The _now forms start at once, for a caller already a skew after an edge.
+  task write_now(logic [11:0] address, logic [31:0] data, logic [2:0] size = WORD, bit select = 1,
+                 logic [1:0] trans = NONSEQ);
+    address_phase(select, 1, address, size, trans);
+    next_edge();
+    bus_idle();
+    ahb_hwdata = data;
+    next_edge();
+  endtask
+
+  task read_now(logic [11:0] address, output logic [31:0] data);
+    address_phase(1, 0, address, WORD, NONSEQ);
+    next_edge();
+    bus_idle();
+    @(fabric_fall);
+    data = ahb_read_data;
+    next_edge();
+  endtask
+
+  task write(logic [11:0] address, logic [31:0] data, logic [2:0] size = WORD, bit select = 1,
+             logic [1:0] trans = NONSEQ);
+    next_edge();
+    write_now(address, data, size, select, trans);
+  endtask
+
+  task read(logic [11:0] address, output logic [31:0] data);
+    next_edge();
+    read_now(address, data);
+  endtask
+
+  // the write's data phase overlaps the read's address phase
+  task write_read(logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    next_edge();
+    address_phase(1, 1, address, WORD, NONSEQ);
+    next_edge();
+    address_phase(1, 0, address, WORD, NONSEQ);
+    ahb_hwdata = data;
+    next_edge();
+    bus_idle();
+    @(fabric_fall);
+    read_data = ahb_read_data;
+    next_edge();
+  endtask
+
+endclass

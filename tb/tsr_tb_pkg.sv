@@ -1,0 +1,218 @@
+// ============================================================================
+// tsr_tb_pkg.sv
+// Shared state of the testbench components
+// ============================================================================
+
+package tsr_tb_pkg;
+
+  import tsr_pkg::*;
+  import tsr_reference_pkg::*;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  int            cycle;
+  int            fabric_cycle;
+  real           skew_ns = 0.1;
+  tsr_reference  model;
+  int            bench_errors;
+
+  event          core_rise;
+  event          fabric_rise;
+  event          fabric_fall;
+
+  // ==========================================================================
+  // Pins driven by the test program
+  // ==========================================================================
+
+  logic          core_rst_drive;
+  logic          fab_rst_drive;
+  logic          env_rst_drive;
+  logic          ahb_hsel;
+  logic [11:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [31:0]   ahb_hwdata;
+  logic [31:0]   ahb_read_data;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.error_count;
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // A bench-owned generator keeps every run repeatable from its seed alone.
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void random_seed(int seed);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == 0) random_state = 1;
+  endfunction
+
+  function automatic longint unsigned random64();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return random_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [QUAD_DATA_BITS-1:0] random_quad();
+    logic [QUAD_DATA_BITS-1:0] value;
+    for (int k = 0; k < QUAD_DATA_BITS / 64; k++) begin
+      value[64*k +: 64] = random64();
+    end
+    return value;
+  endfunction
+
+  function automatic logic [RF_DATA_BITS-1:0] random_rf_word();
+    logic [RF_DATA_BITS-1:0] value;
+    for (int k = 0; k < RF_DATA_BITS / 32; k++) begin
+      value[32*k +: 32] = 32'(random64());
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Register-file contents
+  // ==========================================================================
+
+  logic [RF_DATA_BITS-1:0] rf_memory [int];
+
+  function automatic int rf_key(int slice, logic [RF_ADDR_BITS-1:0] address);
+    return slice * (1 << RF_ADDR_BITS) + int'(address);
+  endfunction
+
+  // Registers never written read a pattern of slice, lane and address.
+  function automatic logic [RF_DATA_BITS-1:0] rf_read(int slice, logic [RF_ADDR_BITS-1:0] address);
+    logic [RF_DATA_BITS-1:0] value;
+    int key = rf_key(slice, address);
+    if (rf_memory.exists(key)) return rf_memory[key];
+    for (int l = 0; l < LANES_PER_SLICE; l++) begin
+      value[32*l +: 32] = {8'hC0 | 8'(slice), 8'(l), 2'b00, address};
+    end
+    return value;
+  endfunction
+
+  function automatic void rf_write(int slice, logic [RF_ADDR_BITS-1:0] address,
+                                   logic [LANES_PER_SLICE-1:0] mask, logic [RF_DATA_BITS-1:0] data);
+    logic [RF_DATA_BITS-1:0] value = rf_read(slice, address);
+    for (int l = 0; l < LANES_PER_SLICE; l++) begin
+      if (mask[l]) value[32*l +: 32] = data[32*l +: 32];
+    end
+    rf_memory[rf_key(slice, address)] = value;
+  endfunction
+
+  // Coordinates of every quad as the sampler must see them
+  function automatic void rf_coordinates(instr_t instr, output quad_data_t coords [QUADS]);
+    for (int q = 0; q < QUADS; q++) begin
+      for (int j = 0; j < 4; j++) begin
+        int lane = 4 * q + j;
+        int slice = lane / LANES_PER_SLICE;
+        int local_lane = lane % LANES_PER_SLICE;
+        for (int c = 0; c < 4; c++) begin
+          logic [RF_DATA_BITS-1:0] word = rf_read(slice, {instr.wave, 8'(instr.coord_reg + 8'(c))});
+          coords[q][128*j + 32*c +: 32] = word[32*local_lane +: 32];
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sequencer controls
+  // ==========================================================================
+
+  instr_t  instruction_queue [$];
+  int      sequencer_gap_max;
+  bit      sequencer_busy;
+
+  // ==========================================================================
+  // Sampler controls and observations
+  // ==========================================================================
+
+  typedef enum int {
+    ORDER_IN_ORDER,
+    ORDER_RANDOM,
+    ORDER_REVERSE,
+    ORDER_EVEN_FIRST,
+    ORDER_HOLD_LAST
+  } return_order_t;
+
+  return_order_t  sampler_order = ORDER_IN_ORDER;
+  int             sampler_latency_min = 4;
+  int             sampler_latency_max = 4;
+  int             sampler_credit_delay_max;
+  int             sampler_hold_last_count = 8;
+  bit             sampler_hold_credits;
+  bit             sampler_hold_returns;
+  int             inject_unknown;
+  int             inject_repeat;
+  int             inject_bad_pos;
+  int             injected_unknown;
+  int             injected_repeat;
+  int             injected_bad_pos;
+
+  bit             sampler_in_reset;
+  int             sampler_credits;
+  int             sampler_pending;
+  int             sampler_credit_stalls;
+  int             return_credit_delay_min;
+  int             return_credit_delay_max;
+
+  function automatic void sampler_statistics_clear();
+    sampler_credit_stalls = 0;
+    return_credit_delay_min = 1 << 30;
+    return_credit_delay_max = -1;
+  endfunction
+
+  // ==========================================================================
+  // Instruction words
+  // ==========================================================================
+
+  function automatic instr_t make_instr(int wave, logic [WAVE_LANES-1:0] mask, int dest,
+                                        logic [CHANNELS-1:0] channels, int coord, int desc);
+    instr_t instr;
+    instr.wave = WAVE_BITS'(wave);
+    instr.active_mask = mask;
+    instr.dest_reg = REG_BITS'(dest);
+    instr.channel_mask = channels;
+    instr.coord_reg = REG_BITS'(coord);
+    instr.desc = DESC_BITS'(desc);
+    return instr;
+  endfunction
+
+  function automatic logic [WAVE_LANES-1:0] quad_mask(int quad);
+    logic [WAVE_LANES-1:0] mask = '0;
+    mask[4*quad +: 4] = 4'hF;
+    return mask;
+  endfunction
+
+  // ==========================================================================
+  // Register master and test program
+  // ==========================================================================
+
+  `include "tsr_ahb_master.svh"
+  `include "tsr_test.svh"
+
+endpackage

@@ -1,0 +1,647 @@
+// ============================================================================
+// tsr_test.svh
+// Test programs, resets and register accesses
+// ============================================================================
+
+class tsr_test;
+
+  localparam logic [11:0] REQ_CREDITS = 12'h000;
+  localparam logic [11:0] TAG_LIMIT   = 12'h004;
+  localparam logic [11:0] STATUS      = 12'h008;
+  localparam logic [11:0] ERR_TAG     = 12'h00C;
+  localparam logic [11:0] ERR_POS     = 12'h010;
+  localparam logic [11:0] ERR_REPEAT  = 12'h014;
+  localparam logic [CHANNELS-1:0] ALL_CHANNELS = '1;
+  localparam logic [WAVE_LANES-1:0] FULL = '1;
+
+  string test_name = "workload";
+  int    seed = 1;
+
+  tsr_ahb_master ahb = new();
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task wait_cycles(int count);
+    repeat (count) @(core_rise);
+    #(skew_ns);
+  endtask
+
+  function bit idle();
+    return instruction_queue.size() == 0 && !sequencer_busy && model.pending() == 0 && sampler_pending == 0;
+  endfunction
+
+  task drain(int timeout = 20000);
+    int quiet = 0;
+    int start = cycle;
+    while (quiet < 12) begin
+      @(core_rise);
+      quiet = idle() ? quiet + 1 : 0;
+      if (cycle - start > timeout) begin
+        bench_fail($sformatf("no drain after %0d cycles: %0d queued, %0d pending, %0d beats at the sampler",
+                             timeout, instruction_queue.size(), model.pending(), sampler_pending));
+        finish();
+      end
+    end
+    #(skew_ns);
+  endtask
+
+  task issue(instr_t instr);
+    instruction_queue.push_back(instr);
+  endtask
+
+  function logic [WAVE_LANES-1:0] random_mask();
+    logic [WAVE_LANES-1:0] mask = '0;
+    int kind = random_below(100);
+    if (kind < 25) begin
+      mask = '1;
+    end else if (kind < 50) begin
+      for (int l = 0; l < WAVE_LANES; l++) mask[l] = random_percent(50);
+    end else if (kind < 65) begin
+      for (int q = 0; q < QUADS; q++) if (random_percent(50)) mask[4*q +: 4] = 4'hF;
+    end else if (kind < 75) begin
+      mask[random_below(WAVE_LANES)] = 1;
+    end else if (kind < 85) begin
+      mask = quad_mask(random_below(QUADS));
+    end else if (kind < 95) begin
+      for (int l = 0; l < WAVE_LANES; l++) mask[l] = random_percent(8);
+    end else begin
+      mask = '0;
+    end
+    return mask;
+  endfunction
+
+  function instr_t random_instr(int waves);
+    logic [CHANNELS-1:0] channels = CHANNELS'(random_range(1, 15));
+    if (random_percent(3)) channels = '0;
+    return make_instr(random_below(waves), random_mask(), random_below(256), channels, random_below(256),
+                      random_below(64));
+  endfunction
+
+  function instr_t full_wave(int index);
+    return make_instr(index % 64, FULL, 128, ALL_CHANNELS, 0, index % 64);
+  endfunction
+
+  // ------------------------------------------------------------ registers
+  task register_write(logic [11:0] address, logic [31:0] data);
+    model.register_write(cycle, address, data);
+    ahb.write(address, data);
+  endtask
+
+  task register_check(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ahb.read(address, value);
+    if (value !== expected) begin
+      bench_fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  // every register against the model once the snapshot has settled
+  task register_check_all(string what);
+    repeat (34) @(fabric_rise);
+    for (int a = 0; a <= 'h14; a += 4) begin
+      register_check(12'(a), model.idle_register(12'(a)), what);
+    end
+  endtask
+
+  // ------------------------------------------------------------ limit probes
+  // With credits held, the block must stop at its limit and not below it.
+  task probe_request_limit(int expected, string what);
+    int last = -1;
+    int stable = 0;
+    int start = cycle;
+    sampler_hold_credits = 1;
+    while (stable < 40 && cycle - start < 3000) begin
+      @(core_rise);
+      stable = (model.requests_outstanding == last) ? stable + 1 : 0;
+      last = model.requests_outstanding;
+    end
+    if (model.requests_outstanding != expected) begin
+      bench_fail($sformatf("%s: %0d request beats outstanding with credits held, expected %0d",
+                           what, model.requests_outstanding, expected));
+    end
+    $display("probe %s: %0d request beats outstanding", what, model.requests_outstanding);
+    sampler_hold_credits = 0;
+    #(skew_ns);
+  endtask
+
+  task probe_tag_limit(int expected, string what);
+    int last = -1;
+    int stable = 0;
+    int start = cycle;
+    sampler_hold_returns = 1;
+    while (stable < 40 && cycle - start < 4000) begin
+      @(core_rise);
+      stable = (model.tags_in_use == last) ? stable + 1 : 0;
+      last = model.tags_in_use;
+    end
+    if (model.tags_in_use != expected) begin
+      bench_fail($sformatf("%s: %0d tags in use with returns held, expected %0d", what, model.tags_in_use, expected));
+    end
+    $display("probe %s: %0d tags in use", what, model.tags_in_use);
+    sampler_hold_returns = 0;
+    #(skew_ns);
+  endtask
+
+  // ------------------------------------------------------------ resets
+  // The sampler, sequencer and banks share the core reset. Their release
+  // is offset from the block's, which leaves reset two edges after the pin.
+  task core_reset(int hold, int partner_delay);
+    @(core_rise);
+    #(skew_ns);
+    core_rst_drive = 0;
+    env_rst_drive = 0;
+    repeat (hold) @(core_rise);
+    #(skew_ns);
+    core_rst_drive = 1;
+    repeat (partner_delay) @(core_rise);
+    #(skew_ns);
+    env_rst_drive = 1;
+  endtask
+
+  // asserts at any phase, releases a skew after a fabric edge
+  task fabric_reset(real offset_ns, int hold);
+    #(offset_ns);
+    fab_rst_drive = 0;
+    repeat (hold) @(fabric_rise);
+    #(skew_ns);
+    fab_rst_drive = 1;
+  endtask
+
+  // ------------------------------------------------------------ end of run
+  task finish();
+    model.final_check();
+    $display("instructions accepted %0d, retired %0d, errors %0d", model.accepted, model.retired, total_errors());
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task check_link_idle(string what);
+    if (sampler_credits != RET_FIFO_DEPTH) begin
+      bench_fail($sformatf("%s: sampler holds %0d return credits, expected %0d", what, sampler_credits,
+                           RET_FIFO_DEPTH));
+    end
+    if (model.requests_outstanding != 0) begin
+      bench_fail($sformatf("%s: %0d request credits not returned", what, model.requests_outstanding));
+    end
+  endtask
+
+  // With returns at one per cycle the return FIFO must stay empty, so every
+  // credit comes back after the same delay and the sampler never waits.
+  task check_return_rate(string what);
+    if (sampler_credit_stalls != 0) begin
+      bench_fail($sformatf("%s: sampler waited %0d cycles for return credits", what, sampler_credit_stalls));
+    end
+    if (return_credit_delay_max != 2 || return_credit_delay_min != 2) begin
+      bench_fail($sformatf("%s: return credit delay from %0d to %0d cycles, expected 2 with the return queue empty",
+                           what, return_credit_delay_min, return_credit_delay_max));
+    end
+    $display("%s: return credit delay %0d cycles, credit stalls %0d", what, return_credit_delay_max,
+             sampler_credit_stalls);
+  endtask
+
+  function real cycles_per_wave(int starts [$], int first, int last);
+    return real'(starts[last] - starts[first]) / real'(last - first);
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ------------------------------------------------------------ workload
+  task test_workload();
+    real wave_cycles;
+    real return_cycles;
+    int  first;
+    int  base [SLICES];
+
+    // lone quad of the farthest slice, for the latencies seen at the ports
+    sampler_latency_min = 4;
+    sampler_latency_max = 4;
+    issue(make_instr(1, quad_mask(QUADS - 1), 128, ALL_CHANNELS, 0, 1));
+    drain();
+    if (model.request_latencies.size() != 1 || model.return_latencies.size() != 1) begin
+      bench_fail("lone instruction gave no latency figures");
+    end else begin
+      $display("port latency: last coordinate word to request %0d cycles, last return to first write %0d cycles",
+               model.request_latencies[0], model.return_latencies[0]);
+      if (model.request_latencies[0] > 7) begin
+        bench_fail($sformatf("request of the farthest slice %0d cycles after its coordinates, limit 7",
+                             model.request_latencies[0]));
+      end
+      if (model.return_latencies[0] > 10) begin
+        bench_fail($sformatf("first write %0d cycles after the last return, limit 10", model.return_latencies[0]));
+      end
+    end
+
+    // sustained fully active waves
+    sampler_statistics_clear();
+    first = model.request_starts.size();
+    for (int i = 0; i < 48; i++) issue(full_wave(i));
+    drain();
+    wave_cycles = cycles_per_wave(model.request_starts, first + 8, first + 40);
+    return_cycles = cycles_per_wave(model.return_starts, first + 8, first + 40);
+    $display("FIGURE wave_cycles %0.2f", wave_cycles);
+    $display("return link: %0.2f cycles per wave", return_cycles);
+    if (wave_cycles > real'(QUADS) + 0.1) begin
+      bench_fail($sformatf("request link takes %0.2f cycles per wave, limit %0d", wave_cycles, QUADS));
+    end
+    if (return_cycles > real'(QUADS) + 0.1) begin
+      bench_fail($sformatf("return link takes %0.2f cycles per wave, limit %0d", return_cycles, QUADS));
+    end
+    check_return_rate("workload");
+    foreach (model.return_latencies[k]) begin
+      if (model.return_latencies[k] > 10) begin
+        bench_fail($sformatf("first write %0d cycles after the last return, limit 10", model.return_latencies[k]));
+      end
+    end
+
+    // completions back to back: write-back at one channel per cycle
+    for (int s = 0; s < SLICES; s++) base[s] = model.write_back_starts[s].size();
+    sampler_order = ORDER_HOLD_LAST;
+    sampler_hold_last_count = 8;
+    for (int i = 0; i < 8; i++) issue(full_wave(48 + i));
+    drain();
+    sampler_order = ORDER_IN_ORDER;
+    check_write_back_gaps(base, 8, CHANNELS, "workload");
+    check_link_idle("workload");
+  endtask
+
+  task check_write_back_gaps(int base [SLICES], int count, int gap, string what);
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.write_back_starts[s].size() < base[s] + count) begin
+        bench_fail($sformatf("%s: slice %0d wrote back %0d instructions, expected %0d", what, s,
+                             model.write_back_starts[s].size() - base[s], count));
+        continue;
+      end
+      for (int k = base[s] + 1; k < base[s] + count; k++) begin
+        int distance = model.write_back_starts[s][k] - model.write_back_starts[s][k-1];
+        if (distance != gap) begin
+          bench_fail($sformatf("%s: slice %0d channel 0 writes of consecutive completions %0d cycles apart, expected %0d",
+                               what, s, distance, gap));
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ random
+  task test_random();
+    sampler_order = ORDER_RANDOM;
+    sampler_latency_min = 1;
+    sampler_latency_max = 30;
+    sampler_credit_delay_max = 6;
+    sequencer_gap_max = 3;
+    for (int i = 0; i < 220; i++) begin
+      issue(random_instr(i < 110 ? 8 : 64));
+    end
+    wait_cycles(600);
+    register_write(REQ_CREDITS, random_range(2, 20));
+    register_write(TAG_LIMIT, random_range(2, 40));
+    wait_cycles(900);
+    register_write(REQ_CREDITS, REQ_CREDITS_MAX);
+    register_write(TAG_LIMIT, TAGS);
+    drain();
+    register_check_all("random");
+    check_link_idle("random");
+  endtask
+
+  // ------------------------------------------------------------ return orders
+  task test_order(return_order_t order, string what);
+    real wave_cycles;
+    int  first;
+    sampler_order = order;
+    sampler_latency_min = 2;
+    sampler_latency_max = 2;
+    sampler_statistics_clear();
+    first = model.request_starts.size();
+    for (int i = 0; i < 36; i++) issue(full_wave(i));
+    drain();
+    wave_cycles = cycles_per_wave(model.request_starts, first + 4, first + 32);
+    $display("%s: %0.2f request cycles per wave", what, wave_cycles);
+    if (wave_cycles > real'(QUADS) + 0.1) begin
+      bench_fail($sformatf("%s: request link takes %0.2f cycles per wave, limit %0d", what, wave_cycles, QUADS));
+    end
+    check_return_rate(what);
+
+    // partial waves and other channel masks in the same order
+    for (int i = 0; i < 40; i++) begin
+      issue(make_instr(i % 64, random_mask(), 64 + 4 * (i % 8), CHANNELS'(random_range(1, 15)), 200,
+                       random_below(64)));
+    end
+    drain();
+    check_link_idle(what);
+  endtask
+
+  // ------------------------------------------------------------ directed
+  task test_directed();
+    logic [WAVE_LANES-1:0] mask;
+    int base [SLICES];
+
+    // two instructions writing the same registers of one wave
+    issue(make_instr(5, FULL, 40, ALL_CHANNELS, 8, 3));
+    issue(make_instr(5, quad_mask(0) | quad_mask(QUADS - 1), 40, 4'b0011, 12, 4));
+    drain();
+
+    // two instructions in consecutive cycles from idle
+    issue(make_instr(2, FULL, 100, ALL_CHANNELS, 20, 11));
+    issue(make_instr(9, FULL, 100, ALL_CHANNELS, 60, 22));
+    drain();
+
+    // three empty instructions, then a full one
+    issue(make_instr(3, '0, 50, ALL_CHANNELS, 0, 1));
+    issue(make_instr(4, FULL, 51, '0, 4, 2));
+    issue(make_instr(5, '0, 52, '0, 8, 3));
+    issue(make_instr(6, FULL, 53, ALL_CHANNELS, 12, 4));
+    drain();
+
+    // empty instruction right behind a full one of the same wave
+    issue(make_instr(7, FULL, 60, ALL_CHANNELS, 16, 5));
+    issue(make_instr(7, '0, 70, ALL_CHANNELS, 20, 6));
+    drain();
+
+    // back-to-back completions, four channels and then mixed counts
+    for (int s = 0; s < SLICES; s++) base[s] = model.write_back_starts[s].size();
+    sampler_order = ORDER_HOLD_LAST;
+    sampler_hold_last_count = 2;
+    issue(make_instr(10, FULL, 16, ALL_CHANNELS, 0, 7));
+    issue(make_instr(11, FULL, 16, ALL_CHANNELS, 0, 8));
+    drain();
+    check_write_back_gaps(base, 2, CHANNELS, "back-to-back completions");
+    sampler_hold_last_count = 6;
+    issue(make_instr(12, FULL, 16, 4'b1111, 0, 9));
+    issue(make_instr(13, FULL, 16, 4'b0001, 0, 10));
+    issue(make_instr(14, FULL, 16, 4'b0110, 0, 11));
+    issue(make_instr(15, FULL, 16, 4'b1000, 0, 12));
+    issue(make_instr(16, FULL, 16, 4'b1011, 0, 13));
+    issue(make_instr(17, FULL, 16, 4'b1111, 0, 14));
+    drain();
+
+    // returns to one pair of one slice in every cycle
+    sampler_hold_last_count = 12;
+    for (int i = 0; i < 12; i++) issue(make_instr(20 + i, quad_mask(6), 32, ALL_CHANNELS, 4, i));
+    drain();
+    sampler_order = ORDER_IN_ORDER;
+    sampler_latency_min = 1;
+    sampler_latency_max = 1;
+    for (int i = 0; i < 12; i++) issue(make_instr(20 + i, quad_mask(6), 36, 4'b0101, 8, i));
+    drain();
+
+    // reverse and back-to-back returns of one slot
+    sampler_order = ORDER_REVERSE;
+    sampler_latency_min = 3;
+    sampler_latency_max = 3;
+    issue(make_instr(33, FULL, 80, ALL_CHANNELS, 8, 15));
+    issue(make_instr(34, quad_mask(1) | quad_mask(2) | quad_mask(QUADS - 2), 80, 4'b0111, 8, 16));
+    mask = '0;
+    for (int q = 0; q < 5; q++) mask |= quad_mask(q * (QUADS / 5));
+    issue(make_instr(35, mask, 80, 4'b1001, 8, 17));
+    drain();
+    sampler_order = ORDER_IN_ORDER;
+
+    // register numbers wrap
+    issue(make_instr(40, FULL, 254, ALL_CHANNELS, 252, 18));
+    issue(make_instr(41, FULL, 255, 4'b1010, 253, 19));
+    drain();
+
+    // single lanes and alternate lanes
+    mask = '0;
+    for (int s = 0; s < SLICES; s++) mask[s * LANES_PER_SLICE + (s % LANES_PER_SLICE)] = 1;
+    issue(make_instr(42, mask, 90, ALL_CHANNELS, 100, 20));
+    for (int l = 0; l < WAVE_LANES; l += 2) mask[l] = 1;
+    issue(make_instr(43, mask, 90, 4'b1100, 100, 21));
+    issue(make_instr(44, {WAVE_LANES/4{4'b1000}}, 90, 4'b0010, 100, 22));
+    drain();
+    check_link_idle("directed");
+  endtask
+
+  // ------------------------------------------------------------ errors
+  task test_errors();
+    logic [WAVE_LANES-1:0] mask;
+    sampler_order = ORDER_IN_ORDER;
+    sampler_latency_min = 2;
+    sampler_latency_max = 6;
+
+    // nine unknown tags while no packet is out, one more than the credits
+    wait_cycles(20);
+    inject_unknown = 9;
+    wait_cycles(60);
+
+    // repeats and bad positions behind good beats, in traffic
+    inject_repeat = 4;
+    inject_bad_pos = 4;
+    for (int i = 0; i < 40; i++) begin
+      mask = '0;
+      for (int q = 0; q < 6; q++) mask |= quad_mask((i + 3 * q) % QUADS);
+      issue(make_instr(i % 64, i % 3 == 0 ? FULL : mask, 128, ALL_CHANNELS, 0, i % 64));
+    end
+    drain();
+    if (inject_repeat != 0 || inject_bad_pos != 0 || inject_unknown != 0) begin
+      bench_fail("not every planned error beat was sent");
+    end
+
+    // the link still runs
+    for (int i = 0; i < 8; i++) issue(full_wave(i));
+    drain();
+    check_link_idle("errors");
+    $display("errors sent: unknown tag %0d, bad position %0d, repeat %0d", injected_unknown, injected_bad_pos,
+             injected_repeat);
+    if (model.errors_tag != 9 || model.errors_pos != injected_bad_pos || model.errors_repeat != injected_repeat) begin
+      bench_fail($sformatf("model counted %0d, %0d, %0d error beats, sent %0d, %0d, %0d", model.errors_tag,
+                           model.errors_pos, model.errors_repeat, 9, injected_bad_pos, injected_repeat));
+    end
+    register_check_all("errors");
+  endtask
+
+  // ------------------------------------------------------------ core reset
+  task test_core_reset();
+    sampler_order = ORDER_RANDOM;
+    sampler_latency_min = 1;
+    sampler_latency_max = 12;
+    sampler_credit_delay_max = 3;
+    register_write(REQ_CREDITS, 5);
+    register_write(TAG_LIMIT, 3);
+    inject_unknown = 2;
+    wait_cycles(40);
+    register_check(ERR_TAG, 2, "before core reset");
+
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 60; i++) issue(make_instr(i % 64, random_mask(), 128, ALL_CHANNELS, 0, i));
+      wait_cycles(150 + 37 * round);
+      core_reset(8, round == 0 ? 1 : 3);
+      wait_cycles(2);
+      check_link_idle("after core reset");
+      for (int i = 0; i < 24; i++) issue(full_wave(i));
+      wait_cycles(200);
+      register_check(REQ_CREDITS, 5, "after core reset");
+      register_check(TAG_LIMIT, 3, "after core reset");
+      register_check(ERR_TAG, 0, "after core reset");
+      probe_request_limit(5, "request limit after core reset");
+      probe_tag_limit(3, "tag limit after core reset");
+      drain();
+      check_link_idle("after core reset");
+    end
+    register_check_all("core reset");
+  endtask
+
+  // ------------------------------------------------------------ fabric reset
+  task test_fabric_reset();
+    logic [31:0] value;
+
+    // write, and separately read, in the first cycle after the release
+    ahb.write(REQ_CREDITS, 9);
+    model.register_write(cycle, REQ_CREDITS, 9);
+    fabric_reset(0.3, 2);
+    model.register_write(cycle, REQ_CREDITS, 7);
+    ahb.write_now(REQ_CREDITS, 7);
+    register_check(REQ_CREDITS, 7, "write in the first cycle after fabric reset");
+    fabric_reset(0.7, 2);
+    ahb.read_now(REQ_CREDITS, value);
+    if (value !== 32'(REQ_CREDITS_MAX)) begin
+      bench_fail($sformatf("read in the first cycle after fabric reset gives 0x%08h", value));
+    end
+
+    // reset swept across two fabric cycles after a write
+    sampler_order = ORDER_IN_ORDER;
+    sampler_latency_min = 2;
+    sampler_latency_max = 2;
+    for (int k = 0; k < 16; k++) begin
+      real offset = real'(k) * 0.25 + 0.05;
+      for (int i = 0; i < 4; i++) issue(full_wave(i + 4 * k));
+      register_write(REQ_CREDITS, 3);
+      fabric_reset(offset, 2);
+      register_check(REQ_CREDITS, REQ_CREDITS_MAX, $sformatf("fabric reset %0.2f ns after a write", offset));
+      wait_cycles(40);
+      probe_request_limit(REQ_CREDITS_MAX, $sformatf("request limit, reset %0.2f ns after a write", offset));
+      drain();
+    end
+
+    // fabric reset alone in traffic with both limits changed
+    register_write(REQ_CREDITS, 6);
+    register_write(TAG_LIMIT, 2);
+    for (int i = 0; i < 40; i++) issue(make_instr(i % 64, random_mask(), 128, ALL_CHANNELS, 0, i));
+    wait_cycles(120);
+    probe_request_limit(6, "request limit before fabric reset");
+    wait_cycles(30);
+    fabric_reset(0.9, 3);
+    register_check_all("fabric reset in traffic");
+    for (int i = 0; i < 40; i++) issue(full_wave(i));
+    wait_cycles(100);
+    probe_request_limit(REQ_CREDITS_MAX, "request limit after fabric reset");
+    drain();
+    check_link_idle("fabric reset");
+  endtask
+
+  // ------------------------------------------------------------ registers
+  task test_registers();
+    logic [31:0] value;
+    int sent;
+
+    // reset values and unused addresses
+    for (int a = 0; a <= 'h14; a += 4) register_check(12'(a), model.idle_register(12'(a)), "reset value");
+    register_check(12'h018, 0, "unused address");
+    register_check(12'hFFC, 0, "unused address");
+
+    // field widths, read-only and unused addresses
+    register_write(REQ_CREDITS, 32'hFFFF_FFFF);
+    register_check(REQ_CREDITS, 32'h1F, "request credits field");
+    register_write(TAG_LIMIT, 32'hFFFF_FFFF);
+    register_check(TAG_LIMIT, 32'hFF, "tag limit field");
+    ahb.write(STATUS, 32'hFFFF_FFFF);
+    ahb.write(ERR_TAG, 32'hFFFF_FFFF);
+    ahb.write(12'h020, 32'hFFFF_FFFF);
+    register_check(STATUS, 0, "status after a write");
+    register_check(ERR_TAG, 0, "error count after a write");
+    register_check(12'h020, 0, "unused address after a write");
+
+    // ignored transfers: byte and halfword, no select, idle
+    ahb.write(REQ_CREDITS, 3, 3'b000);
+    ahb.write(REQ_CREDITS, 3, 3'b001);
+    ahb.write(REQ_CREDITS, 3, 3'b010, 0);
+    ahb.write(REQ_CREDITS, 3, 3'b010, 1, 2'b00);
+    register_check(REQ_CREDITS, 32'h1F, "ignored transfers");
+
+    // read right behind a write
+    model.register_write(cycle, TAG_LIMIT, 77);
+    ahb.write_read(TAG_LIMIT, 77, value);
+    if (value !== 77) bench_fail($sformatf("read right after a write gives %0d", value));
+    register_write(TAG_LIMIT, TAGS);
+    register_write(REQ_CREDITS, REQ_CREDITS_MAX);
+
+    // one credit and one tag in traffic
+    register_write(REQ_CREDITS, 1);
+    register_write(TAG_LIMIT, 1);
+    sampler_order = ORDER_RANDOM;
+    sampler_latency_min = 1;
+    sampler_latency_max = 8;
+    for (int i = 0; i < 30; i++) issue(random_instr(64));
+    wait_cycles(300);
+    probe_request_limit(1, "one credit");
+    probe_tag_limit(1, "one tag");
+    drain();
+
+    // zero stops requests, and a tag limit of zero stops packets
+    register_write(REQ_CREDITS, 0);
+    wait_cycles(200);
+    sent = model.requests_sent;
+    for (int i = 0; i < 4; i++) issue(full_wave(i));
+    wait_cycles(200);
+    if (model.requests_sent != sent) bench_fail("requests sent with a request credit limit of zero");
+    register_write(TAG_LIMIT, 0);
+    wait_cycles(200);
+    register_write(REQ_CREDITS, 5);
+    wait_cycles(200);
+    if (model.requests_sent != sent) bench_fail("requests sent with a tag limit of zero");
+    register_write(TAG_LIMIT, 3);
+    wait_cycles(100);
+    probe_request_limit(5, "five credits");
+    probe_tag_limit(3, "three tags");
+    drain();
+    register_check_all("registers");
+    check_link_idle("registers");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task run();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    core_rst_drive = 0;
+    env_rst_drive = 0;
+    fab_rst_drive = 0;
+
+    repeat (4) @(fabric_rise);
+    #(skew_ns);
+    fab_rst_drive = 1;
+    repeat (10) @(core_rise);
+    #(skew_ns);
+    core_rst_drive = 1;
+    repeat (2) @(core_rise);
+    #(skew_ns);
+    env_rst_drive = 1;
+    wait_cycles(4);
+
+    $display("test %s, seed %0d, lanes per slice %0d", test_name, seed, LANES_PER_SLICE);
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "reverse":     test_order(ORDER_REVERSE, "reverse");
+      "even_first":  test_order(ORDER_EVEN_FIRST, "even_first");
+      "directed":    test_directed();
+      "errors":      test_errors();
+      "core_reset":  test_core_reset();
+      "fab_reset":   test_fabric_reset();
+      "registers":   test_registers();
+      default:       bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  endtask
+
+endclass
