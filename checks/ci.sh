@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Runs every CI step and prints the tally
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD="${BUILD:-build}"
+THREADS="${THREADS:-8}"
+LOGS="$BUILD/ci"
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs to its end; a failed step does not stop the ones that do not
+# depend on it, so that one run shows every miss.
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf "pass  %-28s %5d s\n" "$name" $((SECONDS - start))
+    return 0
+  fi
+  failed=$((failed + 1))
+  failures+=("$name")
+  printf "FAIL  %-28s %5d s  (%s)\n" "$name" $((SECONDS - start)) "$LOGS/$name.log"
+  tail -n 15 "$LOGS/$name.log" | sed 's/^/      /'
+  return 1
+}
+
+signoff_step() {
+  local config="$1"
+  local out="$2"
+  shift 2
+  signoff run "$config" --out "$out" "$@"
+}
+
+# ---------------------------------------------------------------- documents
+step documents make -s docs
+
+# ---------------------------------------------------------------- function
+step function-top   signoff_step signoff/tsr_top.toml   "$BUILD/ci/function-top"   --only lock,design,bench,mutants
+step function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench
+
+# ---------------------------------------------------------------- slice layout
+if step flow-slice make -s THREADS="$THREADS" tsr_slice-place; then
+  step gate-slice      make -s flow-gate-tsr_slice
+  step floorplan-slice make -s check-floorplan-tsr_slice
+  step early-slice     signoff_step signoff/tsr_slice.toml "$BUILD/ci/early-slice" --early "$BUILD/tsr_slice/5_place.def"
+  step equiv-slice     make -s equiv-tsr_slice
+fi
+
+# ---------------------------------------------------------------- top layout
+if step flow-top make -s THREADS="$THREADS" tsr_top-place; then
+  step gate-top      make -s flow-gate-tsr_top
+  step floorplan-top make -s check-floorplan-tsr_top
+  step early-top     signoff_step signoff/tsr_top.toml "$BUILD/ci/early-top" --early "$BUILD/tsr_top/5_place.def"
+  step equiv-top     make -s equiv-tsr_top
+fi
+
+# ---------------------------------------------------------------- own checks
+step floorplan-selftest make -s check-floorplan-selftest
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
