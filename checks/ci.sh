@@ -66,6 +66,7 @@ fi
 
 # ---------------------------------------------------------------- own checks
 step floorplan-selftest make -s check-floorplan-selftest
+step gate-selftest      make -s flow-gate-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -38,3 +38,28 @@ check-floorplan-selftest: $(BUILD)/tsr_slice/5_place.def
 	grep -q "FAIL every pin on its edge" $(BUILD)/selftest/bad_floorplan.log
 	grep -q "FAIL two mirrored" $(BUILD)/selftest/bad_floorplan.log
 	@echo "floorplan check fails on a bad floorplan, as it must"
+
+# ---------------------------------------------------------------- flow gate
+# The last stage that each level reaches in CI
+GATE_STAGE_tsr_slice ?= 5_place
+GATE_STAGE_tsr_top   ?= 5_place
+
+flow-gate-%: FORCE
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) $(RUN_LAYOUT) flow/gate_report.tcl \
+	  > $(BUILD)/$*/logs/gate.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate.log; false)
+	python3 checks/flow_gate.py --level $* --reports $(BUILD)/$*/reports --stage $(GATE_STAGE_$*) \
+	  --log $(BUILD)/$*/logs/gate.log
+
+# An SDC that leaves req_out without an output delay must fail the gate.
+flow-gate-selftest: FORCE
+	@mkdir -p $(BUILD)/selftest/gate/reports
+	grep -v "req_out" constraints/tsr_slice.sdc > $(BUILD)/selftest/gate/partial.sdc
+	LEVEL=tsr_slice LEVEL_DIR=$(BUILD)/tsr_slice GATE_STAGE=$(GATE_STAGE_tsr_slice) \
+	  GATE_SDC=$(BUILD)/selftest/gate/partial.sdc $(RUN_LAYOUT) flow/gate_report.tcl \
+	  > $(BUILD)/selftest/gate/gate.log 2>&1 || true
+	mv $(BUILD)/tsr_slice/reports/gate_$(GATE_STAGE_tsr_slice)*.txt $(BUILD)/selftest/gate/reports/
+	! python3 checks/flow_gate.py --level tsr_slice --reports $(BUILD)/selftest/gate/reports \
+	  --stage $(GATE_STAGE_tsr_slice) --log $(BUILD)/selftest/gate/gate.log > $(BUILD)/selftest/gate/result.txt
+	grep -q "FAIL flow-gate.tsr_slice.unconstrained" $(BUILD)/selftest/gate/result.txt
+	@echo "flow gate fails on an incomplete SDC, as it must"

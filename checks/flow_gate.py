@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_gate.py
+# Holds a flow stage's facts to the pending list
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+
+def read_pending(path):
+    rows = {}
+    if not os.path.isfile(path):
+        return rows
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        rows[key] = reason.strip()
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reports", required=True, help="the level's reports folder")
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    facts_path = os.path.join(args.reports, "gate_%s.txt" % args.stage)
+    unconstrained_path = os.path.join(args.reports, "gate_%s_unconstrained.txt" % args.stage)
+    setup_path = os.path.join(args.reports, "gate_%s_setup.txt" % args.stage)
+    for path in (facts_path, unconstrained_path, setup_path, args.log):
+        if not os.path.isfile(path):
+            print("FAIL missing %s" % path)
+            return 1
+
+    facts = {}
+    for line in open(facts_path):
+        words = line.split()
+        if len(words) != 2:
+            print("FAIL unparsed line in %s: %r" % (facts_path, line))
+            return 1
+        facts[words[0]] = words[1]
+    for key in ("setup_slack_ps", "hold_slack_ps", "placement", "supply_VDD", "supply_VSS"):
+        if key not in facts:
+            print("FAIL %s has no %s" % (facts_path, key))
+            return 1
+
+    misses = {}
+    unconstrained = [line for line in open(unconstrained_path) if line.strip()]
+    if unconstrained:
+        misses["unconstrained"] = "%d lines of unconstrained endpoints" % len(unconstrained)
+    setup_warnings = [line for line in open(setup_path) if line.strip()]
+    if setup_warnings:
+        misses["constraints"] = "check_setup reports %d lines" % len(setup_warnings)
+    unmatched = [line.strip() for line in open(args.log, errors="replace")
+                 if re.search(r"WARNING STA-\d+.*(not found|matches nothing|no match)", line, re.I)]
+    if unmatched:
+        misses["unmatched"] = "%d constraint objects match nothing, first: %s" % (len(unmatched), unmatched[0])
+    if facts["placement"] != "ok":
+        misses["placement"] = "check_placement failed"
+    for net in ("VDD", "VSS"):
+        if facts["supply_%s" % net] != "ok":
+            misses["supply"] = "%s fails the power-grid check" % net
+    if float(facts["setup_slack_ps"]) < 0:
+        misses["setup"] = "worst setup slack %s ps" % facts["setup_slack_ps"]
+    if float(facts["hold_slack_ps"]) < 0:
+        misses["hold"] = "worst hold slack %s ps" % facts["hold_slack_ps"]
+    if "unrouted_nets" in facts and int(facts["unrouted_nets"]) > 0:
+        misses["unrouted"] = "%s nets without wires" % facts["unrouted_nets"]
+    if "router_violations" in facts and int(facts["router_violations"]) > 0:
+        misses["drc"] = "%s router violations" % facts["router_violations"]
+
+    pending = read_pending(args.pending)
+    prefix = "flow-gate.%s." % args.level
+    failures = 0
+    for kind, text in sorted(misses.items()):
+        key = prefix + kind
+        if key in pending:
+            print("OPEN %s: %s (pending: %s)" % (key, text, pending[key]))
+        else:
+            print("FAIL %s: %s" % (key, text))
+            failures += 1
+    for key in sorted(pending):
+        if key.startswith(prefix) and key[len(prefix):] not in misses:
+            print("FAIL %s is pending but nothing fails under it: remove the row" % key)
+            failures += 1
+    for key, value in sorted(facts.items()):
+        print("INFO %s %s" % (key, value))
+    print("%s: %d failed" % ("GATE FAIL" if failures else "GATE PASS", failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
