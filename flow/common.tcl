@@ -29,9 +29,10 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend slow_libs $lib_dir/fakeram7_64x256.lib
 
-# Small cells crowd the pins, DFFHQx4 has no scan twin, and scan cells and
-# clock gates come from the scripts and wrappers only.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG*}
+# Small cells crowd the pins and DFFHQx4 has no scan twin. Scan flops stay
+# usable, so that repair can size and swap the launch registers, as do the
+# bus cells and clock gates that the RTL instantiates.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL*}
 
 proc read_timing_views {} {
   foreach lib $::slow_libs {

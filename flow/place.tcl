@@ -7,6 +7,9 @@ source flow/common.tcl
 
 open_stage 4_scan
 
+# ---------------------------------------------------------------- bus cells
+source flow/bus_cells.tcl
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -43,7 +43,7 @@ $(BUILD)/%/4_scan.stamp: $(BUILD)/%/3_pdn.odb FORCE
 	$(call update_stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
 
 $(BUILD)/%/5_place.stamp: $(BUILD)/%/4_scan.odb FORCE
-	$(call update_stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call update_stamp,$< flow/place.tcl flow/bus_cells.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 
 # ---------------------------------------------------------------- stages
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp

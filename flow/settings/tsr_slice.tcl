@@ -43,6 +43,10 @@ set m6_strap_offset   0.513
 # ---------------------------------------------------------------- placement
 set place_density     0.70
 set place_seed        1
+set request_band_rows 3
+set return_band_rows  5
+set launch_flop_master     SDFHx4_ASAP7_75t_SL
+set launch_inverter_master INVx3_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- scan
 set scan_chains       8

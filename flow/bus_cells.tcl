@@ -1,0 +1,189 @@
+# ============================================================================
+# bus_cells.tcl
+# Bus gates and repeaters fixed under their pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+
+# ---------------------------------------------------------------- bands
+# The bus cells lie in one band per bus, straight above the SRAM row and
+# its halo, because nothing can sit lower over the SRAMs. That is also the
+# best height for timing. A return bit then has its longer wire (about
+# 49 um) behind its own buffer's input, where the capture registers of the
+# band tap it anyway, and only 28 um on to the north pin. The OR gate of a
+# request bit drives the long wire south, and its launch register sits in
+# the band just above it, which keeps the 120 ps launch path short.
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+  }
+}
+set band_floor [expr {$sram_top + int($sram_halo * $dbu)}]
+set band_floor [expr {$core_bottom + int(ceil(double($band_floor - $core_bottom) / $row_height)) * $row_height}]
+
+set request_y  $band_floor
+set return_y   [expr {$band_floor + $request_band_rows * $row_height}]
+
+# ---------------------------------------------------------------- bus cells
+# Each output pin of a bus is driven by its own gate or repeater, found
+# from the pin. The cell is centred on the pin's x, which the input pin on
+# the other edge shares.
+set bus_cells {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {req_out*} $name] && ![string match {ret_out*} $name] &&
+      ![string match {ctl_out*} $name] && $name ne "rst_out_n"} {
+    continue
+  }
+  set net    [$bterm getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "bus pin $name has no driving cell"
+  }
+
+  set pin_x  [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  set width  [[$driver getMaster] getWidth]
+  set x      [expr {($pin_x - $width / 2) / $site_width * $site_width}]
+  set y      [expr {[string match {req_out*} $name] ? $request_y : $return_y}]
+
+  $driver setOrient R0
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  lappend bus_cells [list $driver $y]
+
+  # The pass-through wires keep exactly one cell per slice, so no repair
+  # may buffer them or resize the cell.
+  $driver setDoNotTouch 1
+  foreach iterm [$driver getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL" && [llength [$pin_net getBTerms]] > 0} {
+      $pin_net setDoNotTouch 1
+    }
+  }
+}
+
+# ---------------------------------------------------------------- launch registers
+# A launch register reaches req_out through its QN inverter and the OR
+# gate within 120 ps. The synthesized LVT x1 flop takes 60 ps of that and
+# repair leaves it, so the flop and its inverter get the fastest pair.
+set db        [ord::get_db]
+set launch_flop     [$db findMaster $launch_flop_master]
+set launch_inverter [$db findMaster $launch_inverter_master]
+set launch_swapped  0
+foreach cell $bus_cells {
+  set gate [lindex $cell 0]
+  if {![string match OR* [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal] || ![string match INV* [[[$source getInst] getMaster] getName]]} {
+        continue
+      }
+      set inverter [$source getInst]
+      $inverter swapMaster $launch_inverter
+      foreach flop_pin [[[$inverter findITerm A] getNet] getITerms] {
+        if {[$flop_pin isOutputSignal] && [string match SDFH* [[[$flop_pin getInst] getMaster] getName]]} {
+          [$flop_pin getInst] swapMaster $launch_flop
+          incr launch_swapped
+        }
+      }
+    }
+  }
+}
+puts "bus cells: $launch_swapped launch registers set to $launch_flop_master"
+
+# ---------------------------------------------------------------- legalize
+# About 1150 cells do not fit in one row at their pins' x, so each band
+# is a few rows deep. Cells are taken from west to east, and each goes to
+# the row of its band where it lands nearest its pin, clear of the taps.
+# The placer cannot do this yet, as it would move the unplaced logic too.
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend blocked $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc first_free_x {x width row_y} {
+  if {![dict exists $::blocked $row_y]} {
+    return $x
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach range [dict get $::blocked $row_y] {
+      lassign $range low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {int(ceil(double($high) / $::site_width)) * $::site_width}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+set die_right [[$block getCoreArea] xMax]
+set worst 0
+foreach band [list [list $request_y $request_band_rows] [list $return_y $return_band_rows]] {
+  lassign $band band_y band_rows
+  set members {}
+  foreach cell $bus_cells {
+    lassign $cell inst y
+    if {$y == $band_y} {
+      lappend members [list $inst [lindex [$inst getLocation] 0]]
+    }
+  }
+  set cursor [lrepeat $band_rows 0]
+  foreach member [lsort -integer -index 1 $members] {
+    lassign $member inst target
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    for {set row 0} {$row < $band_rows} {incr row} {
+      set row_y [expr {$band_y + $row * $row_height}]
+      set x [first_free_x [expr {max($target, [lindex $cursor $row])}] $width $row_y]
+      if {$x + $width > $die_right} {
+        continue
+      }
+      set cost [expr {abs($x - $target)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x $row_y]
+      }
+    }
+    if {$best eq ""} {
+      error "bus cell [$inst getName] finds no site in its band"
+    }
+    lassign $best cost row x row_y
+    lset cursor $row [expr {$x + $width}]
+    $inst setOrient [dict get $row_orient $row_y]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    set worst [expr {max($worst, $cost)}]
+  }
+}
+
+puts [format "bus cells: %d fixed, request band from %.2f um, return band from %.2f um, farthest %.2f um from its pin" \
+  [llength $bus_cells] [expr {double($request_y) / $dbu}] [expr {double($return_y) / $dbu}] [expr {double($worst) / $dbu}]]
