@@ -67,6 +67,15 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.stamp
 $(BUILD)/%/5_place.def: $(BUILD)/%/5_place.odb
 	@test -f $@
 
+# ---------------------------------------------------------------- trial route
+# The bus nets alone over the SRAM row, before the outline is frozen
+$(BUILD)/%/trial_bus_route.log: $(BUILD)/%/3_pdn.odb flow/trial_bus_route.tcl flow/bus_cells.tcl
+	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/trial_bus_route.tcl 2>&1 | tee $@.new; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
+
+.PHONY: trial-bus-route
+trial-bus-route: $(BUILD)/tsr_slice/trial_bus_route.log
+
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_scan.odb \
            $(BUILD)/%/5_place.odb $(BUILD)/%/1_synth.stamp $(BUILD)/%/2_floorplan.stamp \
            $(BUILD)/%/3_pdn.stamp $(BUILD)/%/4_scan.stamp $(BUILD)/%/5_place.stamp
