@@ -28,3 +28,30 @@ $(SLICE_VIEWS)/tsr_slice.lef: $(SLICE_VIEWS)/tsr_slice_SS.lib
 
 .PHONY: slice-views
 slice-views: $(SLICE_VIEW_FILES)
+
+# ---------------------------------------------------------------- top stages
+# The floorplan, grid and placement of the top have scripts of their own.
+# Synthesis and the scan swap use the common rules.
+TOP_DIR    := $(BUILD)/tsr_top
+TOP_VIEWS  := $(SLICE_VIEWS)/tsr_slice.lef $(SLICE_VIEWS)/tsr_slice_SS.lib
+TOP_COMMON := flow/common.tcl flow/settings/tsr_top.tcl $(wildcard constraints/tsr_top*.sdc) $(TOP_VIEWS)
+TOP_LAYOUT  = LEVEL=tsr_top LEVEL_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) $(RUN_LAYOUT)
+
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) FORCE
+	$(call update_stamp,$(TOP_DIR)/1_synth.v flow/top/floorplan.tcl flow/top/bus_registers.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(TOP_LAYOUT) flow/top/floorplan.tcl 2>&1 | tee $(@D)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call update_stamp,$< flow/top/pdn.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.stamp
+	$(TOP_LAYOUT) flow/top/pdn.tcl 2>&1 | tee $(@D)/logs/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_scan.odb FORCE
+	$(call update_stamp,$< flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/bus_registers.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
+	$(TOP_LAYOUT) flow/top/place.tcl 2>&1 | tee $(@D)/logs/5_place.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,0 +1,84 @@
+# ============================================================================
+# tsr_top.tcl
+# Layout settings of the top level
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+set slice_master      tsr_slice
+set site              asap7sc7p5t
+set row_height        0.270
+
+# Slice origins sit on a grid that is a whole number of sites and of M5
+# tracks across, and of rows and M4 tracks up, so that every slice pin lies
+# on a track of the top.
+set slice_grid_x      0.432
+set slice_grid_y      2.160
+
+set west_column       8.208
+set channel_target    10.0
+set channel_limit     12.0
+set north_strip       4.320
+set top_utilization   0.58
+set band_utilization  0.60
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ---------------------------------------------------------------- pins
+set side_pin_layer    M4
+set south_pin_layer   M5
+set south_pin_margin  2.0
+set track_pitch       0.048
+set track_offset      0.012
+
+# ---------------------------------------------------------------- taps
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      24
+
+# ---------------------------------------------------------------- power grid
+set rail_width        0.018
+set rail_pitch        0.540
+
+# The M5 straps of the top continue those of the slices (0.300 um into the
+# slice), so the bus tracks that the slices keep free stay free in the top.
+set m5_strap_width    0.120
+set m5_strap_spacing  0.072
+set m5_strap_pitch    5.400
+set m5_strap_offset   [expr {fmod($west_column + 0.300, $m5_strap_pitch)}]
+set m6_strap_width    0.288
+set m6_strap_spacing  0.096
+set m6_strap_pitch    5.400
+set m6_strap_offset   0.513
+set m7_strap_width    0.544
+set m7_strap_spacing  0.320
+set m7_strap_pitch    10.800
+set m7_strap_offset   1.000
+set m8_strap_width    1.600
+set m8_strap_spacing  1.000
+set m8_strap_pitch    21.600
+set m8_strap_offset   2.000
+set m9_strap_width    1.600
+set m9_strap_spacing  1.000
+set m9_strap_pitch    21.600
+set m9_strap_offset   2.000
+
+# Cut pitches that keep the stacked vias above M6 within the spacing rules
+set m6_m7_cut_pitch   0.078
+set m8_m9_cut_pitch   0.114
+
+# The platform leaves M8 and M9 without resistance, which stops power
+# analysis. Values of the extraction rules, in kohm per um.
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# ---------------------------------------------------------------- placement
+set place_density     0.70
+set place_seed        1
+set tie_separation    0.5
+set port_buffer       BUFx4_ASAP7_75t_R
+
+# ---------------------------------------------------------------- scan
+set scan_chains       12
+set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master     DLLx1_ASAP7_75t_R
+set synchronizer_pattern {*sync.stage1*}
