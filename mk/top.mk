@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Slice views and top layout stages
+# Slice views, top layout stages and layout pictures
 # ============================================================================
 
 # ---------------------------------------------------------------- slice views
@@ -55,3 +55,20 @@ $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_scan.odb FORCE
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 	$(TOP_LAYOUT) flow/top/place.tcl 2>&1 | tee $(@D)/logs/5_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# ---------------------------------------------------------------- pictures
+# Placement pictures for the documents, and congestion maps in the reports
+RUN_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: pictures
+pictures: doc/images/tsr_slice_placed.png doc/images/tsr_top_placed.png
+
+doc/images/tsr_slice_placed.png: $(SLICE_DIR)/5_place.def flow/picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=tsr_slice LEVEL_DIR=$(SLICE_DIR) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_HEIGHT=300 \
+	CONGESTION_OUT=$(SLICE_DIR)/reports/5_place_rudy.png $(RUN_PICTURE) flow/picture.tcl
+
+doc/images/tsr_top_placed.png: $(TOP_DIR)/5_place.def $(SLICE_VIEWS)/tsr_slice.lef flow/picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=tsr_top LEVEL_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_HEIGHT=1200 \
+	CONGESTION_OUT=$(TOP_DIR)/reports/5_place_rudy.png $(RUN_PICTURE) flow/picture.tcl
