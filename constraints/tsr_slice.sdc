@@ -72,19 +72,14 @@ set capture_in      [expr {$core_period - $setup_uncertainty - $capture_budget}]
 
 set_input_delay  {*}$core -max $capture_in [get_ports {ret_in* ctl_in* rst_in_n}]
 set_input_delay  {*}$core -min 0           [get_ports {ret_in* ctl_in* rst_in_n}]
-set_output_delay {*}$core -max 0           [get_ports {ret_out* ctl_out* rst_out_n}]
+
+# Each bit also crosses to its north pin in 50 ps. The crossing is an
+# ordinary clocked path from the input delay, so the output delay leaves the
+# capture budget less the crossing. Both ends then follow the tree.
+set return_out      [expr {$capture_budget - $return_cross}]
+
+set_output_delay {*}$core -max $return_out [get_ports {ret_out* ctl_out* rst_out_n}]
 set_output_delay {*}$core -min 0           [get_ports {ret_out* ctl_out* rst_out_n}]
-
-# Each bit also crosses to its north pin in 50 ps. The timer starts the bound
-# at the input delay and takes the setup uncertainty off it, so both are added
-# to the crossing.
-set return_bound    [expr {$capture_in + $setup_uncertainty + $return_cross}]
-
-set_max_delay $return_bound -from [get_ports ret_in*]  -to [get_ports ret_out*]
-# Control bus crossing, same budget
-set_max_delay $return_bound -from [get_ports ctl_in*]  -to [get_ports ctl_out*]
-# Reset crossing, same budget
-set_max_delay $return_bound -from [get_ports rst_in_n] -to [get_ports rst_out_n]
 
 # ---------------------------------------------------------------- test and strap
 # Every slice chain runs straight to its own scan port at the top.
