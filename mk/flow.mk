@@ -4,7 +4,7 @@
 # ============================================================================
 
 LEVELS      := tsr_slice tsr_top
-STAGES      := synth floorplan pdn scan place
+STAGES      := synth floorplan pdn scan place cts
 
 COMMON_RTL  := rtl/common/tsr_pkg.sv $(filter-out rtl/common/tsr_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
@@ -45,6 +45,9 @@ $(BUILD)/%/4_scan.stamp: $(BUILD)/%/3_pdn.odb FORCE
 $(BUILD)/%/5_place.stamp: $(BUILD)/%/4_scan.odb FORCE
 	$(call update_stamp,$< flow/place.tcl flow/bus_cells.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 
+$(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb FORCE
+	$(call update_stamp,$< flow/cts.tcl $(FLOW_COMMON))
+
 # ---------------------------------------------------------------- stages
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
@@ -67,6 +70,12 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.stamp
 $(BUILD)/%/5_place.def: $(BUILD)/%/5_place.odb
 	@test -f $@
 
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
+	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/6_cts.def: $(BUILD)/%/6_cts.odb
+	@test -f $@
+
 # ---------------------------------------------------------------- trial route
 # The bus nets alone over the SRAM row, before the outline is frozen
 $(BUILD)/%/trial_bus_route.log: $(BUILD)/%/3_pdn.odb flow/trial_bus_route.tcl flow/bus_cells.tcl
@@ -78,19 +87,22 @@ trial-bus-route: $(BUILD)/tsr_slice/trial_bus_route.log
 
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_scan.odb \
            $(BUILD)/%/5_place.odb $(BUILD)/%/1_synth.stamp $(BUILD)/%/2_floorplan.stamp \
-           $(BUILD)/%/3_pdn.stamp $(BUILD)/%/4_scan.stamp $(BUILD)/%/5_place.stamp
+           $(BUILD)/%/3_pdn.stamp $(BUILD)/%/4_scan.stamp $(BUILD)/%/5_place.stamp \
+           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_cts.stamp
 
 # ---------------------------------------------------------------- targets
-.PHONY: synth floorplan pdn scan place $(foreach s,$(STAGES),$(addsuffix -$(s),$(LEVELS)))
+.PHONY: synth floorplan pdn scan place cts $(foreach s,$(STAGES),$(addsuffix -$(s),$(LEVELS)))
 
 synth:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
 floorplan: $(BUILD)/tsr_slice/2_floorplan.odb
 pdn:       $(BUILD)/tsr_slice/3_pdn.odb
 scan:      $(BUILD)/tsr_slice/4_scan.odb
 place:     $(BUILD)/tsr_slice/5_place.def
+cts:       $(BUILD)/tsr_slice/6_cts.def
 
 $(addsuffix -synth,$(LEVELS)):     %-synth:     $(BUILD)/%/1_synth.v
 $(addsuffix -floorplan,$(LEVELS)): %-floorplan: $(BUILD)/%/2_floorplan.odb
 $(addsuffix -pdn,$(LEVELS)):       %-pdn:       $(BUILD)/%/3_pdn.odb
 $(addsuffix -scan,$(LEVELS)):      %-scan:      $(BUILD)/%/4_scan.odb
 $(addsuffix -place,$(LEVELS)):     %-place:     $(BUILD)/%/5_place.def
+$(addsuffix -cts,$(LEVELS)):       %-cts:       $(BUILD)/%/6_cts.def

@@ -48,6 +48,14 @@ set return_band_rows  5
 set launch_flop_master     SDFHx4_ASAP7_75t_SL
 set launch_inverter_master INVx3_ASAP7_75t_SL
 
+# ---------------------------------------------------------------- clock tree
+set sram_clock_pin     clk
+set clock_root_buffer  BUFx12_ASAP7_75t_SL
+set clock_buffers      {BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_max_skew     30
+set hold_margin        10
+
 # ---------------------------------------------------------------- scan
 set scan_chains       8
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
