@@ -21,9 +21,14 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk fab_clk}]
 
 # ---------------------------------------------------------------- mode
 if {[info exists test_inputs]} {
-  # Sign-off modes hold scan_en and test_mode. The flow leaves them free, so
+  # Sign-off modes hold scan_en and test_mode. The flow leaves scan_en free, so
   # that shift paths through the scan muxes get hold repair.
   set_case_analysis $test_inputs [get_ports {scan_en test_mode}]
+} else {
+  # test_mode only selects the reset source and is static in every mode. The
+  # flow holds it at 0, so that its port delay is not timed through the reset
+  # multiplexer into every flop; the shift mode times the other arm.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # ---------------------------------------------------------------- derates
