@@ -39,6 +39,14 @@ set_load 10 [all_outputs]
 
 set core [at_mean_arrival core_clk]
 
+# A path that enters or leaves the slice at a bus pin is checked here against
+# the slice's mean clock arrival, which the timer derates late at one end and
+# early at the other: 5% of about 210 ps of insertion, twice. On the flat
+# traverse that derate falls on the launch and capture trees once, and the
+# budget table of the plan already holds it, so the outside delays of the bus
+# ports give it back.
+set latency_derate 21
+
 # ---------------------------------------------------------------- register file
 # The bank keeps 482 ps and the top's west-column buffer takes 25 ps.
 set rf_outside 507
@@ -54,7 +62,7 @@ set_output_delay {*}$core -min 0           [get_ports {rf_rd_en rf_rd_addr* rf_w
 # within its crossing budget.
 set launch_budget   120
 set request_cross   65
-set request_out     [expr {$core_period - $setup_uncertainty - $launch_budget}]
+set request_out     [expr {$core_period - $setup_uncertainty - $launch_budget - $latency_derate}]
 set request_in      [expr {$launch_budget - $request_cross}]
 
 set_input_delay  {*}$core -max $request_in  [get_ports req_in*]
@@ -68,7 +76,7 @@ set_output_delay {*}$core -min 0            [get_ports req_out*]
 # so the plan's first 40 ps could not be met; the return path keeps 142 ps.
 set capture_budget  100
 set return_cross    50
-set capture_in      [expr {$core_period - $setup_uncertainty - $capture_budget}]
+set capture_in      [expr {$core_period - $setup_uncertainty - $capture_budget - $latency_derate}]
 
 set_input_delay  {*}$core -max $capture_in [get_ports {ret_in* ctl_in* rst_in_n}]
 set_input_delay  {*}$core -min 0           [get_ports {ret_in* ctl_in* rst_in_n}]

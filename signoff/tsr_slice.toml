@@ -22,6 +22,8 @@ sdc  = ["constraints/tsr_slice.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
 # The slice's own budgets, from the strip traverse in the plan's budget table.
+# Bus ports give back 21 ps of derate on the slice's clock latency, which the
+# flat traverse counts once (constraints/tsr_slice.sdc).
 [[timing.port]]
 name      = ["rf_*"]
 modes     = ["func"]
@@ -40,21 +42,21 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["req_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.5987]
+output_ns = [0.0, 0.5777]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["ret_in*", "ctl_in*", "rst_in_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.6187]
+input_ns  = [0.0, 0.5977]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["ret_out*", "ctl_out*", "rst_out_n"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.050]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
