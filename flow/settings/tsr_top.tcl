@@ -72,10 +72,11 @@ set m8_resistance     8.4e-3
 set m9_resistance     8.9e-3
 
 # ---------------------------------------------------------------- placement
-set place_density     0.70
+set place_density     0.80
 set place_seed        1
 set tie_separation    0.5
 set port_buffer       BUFx4_ASAP7_75t_R
+set column_lanes      4
 
 # ---------------------------------------------------------------- scan
 set scan_chains       12

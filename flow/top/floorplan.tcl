@@ -215,9 +215,10 @@ foreach bterm [$block getBTerms] {
 
 # ---------------------------------------------------------------- south control pins
 # The other pins are spread in groups from west to east over the free M5
-# tracks: test and reset next to the west column, where the slice chains and
-# resets go north, then the sequencer, the clock, the sampler sideband and
-# the AHB-Lite port with its clock and reset.
+# tracks. The clock comes first, next to the west column, because the spine
+# up the column to slice 7 is its longest branch. The test pins follow,
+# since the slice chains run up the column too, then the sequencer, the
+# sampler sideband and the AHB-Lite port with its clock and reset.
 proc port_names {pattern} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -230,9 +231,8 @@ proc port_names {pattern} {
 }
 
 set south_pins [concat \
-  [port_names scan_in*] [port_names scan_out*] scan_en test_mode core_rst_n \
-  [port_names seq_*] core_clk [port_names smp_*] \
-  [port_names ahb_*] fab_clk fab_rst_n]
+  core_clk [port_names scan_in*] [port_names scan_out*] scan_en test_mode core_rst_n \
+  [port_names seq_*] [port_names smp_*] [port_names ahb_*] fab_clk fab_rst_n]
 
 # Tracks under the M5 straps and next to a data pin are skipped.
 set blocked {}

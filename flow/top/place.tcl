@@ -29,8 +29,43 @@ puts "bus band: [llength $band_cells] cells"
 # ---------------------------------------------------------------- port buffers
 buffer_ports -buffer_cell $port_buffer
 
+# Each register-file buffer is set in the west column at the height of its
+# port, in one of a few lanes, and held there through global placement.
+set dbu         [$block getDbUnitsPerMicron]
+set lane_pitch  [expr {$west_column / ($column_lanes + 1)}]
+set column_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match rf_* [$bterm getName]]} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "[$bterm getName] has no port buffer of its own"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set box    [$bterm getBBox]
+  set row    [expr {int(([$box yMin] + [$box yMax]) / 2.0 / ($row_height * $dbu))}]
+  set lane   [expr {[llength $column_buffers] % $column_lanes}]
+  $buffer setLocation [expr {round(($lane + 0.5) * $lane_pitch * $dbu)}] [expr {round($row * $row_height * $dbu)}]
+  $buffer setPlacementStatus FIRM
+  lappend column_buffers $buffer
+}
+
 # ---------------------------------------------------------------- global placement
+# The column above the top region is closed to the placer, which would
+# otherwise spread top logic up along it. It opens again for repair, ties
+# and the clock tree.
+set die        [$block getDieArea]
+set top_height [expr {[[lindex [[$block findRegion bus_band] getBoundaries] 0] yMax] / double($dbu)}]
+set strip_base [expr {[$die dy] / double($dbu) - $north_strip}]
+set column_blockage [create_blockage -region [list 0 $top_height $west_column $strip_base]]
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+odb::dbBlockage_destroy $column_blockage
+foreach buffer $column_buffers {
+  $buffer setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------- scan chains
 source flow/top/scan_stitch.tcl
@@ -57,6 +92,25 @@ detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports
+# Cell area of the top region, the west column above it and the north strip
+set die_width [expr {[$die dx] / double($dbu)}]
+
+set areas {top 0.0 column 0.0 strip 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set where [expr {$y < $top_height ? "top" : ($y < $strip_base ? "column" : "strip")}]
+  dict set areas $where [expr {[dict get $areas $where] + $area}]
+}
+puts [format "utilization: top region %.1f%%, west column %.1f%%, north strip %.1f%%" \
+  [expr {100 * [dict get $areas top] / ($die_width * $top_height)}] \
+  [expr {100 * [dict get $areas column] / ($west_column * ($strip_base - $top_height))}] \
+  [expr {100 * [dict get $areas strip] / ($die_width * $north_strip)}]]
+
 estimate_parasitics -placement
 report_design_area
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
