@@ -1,0 +1,299 @@
+.. ============================================================================
+   floorplan.rst
+   Top-level floorplan and its derivation
+   ============================================================================
+
+#######################
+TSR Top-Level Floorplan
+#######################
+
+========
+1 Design
+========
+
+The top level is a strip about four times as tall as it is wide. The eight
+slices are stacked in one column, slice 0 southmost, with plain channels
+between them. The top's own logic fills a region of full width at the south
+end, under the sampler, sequencer and AHB-Lite pins. A narrow column along
+the west edge carries the register-file port buffers, the clock spine and
+the slice scan chains, and a short strip above slice 7 holds the tie cells
+of its unused request inputs. The east and north edges have no pins.
+
+.. image:: images/tsr_top_placed.png
+   :alt: Placed top level: eight slices over the top region, with the west column
+
+Every dimension follows from the slice abstract, the top's synthesized cell
+area and the rules of the sections below. The floorplan script computes
+them in the same order and prints the outline, so a new slice or a new
+netlist moves the floorplan without edits. The figures in this document are
+those of the current slice abstract (196.020 x 76.680 um) and the current
+top netlist.
+
+The regions of the die are listed below.
+
+=====================  =====================  ====================================
+Region                 Size (um)              Position (um)
+=====================  =====================  ====================================
+Die                    204.228 x 756.000      origin at 0, 0
+Top region             204.228 x 60.480       y from 0 to 60.480
+Bus band               204.228 x 3.780        north edge of the top region
+West column            8.208 wide             x from 0 to 8.208, full height
+Slices 0 to 7          196.020 x 76.680 each  x = 8.208, pitch 86.400
+Channels               9.720 tall             below each slice
+North strip            204.228 x 4.320        y from 751.680 to 756.000
+=====================  =====================  ====================================
+
+==========
+2 Outline
+==========
+
+2.1 Placement grid
+------------------
+
+Each slice origin lies on a grid that is a whole number of placement sites
+and M5 tracks across, and a whole number of rows and M4 tracks up. Every
+slice pin then falls on a routing track of the top, and the slice rows line
+up with the top rows.
+
+=================  =========  ==========================================
+Grid               Value      Derivation
+=================  =========  ==========================================
+x step             0.432 um   least common multiple of 0.054 (site) and
+                              0.048 (M5 pitch)
+y step             2.160 um   least common multiple of 0.270 (row) and
+                              0.048 (M4 pitch)
+=================  =========  ==========================================
+
+2.2 Width
+---------
+
+The die width is the slice width plus the west column. The column is the
+whole number of x steps nearest 8 um.
+
+=================  ===========  ================================
+Item               Value (um)   Derivation
+=================  ===========  ================================
+West column        8.208        19 x 0.432
+Slice width        196.020      slice abstract
+Die width          204.228      8.208 + 196.020
+=================  ===========  ================================
+
+2.3 Height
+----------
+
+The height adds the top region, one channel under each slice, the eight
+slices less one channel pitch, and the north strip. The slice pitch is the
+slice height plus a target channel of 10 um, rounded to the y step, so the
+channel lands between 8.9 and 11.1 um, inside the specification's limit of
+12 um.
+
+=================  ===========  ===========================================
+Item               Value (um)   Derivation
+=================  ===========  ===========================================
+Top region         60.480       section 3.1
+Slice pitch        86.400       round((76.680 + 10) / 2.160) x 2.160
+Channel            9.720        86.400 - 76.680
+Stack base         70.200       60.480 + 9.720, the origin of slice 0
+Top of slice 7     751.680      70.200 + 7 x 86.400 + 76.680
+North strip        4.320        2 x 2.160
+Die height         756.000      751.680 + 4.320
+Aspect ratio       3.70         756.000 / 204.228
+=================  ===========  ===========================================
+
+2.4 Slice positions
+-------------------
+
+The slices are found by their cell, ordered by the index in their instance
+name, and placed at these origins in orientation R0.
+
+=======  ==========  ==========  ============
+Slice    x (um)      y (um)      Top (um)
+=======  ==========  ==========  ============
+0        8.208       70.200      146.880
+1        8.208       156.600     233.280
+2        8.208       243.000     319.680
+3        8.208       329.400     406.080
+4        8.208       415.800     492.480
+5        8.208       502.200     578.880
+6        8.208       588.600     665.280
+7        8.208       675.000     751.680
+=======  ==========  ==========  ============
+
+Rows remain only in the top region, the west column and the north strip.
+Between the top region and the north strip every row is cut back to the
+column, so the channels hold nothing but the bus wires between slices.
+
+=====================
+3 Top region and band
+=====================
+
+3.1 Top region
+--------------
+
+The region is sized for the top's synthesized cells at 58% utilization,
+the slice's starting utilization. Each flip-flop is counted at the size of
+its scan twin, which replaces it after the floorplan, and the height is
+rounded up to the y step so that slice 0 stays on the grid.
+
+=============================  ============  =====================================
+Item                           Value         Derivation
+=============================  ============  =====================================
+Cell area with scan flops      6,971 um2     synthesized netlist, 35,449 cells
+Height at 58%                  58.85 um      6,971 / (0.58 x 204.228)
+Top region height              60.480 um     28 x 2.160
+=============================  ============  =====================================
+
+3.2 Bus band
+------------
+
+The registers that meet slice 0 across the channel are fenced into a band
+along the north edge of the region. They are the request capture, the
+return broadcast, the control register and the slice reset register,
+together with the inverters between them and the slice pins. Without the
+fence the placer may leave each of them anywhere on the straight line to its
+sampler pin, where the wire length is the same, and every micron south of
+the edge is added to the strip traverse, the tightest path of the block.
+Other cells are kept out of the band.
+
+The band members are found from slice 0's south pins, back from ``ret_in``,
+``ctl_in`` and ``rst_in_n`` to their drivers and forward from ``req_out`` to
+its loads, through buffers and inverters only. The scan swap rebuilds every
+flip-flop, so the placement step finds them again and fills the fence.
+
+=============================  ============  =====================================
+Item                           Value         Derivation
+=============================  ============  =====================================
+Registers                      1,154         512 request, 614 return, 27 control,
+                                             1 reset
+Inverters                      642           return, control and reset bits
+Area with scan flops           448.7 um2     sum of the members
+Height at 60%                  3.66 um       448.7 / (0.60 x 204.228)
+Band height                    3.780 um      rounded up to a pair of rows
+=============================  ============  =====================================
+
+=================================
+4 West column and north strip
+=================================
+
+The west column is 8.208 um wide and runs from the top region to the north
+edge. It holds one buffer for each register-file pin of the top, the tie
+cells of the slices' ``slice_id`` pins, the clock spine and the repeaters of
+the slice scan chains, whose ports lie on the south edge. Each register-file
+pin lies at the height of the slice pin that it feeds or reads, so its wire
+and buffer run straight across the column on M4. Before global placement
+each buffer is set in the row of its pin, in one of four lanes 1.642 um
+apart (a fifth of the column width).
+
+The column above the top region is closed to global placement, which would
+otherwise spread top logic up along it. It opens again for legalization,
+timing repair, the tie cells and the clock tree.
+
+==========================  ==========  ============================================
+Item                        Value       Derivation
+==========================  ==========  ============================================
+Register-file pins          4,400       8 slices x (1 + 14 + 256 + 1 + 14 + 8 + 256)
+M4 tracks beside a slice    1,597       76.680 / 0.048
+Share of those tracks       34%         550 / 1,597
+==========================  ==========  ============================================
+
+The north strip is two y steps tall. It holds one tie cell for each of the
+512 ``req_in`` pins of slice 7, placed beside its pin, because the top ties
+that bus to zero.
+
+==========
+5 Pin plan
+==========
+
+5.1 Edges
+---------
+
+The pins are placed as follows.
+
+==========================================  ======  =====  ======  ==================================
+Pins                                        Edge    Layer  Count   Position
+==========================================  ======  =====  ======  ==================================
+``rf_*``                                    west    M4     4,400   height of the slice pin
+``smp_req_data``                            south   M5     512     under ``req_out[i]`` of slice 0
+``smp_rsp_data``                            south   M5     512     under ``ret_in[91 + i]`` of slice 0
+Clock, test, reset, sequencer, sideband,    south   M5     397     spread in order on free tracks
+AHB-Lite
+==========================================  ======  =====  ======  ==================================
+
+The sampler data bits sit under the slice 0 pins that carry them, so the
+request and return data run straight up through the top region to the band.
+The return data starts above the read and write-back fields of the return
+beat, which take 27 bits plus eight for each lane of a slice (91 bits at
+eight lanes).
+
+5.2 South edge
+--------------
+
+The other south pins are spread evenly over the free M5 tracks, in this
+order from west to east: ``core_clk``, ``scan_in``, ``scan_out``,
+``scan_en``, ``test_mode``, ``core_rst_n``, the sequencer pins, the sampler
+sideband and credit pins, the AHB-Lite pins, ``fab_clk`` and ``fab_rst_n``.
+A free track lies outside the M5 strap columns (with two tracks of margin)
+and at least two tracks from a data pin.
+
+=============================  ==========  =======================================
+Item                           Value       Derivation
+=============================  ==========  =======================================
+M5 tracks across the die       4,254       204.228 / 0.048
+Free tracks                    1,312       after straps and data pins
+Pins on free tracks            397         1 + 152 + 3 + 120 + 33 + 86 + 2
+=============================  ==========  =======================================
+
+==============
+6 Power grid
+==============
+
+The top's grid feeds the rows of the top region, column and strip, and
+reaches the slices' M6 supply pins from M7. M8 and M9 carry power over the
+whole die. The M5 straps continue the slices' own M5 straps (0.300 um into
+the slice, 8.508 um in the top), so that the bus tracks that the slices
+keep free stay free in the channels and top region.
+
+=====  ==========  ==========  ===========  ===========  ========================================
+Layer  Direction   Width (um)  Pitch (um)   Offset (um)  Extent
+=====  ==========  ==========  ===========  ===========  ========================================
+M1     horizontal  0.018       0.540        rows         rails of every row
+M2     horizontal  0.018       0.540        rows         rails of every row
+M5     vertical    0.120       5.400        3.108        top region, column, strip, stops at slices
+M6     horizontal  0.288       5.400        0.513        top region, column, channels, strip
+M7     vertical    0.544       10.800       1.000        whole die, onto the slice M6 pins
+M8     horizontal  1.600       21.600       2.000        whole die
+M9     vertical    1.600       21.600       2.000        whole die
+=====  ==========  ==========  ===========  ===========  ========================================
+
+Each strap set holds one VDD and one VSS strap. The spacing inside a set is
+0.072 um on M5, 0.096 um on M6, 0.320 um on M7 and 1.000 um on M8 and M9.
+The stacked vias above M6 take a cut pitch of 0.078 um between M6 and M7
+(0.032 um cuts, 0.046 um apart) and 0.114 um between M8 and M9, so that they
+keep the via spacing rules. M8 and M9 are given a resistance of 8.4 and
+8.9 ohm per um for power analysis, because the platform leaves them at
+zero.
+
+The static IR drop limit of the top is 2.0% per rail, the top's share of the
+specification's 3%. It has not been analyzed yet.
+
+==============
+7 Clock entry
+==============
+
+``core_clk`` enters at the west end of the south edge, next to the west
+column. The spine up the column to the clock pin of slice 7 is the longest
+branch of the tree, about 716 um, and entering there keeps it as short as
+it can be. The top region's branches are at most about 260 um and are padded
+to the spine, so the slice and top registers share one mean arrival. Each
+slice clock pin lies on the slice's west edge, 40.6 um above its origin.
+
+``fab_clk`` enters at the east end of the south edge beside the AHB-Lite
+pins, because only the register block uses it.
+
+================
+8 Routing layers
+================
+
+The top routes signals on M2 to M7 and its clock on M4 to M7. The slice
+abstract blocks M1 to M6 over each slice, so the top crosses the slices on
+M7 only. M8 and M9 carry power alone.
