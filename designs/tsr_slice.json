@@ -36,6 +36,7 @@
       "rtl/top/tsr_completion.sv",
       "rtl/top/tsr_control_bus.sv",
       "rtl/top/tsr_core.sv",
+      "rtl/top/tsr_first_set.sv",
       "rtl/top/tsr_intake.sv",
       "rtl/top/tsr_issue.sv",
       "rtl/top/tsr_packetizer.sv",
@@ -51,9 +52,17 @@
       "rtl/top/tsr_tag_allocator.sv",
       "rtl/top/tsr_tag_table.sv",
       "rtl/top/tsr_top.sv",
+      "model/tsr_reference.sv",
+      "tb/tsr_tb_pkg.sv",
+      "tb/tsr_rf_bank.sv",
+      "tb/tsr_sequencer.sv",
+      "tb/tsr_sampler.sv",
+      "tb/tsr_scoreboard.sv",
       "tb/tsr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.g_slice[7].u_slice",
     "plusargs": [
       "+test=workload"

@@ -19,6 +19,7 @@
     "rtl/top/tsr_completion.sv",
     "rtl/top/tsr_control_bus.sv",
     "rtl/top/tsr_core.sv",
+    "rtl/top/tsr_first_set.sv",
     "rtl/top/tsr_intake.sv",
     "rtl/top/tsr_issue.sv",
     "rtl/top/tsr_packetizer.sv",
@@ -63,13 +64,30 @@
   "bench": {
     "top": "tsr_tb",
     "files": [
+      "model/tsr_reference.sv",
+      "tb/tsr_tb_pkg.sv",
+      "tb/tsr_rf_bank.sv",
+      "tb/tsr_sequencer.sv",
+      "tb/tsr_sampler.sv",
+      "tb/tsr_scoreboard.sv",
       "tb/tsr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reverse",
+      "+test=even_first",
+      "+test=directed",
+      "+test=errors +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=fab_reset +seed=5",
+      "+test=registers +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

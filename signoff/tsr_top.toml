@@ -12,6 +12,72 @@ synth = "build/tsr_top/1_synth.v"
 def   = "build/tsr_top/final.def"
 gds   = "build/tsr_top/final.gds"
 
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsr_top.shift.sdc"]
+
+# ---------------------------------------------------------------- other ports
+[[timing.port]]
+name      = ["fab_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.800]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["core_clk", "fab_clk", "core_rst_n"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the shader core's reset, asserted at any time and released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "test mode takes the reset straight from its port, bypassing the synchronizer, so that scan tests control it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.image_request", "u_regs.snapshot_ack", "u_regs.image_ack", "u_regs.image_loaded", "u_regs.snapshot_request"]
+reason = "request and acknowledge levels of the two register handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.image_word", "u_regs.snapshot_word"]
+reason = "held words, loaded only while no send is in flight and read only after the synchronized request"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp", "ahb_hrdata[31]", "ahb_hrdata[30]", "ahb_hrdata[29]", "ahb_hrdata[28]", "ahb_hrdata[27]", "ahb_hrdata[26]", "ahb_hrdata[25]", "ahb_hrdata[24]", "ahb_hrdata[23]", "ahb_hrdata[22]", "ahb_hrdata[21]"]
+reason = "zero wait states and OKAY always, and register bits above 20 read 0"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+# ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
