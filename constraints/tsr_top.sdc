@@ -77,11 +77,33 @@ set_output_delay {*}$core -max $sequencer_outside [get_ports {seq_ready seq_src_
 set_output_delay {*}$core -min 0                  [get_ports {seq_ready seq_src_* seq_done_*}]
 
 # ---------------------------------------------------------------- test
-# Every chain, of the top or of a slice, starts and ends at its own port.
-set_input_delay  {*}$core -max 200 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 200 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+# Every chain, of the top or of a slice, starts and ends at its own port. The
+# last chain of the top holds the fabric-clock flops and is timed on fab_clk.
+set fabric_chain [expr {16 - 1}]
+set core_scan_in  [get_ports -regexp {scan_in\[([0-9]|1[0-4]|1[6-9]|[2-7][0-9])\]}]
+set core_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-4]|1[6-9]|[2-7][0-9])\]}]
+
+set_input_delay  {*}$core -max 200 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -max 200 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 200 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
+set_input_delay  {*}$fabric -max 200 [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay  {*}$fabric -min 0   [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max 200 [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0   [get_ports "scan_out\[$fabric_chain\]"]
+
+if {$core_period < 1000} {
+  # Scan ports carry data only while scan_en is 1, which happens only in the
+  # shift mode at 10 ns, and that mode times these paths. With scan_en at 0
+  # no scan flop selects its SI pin, and scan_out carries no information, so
+  # the port paths are false at the functional period (proved by the
+  # equivalence run, which holds scan_en at 0 with the scan ports removed).
+  set_false_path -from [get_ports scan_in*]
+  # Same reason, for the chain ends
+  set_false_path -to [get_ports scan_out*]
+}
 
 # ---------------------------------------------------------------- core reset
 # core_rst_n asserts at any time and reaches the synchronizer's clear pins,

@@ -73,11 +73,11 @@ Name            Dir   Width  Clock         Meaning
 ``fab_rst_n``   in    1      ``fab_clk``   AHB-Lite HRESETn, released synchronously
 ``scan_en``     in    1      both          Scan shift enable, 0 in functional mode
 ``test_mode``   in    1      both          Test mode, 0 in functional mode
-``scan_in``     in    76     both          Scan chain inputs
-``scan_out``    out   76     both          Scan chain outputs
+``scan_in``     in    80     both          Scan chain inputs
+``scan_out``    out   80     both          Scan chain outputs
 ==============  ====  =====  ============  ============================================
 
-The 76 scan chains are 12 in the top and 8 in each slice. In functional mode
+The 80 scan chains are 16 in the top and 8 in each slice. In functional mode
 ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` carries no information.
 In shift mode both are 1 and both clocks run at 100 MHz.
 

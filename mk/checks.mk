@@ -10,7 +10,7 @@ KIT_LEFS     := $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(PLATFORM_LEF)/fakeram7_64x256.lef
 
 CHAINS_tsr_slice := 8
-CHAINS_tsr_top   := 12
+CHAINS_tsr_top   := 16
 LEFS_tsr_slice   := $(KIT_LEFS)
 LEFS_tsr_top     := $(KIT_LEFS) $(BUILD)/tsr_slice/views/tsr_slice.lef
 

@@ -79,7 +79,7 @@ set port_buffer       BUFx4_ASAP7_75t_R
 set column_lanes      4
 
 # ---------------------------------------------------------------- scan
-set scan_chains       12
+set scan_chains       16
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master     DLLx1_ASAP7_75t_R
 set synchronizer_pattern {*sync.stage1*}

@@ -83,7 +83,7 @@ package tsr_pkg;
 
   // ---------------------------------------------------------------- scan
   parameter int SLICE_CHAINS    = 8;
-  parameter int TOP_CHAINS      = 12;
+  parameter int TOP_CHAINS      = 16;
   parameter int TOP_SCAN_PORTS  = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
   // ---------------------------------------------------------------- quad ownership
