@@ -17,6 +17,7 @@ set cell_lefs  [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram7_64x256.lef]
+set rc_rules   $platform/rcx_patterns.rules
 
 set slow_libs {}
 foreach vt {LVT RVT SLVT} {
@@ -42,13 +43,35 @@ proc read_timing_views {} {
 }
 
 # ---------------------------------------------------------------- stages
+# A stage behind the clock tree sets clock_tree_built first, so that the
+# port budgets count from the tree's mean arrival.
 proc open_stage {name} {
   read_db $::level_dir/$name.odb
   read_timing_views
   read_sdc constraints/$::level.sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
 }
 
 proc save_stage {name} {
   write_db $::level_dir/$name.odb
+}
+
+# ---------------------------------------------------------------- threshold share
+proc report_vt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "vt: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 }

@@ -17,7 +17,7 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     set clock_pin [$inst findITerm $sram_clock_pin]
-    lappend sram_clocks $clock_pin
+    lappend sram_clocks [list $clock_pin [$clock_pin getNet]]
     $clock_pin disconnect
   }
 }
@@ -34,34 +34,44 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM clock pin joins the net of the nearest buffer that drives
-# registers, so that it shares their latency.
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[[$inst getMaster] getName] ni $clock_buffers} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaf_buffers $inst
-      break
+# Each SRAM clock pin joins the nearest leaf of its own clock's tree that
+# drives registers, so that it shares their latency. The walk stops at clock
+# gates, because a leaf behind one carries another, gated clock.
+foreach entry $sram_clocks {
+  lassign $entry clock_pin root_net
+  set leaves {}
+  set nets   [list $root_net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$buffer getMaster] getName] ni $clock_buffers} {
+        continue
+      }
+      set output [[$buffer findITerm Y] getNet]
+      lappend nets $output
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+          lappend leaves $buffer
+          break
+        }
+      }
     }
   }
-}
 
-foreach clock_pin $sram_clocks {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set nearest  {}
   set distance {}
-  foreach buffer $leaf_buffers {
+  foreach buffer $leaves {
     lassign [$buffer getLocation] x y
     set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance eq "" || $d < $distance} {
       set nearest  $buffer
       set distance $d
     }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf of [$root_net getName] drives registers"
   }
   $clock_pin connect [[$nearest findITerm Y] getNet]
   puts [format "cts: %s on %s, %.1f um away" [[$clock_pin getInst] getName] [$nearest getName] \
@@ -75,9 +85,34 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- capture taps
+# The south bus nets are kept from repair, so the capture registers that tap
+# them could get no hold buffer. Each register tap gets a buffer of its own,
+# whose net repair may then pad. The pass-through keeps its one cell.
+set taps 0
+foreach port [get_ports {ret_in* ctl_in* rst_in_n}] {
+  set net   [get_nets -of_objects $port]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![[sta::sta_to_db_inst [$pin instance]] isDoNotTouch]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  $db_net setDoNotTouch 0
+  insert_buffer -buffer_cell $capture_tap_buffer -load_pins $loads \
+    -buffer_name capture_tap -net_name capture_tap
+  $db_net setDoNotTouch 1
+  incr taps
+}
+puts "cts: $taps capture taps buffered"
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -94,6 +129,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
+report_vt_share
 
 save_stage 6_cts
 write_def $level_dir/6_cts.def

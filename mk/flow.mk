@@ -4,7 +4,7 @@
 # ============================================================================
 
 LEVELS      := tsr_slice tsr_top
-STAGES      := synth floorplan pdn scan place cts
+STAGES      := synth floorplan pdn scan place cts groute route final
 
 COMMON_RTL  := rtl/common/tsr_pkg.sv $(filter-out rtl/common/tsr_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
@@ -48,6 +48,18 @@ $(BUILD)/%/5_place.stamp: $(BUILD)/%/4_scan.odb FORCE
 $(BUILD)/%/6_cts.stamp: $(BUILD)/%/5_place.odb FORCE
 	$(call update_stamp,$< flow/cts.tcl $(FLOW_COMMON))
 
+$(BUILD)/%/7_groute.stamp: $(BUILD)/%/6_cts.odb FORCE
+	$(call update_stamp,$< flow/groute.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/8_route.stamp: $(BUILD)/%/7_groute.odb FORCE
+	$(call update_stamp,$< flow/route.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/9_final.stamp: $(BUILD)/%/8_route.odb FORCE
+	$(call update_stamp,$< flow/final.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/final_gds.stamp: $(BUILD)/%/final.def FORCE
+	$(call update_stamp,$< flow/gds.py)
+
 # ---------------------------------------------------------------- stages
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
@@ -76,6 +88,63 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
 $(BUILD)/%/6_cts.def: $(BUILD)/%/6_cts.odb
 	@test -f $@
 
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/7_groute.stamp
+	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/groute.tcl 2>&1 | tee $(@D)/logs/7_groute.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/7_groute.def: $(BUILD)/%/7_groute.odb
+	@test -f $@
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/8_route.stamp
+	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/logs/8_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/8_route.def: $(BUILD)/%/8_route.odb
+	@test -f $@
+
+# The final stage writes final.odb, final.def and final.v ahead of extraction.
+$(BUILD)/%/final.odb: $(BUILD)/%/9_final.stamp
+	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/logs/9_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
+
+# ---------------------------------------------------------------- layout stream
+# The cells' layouts are merged into the routed DEF. The SRAM has no
+# layout in the platform and stays an empty cell.
+$(BUILD)/%/final.gds: $(BUILD)/%/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(@D)/final.def -rd gds_file=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd settings=flow/settings/$*.tcl \
+	  2>&1 | tee $(@D)/logs/9_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# ---------------------------------------------------------------- equivalence
+# The last stage reached is the last database of the chain that is not
+# older than the one before it. Its netlist is proved against the RTL with
+# scan held off.
+LIB_DIR          := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS        := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                    $(LIB_DIR)/fakeram7_64x256.lib
+NETLIST_STAGES   := 5_place 6_cts 7_groute 8_route final
+CLOCKS_tsr_slice := core_clk
+CLOCKS_tsr_top   := core_clk fab_clk
+
+.PHONY: $(addprefix equiv-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: FORCE
+	@mkdir -p $(BUILD)/$*/equiv
+	@stage=""; previous=""; \
+	for name in $(NETLIST_STAGES); do \
+	  database=$(BUILD)/$*/$$name.odb; \
+	  if [ ! -f $$database ] || { [ -n "$$previous" ] && [ $$database -ot $$previous ]; }; then break; fi; \
+	  stage=$$name; previous=$$database; \
+	done; \
+	test -n "$$stage" || { echo "equivalence $*: no placed database"; exit 1; }; \
+	echo "equivalence $*: netlist of $$stage"; \
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* NETLIST_STAGE=$$stage NETLIST_OUT=$(BUILD)/$*/equiv/netlist.v \
+	  $(RUN_LAYOUT) flow/netlist.tcl > $(BUILD)/$*/equiv/netlist.log 2>&1 || { tail -20 $(BUILD)/$*/equiv/netlist.log; exit 1; }
+	$(call equiv_check,$*,$(BUILD)/$*/equiv,$(RTL_$*),$(BLACKBOX_$*),$(CLOCKS_$*),$(SLOW_LIBS))
+
 # ---------------------------------------------------------------- trial route
 # The bus nets alone over the SRAM row, before the outline is frozen
 $(BUILD)/%/trial_bus_route.log: $(BUILD)/%/3_pdn.odb flow/trial_bus_route.tcl flow/bus_cells.tcl
@@ -88,10 +157,12 @@ trial-bus-route: $(BUILD)/tsr_slice/trial_bus_route.log
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_scan.odb \
            $(BUILD)/%/5_place.odb $(BUILD)/%/1_synth.stamp $(BUILD)/%/2_floorplan.stamp \
            $(BUILD)/%/3_pdn.stamp $(BUILD)/%/4_scan.stamp $(BUILD)/%/5_place.stamp \
-           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_cts.stamp
+           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_cts.stamp \
+           $(BUILD)/%/7_groute.odb $(BUILD)/%/7_groute.stamp $(BUILD)/%/8_route.odb $(BUILD)/%/8_route.stamp \
+           $(BUILD)/%/final.odb $(BUILD)/%/9_final.stamp $(BUILD)/%/final.gds $(BUILD)/%/final_gds.stamp
 
 # ---------------------------------------------------------------- targets
-.PHONY: synth floorplan pdn scan place cts $(foreach s,$(STAGES),$(addsuffix -$(s),$(LEVELS)))
+.PHONY: synth floorplan pdn scan place cts groute route final $(foreach s,$(STAGES),$(addsuffix -$(s),$(LEVELS)))
 
 synth:     $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
 floorplan: $(BUILD)/tsr_slice/2_floorplan.odb
@@ -99,6 +170,9 @@ pdn:       $(BUILD)/tsr_slice/3_pdn.odb
 scan:      $(BUILD)/tsr_slice/4_scan.odb
 place:     $(BUILD)/tsr_slice/5_place.def
 cts:       $(BUILD)/tsr_slice/6_cts.def
+groute:    $(BUILD)/tsr_slice/7_groute.def
+route:     $(BUILD)/tsr_slice/8_route.def
+final:     $(BUILD)/tsr_slice/final.def $(BUILD)/tsr_slice/final.gds
 
 $(addsuffix -synth,$(LEVELS)):     %-synth:     $(BUILD)/%/1_synth.v
 $(addsuffix -floorplan,$(LEVELS)): %-floorplan: $(BUILD)/%/2_floorplan.odb
@@ -106,3 +180,6 @@ $(addsuffix -pdn,$(LEVELS)):       %-pdn:       $(BUILD)/%/3_pdn.odb
 $(addsuffix -scan,$(LEVELS)):      %-scan:      $(BUILD)/%/4_scan.odb
 $(addsuffix -place,$(LEVELS)):     %-place:     $(BUILD)/%/5_place.def
 $(addsuffix -cts,$(LEVELS)):       %-cts:       $(BUILD)/%/6_cts.def
+$(addsuffix -groute,$(LEVELS)):    %-groute:    $(BUILD)/%/7_groute.def
+$(addsuffix -route,$(LEVELS)):     %-route:     $(BUILD)/%/8_route.def
+$(addsuffix -final,$(LEVELS)):     %-final:     $(BUILD)/%/final.def $(BUILD)/%/final.gds

@@ -55,6 +55,26 @@ set clock_buffers      {BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_max_skew     30
 set hold_margin        10
+set capture_tap_buffer BUFx2_ASAP7_75t_R
+set setup_margin       5
+
+# ---------------------------------------------------------------- global route
+# Three tenths of every layer are held back for the detailed router. With
+# none held back, 15% of the die was routed beyond what it can fill, in the
+# SRAM pin channels and over the row.
+set routing_adjustments {M2 0.30 M3 0.30 M4 0.30 M5 0.30 M6 0.30}
+
+# ---------------------------------------------------------------- detailed route
+set router_iterations  64
+# A gap takes decap and fill of its neighbours' threshold, so all three
+# flavors are offered.
+set decap_masters     {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                       DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------- final
+set gds_masters       {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds
+                       asap7sc7p5t_28_SL_220121a.gds}
 
 # ---------------------------------------------------------------- scan
 set scan_chains       8

@@ -1,0 +1,34 @@
+# ============================================================================
+# final.tcl
+# Hand-off database, netlist, parasitics and timing
+# ============================================================================
+
+source flow/common.tcl
+
+set clock_tree_built 1
+open_stage 8_route
+
+# ---------------------------------------------------------------- views
+# Extraction drops the router's patches, so the database and DEF are
+# written first.
+save_stage final
+write_def $level_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/final.v
+
+# ---------------------------------------------------------------- parasitics
+extract_parasitics -ext_model_file $rc_rules
+write_spef $level_dir/final.spef
+read_spef $level_dir/final.spef
+
+# ---------------------------------------------------------------- reports
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $level_dir/reports/9_final_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $level_dir/reports/9_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/reports/9_final_electrical.txt
+report_clock_skew -digits 1 > $level_dir/reports/9_final_skew.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_vt_share
