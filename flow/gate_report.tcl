@@ -15,11 +15,33 @@ if {[info exists env(GATE_SDC)]} {
   set sdc $env(GATE_SDC)
 }
 
+# Behind the clock tree the budgets count from its mean arrival, and a
+# routed stage is timed on extracted wires.
+set tree_built [expr {$stage ni {2_floorplan 3_pdn 4_scan 5_place}}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+
 read_db $level_dir/$stage.odb
 read_timing_views
 read_sdc $sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+set wired 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    set wired 1
+    break
+  }
+}
+if {$wired} {
+  extract_parasitics -ext_model_file $rc_rules
+} else {
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- constraints
 check_setup -verbose -unconstrained_endpoints > $level_dir/reports/gate_${stage}_unconstrained.txt
@@ -65,6 +87,19 @@ if {$routed == 0} {
   lappend lines "routing none"
 } else {
   lappend lines "unrouted_nets $unrouted"
+}
+
+# ---------------------------------------------------------------- router violations
+# A routed stage must have the detailed router's count, or the gate fails.
+if {$routed > 0} {
+  set count_file $level_dir/reports/route_violations.txt
+  if {![file exists $count_file]} {
+    error "gate: $stage is routed but $count_file is missing"
+  }
+  set handle [open $count_file]
+  set violations [string trim [read $handle]]
+  close $handle
+  lappend lines "router_violations $violations"
 }
 
 set handle [open $report w]
