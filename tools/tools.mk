@@ -48,3 +48,7 @@ define equiv_check
 	cd $$(realpath $(2)) && $(RUN_EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	  echo "equivalence $(1): exit $$status"; test $$status -eq 0
 endef
+
+# ------------------------------------------------------------------ simulator
+# Four-state runs: $(call four_state_sim,FILE_LIST,TOP,SEED)
+four_state_sim = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify
