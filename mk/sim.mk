@@ -93,3 +93,14 @@ $(SIM_L4_PKG): rtl/common/tsr_pkg.sv
 sim-l4: $(SIM_L4_PKG) $(SIM_SL_CELLS)
 	$(call sim_build,$(BUILD)/sim-l4,$(SIM_L4_PKG) $(filter-out rtl/common/tsr_pkg.sv,$(SIM_RTL)) $(SIM_BENCH))
 	$(call sim_run,$(BUILD)/sim-l4)
+
+# ---------------------------------------------------------------- four-state check
+XCHECK_DIR  := $(BUILD)/xcheck
+XCHECK_SEED ?= 1
+
+xcheck: $(SIM_SL_CELLS)
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(SIM_RTL) tb/tsr_xcheck_tb.sv $(SIM_CELLS) > $(XCHECK_DIR)/files.f
+	$(call four_state_sim,$(XCHECK_DIR)/files.f,tsr_xcheck_tb,$(XCHECK_SEED)) > $(XCHECK_DIR)/run.log 2>&1 || (tail -20 $(XCHECK_DIR)/run.log; false)
+	@grep "XCHECK" $(XCHECK_DIR)/run.log
+	@grep -q "XCHECK PASS" $(XCHECK_DIR)/run.log
