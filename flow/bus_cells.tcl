@@ -75,36 +75,20 @@ foreach bterm [$block getBTerms] {
 
 # ---------------------------------------------------------------- launch registers
 # A launch register reaches req_out through its QN inverter and the OR
-# gate within 120 ps. The synthesized LVT x1 flop takes 60 ps of that and
-# repair leaves it, so the flop and its inverter get the fastest pair.
-set db        [ord::get_db]
+# gate within 120 ps. The synthesized LVT x1 flop takes 60 ps of that, so
+# the flop and its inverter get the fastest pair. The inverter is kept from
+# repair here, and the flop once the clock tree is built, since the tree
+# builder must reach it.
+set db              [ord::get_db]
 set launch_flop     [$db findMaster $launch_flop_master]
 set launch_inverter [$db findMaster $launch_inverter_master]
 set launch_swapped  0
-foreach cell $bus_cells {
-  set gate [lindex $cell 0]
-  if {![string match OR* [[$gate getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    foreach source [$net getITerms] {
-      if {![$source isOutputSignal] || ![string match INV* [[[$source getInst] getMaster] getName]]} {
-        continue
-      }
-      set inverter [$source getInst]
-      $inverter swapMaster $launch_inverter
-      foreach flop_pin [[[$inverter findITerm A] getNet] getITerms] {
-        if {[$flop_pin isOutputSignal] && [string match SDFH* [[[$flop_pin getInst] getMaster] getName]]} {
-          [$flop_pin getInst] swapMaster $launch_flop
-          incr launch_swapped
-        }
-      }
-    }
-  }
+foreach pair [launch_pairs] {
+  lassign $pair flop inverter
+  $inverter swapMaster $launch_inverter
+  $inverter setDoNotTouch 1
+  $flop swapMaster $launch_flop
+  incr launch_swapped
 }
 puts "bus cells: $launch_swapped launch registers set to $launch_flop_master"
 

@@ -75,3 +75,38 @@ proc report_vt_share {} {
   }
   puts [format "vt: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 }
+
+# ---------------------------------------------------------------- launch registers
+# Each request OR gate is fed by its launch register's QN through one
+# inverter. Returns {flop inverter} pairs.
+proc launch_pairs {} {
+  set pairs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match {req_out*} [$bterm getName]]} {
+      continue
+    }
+    foreach gate_pin [[$bterm getNet] getITerms] {
+      if {![$gate_pin isOutputSignal]} {
+        continue
+      }
+      foreach iterm [[$gate_pin getInst] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          set inverter [$source getInst]
+          if {![$source isOutputSignal] || ![string match INV* [[$inverter getMaster] getName]]} {
+            continue
+          }
+          foreach flop_pin [[[$inverter findITerm A] getNet] getITerms] {
+            if {[$flop_pin isOutputSignal] && [string match SDFH* [[[$flop_pin getInst] getMaster] getName]]} {
+              lappend pairs [list [$flop_pin getInst] $inverter]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $pairs
+}

@@ -85,6 +85,16 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- launch registers
+# Placement repair sized the launch registers down while their paths met on
+# ideal clocks. They go back to the fastest flop and are kept from repair.
+set launch_flop [[ord::get_db] findMaster $launch_flop_master]
+foreach pair [launch_pairs] {
+  set flop [lindex $pair 0]
+  $flop swapMaster $launch_flop
+  $flop setDoNotTouch 1
+}
+
 # ---------------------------------------------------------------- capture taps
 # The south bus nets are kept from repair, so the capture registers that tap
 # them could get no hold buffer. Each register tap gets a buffer of its own,

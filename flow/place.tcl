@@ -10,11 +10,22 @@ open_stage 4_scan
 # ---------------------------------------------------------------- bus cells
 source flow/bus_cells.tcl
 
+# ---------------------------------------------------------------- port buffers
+# Every other port that switches gets a buffer of its own. The bus nets are
+# kept from repair by now, so their pins keep the one bus cell alone.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # ---------------------------------------------------------------- scan chains
 source flow/scan_stitch.tcl
+
+# The scan ports have loads only now, so they get their buffers here.
+foreach port [get_ports {scan_in* scan_out*}] {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer \
+    -buffer_name scan_port -net_name scan_port
+}
 
 # ---------------------------------------------------------------- repair and legalize
 estimate_parasitics -placement

@@ -47,6 +47,7 @@ set request_band_rows 3
 set return_band_rows  5
 set launch_flop_master     SDFHx4_ASAP7_75t_SL
 set launch_inverter_master INVx3_ASAP7_75t_SL
+set port_buffer       BUFx4_ASAP7_75t_R
 
 # ---------------------------------------------------------------- clock tree
 set sram_clock_pin     clk
