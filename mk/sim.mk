@@ -104,3 +104,14 @@ xcheck: $(SIM_SL_CELLS)
 	$(call four_state_sim,$(XCHECK_DIR)/files.f,tsr_xcheck_tb,$(XCHECK_SEED)) > $(XCHECK_DIR)/run.log 2>&1 || (tail -20 $(XCHECK_DIR)/run.log; false)
 	@grep "XCHECK" $(XCHECK_DIR)/run.log
 	@grep -q "XCHECK PASS" $(XCHECK_DIR)/run.log
+
+# ---------------------------------------------------------------- latency bench
+LATENCY_DIR := $(BUILD)/latency
+
+latency: $(SIM_SL_CELLS)
+	@mkdir -p $(LATENCY_DIR)
+	$(VERILATOR) $(subst --top-module tsr_tb,--top-module tsr_latency_tb,$(VERILATOR_FLAGS)) -Mdir $(LATENCY_DIR)/obj \
+	  $(SIM_RTL) $(SIM_BENCH) tb/tsr_latency_tb.sv $(SIM_CELLS) > $(LATENCY_DIR)/build.log 2>&1 || (grep -m 10 Error $(LATENCY_DIR)/build.log; false)
+	$(LATENCY_DIR)/obj/Vtsr_latency_tb +test=workload +period_ns=$(SIM_PERIOD_NS) > $(LATENCY_DIR)/run.log 2>&1 || true
+	@grep "^LATENCY\|^ERROR" $(LATENCY_DIR)/run.log | head -20
+	@grep -q "^LATENCY PASS" $(LATENCY_DIR)/run.log
