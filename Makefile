@@ -14,6 +14,7 @@ include tools/tools.mk
 -include mk/flow.mk
 -include mk/top.mk
 -include mk/checks.mk
+-include mk/own_checks.mk
 
 .PHONY: help
 help:
