@@ -39,6 +39,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$wired} {
   extract_parasitics -ext_model_file $rc_rules
+  write_spef $level_dir/reports/gate_$stage.spef
+  read_spef $level_dir/reports/gate_$stage.spef
 } else {
   estimate_parasitics -placement
 }
