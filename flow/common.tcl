@@ -30,6 +30,11 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend slow_libs $lib_dir/fakeram7_64x256.lib
 
+# The top times each slice by its view of the slow corner.
+if {[info exists slice_master] && [info exists env(SLICE_VIEWS)]} {
+  lappend slow_libs $env(SLICE_VIEWS)/${slice_master}_SS.lib
+}
+
 # Small cells crowd the pins and DFFHQx4 has no scan twin. Scan flops stay
 # usable, so that repair can size and swap the launch registers, as do the
 # bus cells and clock gates that the RTL instantiates.
