@@ -33,9 +33,30 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 
+# A view of a database behind the clock tree carries the slice's own
+# insertion delay, so its clocks are propagated and the routed database is
+# timed on its extracted parasitics.
+if {$source ni {2_floorplan 3_pdn 4_scan 5_place}} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $level_dir/$source.spef]} {
+  read_spef $level_dir/$source.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- insertion
+# The top balances its own registers against this mean.
+set insertion [mean_clock_arrival core_clk]
+set handle [open $view_dir/${level}_$corner.insertion w]
+puts $handle [format %.1f $insertion]
+close $handle
+puts [format "views: mean clock arrival %.1f ps at %s" $insertion $corner]
 
 # ---------------------------------------------------------------- views
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib

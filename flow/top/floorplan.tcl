@@ -8,7 +8,6 @@ source flow/top/bus_registers.tcl
 
 set slice_views $env(SLICE_VIEWS)
 lappend macro_lefs $slice_views/$slice_master.lef
-lappend slow_libs  $slice_views/${slice_master}_SS.lib
 
 # ---------------------------------------------------------------- design
 read_lef $tech_lef

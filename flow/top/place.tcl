@@ -6,8 +6,6 @@
 source flow/common.tcl
 source flow/top/bus_registers.tcl
 
-lappend slow_libs $env(SLICE_VIEWS)/${slice_master}_SS.lib
-
 open_stage 4_scan
 
 set block [ord::get_db_block]
