@@ -29,6 +29,10 @@ if {[info exists test_inputs]} {
   # flow holds it at 0, so that its port delay is not timed through the reset
   # multiplexer into every flop; the shift mode times the other arm.
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en changes only in test, where the shift mode times it at 10 ns. Its
+  # setup at the functional period is dropped, since it reaches slice 7 over
+  # 700 um and repair would chain buffers for it; hold stays checked.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------- derates
