@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# ============================================================================
+# plant_fault.py
+# Faulty copies of layout files for the check self-tests
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def write(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# ---------------------------------------------------------------- netlist faults
+def extra_register(source, target, port):
+    """A register between a slice output port and the cell that drives it."""
+    text = read(source)
+    pattern = re.compile(r"\(" + re.escape(port) + r"\)")
+    matches = list(pattern.finditer(text))
+    if len(matches) != 1:
+        sys.exit(f"{port} is connected {len(matches)} times in {source}")
+    start = matches[0].start()
+    text = text[:start] + "(planted_fault_net)" + text[matches[0].end():]
+    register = ("\n DFFHQNx1_ASAP7_75t_R planted_fault_register (.CLK(core_clk),\n"
+                f"    .D(planted_fault_net),\n    .QN({port}));\n")
+    position = text.rindex("endmodule")
+    text = text[:position] + " wire planted_fault_net;\n" + register + text[position:]
+    write(target, text)
+
+
+def scan_enable_off(source, target):
+    """One scan flop with its scan enable tied low, so it loads D in shift."""
+    text = read(source)
+    match = re.search(r"(SDFH\w+ +\\?\S+ *\((?:[^;]*?))\.SE\(([^)]+)\)", text, re.DOTALL)
+    if not match:
+        sys.exit(f"no scan flop in {source}")
+    text = text[:match.start(2)] + "1'b0" + text[match.end(2):]
+    write(target, text)
+
+
+def chain_cut(source, target):
+    """One scan flop with its scan input tied low."""
+    text = read(source)
+    match = re.search(r"(SDFH\w+ +\\?\S+ *\((?:[^;]*?))\.SI\(([^)]+)\)", text, re.DOTALL)
+    if not match:
+        sys.exit(f"no scan flop in {source}")
+    text = text[:match.start(2)] + "1'b0" + text[match.end(2):]
+    write(target, text)
+
+
+# ---------------------------------------------------------------- DEF faults
+def all_slvt(source, target):
+    """Every placed standard cell turned into its SLVT twin."""
+    text = read(source)
+    head, found, rest = text.partition("\nCOMPONENTS ")
+    if not found:
+        sys.exit(f"no COMPONENTS in {source}")
+    body, found, tail = rest.partition("\nEND COMPONENTS")
+    body = re.sub(r"_ASAP7_75t_(R|L)\b", "_ASAP7_75t_SL", body)
+    write(target, head + "\nCOMPONENTS " + body + "\nEND COMPONENTS" + tail)
+
+
+def weak_gate(source, target, port):
+    """The bus cell that drives a port swapped for its slower RVT twin, which
+    has the same pins, so that the copy still extracts."""
+    text = read(source)
+    head, found, rest = text.partition("\nNETS ")
+    net = re.search(r"^\s*- " + re.escape(port) + r" (.*?);", rest, re.MULTILINE | re.DOTALL)
+    if not net:
+        sys.exit(f"no net {port} in {source}")
+    drivers = re.findall(r"\( (\S+) Y \)", net.group(1))
+    if len(drivers) != 1:
+        sys.exit(f"net {port} has {len(drivers)} cell outputs")
+    instance = re.escape(drivers[0])
+    text, count = re.subn(r"(^\s*- " + instance + r" \w+_ASAP7_75t_)SL\b", r"\1R", text, flags=re.MULTILINE)
+    if count != 1:
+        sys.exit(f"driver {drivers[0]} of {port} is no SLVT cell")
+    write(target, text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--port")
+    args = parser.parse_args()
+    if args.fault == "extra-register":
+        extra_register(args.source, args.target, args.port)
+    elif args.fault == "scan-enable-off":
+        scan_enable_off(args.source, args.target)
+    elif args.fault == "chain-cut":
+        chain_cut(args.source, args.target)
+    elif args.fault == "all-slvt":
+        all_slvt(args.source, args.target)
+    else:
+        weak_gate(args.source, args.target, args.port)
+    print(f"planted {args.fault} in {args.target}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,7 @@
+# ============================================================================
+# write_netlist.tcl
+# Netlist of a layout database, scan ports kept
+# ============================================================================
+
+read_db $env(NETLIST_DB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $env(NETLIST_OUT)

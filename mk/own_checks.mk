@@ -1,0 +1,91 @@
+# ============================================================================
+# own_checks.mk
+# Own sign-off scripts and their self-tests
+# ============================================================================
+
+OWN_DIR       := $(BUILD)/own_checks
+OWN_SELFTEST  := $(OWN_DIR)/selftest
+OWN_TIMEOUT   ?= 1800
+OWN_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+OWN_LEFS      := $(OWN_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(OWN_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(OWN_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(OWN_PLATFORM)/lef/fakeram7_64x256.lef
+
+# The top is checked at its final stage. OWN_TOP_STAGE=5_place runs the
+# scripts on the placed top while it is not yet routed.
+OWN_TOP_STAGE   ?= final
+SLICE_NETLIST   := $(BUILD)/tsr_slice/final.v
+SLICE_DEF       := $(BUILD)/tsr_slice/final.def
+TOP_DEF         := $(BUILD)/tsr_top/$(OWN_TOP_STAGE).def
+TOP_NETLIST     := $(if $(filter final,$(OWN_TOP_STAGE)),$(BUILD)/tsr_top/final.v,$(OWN_DIR)/tsr_top_$(OWN_TOP_STAGE).v)
+
+OWN_CHECKS := bus-depth vt-share port-budgets
+
+# The checks read what the flow has left and never start a layout stage, so
+# no rule names a flow product as a prerequisite. A missing input fails.
+own_inputs = @for file in $(1); do test -f $$file || { echo "FAIL missing $$file"; exit 1; }; done
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+own-checks: $(OWN_CHECKS)
+own-checks-selftest: $(addsuffix -selftest,$(OWN_CHECKS))
+
+# ---------------------------------------------------------------- netlist of a stage
+$(OWN_DIR)/tsr_top_%.v: FORCE
+	$(call own_inputs,$(BUILD)/tsr_top/$*.odb)
+	@mkdir -p $(@D)
+	NETLIST_DB=$(BUILD)/tsr_top/$*.odb NETLIST_OUT=$@ $(RUN_LAYOUT) checks/write_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+
+# ---------------------------------------------------------------- bus register count
+BUS_DEPTH = timeout $(OWN_TIMEOUT) python3 checks/bus_depth.py $(addprefix --lef ,$(OWN_LEFS))
+
+bus-depth: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
+	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST))
+	@mkdir -p $(OWN_DIR)
+	$(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) --report $(OWN_DIR)/bus_depth.txt
+
+# One extra register in front of a request output of the slice
+bus-depth-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
+	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST))
+	@mkdir -p $(OWN_SELFTEST)
+	python3 checks/plant_fault.py extra-register $(SLICE_NETLIST) $(OWN_SELFTEST)/bus_slice.v --port 'req_out[5]'
+	! $(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(OWN_SELFTEST)/bus_slice.v > $(OWN_SELFTEST)/bus_depth.txt
+	grep -q "FAIL req_in to req_out: 1 bits" $(OWN_SELFTEST)/bus_depth.txt
+	grep -q "FAIL request: bit smp_req_data\[5\] has different register counts by slice" $(OWN_SELFTEST)/bus_depth.txt
+	@echo "bus register count fails on an extra register, as it must"
+
+# ---------------------------------------------------------------- SLVT share
+vt-share:
+	$(call own_inputs,$(SLICE_DEF) $(TOP_DEF))
+	@mkdir -p $(OWN_DIR)
+	python3 checks/vt_share.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) --report $(OWN_DIR)/vt_share.txt
+
+# Every slice cell renamed to its SLVT twin
+vt-share-selftest:
+	$(call own_inputs,$(SLICE_DEF) $(TOP_DEF))
+	@mkdir -p $(OWN_SELFTEST)
+	python3 checks/plant_fault.py all-slvt $(SLICE_DEF) $(OWN_SELFTEST)/vt_slice.def
+	! python3 checks/vt_share.py --slice-def $(OWN_SELFTEST)/vt_slice.def --top-def $(TOP_DEF) > $(OWN_SELFTEST)/vt_share.txt
+	grep -q "FAIL slice: SLVT share 100.0%" $(OWN_SELFTEST)/vt_share.txt
+	@echo "SLVT share fails on an all-SLVT slice, as it must"
+
+# ---------------------------------------------------------------- slice port budgets
+PORT_BUDGETS = LEVEL_DIR=$(BUILD)/tsr_slice timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/port_budgets.tcl
+
+port-budgets:
+	$(call own_inputs,$(BUILD)/tsr_slice/final.odb)
+	@mkdir -p $(OWN_DIR)/port_budgets
+	BUDGET_LAYOUT=$(BUILD)/tsr_slice/final.odb BUDGET_DIR=$(OWN_DIR)/port_budgets $(PORT_BUDGETS) > $(OWN_DIR)/port_budgets/run.log 2>&1; \
+	  status=$$?; cat $(OWN_DIR)/port_budgets/port_budgets.txt 2>/dev/null || tail -20 $(OWN_DIR)/port_budgets/run.log; \
+	  test $$status -eq 0 && grep -q "^PORT BUDGETS PASS" $(OWN_DIR)/port_budgets/port_budgets.txt
+
+# The request gate of one bit swapped for its RVT twin
+port-budgets-selftest:
+	$(call own_inputs,$(SLICE_DEF))
+	@mkdir -p $(OWN_SELFTEST)/port_budgets
+	python3 checks/plant_fault.py weak-gate $(SLICE_DEF) $(OWN_SELFTEST)/port_budgets/weak_gate.def --port 'req_out[5]'
+	! BUDGET_LAYOUT=$(OWN_SELFTEST)/port_budgets/weak_gate.def BUDGET_DIR=$(OWN_SELFTEST)/port_budgets \
+	  $(PORT_BUDGETS) > $(OWN_SELFTEST)/port_budgets/run.log 2>&1
+	grep -q "^violator request_cross .* req_in\[5\] -> req_out\[5\]" $(OWN_SELFTEST)/port_budgets/port_budgets.txt
+	@echo "port budgets fail on a weak request gate, as they must"
