@@ -86,9 +86,33 @@ def weak_gate(source, target, port):
     write(target, text)
 
 
+# ---------------------------------------------------------------- IR faults
+def low_supply(source, target):
+    """A copy of a level's IR figures with every VDD pin 21 mV lower."""
+    import os
+    os.makedirs(target, exist_ok=True)
+    lines = []
+    for line in read(os.path.join(source, "ir_drop.txt")).splitlines():
+        key, _, value = line.partition(" ")
+        if key.startswith("voltage_file_"):
+            rows = read(value).splitlines()
+            if key.endswith("VDD"):
+                header = rows[0].lower().split(",")
+                column = header.index("voltage")
+                for index in range(1, len(rows)):
+                    fields = rows[index].split(",")
+                    fields[column] = f"{float(fields[column]) - 0.021:.6f}"
+                    rows[index] = ",".join(fields)
+            value = os.path.join(target, os.path.basename(value))
+            write(value, "\n".join(rows) + "\n")
+        lines.append(f"{key} {value}")
+    write(os.path.join(target, "ir_drop.txt"), "\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate"])
+    parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
+                                          "low-supply"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port")
@@ -101,8 +125,10 @@ def main():
         chain_cut(args.source, args.target)
     elif args.fault == "all-slvt":
         all_slvt(args.source, args.target)
-    else:
+    elif args.fault == "weak-gate":
         weak_gate(args.source, args.target, args.port)
+    else:
+        low_supply(args.source, args.target)
     print(f"planted {args.fault} in {args.target}")
 
 

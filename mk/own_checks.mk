@@ -20,7 +20,7 @@ SLICE_DEF       := $(BUILD)/tsr_slice/final.def
 TOP_DEF         := $(BUILD)/tsr_top/$(OWN_TOP_STAGE).def
 TOP_NETLIST     := $(if $(filter final,$(OWN_TOP_STAGE)),$(BUILD)/tsr_top/final.v,$(OWN_DIR)/tsr_top_$(OWN_TOP_STAGE).v)
 
-OWN_CHECKS := bus-depth vt-share port-budgets
+OWN_CHECKS := bus-depth vt-share port-budgets ir-sum
 
 # The checks read what the flow has left and never start a layout stage, so
 # no rule names a flow product as a prerequisite. A missing input fails.
@@ -89,3 +89,38 @@ port-budgets-selftest:
 	  $(PORT_BUDGETS) > $(OWN_SELFTEST)/port_budgets/run.log 2>&1
 	grep -q "^violator request_cross .* req_in\[5\] -> req_out\[5\]" $(OWN_SELFTEST)/port_budgets/port_budgets.txt
 	@echo "port budgets fail on a weak request gate, as they must"
+
+# ---------------------------------------------------------------- IR drop sum
+# Each level's drop comes from its latest sign-off IR check where one has
+# run, else from an own session of the layout tool. The top takes each
+# slice's power from the slice session.
+IR_SESSION = timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/ir_drop.tcl
+IR_SLICE   := $(OWN_DIR)/ir/tsr_slice
+IR_TOP     := $(OWN_DIR)/ir/tsr_top
+
+.PHONY: ir-drop-slice ir-drop-top
+
+ir-drop-slice:
+	$(call own_inputs,$(BUILD)/tsr_slice/final.odb)
+	@mkdir -p $(IR_SLICE)
+	LEVEL=tsr_slice LEVEL_DIR=$(BUILD)/tsr_slice IR_LAYOUT=$(BUILD)/tsr_slice/final.odb IR_DIR=$(IR_SLICE) \
+	  $(IR_SESSION) > $(IR_SLICE)/run.log 2>&1 || (tail -20 $(IR_SLICE)/run.log; false)
+
+ir-drop-top: ir-drop-slice
+	$(call own_inputs,$(BUILD)/tsr_top/$(OWN_TOP_STAGE).odb $(BUILD)/tsr_slice/views/tsr_slice_TT.lib)
+	@mkdir -p $(IR_TOP)
+	LEVEL=tsr_top LEVEL_DIR=$(BUILD)/tsr_top IR_LAYOUT=$(BUILD)/tsr_top/$(OWN_TOP_STAGE).odb IR_DIR=$(IR_TOP) \
+	  SLICE_VIEWS=$(BUILD)/tsr_slice/views SLICE_POWER_MW=$$(awk '$$1 == "level_power_mw" {print $$2}' $(IR_SLICE)/ir_drop.txt) \
+	  $(IR_SESSION) > $(IR_TOP)/run.log 2>&1 || (tail -20 $(IR_TOP)/run.log; false)
+
+ir-sum: ir-drop-top
+	python3 checks/ir_sum.py --build $(BUILD) --slice-dir $(IR_SLICE) --top-dir $(IR_TOP) --report $(OWN_DIR)/ir_sum.txt
+
+# Every slice VDD pin 21 mV lower, which alone uses the whole sum
+ir-sum-selftest:
+	$(call own_inputs,$(IR_SLICE)/ir_drop.txt $(IR_TOP)/ir_drop.txt)
+	@mkdir -p $(OWN_SELFTEST)
+	python3 checks/plant_fault.py low-supply $(IR_SLICE) $(OWN_SELFTEST)/ir_slice
+	! python3 checks/ir_sum.py --own-only --slice-dir $(OWN_SELFTEST)/ir_slice --top-dir $(IR_TOP) > $(OWN_SELFTEST)/ir_sum.txt
+	grep -q "FAIL VDD: tsr_slice drops" $(OWN_SELFTEST)/ir_sum.txt
+	@echo "IR sum fails on a slice that drops 3% alone, as it must"
