@@ -208,17 +208,15 @@ package tsr_reference_pkg;
       errors_pos = 0;
       errors_repeat = 0;
       // the core runs on its defaults until the register image arrives
-      note_req_limit(at_cycle, REQ_CREDITS_MAX);
-      note_tag_limit(at_cycle, TAGS);
-      note_req_limit(at_cycle, register_req_credits);
-      note_tag_limit(at_cycle, register_tag_limit);
+      note_req_limit(at_cycle, REQ_CREDITS_MAX, register_req_credits);
+      note_tag_limit(at_cycle, TAGS, register_tag_limit);
     endfunction
 
     function void fabric_reset(int at_cycle);
+      note_req_limit(at_cycle, register_req_credits, REQ_CREDITS_MAX);
+      note_tag_limit(at_cycle, register_tag_limit, TAGS);
       register_req_credits = REQ_CREDITS_MAX;
       register_tag_limit = TAGS;
-      note_req_limit(at_cycle, REQ_CREDITS_MAX);
-      note_tag_limit(at_cycle, TAGS);
     endfunction
 
     // ------------------------------------------------------------ limits
@@ -230,24 +228,19 @@ package tsr_reference_pkg;
       return value > TAGS ? TAGS : value;
     endfunction
 
-    // While a new limit crosses to the core, either value may be in force.
-    function void note_req_limit(int at_cycle, int value);
-      int limit = effective_req_limit(value);
-      if (at_cycle - req_limit_changed < limit_settle_cycles) begin
-        req_limit_bound = limit > req_limit_bound ? limit : req_limit_bound;
-      end else begin
-        req_limit_bound = limit > current_req_limit() ? limit : current_req_limit();
-      end
+    // While a new limit crosses to the core, the old and the new value may
+    // both be in force. The bound is the larger one until the window ends.
+    function void note_req_limit(int at_cycle, int old_value, int new_value);
+      int limit = effective_req_limit(new_value > old_value ? new_value : old_value);
+      if (at_cycle - req_limit_changed < limit_settle_cycles && req_limit_bound > limit) limit = req_limit_bound;
+      req_limit_bound = limit;
       req_limit_changed = at_cycle;
     endfunction
 
-    function void note_tag_limit(int at_cycle, int value);
-      int limit = effective_tag_limit(value);
-      if (at_cycle - tag_limit_changed < limit_settle_cycles) begin
-        tag_limit_bound = limit > tag_limit_bound ? limit : tag_limit_bound;
-      end else begin
-        tag_limit_bound = limit > current_tag_limit() ? limit : current_tag_limit();
-      end
+    function void note_tag_limit(int at_cycle, int old_value, int new_value);
+      int limit = effective_tag_limit(new_value > old_value ? new_value : old_value);
+      if (at_cycle - tag_limit_changed < limit_settle_cycles && tag_limit_bound > limit) limit = tag_limit_bound;
+      tag_limit_bound = limit;
       tag_limit_changed = at_cycle;
     endfunction
 
@@ -277,12 +270,12 @@ package tsr_reference_pkg;
     function void register_write(int at_cycle, logic [11:0] address, logic [31:0] data);
       case (address)
         12'h000: begin
+          note_req_limit(at_cycle, register_req_credits, int'(data[4:0]));
           register_req_credits = int'(data[4:0]);
-          note_req_limit(at_cycle, register_req_credits);
         end
         12'h004: begin
+          note_tag_limit(at_cycle, register_tag_limit, int'(data[7:0]));
           register_tag_limit = int'(data[7:0]);
-          note_tag_limit(at_cycle, register_tag_limit);
         end
         default: begin
         end

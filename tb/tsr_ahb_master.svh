@@ -33,7 +33,7 @@ class tsr_ahb_master;
   endfunction
 
   task next_edge();
-    @(fabric_rise);
+    @(posedge fabric_clock);
     #(skew_ns);
   endtask
 
@@ -52,7 +52,7 @@ class tsr_ahb_master;
     address_phase(1, 0, address, WORD, NONSEQ);
     next_edge();
     bus_idle();
-    @(fabric_fall);
+    @(negedge fabric_clock);
     data = ahb_read_data;
     next_edge();
   endtask
@@ -77,7 +77,7 @@ class tsr_ahb_master;
     ahb_hwdata = data;
     next_edge();
     bus_idle();
-    @(fabric_fall);
+    @(negedge fabric_clock);
     read_data = ahb_read_data;
     next_edge();
   endtask

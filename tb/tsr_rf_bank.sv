@@ -3,6 +3,8 @@
 // Register-file bank model of one slice
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module tsr_rf_bank
   import tsr_pkg::*;
   import tsr_tb_pkg::*;

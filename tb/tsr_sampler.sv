@@ -3,6 +3,8 @@
 // Texture sampler model on the credit link
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module tsr_sampler
   import tsr_pkg::*;
   import tsr_reference_pkg::*;
@@ -45,6 +47,7 @@ module tsr_sampler
   beat_t  held_last [$];
   int     credit_due [$];
   int     credits_held;
+  int     received [int];
   int     sent_cycles [$];
   int     last_receive;
 
@@ -65,6 +68,7 @@ module tsr_sampler
     inject_queue.delete();
     groups.delete();
     held_last.delete();
+    received.delete();
     credit_due.delete();
     sent_cycles.delete();
     credits_held = 0;
@@ -137,6 +141,16 @@ module tsr_sampler
     return -1;
   endfunction
 
+  // Held quads leave together once their instructions are fully received,
+  // so that the instructions complete in consecutive cycles.
+  function automatic bit held_complete();
+    foreach (held_last[k]) begin
+      int id = held_last[k].id;
+      if (!model.instructions.exists(id) || received[id] < model.instructions[id].quad_count) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic void receive(beat_t beat);
     int expected;
     case (sampler_order)
@@ -154,7 +168,8 @@ module tsr_sampler
         end else begin
           send_queue.push_back(beat);
         end
-        if (held_last.size() >= sampler_hold_last_count) begin
+        received[beat.id]++;
+        if (held_last.size() >= sampler_hold_last_count && held_complete()) begin
           foreach (held_last[k]) send_queue.push_back(held_last[k]);
           held_last.delete();
         end

@@ -3,6 +3,8 @@
 // Port monitors checked against the reference model
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module tsr_scoreboard
   import tsr_pkg::*;
   import tsr_reference_pkg::*;

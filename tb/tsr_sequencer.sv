@@ -3,6 +3,8 @@
 // Wave sequencer model driving sample instructions
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module tsr_sequencer
   import tsr_pkg::*;
   import tsr_reference_pkg::*;

@@ -42,15 +42,12 @@ module tsr_tb;
     forever #(fab_period_ns / 2) fab_clk = ~fab_clk;
   end
 
-  always @(posedge core_clk) begin
-    cycle++;
-    ->core_rise;
-  end
+  always @(posedge core_clk) cycle++;
+  always @(posedge fab_clk) fabric_cycle++;
 
-  always @(posedge fab_clk) begin
-    fabric_cycle++;
-    ->fabric_rise;
-  end
+  // copies for the test program, which waits on them
+  always @(core_clk) core_clock = core_clk;
+  always @(fab_clk) fabric_clock = fab_clk;
 
   // ==========================================================================
   // Block and its partners
@@ -223,21 +220,28 @@ module tsr_tb;
   // Test program
   // ==========================================================================
 
-  assign core_rst_n = core_rst_drive;
-  assign fab_rst_n  = fab_rst_drive;
-  assign env_rst_n  = env_rst_drive;
-  assign ahb_hsel   = tsr_tb_pkg::ahb_hsel;
-  assign ahb_haddr  = tsr_tb_pkg::ahb_haddr;
-  assign ahb_htrans = tsr_tb_pkg::ahb_htrans;
-  assign ahb_hwrite = tsr_tb_pkg::ahb_hwrite;
-  assign ahb_hsize  = tsr_tb_pkg::ahb_hsize;
-  assign ahb_hwdata = tsr_tb_pkg::ahb_hwdata;
+  // The program's pins are copied with nonblocking assignments, because
+  // logic that a class writes directly through a continuous assignment is
+  // not always evaluated again in the simulator.
+  always @(core_rst_drive, fab_rst_drive, env_rst_drive) begin
+    core_rst_n <= core_rst_drive;
+    fab_rst_n  <= fab_rst_drive;
+    env_rst_n  <= env_rst_drive;
+  end
+
+  always @(tsr_tb_pkg::ahb_hsel, tsr_tb_pkg::ahb_haddr, tsr_tb_pkg::ahb_htrans, tsr_tb_pkg::ahb_hwrite,
+           tsr_tb_pkg::ahb_hsize, tsr_tb_pkg::ahb_hwdata) begin
+    ahb_hsel   <= tsr_tb_pkg::ahb_hsel;
+    ahb_haddr  <= tsr_tb_pkg::ahb_haddr;
+    ahb_htrans <= tsr_tb_pkg::ahb_htrans;
+    ahb_hwrite <= tsr_tb_pkg::ahb_hwrite;
+    ahb_hsize  <= tsr_tb_pkg::ahb_hsize;
+    ahb_hwdata <= tsr_tb_pkg::ahb_hwdata;
+  end
+
   assign ahb_hready = 1'b1;
 
-  always @(negedge fab_clk) begin
-    ahb_read_data = ahb_hrdata;
-    ->fabric_fall;
-  end
+  always @(ahb_hrdata) ahb_read_data = ahb_hrdata;
 
   initial begin
     tsr_test test;

@@ -5,6 +5,9 @@
 
 package tsr_tb_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tsr_pkg::*;
   import tsr_reference_pkg::*;
 
@@ -18,9 +21,8 @@ package tsr_tb_pkg;
   tsr_reference  model;
   int            bench_errors;
 
-  event          core_rise;
-  event          fabric_rise;
-  event          fabric_fall;
+  logic          core_clock;
+  logic          fabric_clock;
 
   // ==========================================================================
   // Pins driven by the test program

@@ -24,7 +24,7 @@ class tsr_test;
   // ==========================================================================
 
   task wait_cycles(int count);
-    repeat (count) @(core_rise);
+    repeat (count) @(posedge core_clock);
     #(skew_ns);
   endtask
 
@@ -36,7 +36,7 @@ class tsr_test;
     int quiet = 0;
     int start = cycle;
     while (quiet < 12) begin
-      @(core_rise);
+      @(posedge core_clock);
       quiet = idle() ? quiet + 1 : 0;
       if (cycle - start > timeout) begin
         bench_fail($sformatf("no drain after %0d cycles: %0d queued, %0d pending, %0d beats at the sampler",
@@ -83,6 +83,15 @@ class tsr_test;
     return make_instr(index % 64, FULL, 128, ALL_CHANNELS, 0, index % 64);
   endfunction
 
+  // Probes take waves in rotation, so that their backlog never waits on
+  // an earlier instruction of the same wave.
+  int probe_wave = 0;
+
+  function instr_t probe_instr();
+    probe_wave++;
+    return make_instr(probe_wave % 64, FULL, 192, ALL_CHANNELS, 64, probe_wave % 64);
+  endfunction
+
   // ------------------------------------------------------------ registers
   task register_write(logic [11:0] address, logic [31:0] data);
     model.register_write(cycle, address, data);
@@ -99,9 +108,20 @@ class tsr_test;
 
   // every register against the model once the snapshot has settled
   task register_check_all(string what);
-    repeat (34) @(fabric_rise);
+    repeat (34) @(posedge fabric_clock);
     for (int a = 0; a <= 'h14; a += 4) begin
       register_check(12'(a), model.idle_register(12'(a)), what);
+    end
+  endtask
+
+  // In traffic STATUS is only bounded. Each field must fit the block's sizes
+  // and the limits in force.
+  task status_check(string what);
+    logic [31:0] value;
+    ahb.read(STATUS, value);
+    if (value[6:0] > SLOTS || value[15:8] > TAGS || value[20:16] > REQ_CREDITS_MAX || value[31:21] != 0 ||
+        value[7] != 0) begin
+      bench_fail($sformatf("%s: STATUS reads 0x%08h", what, value));
     end
   endtask
 
@@ -111,9 +131,10 @@ class tsr_test;
     int last = -1;
     int stable = 0;
     int start = cycle;
+    for (int i = 0; i < 2; i++) issue(probe_instr());
     sampler_hold_credits = 1;
     while (stable < 40 && cycle - start < 3000) begin
-      @(core_rise);
+      @(posedge core_clock);
       stable = (model.requests_outstanding == last) ? stable + 1 : 0;
       last = model.requests_outstanding;
     end
@@ -130,9 +151,10 @@ class tsr_test;
     int last = -1;
     int stable = 0;
     int start = cycle;
+    for (int i = 0; i < (expected + 3) * 4 / QUADS + 2 && i < SLOTS - 8; i++) issue(probe_instr());
     sampler_hold_returns = 1;
     while (stable < 40 && cycle - start < 4000) begin
-      @(core_rise);
+      @(posedge core_clock);
       stable = (model.tags_in_use == last) ? stable + 1 : 0;
       last = model.tags_in_use;
     end
@@ -148,14 +170,14 @@ class tsr_test;
   // The sampler, sequencer and banks share the core reset. Their release
   // is offset from the block's, which leaves reset two edges after the pin.
   task core_reset(int hold, int partner_delay);
-    @(core_rise);
+    @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 0;
     env_rst_drive = 0;
-    repeat (hold) @(core_rise);
+    repeat (hold) @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 1;
-    repeat (partner_delay) @(core_rise);
+    repeat (partner_delay) @(posedge core_clock);
     #(skew_ns);
     env_rst_drive = 1;
   endtask
@@ -164,7 +186,7 @@ class tsr_test;
   task fabric_reset(real offset_ns, int hold);
     #(offset_ns);
     fab_rst_drive = 0;
-    repeat (hold) @(fabric_rise);
+    repeat (hold) @(posedge fabric_clock);
     #(skew_ns);
     fab_rst_drive = 1;
   endtask
@@ -528,7 +550,9 @@ class tsr_test;
     probe_request_limit(6, "request limit before fabric reset");
     wait_cycles(30);
     fabric_reset(0.9, 3);
-    register_check_all("fabric reset in traffic");
+    register_check(REQ_CREDITS, REQ_CREDITS_MAX, "fabric reset in traffic");
+    register_check(TAG_LIMIT, TAGS, "fabric reset in traffic");
+    status_check("fabric reset in traffic");
     for (int i = 0; i < 40; i++) issue(full_wave(i));
     wait_cycles(100);
     probe_request_limit(REQ_CREDITS_MAX, "request limit after fabric reset");
@@ -617,13 +641,13 @@ class tsr_test;
     env_rst_drive = 0;
     fab_rst_drive = 0;
 
-    repeat (4) @(fabric_rise);
+    repeat (4) @(posedge fabric_clock);
     #(skew_ns);
     fab_rst_drive = 1;
-    repeat (10) @(core_rise);
+    repeat (10) @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 1;
-    repeat (2) @(core_rise);
+    repeat (2) @(posedge core_clock);
     #(skew_ns);
     env_rst_drive = 1;
     wait_cycles(4);
