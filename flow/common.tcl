@@ -47,14 +47,31 @@ proc read_timing_views {} {
   set_dont_use $::dont_use_cells
 }
 
+# From the clock tree on, a stage sets fast_corner, so that hold is also
+# repaired at the fast corner. The SRAM has a typical view only, which both
+# corners share.
+proc read_corner_views {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  }
+  set_dont_use $::dont_use_cells
+}
+
 # ---------------------------------------------------------------- stages
 # A stage behind the clock tree sets clock_tree_built first, so that the
 # port budgets count from the tree's mean arrival.
 proc open_stage {name} {
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   read_db $::level_dir/$name.odb
-  read_timing_views
+  if {[info exists ::fast_corner] && $::fast_corner} {
+    read_corner_views
+  } else {
+    read_timing_views
+  }
   read_sdc constraints/$::level.sdc
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
   source $::platform/setRC.tcl

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 
+set fast_corner 1
 open_stage 5_place
 
 set block [ord::get_db_block]
@@ -34,9 +35,9 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM clock pin joins the nearest leaf of its own clock's tree that
-# drives registers, so that it shares their latency. The walk stops at clock
-# gates, because a leaf behind one carries another, gated clock.
+# Each SRAM clock pin is placed beside the nearest leaf of its own clock's
+# tree that drives registers, so that it shares their latency. The walk
+# stops at clock gates, because a leaf behind one carries a gated clock.
 foreach entry $sram_clocks {
   lassign $entry clock_pin root_net
   set leaves {}
@@ -73,9 +74,24 @@ foreach entry $sram_clocks {
   if {$nearest eq ""} {
     error "cts: no leaf of [$root_net getName] drives registers"
   }
-  $clock_pin connect [[$nearest findITerm Y] getNet]
-  puts [format "cts: %s on %s, %.1f um away" [[$clock_pin getInst] getName] [$nearest getName] \
+
+  # The leaf can lie 80 um off, and the SRAM clock pin is a heavy load at
+  # the end of that wire. The SRAM gets a buffer of its own at its pin,
+  # driven from the leaf's input, so that it stands level with the leaf.
+  $clock_pin connect [[$nearest findITerm A] getNet]
+  puts [format "cts: %s beside %s, %.1f um away" [[$clock_pin getInst] getName] [$nearest getName] \
     [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+
+  set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == $sram_clock_pin"]
+  foreach pin $sram_pins {
+    if {[sta::sta_to_db_inst [$pin instance]] eq [$clock_pin getInst]} {
+      set sram_pin $pin
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $sram_pin \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
 }
 
 # ---------------------------------------------------------------- budgets after the tree

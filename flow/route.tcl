@@ -6,6 +6,7 @@
 source flow/common.tcl
 
 set clock_tree_built 1
+set fast_corner      1
 open_stage 7_groute
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
