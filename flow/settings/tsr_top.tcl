@@ -78,6 +78,33 @@ set tie_separation    0.5
 set port_buffer       BUFx4_ASAP7_75t_R
 set column_lanes      4
 
+# ---------------------------------------------------------------- clock tree
+# The spine of the slice clocks runs up the west column on M7.
+set clock_root_buffer  BUFx12_ASAP7_75t_SL
+set clock_buffers      {BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_max_skew     30
+set spine_layer        M7
+set request_capture_gate u_core.u_request_output.u_capture_gate.u_icg
+set request_margin     20
+set setup_margin       5
+set hold_margin        10
+
+# ---------------------------------------------------------------- global route
+# As in the slice, three tenths of every layer are held back for the
+# detailed router.
+set routing_adjustments {M2 0.30 M3 0.30 M4 0.30 M5 0.30 M6 0.30 M7 0.30}
+
+# ---------------------------------------------------------------- detailed route
+set router_iterations  64
+set decap_masters     {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                       DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------- final
+set gds_masters       {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds
+                       asap7sc7p5t_28_SL_220121a.gds}
+
 # ---------------------------------------------------------------- scan
 set scan_chains       16
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
