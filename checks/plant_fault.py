@@ -86,6 +86,34 @@ def weak_gate(source, target, port):
     write(target, text)
 
 
+# ---------------------------------------------------------------- parasitic faults
+def slow_wires(source, target):
+    """Every net of a level with a hundred times its resistance. Port nets
+    are left alone, because they join the parent's wires only at the port."""
+    names = {}
+    scaled = 0
+    with open(source) as reader, open(target, "w") as writer:
+        section = None
+        wanted = False
+        for line in reader:
+            words = line.split()
+            if words and words[0].startswith("*"):
+                section = words[0] if words[0] in ("*NAME_MAP", "*RES", "*CAP", "*CONN") else section
+                if words[0] == "*D_NET":
+                    name = names.get(words[1], words[1])
+                    wanted = not name.startswith(("req_", "ret_", "ctl_", "rst_", "rf_", "scan_", "core_clk"))
+                    section = "*D_NET"
+                elif section == "*NAME_MAP" and len(words) == 2:
+                    names[words[0]] = words[1]
+            elif section == "*RES" and wanted and len(words) == 4:
+                words[3] = f"{float(words[3]) * 100:.4f}"
+                line = " ".join(words) + "\n"
+                scaled += 1
+            writer.write(line)
+    if scaled == 0:
+        sys.exit(f"no net resistance in {source}")
+
+
 # ---------------------------------------------------------------- IR faults
 def low_supply(source, target):
     """A copy of a level's IR figures with every VDD pin 21 mV lower."""
@@ -112,7 +140,7 @@ def low_supply(source, target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
-                                          "low-supply"])
+                                          "low-supply", "slow-wires"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port")
@@ -127,8 +155,10 @@ def main():
         all_slvt(args.source, args.target)
     elif args.fault == "weak-gate":
         weak_gate(args.source, args.target, args.port)
-    else:
+    elif args.fault == "low-supply":
         low_supply(args.source, args.target)
+    else:
+        slow_wires(args.source, args.target)
     print(f"planted {args.fault} in {args.target}")
 
 

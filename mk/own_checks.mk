@@ -20,7 +20,7 @@ SLICE_DEF       := $(BUILD)/tsr_slice/final.def
 TOP_DEF         := $(BUILD)/tsr_top/$(OWN_TOP_STAGE).def
 TOP_NETLIST     := $(if $(filter final,$(OWN_TOP_STAGE)),$(BUILD)/tsr_top/final.v,$(OWN_DIR)/tsr_top_$(OWN_TOP_STAGE).v)
 
-OWN_CHECKS := bus-depth vt-share port-budgets ir-sum
+OWN_CHECKS := bus-depth vt-share port-budgets ir-sum flat-timing
 
 # The checks read what the flow has left and never start a layout stage, so
 # no rule names a flow product as a prerequisite. A missing input fails.
@@ -124,3 +124,36 @@ ir-sum-selftest:
 	! python3 checks/ir_sum.py --own-only --slice-dir $(OWN_SELFTEST)/ir_slice --top-dir $(IR_TOP) > $(OWN_SELFTEST)/ir_sum.txt
 	grep -q "FAIL VDD: tsr_slice drops" $(OWN_SELFTEST)/ir_sum.txt
 	@echo "IR sum fails on a slice that drops 3% alone, as it must"
+
+# ---------------------------------------------------------------- flat timing
+# Both modes of the top, each in its own session at both corners. Until the
+# top is routed, FLAT_TOP_SPEF=none times its own nets without wires, and
+# the check fails.
+FLAT_DIR        := $(OWN_DIR)/flat
+FLAT_TOP_SPEF   ?= $(BUILD)/tsr_top/final.spef
+FLAT_SLICE_SPEF ?= $(BUILD)/tsr_slice/final.spef
+FLAT_MODES      := func shift
+FLAT_SESSION     = LEVEL_DIR=$(BUILD)/tsr_top timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/flat_timing.tcl
+
+flat-timing: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
+	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(filter-out none,$(FLAT_TOP_SPEF)))
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in $(FLAT_MODES); do \
+	  FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_DIR=$(FLAT_DIR) \
+	  $(FLAT_SESSION) > $(FLAT_DIR)/run_$$mode.log 2>&1 || status=1; \
+	  cat $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || { tail -20 $(FLAT_DIR)/run_$$mode.log; status=1; }; \
+	  grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || status=1; \
+	done; exit $$status
+
+# The slice's wires a hundred times as resistive, which must make the
+# request traverse miss setup
+flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
+	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF))
+	@mkdir -p $(OWN_SELFTEST)/flat
+	python3 checks/plant_fault.py slow-wires $(FLAT_SLICE_SPEF) $(OWN_SELFTEST)/flat/slow_wires.spef
+	! FLAT_MODE=func FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_SLICE_SPEF=$(OWN_SELFTEST)/flat/slow_wires.spef \
+	  FLAT_DIR=$(OWN_SELFTEST)/flat $(FLAT_SESSION) > $(OWN_SELFTEST)/flat/run.log 2>&1
+	grep -qE "^func +slow +request traverse setup +-[0-9]" $(OWN_SELFTEST)/flat/flat_timing_func.txt
+	@echo "flat timing fails on slow slice wires, as it must"
