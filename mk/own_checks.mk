@@ -20,7 +20,7 @@ SLICE_DEF       := $(BUILD)/tsr_slice/final.def
 TOP_DEF         := $(BUILD)/tsr_top/$(OWN_TOP_STAGE).def
 TOP_NETLIST     := $(if $(filter final,$(OWN_TOP_STAGE)),$(BUILD)/tsr_top/final.v,$(OWN_DIR)/tsr_top_$(OWN_TOP_STAGE).v)
 
-OWN_CHECKS := bus-depth vt-share port-budgets ir-sum flat-timing
+OWN_CHECKS := bus-depth vt-share port-budgets ir-sum flat-timing scan-shift
 
 # The checks read what the flow has left and never start a layout stage, so
 # no rule names a flow product as a prerequisite. A missing input fails.
@@ -157,3 +157,68 @@ flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	  FLAT_DIR=$(OWN_SELFTEST)/flat $(FLAT_SESSION) > $(OWN_SELFTEST)/flat/run.log 2>&1
 	grep -qE "^func +slow +request traverse setup +-[0-9]" $(OWN_SELFTEST)/flat/flat_timing_func.txt
 	@echo "flat timing fails on slow slice wires, as it must"
+
+# ---------------------------------------------------------------- scan shift
+# The kit has models of its RVT cells only. The LVT and SLVT cells are
+# simulated as renamed copies, which have the same logic.
+SCAN_DIR         := $(OWN_DIR)/scan
+SCAN_KIT         := $(OWN_PLATFORM)/verilog/stdcell
+SCAN_KIT_MODELS  := $(SCAN_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v $(SCAN_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                    $(SCAN_KIT)/asap7sc7p5t_OA_RVT_TT_201020.v $(SCAN_KIT)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                    $(SCAN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SCAN_PORTS_tsr_slice := 8
+SCAN_PORTS_tsr_top   := 80
+SCAN_TRACE = python3 checks/scan_shift.py $(addprefix --lef ,$(OWN_LEFS)) $(addprefix --kit-model ,$(SCAN_KIT_MODELS))
+
+# $(call scan_files,FOLDER,NETLISTS)
+scan_files = printf '%s\n' $(1)/cells.v model/fakeram7_64x256.sv $(2) $(1)/tsr_scan_tb.sv > $(1)/files.f
+
+.PHONY: scan-shift-tsr_slice scan-shift-tsr_top
+
+scan-shift: scan-shift-tsr_slice scan-shift-tsr_top
+
+scan-shift-tsr_slice:
+	$(call own_inputs,$(SLICE_NETLIST))
+	@mkdir -p $(SCAN_DIR)/tsr_slice
+	$(SCAN_TRACE) --top tsr_slice --netlist $(SLICE_NETLIST) --chains $(SCAN_PORTS_tsr_slice) \
+	  --testbench $(SCAN_DIR)/tsr_slice/tsr_scan_tb.sv --report $(SCAN_DIR)/tsr_slice/chains.txt \
+	  --cells-out $(SCAN_DIR)/tsr_slice/cells.v > /dev/null || (cat $(SCAN_DIR)/tsr_slice/chains.txt; false)
+	$(call scan_files,$(SCAN_DIR)/tsr_slice,$(SLICE_NETLIST))
+	timeout $(OWN_TIMEOUT) $(call four_state_sim,$(SCAN_DIR)/tsr_slice/files.f,tsr_scan_tb,1) \
+	  > $(SCAN_DIR)/tsr_slice/sim.log 2>&1 || (tail -20 $(SCAN_DIR)/tsr_slice/sim.log; false)
+	@grep "^SCAN SHIFT" $(SCAN_DIR)/tsr_slice/sim.log
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/tsr_slice/sim.log
+
+# At the top the slice chains run through the slices from their top ports.
+scan-shift-tsr_top: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
+	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST))
+	@mkdir -p $(SCAN_DIR)/tsr_top
+	$(SCAN_TRACE) --top tsr_top --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --chains $(SCAN_PORTS_tsr_top) --testbench $(SCAN_DIR)/tsr_top/tsr_scan_tb.sv \
+	  --report $(SCAN_DIR)/tsr_top/chains.txt --cells-out $(SCAN_DIR)/tsr_top/cells.v > /dev/null \
+	  || (cat $(SCAN_DIR)/tsr_top/chains.txt; false)
+	$(call scan_files,$(SCAN_DIR)/tsr_top,$(SLICE_NETLIST) $(TOP_NETLIST))
+	timeout $(OWN_TIMEOUT) $(call four_state_sim,$(SCAN_DIR)/tsr_top/files.f,tsr_scan_tb,1) \
+	  > $(SCAN_DIR)/tsr_top/sim.log 2>&1 || (tail -20 $(SCAN_DIR)/tsr_top/sim.log; false)
+	@grep "^SCAN SHIFT" $(SCAN_DIR)/tsr_top/sim.log
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/tsr_top/sim.log
+
+# A chain cut at one flop must fail the trace, and a flop with its scan
+# enable tied low, which the trace cannot see, must fail the simulation.
+SCAN_CUT := $(OWN_SELFTEST)/scan_cut
+SCAN_OFF := $(OWN_SELFTEST)/scan_enable_off
+
+scan-shift-selftest:
+	$(call own_inputs,$(SLICE_NETLIST))
+	@mkdir -p $(SCAN_CUT) $(SCAN_OFF)
+	python3 checks/plant_fault.py chain-cut $(SLICE_NETLIST) $(SCAN_CUT)/tsr_slice.v
+	! $(SCAN_TRACE) --top tsr_slice --netlist $(SCAN_CUT)/tsr_slice.v --chains $(SCAN_PORTS_tsr_slice) \
+	  --testbench $(SCAN_CUT)/tsr_scan_tb.sv --report $(SCAN_CUT)/chains.txt > /dev/null
+	grep -q "the chain is cut" $(SCAN_CUT)/chains.txt
+	python3 checks/plant_fault.py scan-enable-off $(SLICE_NETLIST) $(SCAN_OFF)/tsr_slice.v
+	$(SCAN_TRACE) --top tsr_slice --netlist $(SCAN_OFF)/tsr_slice.v --chains $(SCAN_PORTS_tsr_slice) \
+	  --testbench $(SCAN_OFF)/tsr_scan_tb.sv --report $(SCAN_OFF)/chains.txt --cells-out $(SCAN_OFF)/cells.v > /dev/null
+	$(call scan_files,$(SCAN_OFF),$(SCAN_OFF)/tsr_slice.v)
+	timeout $(OWN_TIMEOUT) $(call four_state_sim,$(SCAN_OFF)/files.f,tsr_scan_tb,1) > $(SCAN_OFF)/sim.log 2>&1
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_OFF)/sim.log
+	@echo "scan shift fails on a cut chain and on a flop out of shift, as it must"
