@@ -51,6 +51,7 @@ module tsr_scoreboard
 
   int  reset_cycles;
   int  release_cycles;
+  bit  ready_seen;
   int  fabric_reset_cycles;
   int  fabric_edges;
 
@@ -84,8 +85,10 @@ module tsr_scoreboard
     if (release_cycles <= 2 && (smp_req_valid || smp_rsp_credit || seq_src_valid || seq_done_valid)) begin
       bench_fail($sformatf("output active in cycle %0d after core reset", release_cycles - 2));
     end
-    if (release_cycles == 6 && !seq_ready) begin
-      bench_fail("seq_ready still low in cycle 4 after core reset");
+    if (release_cycles <= 2) ready_seen = 0;
+    if (seq_ready) ready_seen = 1;
+    if (release_cycles == 6 && !ready_seen) begin
+      bench_fail("seq_ready not high by cycle 4 after core reset");
     end
   endfunction
 

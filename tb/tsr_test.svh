@@ -174,6 +174,8 @@ class tsr_test;
     #(skew_ns);
     core_rst_drive = 0;
     env_rst_drive = 0;
+    $display("core reset asserted in cycle %0d at %0.3f ns, partners released %0d edges after the pin", cycle,
+             $realtime, partner_delay);
     repeat (hold) @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 1;
