@@ -54,7 +54,7 @@ proc read_corner_views {} {
   define_corners slow fast
   foreach lib $::slow_libs {
     read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    read_liberty -corner fast [string map {_SS_ _FF_ _SS. _FF.} $lib]
   }
   set_dont_use $::dont_use_cells
 }
