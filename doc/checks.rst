@@ -1,0 +1,258 @@
+.. ============================================================================
+   checks.rst
+   Own sign-off scripts, their limits and results
+   ============================================================================
+
+##########################
+TSR Own Sign-Off Scripts
+##########################
+
+========
+1 Design
+========
+
+Six short scripts measure what the sign-off command does not: the register
+count on every bus bit, the SLVT share, the slice port budgets, the sum of
+the two levels' IR drops, flat timing across both levels and the scan shift.
+They read the files that the flow leaves under ``build/`` and never start a
+layout stage, so a missing input fails the check instead of rebuilding it.
+Python reads netlists, DEF and reports. Scripts that read a layout database
+run in the layout tool with OpenROAD commands. The tools behind each make
+target are listed in ``tools/``.
+
+Every script prints one verdict line and exits with a nonzero status when a
+limit is missed or when it cannot run. A parse error, a missing file, a
+crash and a time-out (``OWN_TIMEOUT``, 1800 s) all fail. Each script also
+has a self-test target that plants a fault in a copy under
+``build/own_checks/selftest`` and expects the failure.
+
+The scripts and their limits are listed below. Every limit is the
+specification's.
+
+================  ===========================  ==================================  ===================
+Target            Script                       Measures                            Limit
+================  ===========================  ==================================  ===================
+``bus-depth``     ``checks/bus_depth.py``      registers on every bus bit          request 5, return 6
+``vt-share``      ``checks/vt_share.py``       SLVT share of standard cells        35%
+``port-budgets``  ``checks/port_budgets.tcl``  slice pin-to-pin delays             65, 50, 120, 100 ps
+``ir-sum``        ``checks/ir_sum.py``         slice and top static drop per rail  3% sum, 1% and 2%
+``flat-timing``   ``checks/flat_timing.tcl``   flat setup and hold slack           0 ps
+``scan-shift``    ``checks/scan_shift.py``     shift through every chain           no error
+================  ===========================  ==================================  ===================
+
+``make own-checks`` runs all six and ``make own-checks-selftest`` all self-
+tests. The top is read at its final stage. ``OWN_TOP_STAGE=5_place`` points
+the scripts at the placed top, whose netlist is then written from its
+database into ``build/own_checks``.
+
+===========================
+2 Register count on the bus
+===========================
+
+The top's netlist is flattened with the slice netlist under each of its
+eight instances. The script walks forward from a set of source nets through
+logic and counts every register that it passes on a data pin. Scan, clock,
+enable and reset pins end a walk, and a register that feeds its own data
+pin is not counted again, so hold loops add nothing. A count above twelve
+is taken as a loop and fails.
+
+The buses are counted as follows.
+
+=======  ===============================  =================================  =========================
+Bus      From                             To                                 Cycles counted
+=======  ===============================  =================================  =========================
+request  staging registers of each slice  every ``smp_req_data`` bit         registers passed
+return   every ``smp_rsp_data`` bit       SRAM data pins of each slice       registers passed plus one
+control  top registers driving the bus    ``ctl_q`` and ``rst_q_n`` of each  one, if fed through logic
+=======  ===============================  =================================  =========================
+
+The return count adds one cycle for the SRAM write edge. The control bus
+passes when each capture register of every slice is fed through logic alone
+from the same top registers as slice 0's. A bit passes when every slice
+reaches it with the same set of counts. The slice netlist is also checked
+alone: each ``req_out``, ``ret_out``, ``ctl_out`` and ``rst_out_n`` bit must
+be fed through logic by its own input bit, with only the slice's launch
+register besides on the request bus. This proves that no register sits
+inside a slice on a passing bus.
+
+The script does not check what the counted registers hold in a given cycle,
+nor the sideband delay line of the request output. The latency bench covers
+both.
+
+============
+3 SLVT share
+============
+
+The share is counted from the ``COMPONENTS`` of each level's final DEF.
+Fill, decap and tap cells are set aside, because they are placed in every
+threshold flavor. Macros (the SRAMs and the slice instances) are not
+counted. The flat figure counts the top's own cells and eight times the
+slice's. A master outside the kit's naming fails the check, as does a
+component count that differs from the section's header.
+
+====================
+4 Slice port budgets
+====================
+
+The routed slice is read in the layout tool, its parasitics are extracted
+afresh, and it is timed at the slow corner with the functional constraints,
+which hold the 5% derates and the propagated tree. Each path's delay runs
+from its first pin to its last. A path that ends at a register also counts
+the register's setup time. The classes are given below.
+
+=================  ====================================  ================================  ==========
+Class              From                                  To                                Limit (ps)
+=================  ====================================  ================================  ==========
+request crossing   ``req_in``                            ``req_out``                       65
+return crossing    ``ret_in``                            ``ret_out``                       50
+control crossing   ``ctl_in``                            ``ctl_out``                       50
+reset crossing     ``rst_in_n``                          ``rst_out_n``                     50
+launch             launch register clock pin             ``req_out``                       120
+capture            ``ret_in``, ``ctl_in``, ``rst_in_n``  capture register, setup included  100
+register file in   ``rf_rd_data``                        port register, setup included     211.7
+register file out  port register clock pin               ``rf_*`` outputs                  211.7
+=================  ====================================  ================================  ==========
+
+The register-file limit is the period less the setup uncertainty, the
+bank's 482 ps and the 25 ps of the west-column buffer. Each endpoint is
+measured on its worst path. The report gives the worst delay of each class
+and every violator. The input ports are driven by the constraints'
+``BUFx4``, not by the neighbor slice's bus cell, and the capture clock's
+offset from the mean arrival is left to the sign-off clock check.
+
+=============
+5 IR drop sum
+=============
+
+Each level's static drop is taken from its latest sign-off run whose IR
+check ran, from the pin voltages in its ``ir`` folder or else its
+``ir_drop_pct`` figure. Until then ``checks/ir_drop.tcl`` analyzes the
+level's grid in the layout tool. The rules below are those of the sign-off
+IR check, so both sources give comparable figures.
+
+======================  ===========================================================
+Item                    Value
+======================  ===========================================================
+corner                  typical, 0.70 V, as the sign-off IR check uses
+feed                    the level's top straps
+SRAM power              3 mW each
+slice power at the top  the slice session's total, on each instance
+activity                0.1 on every net, because no workload has run on the layout
+drop                    worst pin voltage on each rail
+======================  ===========================================================
+
+The script adds the slice's and the top's drop on each rail and holds the
+sum to 3% of the supply (21 mV), the slice to 1.0% and the top to 2.0%.
+Every figure rests on the SRAM's abstract model and the assumed 3 mW, so it
+is an estimate.
+
+=============
+6 Flat timing
+=============
+
+The top's netlist and the slice netlist are linked with the hierarchy kept.
+Each slice instance reads the slice's parasitics by its path, and the top
+reads its own. Both corners are loaded in one session for each mode (the
+top's ``func`` and ``shift`` constraints): slow for setup and hold, fast for
+hold. ASAP7 has one set of extraction rules, so both corners read the same
+parasitics. The SRAM has a typical view only, which serves both corners.
+
+The report gives the worst slack of each mode and corner and the strip
+traverses to and from slice 7, the farthest slice.
+
+========  ====================================  ===================================
+Traverse  From                                  To
+========  ====================================  ===================================
+request   slice 7 launch registers              the top's request capture registers
+return    the top's return broadcast registers  slice 7 return capture registers
+control   the top's control bus registers       slice 7 control capture registers
+========  ====================================  ===================================
+
+Note that the slice instances are renamed without brackets in a copy of the
+top's netlist, because the parasitic reader finds no bracketed hierarchical
+instance. A missing top parasitic file (``FLAT_TOP_SPEF=none``) leaves the
+top's nets without wires, and the check then fails.
+
+============
+7 Scan shift
+============
+
+``checks/scan_shift.py`` traces every chain back from its ``scan_out`` bit
+through buffers, inverters, scan flops and lockup latches to its
+``scan_in`` bit. It counts the flops and the inversions, because an
+``SDFH`` flop drives only ``QN``. Any other cell, a constant or open scan
+input, a loop, or a scan flop on no chain fails the trace. At the top the
+slice chains are traced through the slices from the top's ports.
+
+The script then writes a testbench for the four-state simulator, with the
+kit's cell models and the project's SRAM model. It holds ``scan_en``,
+``test_mode`` and the resets at 1 and runs both clocks together at the
+shift period of 10 ns. Random bits enter every chain for twice the longest
+chain plus 16 cycles. Each output bit is checked against the bit that
+entered its chain one chain length earlier, inverted by the chain's parity,
+from the first bit that has crossed the whole chain. An unknown value fails.
+The lockup latches open on the falling edge, so outputs are sampled a
+quarter period after it.
+
+The kit has models of its RVT cells only. LVT and SLVT cells are simulated
+as renamed RVT models, which have the same logic. Capture and the chains'
+timing are not checked here.
+
+============
+8 Self-tests
+============
+
+Each self-test plants one fault with ``checks/plant_fault.py`` and expects
+its check to fail with a given line.
+
+=========================  ==================================================  ===========================
+Target                     Planted fault                                       Expected failure
+=========================  ==================================================  ===========================
+``bus-depth-selftest``     a register in front of the slice's ``req_out[5]``   crossing and depth by slice
+``vt-share-selftest``      every slice cell renamed to its SLVT twin           slice share 100%
+``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin    request crossing violator
+``ir-sum-selftest``        every slice VDD pin 21 mV lower                     slice VDD over its share
+``flat-timing-selftest``   every slice net a hundred times as resistive        request traverse setup
+``scan-shift-selftest``    one chain cut, and one flop's scan enable tied low  trace, and then simulation
+=========================  ==================================================  ===========================
+
+=========
+9 Results
+=========
+
+The last results are given below. They were run with
+``make -k own-checks OWN_TOP_STAGE=5_place FLAT_TOP_SPEF=none`` on the
+routed slice and the placed top, because the top was not yet routed. The
+top's figures are therefore a trial, and flat timing has no top parasitics.
+
+The run was made on commit ``34c1dc7`` with the slice's final database,
+DEF and netlist and the top's placed database.
+
+================  ======  ==============================================================
+Target            Result  Figures
+================  ======  ==============================================================
+``bus-depth``     pass    request 3 cycles and return 5 to 6 from every slice, control 1
+``vt-share``      pass    SLVT 15.9% in the slice, 1.2% in the top, 12.8% flat
+``port-budgets``  pass    worst request crossing 63.8 ps, return 46.3, control 41.8
+``ir-sum``        fail    slice 0.78% (VDD) and 0.75% (VSS), top 22.45% and 22.80%
+``flat-timing``   fail    func slow setup -3961.3 ps, no tree and no wires at the top
+``scan-shift``    pass    8 slice chains of 719 flops, 80 top chains, no error
+================  ======  ==============================================================
+
+The remaining port budget figures were 39.6 ps for the reset crossing,
+74.4 ps for the launch, 86.7 ps for the capture and 122.6 ps and 121.4 ps
+for the register-file inputs and outputs.
+
+The top's IR drop is an estimate on a placed database at the default
+activity. The layout tool reported that none of the slices' supply pin
+metal joins a wire or via of the top's grid, so the slices' current enters
+at the nearest metal inside each slice. The figure stands until the top is
+routed and its grid is checked.
+
+The flat timing run timed the placed top before its clock tree and without
+its parasitics. Its slacks only show that the session links, annotates the
+slices and reports every item. The request traverse met setup by 445.4 ps
+in that run, and the other traverses missed it.
+
+All six self-tests failed as they must.
+
