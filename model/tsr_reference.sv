@@ -101,6 +101,7 @@ package tsr_reference_pkg;
 
     int                   write_back_starts [SLICES][$];
     int                   request_starts [$];
+    int                   request_spans [$];
     int                   return_starts [$];
     int                   return_latencies [$];
     int                   request_latencies [$];
@@ -115,6 +116,18 @@ package tsr_reference_pkg;
     int                   limit_settle_cycles;
 
     function new();
+      error_count = 0;
+      cycle = 0;
+      next_id = 0;
+      accepted = 0;
+      retired = 0;
+      requests_sent = 0;
+      requests_outstanding_max = 0;
+      tags_in_use_max = 0;
+      req_limit_bound = REQ_CREDITS_MAX;
+      tag_limit_bound = TAGS;
+      req_limit_changed = -1000;
+      tag_limit_changed = -1000;
       limit_settle_cycles = 100;
       register_req_credits = REQ_CREDITS_MAX;
       register_tag_limit = TAGS;
@@ -488,6 +501,9 @@ package tsr_reference_pkg;
       end
 
       if (instructions.exists(expected.id)) begin
+        if ((requests.size() == 0 || requests[0].id != expected.id) && instructions[expected.id].quad_count == QUADS) begin
+          request_spans.push_back(at_cycle - instructions[expected.id].first_request_cycle + 1);
+        end
         if (instructions[expected.id].first_request_cycle < 0) begin
           instructions[expected.id].first_request_cycle = at_cycle;
           request_starts.push_back(at_cycle);

@@ -48,8 +48,8 @@ class tsr_ahb_master;
     next_edge();
   endtask
 
-  task read_now(logic [11:0] address, output logic [31:0] data);
-    address_phase(1, 0, address, WORD, NONSEQ);
+  task read_now(logic [11:0] address, output logic [31:0] data, input logic [2:0] size = WORD);
+    address_phase(1, 0, address, size, NONSEQ);
     next_edge();
     bus_idle();
     @(negedge fabric_clock);
@@ -63,9 +63,21 @@ class tsr_ahb_master;
     write_now(address, data, size, select, trans);
   endtask
 
-  task read(logic [11:0] address, output logic [31:0] data);
+  task read(logic [11:0] address, output logic [31:0] data, input logic [2:0] size = WORD);
     next_edge();
-    read_now(address, data);
+    read_now(address, data, size);
+  endtask
+
+  // A write offered while another slave holds HREADY low is not taken.
+  task write_not_ready(logic [11:0] address, logic [31:0] data);
+    next_edge();
+    address_phase(1, 1, address, WORD, NONSEQ);
+    ahb_hready = 0;
+    ahb_hwdata = data;
+    next_edge();
+    bus_idle();
+    ahb_hready = 1;
+    next_edge();
   endtask
 
   // the write's data phase overlaps the read's address phase

@@ -49,7 +49,7 @@ module tsr_sampler
   int     credits_held;
   int     received [int];
   int     sent_cycles [$];
-  int     last_receive;
+  int     last_receive = 0;
 
   logic                      next_req_credit;
   logic                      next_rsp_valid;
@@ -225,7 +225,7 @@ module tsr_sampler
 
   function automatic bit unknown_tag(output int tag);
     for (int tries = 0; tries < 4 * TAGS; tries++) begin
-      tag = random_below(TAGS);
+      tag = random_range(inject_unknown_floor, TAGS - 1);
       if (!model.tags[tag].in_use) return 1;
     end
     return 0;
@@ -295,6 +295,7 @@ module tsr_sampler
         sampler_credits++;
         if (sent_cycles.size() != 0) begin
           delay = cycle - sent_cycles.pop_front();
+          if (delay < 2) bench_fail($sformatf("return credit %0d cycles after its beat, at least 2", delay));
           if (delay < return_credit_delay_min) return_credit_delay_min = delay;
           if (delay > return_credit_delay_max) return_credit_delay_max = delay;
         end

@@ -49,11 +49,11 @@ module tsr_scoreboard
   input  logic                              ahb_hresp
 );
 
-  int  reset_cycles;
-  int  release_cycles;
-  bit  ready_seen;
-  int  fabric_reset_cycles;
-  int  fabric_edges;
+  int  reset_cycles = 0;
+  int  release_cycles = 0;
+  bit  ready_seen = 0;
+  int  fabric_reset_cycles = 0;
+  int  fabric_edges = 0;
 
   // ==========================================================================
   // Core clock ports
@@ -151,6 +151,43 @@ module tsr_scoreboard
     if (seq_done_valid) model.check_done(cycle, seq_done_wave, seq_done_reg);
     model.end_of_cycle();
   endfunction
+
+  // ==========================================================================
+  // Registered outputs
+  // ==========================================================================
+
+  // Outputs are taken just after the edge, before any input moves, and
+  // again mid-cycle. A difference means a path from an input to an output.
+  logic [SLICES*(1+RF_ADDR_BITS)-1:0]                                      early_reads;
+  logic [SLICES*(1+RF_ADDR_BITS+LANES_PER_SLICE+RF_DATA_BITS)-1:0]         early_writes;
+  logic [1+QUAD_DATA_BITS+TAG_BITS+2+1+4+DESC_BITS-1:0]                    early_request;
+  logic [1+1+WAVE_BITS+1+WAVE_BITS+REG_BITS+1-1:0]                         early_control;
+  logic                                                                    early_reset;
+
+  always @(posedge core_clk) begin
+    #(skew_ns / 2);
+    early_reads = {rf_rd_en, rf_rd_addr};
+    early_writes = {rf_wr_en, rf_wr_addr, rf_wr_mask, rf_wr_data};
+    early_request = {smp_req_valid, smp_req_data, smp_req_tag, smp_req_pos, smp_req_last, smp_req_lanes, smp_req_desc};
+    early_control = {seq_ready, seq_src_valid, seq_src_wave, seq_done_valid, seq_done_wave, seq_done_reg,
+                     smp_rsp_credit};
+    early_reset = core_rst_n;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && early_reset && cycle > 2) begin
+      if (early_reads != {rf_rd_en, rf_rd_addr}) bench_fail("rf_rd_* changed inside a cycle");
+      if (early_writes != {rf_wr_en, rf_wr_addr, rf_wr_mask, rf_wr_data}) bench_fail("rf_wr_* changed inside a cycle");
+      if (early_request != {smp_req_valid, smp_req_data, smp_req_tag, smp_req_pos, smp_req_last, smp_req_lanes,
+                            smp_req_desc}) begin
+        bench_fail("smp_req_* changed inside a cycle");
+      end
+      if (early_control != {seq_ready, seq_src_valid, seq_src_wave, seq_done_valid, seq_done_wave, seq_done_reg,
+                            smp_rsp_credit}) begin
+        bench_fail("a sequencer output or smp_rsp_credit changed inside a cycle");
+      end
+    end
+  end
 
   // ==========================================================================
   // Fabric clock ports

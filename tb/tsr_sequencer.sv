@@ -60,6 +60,10 @@ module tsr_sequencer
       if (presenting && valid && ready) begin
         presenting = 0;
         gap = random_range(0, sequencer_gap_max);
+      end else if (presenting && valid && random_percent(sequencer_withdraw_percent)) begin
+        instruction_queue.push_front(current);
+        presenting = 0;
+        gap = random_range(1, 3);
       end
       if (!presenting) begin
         if (gap > 0) begin

@@ -230,16 +230,15 @@ module tsr_tb;
   end
 
   always @(tsr_tb_pkg::ahb_hsel, tsr_tb_pkg::ahb_haddr, tsr_tb_pkg::ahb_htrans, tsr_tb_pkg::ahb_hwrite,
-           tsr_tb_pkg::ahb_hsize, tsr_tb_pkg::ahb_hwdata) begin
+           tsr_tb_pkg::ahb_hsize, tsr_tb_pkg::ahb_hwdata, tsr_tb_pkg::ahb_hready) begin
     ahb_hsel   <= tsr_tb_pkg::ahb_hsel;
     ahb_haddr  <= tsr_tb_pkg::ahb_haddr;
     ahb_htrans <= tsr_tb_pkg::ahb_htrans;
     ahb_hwrite <= tsr_tb_pkg::ahb_hwrite;
     ahb_hsize  <= tsr_tb_pkg::ahb_hsize;
     ahb_hwdata <= tsr_tb_pkg::ahb_hwdata;
+    ahb_hready <= tsr_tb_pkg::ahb_hready;
   end
-
-  assign ahb_hready = 1'b1;
 
   always @(ahb_hrdata) ahb_read_data = ahb_hrdata;
 

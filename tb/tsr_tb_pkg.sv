@@ -15,29 +15,30 @@ package tsr_tb_pkg;
   // Run state
   // ==========================================================================
 
-  int            cycle;
-  int            fabric_cycle;
+  int            cycle = 0;
+  int            fabric_cycle = 0;
   real           skew_ns = 0.1;
   tsr_reference  model;
-  int            bench_errors;
+  int            bench_errors = 0;
 
-  logic          core_clock;
-  logic          fabric_clock;
+  logic          core_clock = '0;
+  logic          fabric_clock = '0;
 
   // ==========================================================================
   // Pins driven by the test program
   // ==========================================================================
 
-  logic          core_rst_drive;
-  logic          fab_rst_drive;
-  logic          env_rst_drive;
-  logic          ahb_hsel;
-  logic [11:0]   ahb_haddr;
-  logic [1:0]    ahb_htrans;
-  logic          ahb_hwrite;
-  logic [2:0]    ahb_hsize;
-  logic [31:0]   ahb_hwdata;
-  logic [31:0]   ahb_read_data;
+  logic          core_rst_drive = '0;
+  logic          fab_rst_drive = '0;
+  logic          env_rst_drive = '0;
+  logic          ahb_hsel = '0;
+  logic [11:0]   ahb_haddr = '0;
+  logic [1:0]    ahb_htrans = '0;
+  logic          ahb_hwrite = '0;
+  logic [2:0]    ahb_hsize = 3'b010;
+  logic [31:0]   ahb_hwdata = '0;
+  logic [31:0]   ahb_read_data = '0;
+  logic          ahb_hready = 1'b1;
 
   function automatic void bench_fail(string message);
     bench_errors++;
@@ -146,8 +147,9 @@ package tsr_tb_pkg;
   // ==========================================================================
 
   instr_t  instruction_queue [$];
-  int      sequencer_gap_max;
-  bit      sequencer_busy;
+  int      sequencer_gap_max = 0;
+  int      sequencer_withdraw_percent = 0;
+  bit      sequencer_busy = 0;
 
   // ==========================================================================
   // Sampler controls and observations
@@ -164,23 +166,24 @@ package tsr_tb_pkg;
   return_order_t  sampler_order = ORDER_IN_ORDER;
   int             sampler_latency_min = 4;
   int             sampler_latency_max = 4;
-  int             sampler_credit_delay_max;
+  int             sampler_credit_delay_max = 0;
   int             sampler_hold_last_count = 8;
-  bit             sampler_hold_credits;
-  bit             sampler_hold_returns;
-  int             inject_unknown;
-  int             inject_repeat;
-  int             inject_bad_pos;
-  int             injected_unknown;
-  int             injected_repeat;
-  int             injected_bad_pos;
+  bit             sampler_hold_credits = 0;
+  bit             sampler_hold_returns = 0;
+  int             inject_unknown = 0;
+  int             inject_unknown_floor = 0;
+  int             inject_repeat = 0;
+  int             inject_bad_pos = 0;
+  int             injected_unknown = 0;
+  int             injected_repeat = 0;
+  int             injected_bad_pos = 0;
 
-  bit             sampler_in_reset;
-  int             sampler_credits;
-  int             sampler_pending;
-  int             sampler_credit_stalls;
-  int             return_credit_delay_min;
-  int             return_credit_delay_max;
+  bit             sampler_in_reset = 0;
+  int             sampler_credits = 0;
+  int             sampler_pending = 0;
+  int             sampler_credit_stalls = 0;
+  int             return_credit_delay_min = 0;
+  int             return_credit_delay_max = 0;
 
   function automatic void sampler_statistics_clear();
     sampler_credit_stalls = 0;

@@ -242,6 +242,7 @@ class tsr_test;
     real wave_cycles;
     real return_cycles;
     int  first;
+    int  spans;
     int  base [SLICES];
 
     // lone quad of the farthest slice, for the latencies seen at the ports
@@ -266,6 +267,7 @@ class tsr_test;
     // sustained fully active waves
     sampler_statistics_clear();
     first = model.request_starts.size();
+    spans = model.request_spans.size();
     for (int i = 0; i < 48; i++) issue(full_wave(i));
     drain();
     wave_cycles = cycles_per_wave(model.request_starts, first + 8, first + 40);
@@ -279,6 +281,12 @@ class tsr_test;
       bench_fail($sformatf("return link takes %0.2f cycles per wave, limit %0d", return_cycles, QUADS));
     end
     check_return_rate("workload");
+    for (int k = spans; k < model.request_spans.size(); k++) begin
+      if (model.request_spans[k] != QUADS) begin
+        bench_fail($sformatf("a fully active wave took %0d cycles on the request link, expected %0d consecutive",
+                             model.request_spans[k], QUADS));
+      end
+    end
     foreach (model.return_latencies[k]) begin
       if (model.return_latencies[k] > 10) begin
         bench_fail($sformatf("first write %0d cycles after the last return, limit 10", model.return_latencies[k]));
@@ -320,6 +328,7 @@ class tsr_test;
     sampler_latency_max = 30;
     sampler_credit_delay_max = 6;
     sequencer_gap_max = 3;
+    sequencer_withdraw_percent = 10;
     for (int i = 0; i < 220; i++) begin
       issue(random_instr(i < 110 ? 8 : 64));
     end
@@ -455,7 +464,11 @@ class tsr_test;
     inject_unknown = 9;
     wait_cycles(60);
 
-    // repeats and bad positions behind good beats, in traffic
+    // unknown tags above the tag limit, repeats and bad positions, in traffic
+    register_write(TAG_LIMIT, TAGS / 2);
+    wait_cycles(120);
+    inject_unknown_floor = TAGS / 2;
+    inject_unknown = 5;
     inject_repeat = 4;
     inject_bad_pos = 4;
     for (int i = 0; i < 40; i++) begin
@@ -474,9 +487,9 @@ class tsr_test;
     check_link_idle("errors");
     $display("errors sent: unknown tag %0d, bad position %0d, repeat %0d", injected_unknown, injected_bad_pos,
              injected_repeat);
-    if (model.errors_tag != 9 || model.errors_pos != injected_bad_pos || model.errors_repeat != injected_repeat) begin
+    if (model.errors_tag != 14 || model.errors_pos != injected_bad_pos || model.errors_repeat != injected_repeat) begin
       bench_fail($sformatf("model counted %0d, %0d, %0d error beats, sent %0d, %0d, %0d", model.errors_tag,
-                           model.errors_pos, model.errors_repeat, 9, injected_bad_pos, injected_repeat));
+                           model.errors_pos, model.errors_repeat, 14, injected_bad_pos, injected_repeat));
     end
     register_check_all("errors");
   endtask
@@ -516,6 +529,10 @@ class tsr_test;
   task test_fabric_reset();
     logic [31:0] value;
 
+    // error counts live in the core and survive a fabric reset
+    inject_unknown = 3;
+    wait_cycles(40);
+
     // write, and separately read, in the first cycle after the release
     ahb.write(REQ_CREDITS, 9);
     model.register_write(cycle, REQ_CREDITS, 9);
@@ -554,6 +571,7 @@ class tsr_test;
     fabric_reset(0.9, 3);
     register_check(REQ_CREDITS, REQ_CREDITS_MAX, "fabric reset in traffic");
     register_check(TAG_LIMIT, TAGS, "fabric reset in traffic");
+    register_check(ERR_TAG, 3, "error count after fabric reset");
     status_check("fabric reset in traffic");
     for (int i = 0; i < 40; i++) issue(full_wave(i));
     wait_cycles(100);
@@ -590,6 +608,18 @@ class tsr_test;
     ahb.write(REQ_CREDITS, 3, 3'b010, 0);
     ahb.write(REQ_CREDITS, 3, 3'b010, 1, 2'b00);
     register_check(REQ_CREDITS, 32'h1F, "ignored transfers");
+
+    // a transfer is taken only with HREADY high, SEQ counts like NONSEQ,
+    // BUSY not at all, and the address is decoded from bits 11:2
+    ahb.write_not_ready(REQ_CREDITS, 3);
+    ahb.write(REQ_CREDITS, 3, 3'b010, 1, 2'b01);
+    register_check(REQ_CREDITS, 32'h1F, "transfers not taken");
+    model.register_write(cycle, REQ_CREDITS, 9);
+    ahb.write(REQ_CREDITS, 9, 3'b010, 1, 2'b11);
+    register_check(REQ_CREDITS, 9, "SEQ write");
+    register_check(12'h002, 9, "address decoded from bits 11:2");
+    ahb.read(REQ_CREDITS, value, 3'b000);
+    if (value !== 9) bench_fail($sformatf("byte read gives 0x%08h, expected the whole word 0x00000009", value));
 
     // read right behind a write
     model.register_write(cycle, TAG_LIMIT, 77);
