@@ -10,7 +10,7 @@ TSR slice layout flow
 1. Design
 =========
 
-The slice (``tsr_slice``) is taken from RTL to a clock tree by one Tcl
+The slice (``tsr_slice``) is taken from RTL to a routed GDS by one Tcl
 script per stage, driven by ``mk/flow.mk``. Each stage reads the previous
 stage's database, adds one step and saves its own checkpoint under
 ``build/tsr_slice``. A stage is rerun only when the checksum of one of its
@@ -27,9 +27,17 @@ Stage Target           Script                   Result
 4     ``scan``         ``flow/scan_swap.tcl``   scan flip-flops in place of plain ones
 5     ``place``        ``flow/place.tcl``       bus cells, placement, chains, repair
 6     ``cts``          ``flow/cts.tcl``         clock tree, hold and setup repair
+7     ``groute``       ``flow/groute.tcl``      global route, repair on routes
+8     ``route``        ``flow/route.tcl``       decap, fill, detailed route
+9     ``final``        ``flow/final.tcl``       ``final.odb``, ``.def``, ``.v``, ``.spef``
+9     ``final``        ``flow/gds.py``          ``final.gds``
 ===== ================ ======================== ====================================
 
-``make trial-bus-route`` is a separate check of the floorplan (section 6).
+Every stage from the floorplan on saves a database, and every stage from
+placement on also a DEF. ``make equiv-tsr_slice`` proves the netlist of the
+last stage reached equal to the RTL (section 7).
+
+``make trial-bus-route`` is a separate check of the floorplan (section 8).
 
 2. Settings by stage
 ====================
@@ -51,15 +59,22 @@ pdn             M6 straps (supply pins)    0.288 um, pitch 5.400 um
 place           density, seed              0.70, 1
 place           request, return band rows  3, 5
 place           launch flop, inverter      SDFHx4 SLVT, INVx3 SLVT
+place           port buffer                BUFx4 RVT
 cts             clock buffers              BUFx12 SLVT
 cts             sinks per cluster          24
-cts             skew bound, hold margin    30 ps, 10 ps
+cts             skew bound                 30 ps
+cts             setup, hold margin         5 ps, 10 ps (hold at SS and FF)
+cts             SRAM clock buffer          BUFx12 SLVT
+cts             capture tap buffer         BUFx2 RVT
+groute          capacity held back         30% on M2 to M6
+route           decap and fill             DECAP x1 to x10, FILLER, all Vt
 scan            chains                     8
 =============== ========================== ============================
 
 Cells smaller than x1 drive are not used, nor ``DFFHQx4``, which has no
 scan twin. Scan flip-flops, the bus cells and the clock gates that the RTL
-instantiates stay free for repair to size.
+instantiates stay free for repair to size, except the launch registers and
+their inverters (section 6).
 
 3. Outline
 ==========
@@ -109,7 +124,57 @@ leaves the slice through a ``DLLx1`` lockup latch. The flow's constraints
 leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold
 repair. The sign-off modes hold them by case analysis.
 
-6. Runs
+6. Clock tree and ports
+=======================
+
+The SRAM clock pins are taken off the clock net before the tree is built.
+Each then gets a ``BUFx12`` of its own at its pin, driven from the input of
+the nearest leaf buffer of the ungated core clock tree that drives
+registers, so that it stands level with that leaf. A leaf behind a clock
+gate carries a gated clock and must not be taken, since the SRAM would then
+miss its accesses. Without the buffer three SRAMs shared one leaf up to
+87 um away, with a clock slew of 130 ps at the fast corner.
+
+From the tree on, every stage loads the fast corner beside the slow one, so
+that hold is repaired at both. The SRAM inputs need most of it, since the
+SRAM's view asks 50 ps of hold at every corner.
+
+Placement repair sizes the launch registers down while their paths meet on
+ideal clocks. After the tree they are set back to ``SDFHx4`` SLVT and kept
+from repair, as their inverters are from the start. The tree builder must
+still reach the registers, so they cannot be kept from repair earlier.
+
+The south bus nets (``ret_in``, ``ctl_in``, ``rst_in_n``) are kept from
+repair, so that each crossing keeps its one bus cell. Each capture register
+that taps one of them gets a ``BUFx2`` of its own after the tree, and hold
+repair pads that buffer's net. Every other port that switches has a
+``BUFx4`` port buffer, the scan ports from the moment the chains are
+stitched. The request inputs meet their ``OR2x6`` gate directly, as the bus
+plan requires (section 9).
+
+7. Routing and hand-off
+=======================
+
+Global routing holds back 30% of every layer for the detailed router. With
+nothing held back the router found 15% of the die routed beyond what
+detailed routing can fill, at 25% it found 6.3%, and at 30% it finds 2.8%,
+all in the SRAM pin channels and over the row. The overflow that it reports
+is counted against the reduced capacity. No gcell edge is short of real
+tracks.
+
+Decap and fill are placed before detailed routing, because cells added to
+routed rows can break spacing to the wires. The final stage writes the
+database, the DEF and the netlist before extraction, which drops the
+router's patches, and then the SPEF. The GDS is the DEF merged with the
+platform's cell layouts by KLayout. The SRAM has no layout in the platform,
+so its cell is left empty and is treated as a black box.
+
+For the equivalence check the netlist of the last stage reached is written
+without the scan outputs and is proved against the RTL with ``scan_en``
+held at 0. The last stage reached is the last database of the chain that is
+not older than the one before it.
+
+8. Runs
 =======
 
 All figures below are at the slow corner with 5% derates, with wires
@@ -155,11 +220,24 @@ trial-bus-route``, ``c2a5e10``) routed 2325 nets with no overflow on any
 layer. M5 was 23.9% used and M3 8.6%. The SRAM pin nets were not part of
 it, so the pin channels themselves are not yet checked.
 
-7. Open items
+Later runs, from the constraints that give the clock derate back on, are
+recorded in ``runs/``.
+
+9. Open items
 =============
 
-After the tree every port path also pays the clock derate on the
-reference register's latency, about 30 ps, which the slice budgets do not
-hold. The register-to-register miss of the last placement comes from the
-write-back's ``pending_valid`` to ``rf_wr_data``, and repair after the tree
-clears it. Hold after the tree still misses by 21 ps.
+The flow's own timer charges every bus port path the clock derate on the
+reference register's latency, 29 to 32 ps against the 21 ps that the
+constraints give back. Sign-off's timer charges less of it, so the flow
+reads the bus crossings worse than sign-off does.
+
+Sign-off requires a buffer at every port that switches. The 512 request
+inputs and 512 request outputs meet their ``OR2x6`` gate with no buffer in
+between, as the bus plan specifies, and fail that check.
+
+The capture registers on the south bus miss setup at the slow corner by
+up to 23 ps and hold at the fast corner by up to 6 ps at sign-off. The
+worst setup end is clocked 33.5 ps ahead of the reference register at the
+slow corner, and the worst hold end 21 ps after it at the fast corner, both
+within the tree's skew bound. Their 121 ps input budget leaves no room for
+that spread.

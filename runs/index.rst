@@ -1,0 +1,58 @@
+.. ==========================================================================
+.. index.rst
+.. Table of the layout runs
+.. ==========================================================================
+
+===============
+TSR layout runs
+===============
+
+1. Runs
+=======
+
+Every layout run that decided something is listed below, with the stage it
+reached. Timing is at the slow corner with 5% derates, from the flow's own
+timer unless the stage is a sign-off run. WNS and hold are in ps, TNS in
+ns. Up to ``6_cts`` wires are estimated from placement, at ``9_final`` they
+are extracted. Overflow is the global router's, in tracks, counted against
+the capacity left after 30% is held back for the detailed router. DRC is
+the detailed router's violation count. Area is the design area with the
+four SRAMs, and its share of the core. Figures rest on the typical-only
+SRAM model, so they are estimates. Runs 001 to 005 are described in the
+slice flow document, the others in their own records.
+
+===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
+Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (um2)
+===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
+001   45f310c   slice 5_place         -44.0  -22.4
+002   a1d5b03   slice 5_place         -22.8  -13.3
+003   c2a5e10   slice trial bus route                      0
+004   09fd513   slice 5_place         -71.7  -13.4
+005   09fd513   slice 6_cts           -55.4  -54.9  -21.0                 9425 (63%)
+006   dea382c   slice 6_cts           -33.4  -22.8  -29.0                 9436 (63%)
+007   dea382c+  slice 9_final         -32.5  -16.5  -41.0  3977     0     9461 (63%)
+008   6de0b38   slice 9_final         -24.7  -16.4  -2.9   3804     1     9599 (64%)
+009   7c9ec36   slice 9_final         -25.3  -17.1  3.3    3289     0     9700 (65%)
+010   2468678   slice 9_final         -30.8  -22.3  1.7    3494     0     9942 (66%)
+===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
+
+Run 007 ran the uncommitted first version of the routing stages on
+``dea382c``. From run 010 on, hold is the worse of the slow and fast
+corners. The sign-off timing runs of runs 007, 009 and 010 are given in
+their records.
+
+2. Records
+==========
+
+The records are as follows.
+
+- ``006_tree_after_derate.rst``: the tree on the constraints that give the
+  derate back.
+- ``007_first_route.rst``: first global and detailed route, GDS,
+  equivalence and sign-off timing.
+- ``008_sram_clocks_and_taps.rst``: SRAM clocks on the ungated tree and
+  capture tap buffers.
+- ``009_port_buffers.rst``: port buffers, fast launch registers and
+  sign-off timing.
+- ``010_fast_corner_hold.rst``: hold at the fast corner, SRAM clock
+  buffers, router cleanup and sign-off timing.
