@@ -62,7 +62,6 @@ foreach inst [$block getInsts] {
 
 set die_width  [expr {$west_column + $slice_width}]
 set top_height [expr {$cell_area / ($top_utilization * $die_width)}]
-set top_height [expr {ceil($top_height / $slice_grid_y) * $slice_grid_y}]
 
 # ---------------------------------------------------------------- stack
 # The slice pitch is the slice height and the target channel, rounded to the
@@ -73,7 +72,11 @@ if {$channel > $channel_limit} {
   error [format "channel of %.3f um is over the %.1f um limit" $channel $channel_limit]
 }
 
-set stack_base [expr {$top_height + $channel}]
+# The slice height is not a whole number of y steps, so neither is the
+# channel. Slice 0 is put on the grid by rounding the top region and
+# channel up together, which leaves the region a whole number of rows.
+set stack_base [expr {ceil(($top_height + $channel) / $slice_grid_y - 1e-9) * $slice_grid_y}]
+set top_height [expr {$stack_base - $channel}]
 set stack_top  [expr {$stack_base + ($slice_count - 1) * $slice_pitch + $slice_height}]
 set die_height [expr {$stack_top + $north_strip}]
 
