@@ -36,6 +36,7 @@ slice-views: $(SLICE_VIEW_FILES)
 TOP_DIR    := $(BUILD)/tsr_top
 TOP_VIEWS  := $(SLICE_VIEWS)/tsr_slice.lef $(SLICE_VIEWS)/tsr_slice_SS.lib
 TOP_COMMON := flow/common.tcl flow/settings/tsr_top.tcl $(wildcard constraints/tsr_top*.sdc) $(TOP_VIEWS)
+TOP_FAST   := $(SLICE_VIEWS)/tsr_slice_FF.lib
 TOP_LAYOUT  = LEVEL=tsr_top LEVEL_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) $(RUN_LAYOUT)
 
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) FORCE
@@ -59,26 +60,26 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 
 # The clock tree has a script of its own. Global and detailed routing and
 # the final stage use the common scripts with the slice views loaded.
-$(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/5_place.odb FORCE
-	$(call update_stamp,$< flow/top/cts.tcl $(SLICE_VIEWS)/tsr_slice_SS.insertion $(TOP_COMMON))
+$(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/5_place.odb $(TOP_FAST) FORCE
+	$(call update_stamp,$< flow/top/cts.tcl $(SLICE_VIEWS)/tsr_slice_SS.insertion $(TOP_FAST) $(TOP_COMMON))
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.stamp
 	$(TOP_LAYOUT) flow/top/cts.tcl 2>&1 | tee $(@D)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_DIR)/7_groute.stamp: $(TOP_DIR)/6_cts.odb FORCE
-	$(call update_stamp,$< flow/groute.tcl $(TOP_COMMON))
+$(TOP_DIR)/7_groute.stamp: $(TOP_DIR)/6_cts.odb $(TOP_FAST) FORCE
+	$(call update_stamp,$< flow/groute.tcl $(TOP_FAST) $(TOP_COMMON))
 
 $(TOP_DIR)/7_groute.odb: $(TOP_DIR)/7_groute.stamp
 	$(TOP_LAYOUT) flow/groute.tcl 2>&1 | tee $(@D)/logs/7_groute.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_groute.odb FORCE
-	$(call update_stamp,$< flow/route.tcl $(TOP_COMMON))
+$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_groute.odb $(TOP_FAST) FORCE
+	$(call update_stamp,$< flow/route.tcl $(TOP_FAST) $(TOP_COMMON))
 
 $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 	$(TOP_LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/logs/8_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb FORCE
-	$(call update_stamp,$< flow/final.tcl $(TOP_COMMON))
+$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb $(TOP_FAST) FORCE
+	$(call update_stamp,$< flow/final.tcl $(TOP_FAST) $(TOP_COMMON))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/9_final.stamp
 	$(TOP_LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/logs/9_final.log; test $${PIPESTATUS[0]} -eq 0

@@ -88,7 +88,10 @@ set spine_layer        M7
 set request_capture_gate u_core.u_request_output.u_capture_gate.u_icg
 set request_margin     20
 set setup_margin       5
-set hold_margin        10
+# The register-file inputs have about 16 ps between their setup and hold
+# checks, so a hold margin of 10 ps cost them a hold buffer and 36 ps of
+# setup. Hold is repaired to 3 ps over the 8 ps of uncertainty.
+set hold_margin        3
 
 # ---------------------------------------------------------------- global route
 # As in the slice, three tenths of every layer are held back for the

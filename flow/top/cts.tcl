@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 
+set fast_corner 1
 open_stage 5_place
 
 set block [ord::get_db_block]
@@ -78,29 +79,29 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- balance
 # A slice register arrives at its pin's arrival plus the slice's own mean
 # insertion from its view. The top mean leaves the slices out.
-set handle [open $env(SLICE_VIEWS)/${slice_master}_SS.insertion]
-set slice_insertion [string trim [read $handle]]
-close $handle
+foreach {corner view} {slow SS fast FF} {
+  set handle [open $env(SLICE_VIEWS)/${slice_master}_$view.insertion]
+  set slice_insertion($corner) [string trim [read $handle]]
+  close $handle
+}
 
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
   $inst getName
 }]]
 
-proc pin_arrival {pin} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "cts: no rising arrival at [get_full_name $pin]"
+    error "cts: no rising arrival at [get_full_name $pin] at the $corner corner"
   }
   return [expr {($early + $late) / 2}]
 }
 
-proc slice_mean {} {
-  set sum 0.0
-  foreach slice $::slices {
-    set sum [expr {$sum + [pin_arrival [get_pins $slice/core_clk]] + $::slice_insertion}]
-  }
-  return [expr {$sum / [llength $::slices]}]
+# Difference of one slice's registers from the top mean at a corner
+proc slice_offset {slice corner} {
+  set arrival [pin_arrival [get_pins $slice/core_clk] $corner]
+  return [expr {$arrival + $::slice_insertion($corner) - $::top_mean($corner)}]
 }
 
 proc request_slack {} {
@@ -111,15 +112,18 @@ proc request_slack {} {
 # The tree builder leaves the slices early against the top's registers,
 # each by its own amount. Every slice clock pin gets clock buffers in front
 # of it, in the column beside it, until its registers meet the top mean
-# within half a buffer's delay.
-set top_mean [mean_clock_arrival core_clk]
+# within half a buffer's delay. Wires weigh more at the slow corner than at
+# the fast one, so the offset aimed at is the mean of the two corners'.
+foreach corner {slow fast} {
+  set top_mean($corner) [mean_clock_arrival core_clk $corner]
+}
 set pads {}
 foreach slice $slices {
   set pin  [get_pins $slice/core_clk]
   set box  [[[[ord::get_db_block] findInst $slice] findITerm core_clk] getBBox]
   set x    [expr {$west_column / 2}]
   set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set difference [expr {[pin_arrival $pin] + $slice_insertion - $top_mean}]
+  set difference [expr {([slice_offset $slice slow] + [slice_offset $slice fast]) / 2}]
   set step 0.0
   set count 0
   while {$difference < -max(2.0, $step / 2) && $count < 8} {
@@ -127,7 +131,7 @@ foreach slice $slices {
       -buffer_name slice_clock_delay -net_name slice_clock_delay
     estimate_parasitics -placement
     set previous $difference
-    set difference [expr {[pin_arrival $pin] + $slice_insertion - $top_mean}]
+    set difference [expr {([slice_offset $slice slow] + [slice_offset $slice fast]) / 2}]
     set step [expr {$difference - $previous}]
     incr count
   }
@@ -151,20 +155,25 @@ while {[request_slack] < $request_margin && $rounds < 4} {
 puts [format "cts: %d delay buffers on the request capture clock, traverse slack %.1f ps" $rounds [request_slack]]
 
 # ---------------------------------------------------------------- balance report
-set top_mean [mean_clock_arrival core_clk]
 set report [open $level_dir/reports/6_cts_balance.txt w]
-puts $report [format "%-32s %9s %9s" "clock sink" "pin (ps)" "regs (ps)"]
-foreach slice $slices {
-  set arrival [pin_arrival [get_pins $slice/core_clk]]
-  puts $report [format "%-32s %9.1f %9.1f" $slice/core_clk $arrival [expr {$arrival + $slice_insertion}]]
+foreach corner {slow fast} {
+  set top_mean($corner) [mean_clock_arrival core_clk $corner]
+  puts $report [format "%-32s %9s %9s   %s corner" "clock sink" "pin (ps)" "regs (ps)" $corner]
+  set sum 0.0
+  foreach slice $slices {
+    set arrival [pin_arrival [get_pins $slice/core_clk] $corner]
+    set registers [expr {$arrival + $slice_insertion($corner)}]
+    set sum [expr {$sum + $registers}]
+    puts $report [format "%-32s %9.1f %9.1f" $slice/core_clk $arrival $registers]
+  }
+  set slice_mean [expr {$sum / [llength $slices]}]
+  puts $report [format "%-32s %9s %9.1f" "slice registers, mean" "" $slice_mean]
+  puts $report [format "%-32s %9s %9.1f" "top registers, mean" "" $top_mean($corner)]
+  puts $report [format "%-32s %9s %9.1f\n" "slice less top" "" [expr {$slice_mean - $top_mean($corner)}]]
+  puts [format "cts: %s corner, slice registers %.1f ps, top registers %.1f ps, difference %.1f ps" \
+    $corner $slice_mean $top_mean($corner) [expr {$slice_mean - $top_mean($corner)}]]
 }
-set slice_mean [slice_mean]
-puts $report [format "%-32s %9s %9.1f" "slice registers, mean" "" $slice_mean]
-puts $report [format "%-32s %9s %9.1f" "top registers, mean" "" $top_mean]
-puts $report [format "%-32s %9s %9.1f" "slice less top" "" [expr {$slice_mean - $top_mean}]]
 close $report
-puts [format "cts: slice registers %.1f ps, top registers %.1f ps, difference %.1f ps" \
-  $slice_mean $top_mean [expr {$slice_mean - $top_mean}]]
 
 # ---------------------------------------------------------------- repair
 repair_timing -setup -setup_margin $setup_margin
