@@ -66,5 +66,5 @@ registers follow in run 009.
 ==============
 
 DRC, LVS and antennas of the GDS were not run. The sign-off checks
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` of this layout are
-listed in run 009's record.
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` did not finish on
+this layout. That run was stopped once run 009 had replaced the layout.

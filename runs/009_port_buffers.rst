@@ -44,6 +44,15 @@ hold, func and shift, FF    -11.9 ps     ``g_pair[1].u_pair.hold_slot[5]`` to an
                                          ``addr_in``, 593 ends
 =========================== ============ =====================================================
 
+``constrained`` and ``exceptions`` passed. ``clocks`` failed on the clock
+slew at the typical corner, 70.2 ps against 60 ps at
+``g_pair[0].u_pair.hold_valid`` (3 of 5760 pins), in both modes. ``sdc``
+failed on six items that the port budgets of the sign-off configuration
+decide: ``slice_id`` has an input delay of 0 ns in the functional mode, no
+budget gives the driver of ``core_clk``, and in the shift mode no budget
+covers the bus and register-file ports, whose entries name the functional
+mode only.
+
 The setup misses are capture registers behind their tap buffers, clocked
 about 30 ps ahead of the reference register. The fast-corner hold misses
 are SRAM inputs. Three SRAMs shared one leaf buffer 31 to 87 um away, which
