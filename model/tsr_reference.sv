@@ -347,6 +347,13 @@ package tsr_reference_pkg;
       return instructions.num();
     endfunction
 
+    // A slot is held at least until the write-back of its instruction starts.
+    function automatic int slots_in_use();
+      int count = 0;
+      foreach (instructions[id]) if (!instructions[id].empty && instructions[id].write_start < 0) count++;
+      return count;
+    endfunction
+
     // ------------------------------------------------------------ acceptance
     function void accept(int at_cycle, instr_t instr, quad_data_t coords [QUADS]);
       instruction_t record;
@@ -383,6 +390,10 @@ package tsr_reference_pkg;
       end
       record.returns_left = record.empty ? 0 : record.quad_count;
       instructions[record.id] = record;
+      // one more is allowed, whose slot was freed by its reads before its writes
+      if (!record.empty && slots_in_use() > SLOTS + 1) begin
+        fail($sformatf("instruction %0d accepted with all %0d slots in use", record.id, SLOTS));
+      end
       source_order.push_back(record.id);
       if (!record.empty) read_queue.push_back(record.id);
       accepted++;

@@ -151,7 +151,7 @@ class tsr_test;
     int last = -1;
     int stable = 0;
     int start = cycle;
-    for (int i = 0; i < (expected + 3) * 4 / QUADS + 2 && i < SLOTS - 8; i++) issue(probe_instr());
+    for (int i = 0; i < (expected + 3) * 4 / QUADS + 2 && i < SLOTS + 2; i++) issue(probe_instr());
     sampler_hold_returns = 1;
     while (stable < 40 && cycle - start < 4000) begin
       @(posedge core_clock);
@@ -162,6 +162,30 @@ class tsr_test;
       bench_fail($sformatf("%s: %0d tags in use with returns held, expected %0d", what, model.tags_in_use, expected));
     end
     $display("probe %s: %0d tags in use", what, model.tags_in_use);
+    sampler_hold_returns = 0;
+    #(skew_ns);
+  endtask
+
+  // With returns held, one-quad instructions fill every slot and intake
+  // must stop there.
+  task probe_slots(string what);
+    int last = -1;
+    int stable = 0;
+    int start = cycle;
+    sampler_hold_returns = 1;
+    for (int i = 0; i < SLOTS + 8; i++) begin
+      issue(make_instr(i % 64, quad_mask(i % QUADS), 160 + 8 * (i / 64), ALL_CHANNELS, 24 + 4 * (i / 64), i % 64));
+    end
+    while (stable < 40 && cycle - start < 4000) begin
+      @(posedge core_clock);
+      stable = (model.slots_in_use() == last) ? stable + 1 : 0;
+      last = model.slots_in_use();
+    end
+    if (model.slots_in_use() != SLOTS) begin
+      bench_fail($sformatf("%s: %0d instructions in flight with returns held, expected %0d", what,
+                           model.slots_in_use(), SLOTS));
+    end
+    $display("probe %s: %0d slots in use", what, model.slots_in_use());
     sampler_hold_returns = 0;
     #(skew_ns);
   endtask
@@ -656,6 +680,15 @@ class tsr_test;
     wait_cycles(100);
     probe_request_limit(5, "five credits");
     probe_tag_limit(3, "three tags");
+    drain();
+
+    // the fixed sizes: all slots, and all tags at the default limit
+    register_write(REQ_CREDITS, REQ_CREDITS_MAX);
+    register_write(TAG_LIMIT, TAGS);
+    wait_cycles(100);
+    probe_slots("all slots");
+    drain();
+    probe_tag_limit(TAGS, "default tag limit");
     drain();
     register_check_all("registers");
     check_link_idle("registers");
