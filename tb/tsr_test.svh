@@ -395,84 +395,141 @@ class tsr_test;
   endtask
 
   // ------------------------------------------------------------ directed
+  // The directed cases are read from a text file of commands. Masks are
+  // written by quad or lane, so one file serves every lane count.
+  string cases_file = "tests/cases/directed.txt";
+
+  function int quad_number(string text);
+    if (text == "last") return QUADS - 1;
+    if (text == "before_last") return QUADS - 2;
+    return text.atoi();
+  endfunction
+
+  // a comma-separated list of numbers or quad names
+  function void parse_list(string text, output int values [$], input bit quads);
+    string item = "";
+    values.delete();
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        if (item.len() != 0) values.push_back(quads ? quad_number(item) : item.atoi());
+        item = "";
+      end else begin
+        item = {item, string'(text[k])};
+      end
+    end
+  endfunction
+
+  // terms joined by +: all, none, quads:LIST, lanes:LIST, pattern:HEX (one
+  // nibble for every quad), spread:N (N quads spread evenly), slice_lane
+  // (lane s of slice s)
+  function logic [WAVE_LANES-1:0] parse_mask(string text);
+    logic [WAVE_LANES-1:0] mask = '0;
+    string term = "";
+    int values [$];
+    int nibble;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k < text.len() && text[k] != "+") begin
+        term = {term, string'(text[k])};
+        continue;
+      end
+      if (term == "all") begin
+        mask = '1;
+      end else if (term == "none") begin
+        mask |= '0;
+      end else if (term == "slice_lane") begin
+        for (int s = 0; s < SLICES; s++) mask[s * LANES_PER_SLICE + (s % LANES_PER_SLICE)] = 1;
+      end else if (term.substr(0, 5) == "quads:") begin
+        parse_list(term.substr(6, term.len() - 1), values, 1);
+        foreach (values[v]) mask |= quad_mask(values[v]);
+      end else if (term.substr(0, 5) == "lanes:") begin
+        parse_list(term.substr(6, term.len() - 1), values, 0);
+        foreach (values[v]) mask[values[v]] = 1;
+      end else if (term.substr(0, 7) == "pattern:") begin
+        void'($sscanf(term.substr(8, term.len() - 1), "%h", nibble));
+        for (int q = 0; q < QUADS; q++) mask[4*q +: 4] |= 4'(nibble);
+      end else if (term.substr(0, 6) == "spread:") begin
+        for (int q = 0; q < term.substr(7, term.len() - 1).atoi(); q++) begin
+          mask |= quad_mask(q * (QUADS / term.substr(7, term.len() - 1).atoi()));
+        end
+      end else begin
+        bench_fail($sformatf("%s: unknown mask term %s", cases_file, term));
+      end
+      term = "";
+    end
+    return mask;
+  endfunction
+
+  function return_order_t parse_order(string text);
+    case (text)
+      "in_order":   return ORDER_IN_ORDER;
+      "random":     return ORDER_RANDOM;
+      "reverse":    return ORDER_REVERSE;
+      "even_first": return ORDER_EVEN_FIRST;
+      "hold_last":  return ORDER_HOLD_LAST;
+      default: begin
+        bench_fail($sformatf("%s: unknown return order %s", cases_file, text));
+        return ORDER_IN_ORDER;
+      end
+    endcase
+  endfunction
+
   task test_directed();
-    logic [WAVE_LANES-1:0] mask;
-    int base [SLICES];
+    int    file;
+    int    line_number = 0;
+    int    base [SLICES];
+    string line;
+    string word [7];
+    logic [CHANNELS-1:0] channels;
 
-    // two instructions writing the same registers of one wave
-    issue(make_instr(5, FULL, 40, ALL_CHANNELS, 8, 3));
-    issue(make_instr(5, quad_mask(0) | quad_mask(QUADS - 1), 40, 4'b0011, 12, 4));
-    drain();
-
-    // two instructions in consecutive cycles from idle
-    issue(make_instr(2, FULL, 100, ALL_CHANNELS, 20, 11));
-    issue(make_instr(9, FULL, 100, ALL_CHANNELS, 60, 22));
-    drain();
-
-    // three empty instructions, then a full one
-    issue(make_instr(3, '0, 50, ALL_CHANNELS, 0, 1));
-    issue(make_instr(4, FULL, 51, '0, 4, 2));
-    issue(make_instr(5, '0, 52, '0, 8, 3));
-    issue(make_instr(6, FULL, 53, ALL_CHANNELS, 12, 4));
-    drain();
-
-    // empty instruction right behind a full one of the same wave
-    issue(make_instr(7, FULL, 60, ALL_CHANNELS, 16, 5));
-    issue(make_instr(7, '0, 70, ALL_CHANNELS, 20, 6));
-    drain();
-
-    // back-to-back completions, four channels and then mixed counts
+    void'($value$plusargs("cases=%s", cases_file));
+    file = $fopen(cases_file, "r");
+    if (file == 0) begin
+      bench_fail($sformatf("cannot read %s", cases_file));
+      return;
+    end
     for (int s = 0; s < SLICES; s++) base[s] = model.write_back_starts[s].size();
-    sampler_order = ORDER_HOLD_LAST;
-    sampler_hold_last_count = 2;
-    issue(make_instr(10, FULL, 16, ALL_CHANNELS, 0, 7));
-    issue(make_instr(11, FULL, 16, ALL_CHANNELS, 0, 8));
-    drain();
-    check_write_back_gaps(base, 2, CHANNELS, "back-to-back completions");
-    sampler_hold_last_count = 6;
-    issue(make_instr(12, FULL, 16, 4'b1111, 0, 9));
-    issue(make_instr(13, FULL, 16, 4'b0001, 0, 10));
-    issue(make_instr(14, FULL, 16, 4'b0110, 0, 11));
-    issue(make_instr(15, FULL, 16, 4'b1000, 0, 12));
-    issue(make_instr(16, FULL, 16, 4'b1011, 0, 13));
-    issue(make_instr(17, FULL, 16, 4'b1111, 0, 14));
-    drain();
 
-    // returns to one pair of one slice in every cycle
-    sampler_hold_last_count = 12;
-    for (int i = 0; i < 12; i++) issue(make_instr(20 + i, quad_mask(6), 32, ALL_CHANNELS, 4, i));
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      foreach (word[k]) word[k] = "";
+      // the count of a short line is not used, since some simulators give -1
+      void'($sscanf(line, "%s %s %s %s %s %s %s", word[0], word[1], word[2], word[3], word[4], word[5], word[6]));
+      if (word[0] == "" || word[0].substr(0, 0) == "#") continue;
+      case (word[0])
+        "case": begin
+          $display("case: %s", line.substr(5, line.len() - 2));
+        end
+        "order": begin
+          sampler_order = parse_order(word[1]);
+          if (word[3] != "") begin
+            sampler_latency_min = word[2].atoi();
+            sampler_latency_max = word[3].atoi();
+          end
+        end
+        "hold": sampler_hold_last_count = word[1].atoi();
+        "instr": begin
+          void'($sscanf(word[4], "%b", channels));
+          issue(make_instr(word[1].atoi(), parse_mask(word[2]), word[3].atoi(), channels, word[5].atoi(),
+                           word[6].atoi()));
+        end
+        "repeat": begin
+          void'($sscanf(word[5], "%b", channels));
+          for (int i = 0; i < word[1].atoi(); i++) begin
+            issue(make_instr(word[2].atoi() + i, parse_mask(word[3]), word[4].atoi(), channels, word[6].atoi(), i));
+          end
+        end
+        "drain": drain();
+        "mark": begin
+          for (int s = 0; s < SLICES; s++) base[s] = model.write_back_starts[s].size();
+        end
+        "gaps": check_write_back_gaps(base, word[1].atoi(), word[2].atoi(), $sformatf("%s line %0d", cases_file,
+                                      line_number));
+        default: bench_fail($sformatf("%s line %0d: unknown command %s", cases_file, line_number, word[0]));
+      endcase
+    end
+    $fclose(file);
     drain();
-    sampler_order = ORDER_IN_ORDER;
-    sampler_latency_min = 1;
-    sampler_latency_max = 1;
-    for (int i = 0; i < 12; i++) issue(make_instr(20 + i, quad_mask(6), 36, 4'b0101, 8, i));
-    drain();
-
-    // reverse and back-to-back returns of one slot
-    sampler_order = ORDER_REVERSE;
-    sampler_latency_min = 3;
-    sampler_latency_max = 3;
-    issue(make_instr(33, FULL, 80, ALL_CHANNELS, 8, 15));
-    issue(make_instr(34, quad_mask(1) | quad_mask(2) | quad_mask(QUADS - 2), 80, 4'b0111, 8, 16));
-    mask = '0;
-    for (int q = 0; q < 5; q++) mask |= quad_mask(q * (QUADS / 5));
-    issue(make_instr(35, mask, 80, 4'b1001, 8, 17));
-    drain();
-    sampler_order = ORDER_IN_ORDER;
-
-    // register numbers wrap
-    issue(make_instr(40, FULL, 254, ALL_CHANNELS, 252, 18));
-    issue(make_instr(41, FULL, 255, 4'b1010, 253, 19));
-    drain();
-
-    // single lanes and alternate lanes
-    mask = '0;
-    for (int s = 0; s < SLICES; s++) mask[s * LANES_PER_SLICE + (s % LANES_PER_SLICE)] = 1;
-    issue(make_instr(42, mask, 90, ALL_CHANNELS, 100, 20));
-    for (int l = 0; l < WAVE_LANES; l += 2) mask[l] = 1;
-    issue(make_instr(43, mask, 90, 4'b1100, 100, 21));
-    issue(make_instr(44, {WAVE_LANES/4{4'b1000}}, 90, 4'b0010, 100, 22));
-    drain();
+    if (line_number == 0) bench_fail($sformatf("%s holds no case", cases_file));
     check_link_idle("directed");
   endtask
 
