@@ -40,7 +40,9 @@ SIM_RUNS := \
   test=errors,seed=3 \
   test=core_reset,seed=4 \
   test=fab_reset,seed=5 \
-  test=registers,seed=6
+  test=registers,seed=6 \
+  test=random,seed=7 \
+  test=core_reset,seed=8
 
 SIM_PERIOD_NS := 0.7407
 
