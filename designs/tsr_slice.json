@@ -66,6 +66,9 @@
     "instance": "dut.g_slice[7].u_slice",
     "plusargs": [
       "+test=workload"
+    ],
+    "data": [
+      "tests/cases/directed.txt"
     ]
   },
   "spec": "doc/plan.rst",

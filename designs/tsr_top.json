@@ -75,8 +75,10 @@
     "inc": [
       "tb"
     ],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/directed.txt"
+    ],
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -87,7 +89,9 @@
       "+test=errors +seed=3",
       "+test=core_reset +seed=4",
       "+test=fab_reset +seed=5",
-      "+test=registers +seed=6"
+      "+test=registers +seed=6",
+      "+test=random +seed=7",
+      "+test=core_reset +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -92,12 +92,12 @@ module tsr_request_launch
   // ==========================================================================
 
   launch_holds_quad: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     hit |=> launch_q == $past(quad_word)
   );
 
   launch_idle_zero: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !hit |=> launch_q == '0
   );
 

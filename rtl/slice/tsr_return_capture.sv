@@ -102,24 +102,4 @@ module tsr_return_capture
 
   assign info_valid = read_valid && info_flag;
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  // The early enables must match the beat they announce
-  write_enable_matches: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    write_here == (ret_in.wr_valid && quad_slice(ret_in.wr_quad) == slice_id)
-  );
-
-  read_enable_matches: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    read_enable == ret_in.rd_valid
-  );
-
-  info_with_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    ret_in.info_valid |-> ret_in.rd_valid
-  );
-
 endmodule

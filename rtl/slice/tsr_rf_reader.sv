@@ -106,7 +106,7 @@ module tsr_rf_reader
   // ==========================================================================
 
   issue_while_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     issue_valid |-> !read_busy
   );
 

@@ -226,9 +226,31 @@ module tsr_slice
 
   assign select_here = ctl_bus.sel_valid && quad_slice(ctl_bus.sel_quad) == slice_id;
 
+  // The early enables must match the beat they announce. A core reset reaches
+  // the top two edges before the slice, so these hold only while neither the
+  // slice nor its reset input is in reset.
+  logic write_here;
+
+  assign write_here = ctl_q.ret_wr_en && ctl_q.ret_wr_slice == slice_id;
+
+  write_enable_matches: assert property (
+    @(posedge core_clk) disable iff (rst_q_n !== 1'b1 || rst_in_n !== 1'b1)
+    write_here == (ret_beat.wr_valid && quad_slice(ret_beat.wr_quad) == slice_id)
+  );
+
+  read_enable_matches: assert property (
+    @(posedge core_clk) disable iff (rst_q_n !== 1'b1 || rst_in_n !== 1'b1)
+    ctl_q.ret_rd_en == ret_beat.rd_valid
+  );
+
+  info_with_read: assert property (
+    @(posedge core_clk) disable iff (rst_q_n !== 1'b1 || rst_in_n !== 1'b1)
+    ret_beat.info_valid |-> ret_beat.rd_valid
+  );
+
   // A select on ctl_in fills the launch register two edges later
   select_to_launch: assert property (
-    @(posedge core_clk) disable iff (!rst_q_n)
+    @(posedge core_clk) disable iff (rst_q_n !== 1'b1 || rst_in_n !== 1'b1)
     launch_valid == $past(select_here, 2)
   );
 
