@@ -43,6 +43,11 @@ hold, func and shift, TT    -2.4 ps      ``ret_in[170]`` to ``u_capture.write_da
 hold, func and shift, FF    -5.8 ps      ``ret_in[607]`` to ``u_capture.write_slot[4]``, 402 ends
 =========================== ============ =====================================================
 
+``clocks``, ``constrained`` and ``exceptions`` passed, so the clock slew
+miss of run 009 is gone. ``sdc`` failed on the same six budget items as in
+run 009 (``slice_id`` input delay, no driver budget for ``core_clk``, no
+budgets in the shift mode).
+
 Every remaining timing miss is a south bus input into a capture register.
 At the slow corner the worst one is clocked 33.5 ps ahead of the reference
 register, and its budget of 121 ps holds the input wire, the tap buffer and
@@ -71,6 +76,7 @@ area (um2)     9700      9942
 SLVT share     20.2%     15.9%
 sign-off setup -23.8     -23.2
 sign-off hold  -11.9     -5.8
+clocks         fails     passes
 ============== ========= =========
 
 4. Not checked
