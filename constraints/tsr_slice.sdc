@@ -71,15 +71,21 @@ set_output_delay {*}$core -max $request_out [get_ports req_out*]
 set_output_delay {*}$core -min 0            [get_ports req_out*]
 
 # ---------------------------------------------------------------- return, control and reset
-# Each bit reaches its capture register within 100 ps of the south pin,
+# Each bit reaches its capture register within 130 ps of the south pin,
 # setup included. A scan flop's setup alone is about 50 ps at the slow corner,
-# so the plan's first 40 ps could not be met; the return path keeps 142 ps.
-set capture_budget  100
+# and the capture registers' clock arrivals spread about 30 ps either side of
+# the mean, so the plan's first 40 ps could not be met; the return path still
+# keeps 112 ps.
+set capture_budget  130
 set return_cross    50
 set capture_in      [expr {$core_period - $setup_uncertainty - $capture_budget - $latency_derate}]
 
 set_input_delay  {*}$core -max $capture_in [get_ports {ret_in* ctl_in* rst_in_n}]
-set_input_delay  {*}$core -min 0           [get_ports {ret_in* ctl_in* rst_in_n}]
+# The earliest bit leaves the top's broadcast register, whose clock-to-output
+# is above 15 ps at the fast corner.
+set return_early    15
+
+set_input_delay  {*}$core -min $return_early [get_ports {ret_in* ctl_in* rst_in_n}]
 
 # Each bit also crosses to its north pin in 50 ps. The crossing is an
 # ordinary clocked path from the input delay, so the output delay leaves the
@@ -97,4 +103,5 @@ set_output_delay {*}$core -max 200 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
 # slice_id is tied at the top and never switches.
-set_input_delay  {*}$core 0 [get_ports slice_id*]
+set_input_delay  {*}$core -max 200 [get_ports slice_id*]
+set_input_delay  {*}$core -min 0   [get_ports slice_id*]

@@ -157,7 +157,7 @@ Slice path                                  Budget
 ``ctl_in`` to ``ctl_out``                   50 ps
 ``rst_in_n`` to ``rst_out_n``               50 ps
 Clock to ``req_out`` (launch)               120 ps
-``ret_in`` or ``ctl_in`` to a register      100 ps
+``ret_in`` or ``ctl_in`` to a register      130 ps
 ``rf_*`` pin to or from a register          about 230 ps
 ==========================================  =========
 

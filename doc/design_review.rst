@@ -135,6 +135,12 @@ C1   The first placed slice missed the capture   medium    Capture budgets of 60
      because a scan flop's setup time alone is             the slice), setup included. The request
      about 50 ps at the slow corner.                       margin falls to 37.7 ps and the return
                                                            margin to 142.7 ps.
+C3   The routed slice missed setup from          medium    Return capture budget of 130 ps, setup      Sign-off timing of the rebuilt slice, and   not run yet
+     ``ret_in`` to the capture registers by                included, and an earliest return arrival    flat timing of the traverse
+     23 ps at the slow corner and hold by 6 ps             of 15 ps after the clock. The return
+     at the fast one, because their clock                  margin falls to 112.7 ps.
+     arrivals spread about 30 ps either side
+     of the slice's mean.
 C2   Repair split each bus crossing into two     medium    The bus cells are instantiated in the RTL   ``make port-budgets`` on the routed slice   pass (63.8, 46.3, 41.8
      cells (inverter and NAND on the request               (one SLVT OR2x6 per request bit, one SLVT                                               ps)
      bus, two buffers on the return bus), so               BUFx12f per return, control and reset bit)

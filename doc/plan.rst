@@ -404,8 +404,8 @@ Setup uncertainty                    22            22
 Derate on clock latency              46            46
 Launch                               120           80
 Seven slices passed through          455 (7 x 65)  350 (7 x 50)
-Capture with setup                   60            100
-Margin                               37.7          142.7
+Capture with setup                   60            130
+Margin                               37.7          112.7
 ===================================  ============  ============
 
 The derate is 5% of about 460 ps of clock latency on each side of the path
@@ -422,8 +422,10 @@ LVT, so the request bus needs SLVT to meet 65 ps. The margin would be about
 The capture figures include the capturing flop's setup time. The first plan
 gave 30 ps and 40 ps, which no scan flop of the kit can meet because its
 setup alone is about 50 ps at the slow corner (seen on the first placed
-slice). They were raised to 60 ps and 100 ps, which leaves the request
-traverse 37.7 ps and the return traverse 142.7 ps.
+slice). They were raised to 60 ps and 130 ps, which leaves the request
+traverse 37.7 ps and the return traverse 112.7 ps. The return capture also
+holds the spread of the capture registers' clock arrivals, about 30 ps
+either side of the slice's mean, seen on the first routed slice.
 
 9.2 Port budgets
 ----------------
@@ -438,7 +440,7 @@ Slice path                                  Budget     Derivation
 ``ret_in`` to ``ret_out``                   50 ps      section 9.1
 ``ctl_in`` to ``ctl_out``                   50 ps      section 9.1
 Clock to ``req_out``                        120 ps     section 9.1
-``ret_in`` or ``ctl_in`` to a register      100 ps     section 9.1, setup included
+``ret_in`` or ``ctl_in`` to a register      130 ps     section 9.1, setup included
 ``rf_*`` pin to or from a register          230 ps     740.7 - 482 - 25, rounded down
 ==========================================  =========  ==========================================
 

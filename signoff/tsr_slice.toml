@@ -26,7 +26,6 @@ sdc  = ["constraints/tsr_slice.shift.sdc"]
 # flat traverse counts once (constraints/tsr_slice.sdc).
 [[timing.port]]
 name      = ["rf_*"]
-modes     = ["func"]
 input_ns  = [0.0, 0.507]
 output_ns = [0.0, 0.507]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -34,36 +33,37 @@ load_ff   = 10.0
 
 [[timing.port]]
 name      = ["req_in*"]
-modes     = ["func"]
 input_ns  = [0.0, 0.055]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["req_out*"]
-modes     = ["func"]
 output_ns = [0.0, 0.5777]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["ret_in*", "ctl_in*", "rst_in_n"]
-modes     = ["func"]
-input_ns  = [0.0, 0.5977]
+input_ns  = [0.015, 0.5677]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["ret_out*", "ctl_out*", "rst_out_n"]
-modes     = ["func"]
-output_ns = [0.0, 0.050]
+output_ns = [0.0, 0.080]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["scan_*", "test_mode", "slice_id*"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["core_clk"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 

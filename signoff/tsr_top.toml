@@ -21,6 +21,41 @@ sdc  = ["constraints/tsr_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/tsr_top.shift.sdc"]
 
+# ---------------------------------------------------------------- shift mode
+# The specification's budgets hold in the functional mode; the shift mode keeps
+# the same external delays at its 10 ns period.
+[[timing.port]]
+name      = ["rf_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.482]
+output_ns = [0.0, 0.482]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["smp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["seq_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.296]
+output_ns = [0.0, 0.296]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ahb_*", "fab_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
 # ---------------------------------------------------------------- other ports
 [[timing.port]]
 name      = ["fab_rst_n"]
