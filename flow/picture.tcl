@@ -23,6 +23,20 @@ set height [expr {int($env(PICTURE_HEIGHT))}]
 set scale  [expr {double($height) / [$die dy]}]
 set width  [expr {int(ceil([$die dx] * $scale))}]
 
+# ---------------------------------------------------------------- routed view
+# A routed level is drawn by the renderer with its wires, which show at any
+# scale. Supply straps are left out, since they would cover the signals.
+if {[info exists env(PICTURE_ROUTED)]} {
+  save_image -resolution [expr {1.0 / ($scale * $dbu)}] \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option {{Misc/Instances/Pins} false} \
+    -display_option {{Misc/Instances/Names} false} \
+    $env(PICTURE_OUT)
+  puts "picture: $width x $height pixels, [file size $env(PICTURE_OUT)] bytes, $env(PICTURE_OUT)"
+  exit
+}
+
 # ---------------------------------------------------------------- raster
 # The renderer leaves out cells smaller than a pixel, so the picture is
 # drawn from the database instead. Each pixel shows the share of its area
