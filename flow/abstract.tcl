@@ -61,6 +61,10 @@ puts [format "views: mean clock arrival %.1f ps at %s" $insertion $corner]
 # ---------------------------------------------------------------- views
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 
+# A blanket obstruction per layer reached 23 nm past the outline, where the
+# top's channel wires meet the bus pins, and left 66,557 router violations
+# at the slice edges. The abstract keeps the real shapes within 1 um of the
+# edges, the strap ends past the outline among them, and closes the rest.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  write_abstract_lef -edge_detail 1.0 $view_dir/$level.lef
 }
