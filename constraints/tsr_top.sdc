@@ -84,8 +84,19 @@ set_output_delay {*}$core -min 0                  [get_ports {seq_ready seq_src_
 # Every chain, of the top or of a slice, starts and ends at its own port. The
 # last chain of the top holds the fabric-clock flops and is timed on fab_clk.
 set fabric_chain [expr {16 - 1}]
-set core_scan_in  [get_ports -regexp {scan_in\[([0-9]|1[0-4]|1[6-9]|[2-7][0-9])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-4]|1[6-9]|[2-7][0-9])\]}]
+set scan_ports   [llength [get_ports scan_in*]]
+
+# Sign-off's reader takes no -regexp, so the core chains are named one by one.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
+  if {$chain != $fabric_chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set core_scan_in  [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
 
 set_input_delay  {*}$core -max 200 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode}]
