@@ -19,8 +19,8 @@ the west edge carries the register-file port buffers, the clock spine and
 the slice scan chains, and a short strip above slice 7 holds the tie cells
 of its unused request inputs. The east and north edges have no pins.
 
-.. image:: images/tsr_top_placed.png
-   :alt: Placed top level: eight slices over the top region, with the west column
+.. image:: images/tsr_top.png
+   :alt: Routed top level: eight slices over the top region, with the west column
 
 Every dimension follows from the slice abstract, the top's synthesized cell
 area and the rules of the sections below. The floorplan script computes
@@ -34,13 +34,13 @@ The regions of the die are listed below.
 =====================  =====================  ====================================
 Region                 Size (um)              Position (um)
 =====================  =====================  ====================================
-Die                    204.228 x 756.000      origin at 0, 0
-Top region             204.228 x 60.480       y from 0 to 60.480
+Die                    204.228 x 754.920      origin at 0, 0
+Top region             204.228 x 59.400       y from 0 to 59.400
 Bus band               204.228 x 3.780        north edge of the top region
 West column            8.208 wide             x from 0 to 8.208, full height
 Slices 0 to 7          196.020 x 76.680 each  x = 8.208, pitch 86.400
 Channels               9.720 tall             below each slice
-North strip            204.228 x 4.320        y from 751.680 to 756.000
+North strip            204.228 x 4.320        y from 750.600 to 754.920
 =====================  =====================  ====================================
 
 ==========
@@ -87,17 +87,23 @@ slice height plus a target channel of 10 um, rounded to the y step, so the
 channel lands between 8.9 and 11.1 um, inside the specification's limit of
 12 um.
 
+The slice height is not a whole number of y steps, and neither is the
+channel. The origin of slice 0, the top region's height plus one channel,
+is therefore rounded up to the y step, and the top region takes the
+difference. Without this rounding the slices sat half an M4 track off the
+top's tracks, and the router found no access to any west pin of a slice.
+
 =================  ===========  ===========================================
 Item               Value (um)   Derivation
 =================  ===========  ===========================================
-Top region         60.480       section 3.1
 Slice pitch        86.400       round((76.680 + 10) / 2.160) x 2.160
 Channel            9.720        86.400 - 76.680
-Stack base         70.200       60.480 + 9.720, the origin of slice 0
-Top of slice 7     751.680      70.200 + 7 x 86.400 + 76.680
+Stack base         69.120       ceil((58.81 + 9.720) / 2.160) x 2.160
+Top region         59.400       69.120 - 9.720
+Top of slice 7     750.600      69.120 + 7 x 86.400 + 76.680
 North strip        4.320        2 x 2.160
-Die height         756.000      751.680 + 4.320
-Aspect ratio       3.70         756.000 / 204.228
+Die height         754.920      750.600 + 4.320
+Aspect ratio       3.70         754.920 / 204.228
 =================  ===========  ===========================================
 
 2.4 Slice positions
@@ -109,14 +115,14 @@ name, and placed at these origins in orientation R0.
 =======  ==========  ==========  ============
 Slice    x (um)      y (um)      Top (um)
 =======  ==========  ==========  ============
-0        8.208       70.200      146.880
-1        8.208       156.600     233.280
-2        8.208       243.000     319.680
-3        8.208       329.400     406.080
-4        8.208       415.800     492.480
-5        8.208       502.200     578.880
-6        8.208       588.600     665.280
-7        8.208       675.000     751.680
+0        8.208       69.120      145.800
+1        8.208       155.520     232.200
+2        8.208       241.920     318.600
+3        8.208       328.320     405.000
+4        8.208       414.720     491.400
+5        8.208       501.120     577.800
+6        8.208       587.520     664.200
+7        8.208       673.920     750.600
 =======  ==========  ==========  ============
 
 Rows remain only in the top region, the west column and the north strip.
@@ -133,14 +139,15 @@ column, so the channels hold nothing but the bus wires between slices.
 The region is sized for the top's synthesized cells at 58% utilization,
 the slice's starting utilization. Each flip-flop is counted at the size of
 its scan twin, which replaces it after the floorplan, and the height is
-rounded up to the y step so that slice 0 stays on the grid.
+rounded up with the first channel so that slice 0 stays on the grid
+(section 2.3).
 
 =============================  ============  =====================================
 Item                           Value         Derivation
 =============================  ============  =====================================
-Cell area with scan flops      6,971 um2     synthesized netlist, 35,449 cells
-Height at 58%                  58.85 um      6,971 / (0.58 x 204.228)
-Top region height              60.480 um     28 x 2.160
+Cell area with scan flops      6,966 um2     synthesized netlist, 35,483 cells
+Height at 58%                  58.81 um      6,966 / (0.58 x 204.228)
+Top region height              59.400 um     32 x 2.160 - 9.720
 =============================  ============  =====================================
 
 3.2 Bus band
@@ -215,7 +222,7 @@ Pins                                        Edge    Layer  Count   Position
 ``rf_*``                                    west    M4     4,400   height of the slice pin
 ``smp_req_data``                            south   M5     512     under ``req_out[i]`` of slice 0
 ``smp_rsp_data``                            south   M5     512     under ``ret_in[91 + i]`` of slice 0
-Clock, test, reset, sequencer, sideband,    south   M5     397     spread in order on free tracks
+Clock, test, reset, sequencer, sideband,    south   M5     405     spread in order on free tracks
 AHB-Lite
 ==========================================  ======  =====  ======  ==================================
 
@@ -240,7 +247,7 @@ Item                           Value       Derivation
 =============================  ==========  =======================================
 M5 tracks across the die       4,254       204.228 / 0.048
 Free tracks                    1,312       after straps and data pins
-Pins on free tracks            397         1 + 152 + 3 + 120 + 33 + 86 + 2
+Pins on free tracks            405         1 + 160 + 3 + 120 + 33 + 86 + 2
 =============================  ==========  =======================================
 
 ==============
@@ -276,19 +283,67 @@ zero.
 The static IR drop limit of the top is 2.0% per rail, the top's share of the
 specification's 3%. It has not been analyzed yet.
 
-==============
-7 Clock entry
-==============
+========
+7 Clocks
+========
+
+7.1 Core clock
+--------------
 
 ``core_clk`` enters at the west end of the south edge, next to the west
-column. The spine up the column to the clock pin of slice 7 is the longest
-branch of the tree, about 716 um, and entering there keeps it as short as
-it can be. The top region's branches are at most about 260 um and are padded
-to the spine, so the slice and top registers share one mean arrival. Each
-slice clock pin lies on the slice's west edge, 40.6 um above its origin.
+column. The tree builder takes every top register and the eight slice
+clock pins as sinks, and counts each slice's insertion delay from its
+timing view. It builds the branch to the slices in the west column, the
+only rows beside them, and those nets from the top region up to the slice
+pins are kept on M7. Each slice clock pin lies on the slice's west edge,
+40.6 um above its origin.
+
+The builder leaves the slices early against the top's registers. Each
+slice clock pin therefore gets clock buffers in the column beside it,
+until the slice registers (pin arrival plus the slice's mean insertion)
+meet the mean of the top registers within half a buffer. The offset aimed
+at is the mean of the slow and fast corners' offsets, because wires weigh
+more at the slow corner. The request capture registers sit behind their
+own clock gate, whose clock is delayed by whole buffers until the request
+traverse from slice 7 keeps 20 ps. Their next stage is a short hop to the
+sampler output registers.
+
+The routed tree, timed on extracted parasitics, is summarized below.
+
+===================================  ===========  ===========
+Figure                               Slow corner  Fast corner
+===================================  ===========  ===========
+Slice mean insertion (view)          168.5 ps     111.2 ps
+Top registers, mean arrival          457.3 ps     307.0 ps
+Slice registers, mean arrival        466.5 ps     312.9 ps
+Slice less top                       +9.2 ps      +5.8 ps
+Slice registers, range of slices     451 to 479   308 to 317
+===================================  ===========  ===========
+
+The balance is made on wires estimated from placement, where it came within
+2.5 ps at both corners. The builder reports a skew of 48.2 ps among the
+top registers, and the clock gates 153 ps ahead of their registers. The
+tree has 707 buffers, with up to three delay buffers at each slice pin.
+The request traverse kept over 20 ps without delay on the request capture
+clock, so that gate got none in the current build.
+
+The strip traverses between slice 7 and the top region, after routing,
+are as follows.
+
+=========  ============  ===========
+Traverse   Direction     Slack (ps)
+=========  ============  ===========
+Request    slice to top  +61.5
+Return     top to slice  +84.7
+Control    top to slice  +86.5
+=========  ============  ===========
+
+7.2 Fabric clock
+----------------
 
 ``fab_clk`` enters at the east end of the south edge beside the AHB-Lite
-pins, because only the register block uses it.
+pins, because only the register block uses it. Its 128 registers get a
+tree of their own, of eight buffers, with 74 to 75 ps of insertion.
 
 ================
 8 Routing layers

@@ -34,12 +34,16 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 008   6de0b38   slice 9_final         -24.7  -16.4  -2.9   3804     1     9599 (64%)
 009   7c9ec36   slice 9_final         -25.3  -17.1  3.3    3289     0     9700 (65%)
 010   2468678   slice 9_final         -30.8  -22.3  1.7    3494     0     9942 (66%)
+011   d9a02c3   top   8_route         -1.7   -0.0   3.0    2        66557 129085 (84%)
+012   17f033c   top   9_final         -39.2  -28.1  3.0    22       48    129071 (84%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
 ``dea382c``. From run 010 on, hold is the worse of the slow and fast
-corners. The sign-off timing runs of runs 007, 009 and 010 are given in
-their records.
+corners. At the top the area includes the eight slices, and run 011's
+timing is that of its global route, the last stage that it timed. The
+sign-off timing runs of runs 007, 009, 010 and 012 are given in their
+records.
 
 2. Records
 ==========
@@ -56,3 +60,7 @@ The records are as follows.
   sign-off timing.
 - ``010_fast_corner_hold.rst``: hold at the fast corner, SRAM clock
   buffers, router cleanup and sign-off timing.
+- ``011_top_tree.rst``: the top's clock tree, the slice views with their
+  insertion delay, and the balance of slice and top registers.
+- ``012_top_first_route.rst``: the slices on the top's track grid, the
+  slice abstract's edges, first routed top, GDS and sign-off timing.
