@@ -269,6 +269,11 @@ sample for wave 5 is followed in the next cycle by an empty instruction, the
 empty instruction's pulses come after the source pulse of the wave 5 sample,
 which is two cycles after that sample's last coordinate read.
 
+An empty instruction does not wait for the four-cycle spacing of coordinate
+reads. Its pulses come in cycle a+8, where a is the edge that accepts it, or
+in the cycle after the source pulse of the instruction accepted before it if
+that is later.
+
 3.6 Obligations of the sequencer
 --------------------------------
 
@@ -527,7 +532,9 @@ asynchronously and is released through a two-stage synchronizer. Let edge 0
 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled
 high. The core domain of the block is in reset from the assertion up to and
 including edge 1, and takes transfers from edge 2 on. The slices follow the
-top by two edges, on entry and on release.
+top by two edges, on entry and on release. ``seq_ready`` comes from a
+register that is still reset at edge 1, so it is 0 up to and including
+cycle 1 and the first instruction can be taken at edge 3.
 
 A core reset clears the slots, tags, credit counts, staging entries, queues,
 STATUS and the error counters. Instructions in flight are lost, and no pulse
@@ -557,9 +564,9 @@ it is given below, with edges numbered as in section 8.1.
 ========================================  ============================================  ==========================================
 Port                                      During core reset                             After release
 ========================================  ============================================  ==========================================
-``seq_ready``                             0 from the assertion, in the same cycle       0 up to cycle 0, can be 1 from cycle 1,
+``seq_ready``                             0 from the assertion, in the same cycle       0 up to cycle 1, can be 1 from cycle 2,
                                                                                         and is 1 by cycle 4 when nothing blocks
-``seq_valid``, ``seq_instr``              ignored                                       taken from edge 2
+``seq_valid``, ``seq_instr``              ignored                                       taken from edge 3
 ``seq_src_valid``, ``seq_done_valid``     can finish a pulse in the cycle of the        no pulse until an instruction
                                           assertion, 0 from the next edge               accepted after the reset
 ``smp_req_valid``                         0 from the assertion, in the same cycle       0 until a new request

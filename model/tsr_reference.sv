@@ -68,6 +68,10 @@ package tsr_reference_pkg;
   // Model
   // ==========================================================================
 
+  // Cycles from the one in which an instruction is offered and taken to its
+  // source pulse, when nothing is ahead of it
+  localparam int EMPTY_SOURCE_DELAY = 9;
+
   class tsr_reference;
 
     int                   error_count;
@@ -85,6 +89,7 @@ package tsr_reference_pkg;
     int                   completed_ids [$];
     int                   read_queue [$];
     int                   last_read_start;
+    int                   last_source_cycle;
     int                   done_queue [$];
     int                   writeback_id;
     int                   writeback_end;
@@ -208,6 +213,7 @@ package tsr_reference_pkg;
       read_queue.delete();
       done_queue.delete();
       last_read_start = -100;
+      last_source_cycle = -100;
       writeback_id = -1;
       writeback_end = -100;
       for (int t = 0; t < TAGS; t++) begin
@@ -686,6 +692,8 @@ package tsr_reference_pkg;
     // ------------------------------------------------------------ sequencer pulses
     function void check_source(int at_cycle, logic [5:0] wave);
       int id;
+      int expected;
+      int previous_source;
       if (source_order.size() == 0) begin
         fail($sformatf("source release for wave %0d with no instruction waiting", wave));
         return;
@@ -698,7 +706,18 @@ package tsr_reference_pkg;
       end
       instructions[id].src_seen = 1;
       instructions[id].src_cycle = at_cycle;
+      previous_source = last_source_cycle;
+      last_source_cycle = at_cycle;
+
+      // An empty instruction waits for no issue spacing, only for the
+      // instruction ahead of it.
       if (instructions[id].empty) begin
+        expected = instructions[id].accept_cycle + EMPTY_SOURCE_DELAY;
+        if (previous_source + 1 > expected) expected = previous_source + 1;
+        if (at_cycle != expected) begin
+          fail($sformatf("pulses of empty instruction %0d in cycle %0d, expected %0d (accepted in %0d, previous source pulse in %0d)",
+                         id, at_cycle, expected, instructions[id].accept_cycle, previous_source));
+        end
         empty_done_id = id;
         return;
       end

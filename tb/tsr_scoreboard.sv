@@ -76,10 +76,11 @@ module tsr_scoreboard
     end
   end
 
-  // Cycle 0 follows the first edge that samples the reset released, and
-  // the block takes transfers from edge 2 on.
+  // Cycle 0 follows the first edge that samples the reset released. The
+  // block takes sampler transfers from edge 2 on, and seq_ready comes from a
+  // flop that is still reset at edge 1.
   function automatic void check_release();
-    if (release_cycles <= 2 && seq_ready) begin
+    if (release_cycles <= 3 && seq_ready) begin
       bench_fail($sformatf("seq_ready high in cycle %0d after core reset", release_cycles - 2));
     end
     if (release_cycles <= 2 && (smp_req_valid || smp_rsp_credit || seq_src_valid || seq_done_valid)) begin

@@ -166,16 +166,27 @@ class tsr_test;
     #(skew_ns);
   endtask
 
-  // With returns held, one-quad instructions fill every slot and intake
-  // must stop there.
+  // With returns held, short instructions fill every slot and intake must
+  // stop there. Neighboring slots differ in their masks and quad counts, and
+  // the last one filled alone has three quads, so a slot that took another
+  // slot's return count completes early or never. All four channels are
+  // enabled to keep completions four cycles apart, because the model's
+  // bound on slots in use allows only one slot freed ahead of its writes.
+  function instr_t slot_instr(int index);
+    logic [WAVE_LANES-1:0] mask = '0;
+    int quads = index == SLOTS - 1 ? 3 : 1 + index % 2;
+    for (int k = 0; k < quads; k++) begin
+      mask[4 * ((index + 5 * k) % QUADS) +: 4] = 4'(1 + (index + k) % 15);
+    end
+    return make_instr(index % 64, mask, 160 + 8 * (index / 64), ALL_CHANNELS, 24 + 4 * (index / 64), index % 64);
+  endfunction
+
   task probe_slots(string what);
     int last = -1;
     int stable = 0;
     int start = cycle;
     sampler_hold_returns = 1;
-    for (int i = 0; i < SLOTS + 8; i++) begin
-      issue(make_instr(i % 64, quad_mask(i % QUADS), 160 + 8 * (i / 64), ALL_CHANNELS, 24 + 4 * (i / 64), i % 64));
-    end
+    for (int i = 0; i < SLOTS + 8; i++) issue(slot_instr(i));
     while (stable < 40 && cycle - start < 4000) begin
       @(posedge core_clock);
       stable = (model.slots_in_use() == last) ? stable + 1 : 0;
@@ -186,14 +197,38 @@ class tsr_test;
                            model.slots_in_use(), SLOTS));
     end
     $display("probe %s: %0d slots in use", what, model.slots_in_use());
+    status_exact(what);
     sampler_hold_returns = 0;
     #(skew_ns);
+  endtask
+
+  // Once the counts have settled, STATUS reads them exactly, and the
+  // addresses one bit away from it read 0.
+  task status_exact(string what);
+    logic [31:0] expected;
+    int stable = 0;
+    int start = cycle;
+    while (stable < 40 && cycle - start < 2000) begin
+      expected = {11'b0, 5'(model.requests_outstanding), 8'(model.tags_in_use), 1'b0, 7'(model.slots_in_use())};
+      @(posedge core_clock);
+      stable = (expected == {11'b0, 5'(model.requests_outstanding), 8'(model.tags_in_use), 1'b0,
+                             7'(model.slots_in_use())}) ? stable + 1 : 0;
+    end
+    repeat (34) @(posedge fabric_clock);
+    register_check(STATUS, expected, $sformatf("%s, settled", what));
+    for (int b = 4; b < 12; b++) begin
+      register_check(STATUS | 12'(1 << b), 0, $sformatf("%s, unused address", what));
+    end
+    $display("probe %s: STATUS 0x%08h", what, expected);
   endtask
 
   // ------------------------------------------------------------ resets
   // The sampler, sequencer and banks share the core reset. Their release
   // is offset from the block's, which leaves reset two edges after the pin.
-  task core_reset(int hold, int partner_delay);
+  //
+  // With first_beat set, the sampler sends an unknown tag in cycle 1, so
+  // that the block takes it at edge 2, the first edge out of reset.
+  task core_reset(int hold, int partner_delay, bit first_beat = 0);
     @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 0;
@@ -203,6 +238,7 @@ class tsr_test;
     repeat (hold) @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 1;
+    if (first_beat) inject_unknown = 1;
     repeat (partner_delay) @(posedge core_clock);
     #(skew_ns);
     env_rst_drive = 1;
@@ -590,14 +626,14 @@ class tsr_test;
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 60; i++) issue(make_instr(i % 64, random_mask(), 128, ALL_CHANNELS, 0, i));
       wait_cycles(150 + 37 * round);
-      core_reset(8, round == 0 ? 1 : 3);
-      wait_cycles(2);
+      core_reset(8, round == 0 ? 1 : 3, round == 0);
+      wait_cycles(6);
       check_link_idle("after core reset");
       for (int i = 0; i < 24; i++) issue(full_wave(i));
       wait_cycles(200);
       register_check(REQ_CREDITS, 5, "after core reset");
       register_check(TAG_LIMIT, 3, "after core reset");
-      register_check(ERR_TAG, 0, "after core reset");
+      register_check(ERR_TAG, round == 0 ? 1 : 0, "beat in the first cycle after core reset");
       probe_request_limit(5, "request limit after core reset");
       probe_tag_limit(3, "tag limit after core reset");
       drain();
@@ -745,6 +781,19 @@ class tsr_test;
     wait_cycles(100);
     probe_slots("all slots");
     drain();
+
+    // Limits that end inside a bank of 32 tags. When returns resume, the
+    // first freed tag gives room while every tag below the limit is in use.
+    register_write(TAG_LIMIT, 27);
+    wait_cycles(120);
+    probe_tag_limit(27, "tag limit 27");
+    drain();
+    register_write(TAG_LIMIT, 117);
+    wait_cycles(120);
+    probe_tag_limit(117, "tag limit 117");
+    drain();
+    register_write(TAG_LIMIT, TAGS);
+    wait_cycles(120);
     probe_tag_limit(TAGS, "default tag limit");
     drain();
     register_check_all("registers");
