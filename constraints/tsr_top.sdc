@@ -113,11 +113,13 @@ if {$core_period < 1000} {
   # Scan ports carry data only while scan_en is 1, which happens only in the
   # shift mode at 10 ns, and that mode times these paths. With scan_en at 0
   # no scan flop selects its SI pin, and scan_out carries no information, so
-  # the port paths are false at the functional period (proved by the
-  # equivalence run, which holds scan_en at 0 with the scan ports removed).
-  set_false_path -from [get_ports scan_in*]
+  # the port paths are false for setup at the functional period (proved by
+  # the equivalence run, which holds scan_en at 0 with the scan ports
+  # removed). Hold does not depend on the period and stays checked, because
+  # without it the shift mode missed hold by 72 ps at scan_in.
+  set_false_path -setup -from [get_ports scan_in*]
   # Same reason, for the chain ends
-  set_false_path -to [get_ports scan_out*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ---------------------------------------------------------------- core reset
@@ -151,8 +153,10 @@ set_input_delay  {*}$fabric -min 0            [get_ports fab_rst_n]
 # two receiving clocks later, so one core period bounds the skew between
 # the bits of a word and keeps it ahead of its request.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# Same bound for the crossings into the core
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk]  -to [get_clocks core_clk]
 
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# Same reason, for the crossings into the core
 set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks core_clk]

@@ -134,11 +134,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # Port buffers were placed before the chains existed, so the scan input
   # always needs one, and the output needs one where its port was constant.
-  insert_buffer -buffer_cell $port_buffer -net [$input_net getName] \
-    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+  # Both are kept from repair, which removed 14 of them in the first route.
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$input_net getName] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain]
+  $buffer setDoNotTouch 1
   if {$output_net eq $output_port_net} {
-    insert_buffer -buffer_cell $port_buffer -net [$output_net getName] \
-      -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$output_net getName] \
+      -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain]
+    $buffer setDoNotTouch 1
   }
 
   puts [format "scan chain %d: %d flops" $chain [llength [lindex $chains $chain]]]
