@@ -314,18 +314,18 @@ The routed tree, timed on extracted parasitics, is summarized below.
 Figure                               Slow corner  Fast corner
 ===================================  ===========  ===========
 Slice mean insertion (view)          168.5 ps     111.2 ps
-Top registers, mean arrival          457.3 ps     307.0 ps
-Slice registers, mean arrival        466.5 ps     312.9 ps
-Slice less top                       +9.2 ps      +5.8 ps
-Slice registers, range of slices     451 to 479   308 to 317
+Top registers, mean arrival          472.7 ps     318.8 ps
+Slice registers, mean arrival        475.1 ps     319.8 ps
+Slice less top                       +2.4 ps      +1.0 ps
+Slice registers, range of slices     465 to 482   312 to 326
 ===================================  ===========  ===========
 
 The balance is made on wires estimated from placement, where it came within
-2.5 ps at both corners. The builder reports a skew of 48.2 ps among the
-top registers, and the clock gates 153 ps ahead of their registers. The
-tree has 707 buffers, with up to three delay buffers at each slice pin.
-The request traverse kept over 20 ps without delay on the request capture
-clock, so that gate got none in the current build.
+1 ps at both corners. The builder reports a skew of 46.3 ps among the
+top registers, and the clock gates 161 ps ahead of their registers. The
+tree has 774 buffers, with one or two delay buffers at each slice pin.
+The request traverse kept 31 ps at the tree stage without delay on the
+request capture clock, so that gate got none in the current build.
 
 The strip traverses between slice 7 and the top region, after routing,
 are as follows.
@@ -333,10 +333,14 @@ are as follows.
 =========  ============  ===========
 Traverse   Direction     Slack (ps)
 =========  ============  ===========
-Request    slice to top  +61.5
-Return     top to slice  +84.7
-Control    top to slice  +86.5
+Request    slice to top  -4.2
+Return     top to slice  +106.2
+Control    top to slice  +121.6
 =========  ============  ===========
+
+The request traverse misses because hold repair put three buffers
+(112 ps) in front of one request capture register, whose hold is set by
+the short path from slice 0.
 
 7.2 Fabric clock
 ----------------

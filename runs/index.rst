@@ -36,14 +36,15 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 010   2468678   slice 9_final         -30.8  -22.3  1.7    3494     0     9942 (66%)
 011   d9a02c3   top   8_route         -1.7   -0.0   3.0    2        66557 129085 (84%)
 012   17f033c   top   9_final         -39.2  -28.1  3.0    22       48    129071 (84%)
+013   9dc7923   top   9_final         -43.3  -46.0  4.1    15       48    129095 (84%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
 ``dea382c``. From run 010 on, hold is the worse of the slow and fast
 corners. At the top the area includes the eight slices, and run 011's
 timing is that of its global route, the last stage that it timed. The
-sign-off timing runs of runs 007, 009, 010 and 012 are given in their
-records.
+sign-off timing runs of runs 007, 009, 010, 012 and 013 are given in
+their records.
 
 2. Records
 ==========
@@ -64,3 +65,5 @@ The records are as follows.
   insertion delay, and the balance of slice and top registers.
 - ``012_top_first_route.rst``: the slices on the top's track grid, the
   slice abstract's edges, first routed top, GDS and sign-off timing.
+- ``013_top_scan_ports.rst``: hold and buffers at the top's scan ports,
+  and sign-off timing.
