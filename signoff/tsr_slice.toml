@@ -67,6 +67,12 @@ name      = ["core_clk"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that end each scan chain where it leaves the slice, added by the layout flow"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -21,9 +21,9 @@ module tsr_tb;
 
   logic  core_clk = 0;
   logic  fab_clk  = 0;
-  logic  core_rst_n;
-  logic  fab_rst_n;
-  logic  env_rst_n;
+  logic  core_rst_n = 1'b1;
+  logic  fab_rst_n  = 1'b1;
+  logic  env_rst_n  = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -224,6 +224,16 @@ module tsr_tb;
   // logic that a class writes directly through a continuous assignment is
   // not always evaluated again in the simulator.
   always @(core_rst_drive, fab_rst_drive, env_rst_drive) begin
+    core_rst_n <= core_rst_drive;
+    fab_rst_n  <= fab_rst_drive;
+    env_rst_n  <= env_rst_drive;
+  end
+
+  // The resets start high and fall just after time 0, so that the reset
+  // synchronizer sees a falling edge before the first clock edge whatever
+  // state the flops start in.
+  initial begin
+    #1ps;
     core_rst_n <= core_rst_drive;
     fab_rst_n  <= fab_rst_drive;
     env_rst_n  <= env_rst_drive;
