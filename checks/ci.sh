@@ -46,10 +46,10 @@ step documents make -s docs
 
 # ---------------------------------------------------------------- function
 step function-top   signoff_step signoff/tsr_top.toml   "$BUILD/ci/function-top"   --only lock,design,bench,mutants
-step function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench
+step function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench,mutants
 
 # ---------------------------------------------------------------- slice layout
-if step flow-slice make -s THREADS="$THREADS" tsr_slice-place; then
+if step flow-slice make -s THREADS="$THREADS" tsr_slice-final; then
   step gate-slice      make -s flow-gate-tsr_slice
   step floorplan-slice make -s check-floorplan-tsr_slice
   step early-slice     signoff_step signoff/tsr_slice.toml "$BUILD/ci/early-slice" --early "$BUILD/tsr_slice/5_place.def"
@@ -57,7 +57,7 @@ if step flow-slice make -s THREADS="$THREADS" tsr_slice-place; then
 fi
 
 # ---------------------------------------------------------------- top layout
-if step flow-top make -s THREADS="$THREADS" tsr_top-place; then
+if step flow-top make -s THREADS="$THREADS" slice-views tsr_top-final; then
   step gate-top      make -s flow-gate-tsr_top
   step floorplan-top make -s check-floorplan-tsr_top
   step early-top     signoff_step signoff/tsr_top.toml "$BUILD/ci/early-top" --early "$BUILD/tsr_top/5_place.def"
@@ -67,6 +67,7 @@ fi
 # ---------------------------------------------------------------- own checks
 step floorplan-selftest make -s check-floorplan-selftest
 step gate-selftest      make -s flow-gate-selftest
+step own-selftests      make -s own-checks-selftest
 
 echo
 if [ "$failed" -gt 0 ]; then

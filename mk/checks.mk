@@ -14,7 +14,7 @@ CHAINS_tsr_top   := 16
 LEFS_tsr_slice   := $(KIT_LEFS)
 LEFS_tsr_top     := $(KIT_LEFS) $(BUILD)/tsr_slice/views/tsr_slice.lef
 
-.PHONY: ci docs check-floorplan-selftest
+.PHONY: ci docs check-floorplan-selftest signoff
 
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) bash checks/ci.sh
@@ -41,8 +41,8 @@ check-floorplan-selftest: $(BUILD)/tsr_slice/5_place.def
 
 # ---------------------------------------------------------------- flow gate
 # The last stage that each level reaches in CI
-GATE_STAGE_tsr_slice ?= 5_place
-GATE_STAGE_tsr_top   ?= 5_place
+GATE_STAGE_tsr_slice ?= final
+GATE_STAGE_tsr_top   ?= final
 
 flow-gate-%: FORCE
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
@@ -63,3 +63,15 @@ flow-gate-selftest: FORCE
 	  --stage $(GATE_STAGE_tsr_slice) --log $(BUILD)/selftest/gate/gate.log > $(BUILD)/selftest/gate/result.txt
 	grep -q "FAIL flow-gate.tsr_slice.unconstrained" $(BUILD)/selftest/gate/result.txt
 	@echo "flow gate fails on an incomplete SDC, as it must"
+
+# ---------------------------------------------------------------- whole sign-off
+# Every level from a clean checkout to GDS, the sign-off command on each, the
+# slice first, then the project's own scripts. It runs outside CI.
+signoff:
+	$(MAKE) THREADS=$(THREADS) tsr_slice-final
+	$(MAKE) THREADS=$(THREADS) slice-views SLICE_VIEW_STAGE=final
+	$(MAKE) THREADS=$(THREADS) tsr_top-final
+	signoff run signoff/tsr_slice.toml
+	signoff run signoff/tsr_top.toml
+	$(MAKE) -k own-checks
+	$(MAKE) check-floorplan-tsr_slice check-floorplan-tsr_top
