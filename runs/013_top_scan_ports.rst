@@ -64,6 +64,19 @@ shared by the launch of every slice, and the slice 0 path sets its hold.
 The capture registers' clock also came 26 ps ahead of the top mean in this
 tree, where slice 7's registers are 25 ps behind it.
 
+The sign-off timing run on run 013's layout passed ``electrical``, with
+every scan port buffered, and no hold from a scan port misses any more.
+Its ``slack`` item failed on the register-file inputs alone::
+
+    fail setup/func/SS: -0.035048 ns, rf_rd_data[1385] to g_slice[5].u_slice/rf_rd_data[105];
+         1834 of 34898 endpoints miss, by 33.26 ns in all
+    fail hold/func/FF: -0.011063 ns, rf_rd_data[1904] to g_slice[7].u_slice/rf_rd_data[112];
+         190 of 34972 endpoints miss, by 0.6252 ns in all
+
+The shift mode shows the same hold misses, and one end misses hold by
+0.9 ps at the typical corner. The early run on run 013's placement passed
+``lock``, ``placement``, ``sdc``, ``constrained`` and ``exceptions``.
+
 4. Not checked
 ==============
 
