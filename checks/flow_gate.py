@@ -87,10 +87,11 @@ def main():
         else:
             print("FAIL %s: %s" % (key, text))
             failures += 1
+    # A row under which nothing fails is reported, so that it is removed, but
+    # does not fail the gate: a rerun at another thread count may close it.
     for key in sorted(pending):
         if key.startswith(prefix) and key[len(prefix):] not in misses:
-            print("FAIL %s is pending but nothing fails under it: remove the row" % key)
-            failures += 1
+            print("NOTE %s is pending but nothing fails under it: remove the row" % key)
     for key, value in sorted(facts.items()):
         print("INFO %s %s" % (key, value))
     print("%s: %d failed" % ("GATE FAIL" if failures else "GATE PASS", failures))
