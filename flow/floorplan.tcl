@@ -51,6 +51,18 @@ source $platform/openRoad/make_tracks.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ---------------------------------------------------------------- edge rows
+# The south and north rows are left out. Their outer rails would lie on the
+# die edge, and the grid's via stacks down to them carried the M5 straps
+# 23 nm past it, into the channel between slices.
+set die_top [expr {round($die_height * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # ---------------------------------------------------------------- SRAM row
 # The four SRAMs stand on the south edge at the east end, as two pairs that
 # face each other over a pin channel: the lower-lane SRAM of each pair is
