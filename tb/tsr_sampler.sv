@@ -45,6 +45,7 @@ module tsr_sampler
   beat_t  inject_queue [$];
   beat_t  groups [int][$];
   beat_t  held_last [$];
+  beat_t  parked [$];
   int     credit_due [$];
   int     credits_held;
   int     received [int];
@@ -68,6 +69,7 @@ module tsr_sampler
     inject_queue.delete();
     groups.delete();
     held_last.delete();
+    parked.delete();
     received.delete();
     credit_due.delete();
     sent_cycles.delete();
@@ -90,6 +92,7 @@ module tsr_sampler
     foreach (pool[k]) if (pool[k].tag == tag) count++;
     foreach (send_queue[k]) if (send_queue[k].tag == tag) count++;
     foreach (held_last[k]) if (held_last[k].tag == tag) count++;
+    foreach (parked[k]) if (parked[k].tag == tag) count++;
     foreach (groups[id]) begin
       beat_t group [$] = groups[id];
       foreach (group[k]) if (group[k].tag == tag) count++;
@@ -153,6 +156,10 @@ module tsr_sampler
 
   function automatic void receive(beat_t beat);
     int expected;
+    if (beat.quad == sampler_park_quad) begin
+      parked.push_back(beat);
+      return;
+    end
     case (sampler_order)
       ORDER_IN_ORDER, ORDER_RANDOM: begin
         pool.push_back(beat);
@@ -179,7 +186,15 @@ module tsr_sampler
   endfunction
 
   // Held final quads leave once traffic stops, so a short batch still ends.
+  // Parked quads leave only when the test releases them.
   function automatic void flush_held();
+    if (sampler_park_quad < 0 && parked.size() != 0) begin
+      foreach (parked[k]) begin
+        parked[k].ready = cycle + latency();
+        send_queue.push_back(parked[k]);
+      end
+      parked.delete();
+    end
     if (held_last.size() != 0 && cycle - last_receive > 40) begin
       foreach (held_last[k]) send_queue.push_back(held_last[k]);
       held_last.delete();
@@ -348,7 +363,7 @@ module tsr_sampler
         end
       end
       sampler_pending = pool.size() + send_queue.size() + inject_queue.size() + held_last.size() +
-                        groups.num() + credit_due.size() + credits_held;
+                        parked.size() + groups.num() + credit_due.size() + credits_held;
     end
   end
 

@@ -170,6 +170,7 @@ package tsr_tb_pkg;
   int             sampler_hold_last_count = 8;
   bit             sampler_hold_credits = 0;
   bit             sampler_hold_returns = 0;
+  int             sampler_park_quad = -1;
   int             inject_unknown = 0;
   int             inject_unknown_floor = 0;
   int             inject_repeat = 0;

@@ -361,7 +361,41 @@ class tsr_test;
     drain();
     sampler_order = ORDER_IN_ORDER;
     check_write_back_gaps(base, 8, CHANNELS, "workload");
+
+    mixed_instructions();
     check_link_idle("workload");
+  endtask
+
+  // ------------------------------------------------------------ mixed instructions
+  task mixed_instructions();
+    logic [WAVE_LANES-1:0] mask;
+    logic [WAVE_LANES-1:0] spread;
+
+    // lone channels and coordinate registers across 32, 64 and 255
+    issue(make_instr(2, FULL, 40, 4'b1000, 30, 3));
+    issue(make_instr(3, FULL, 44, 4'b0001, 62, 4));
+    issue(make_instr(4, FULL, 48, 4'b1110, 254, 5));
+
+    // lane 3 of every quad idle
+    mask = '0;
+    for (int q = 0; q < QUADS; q++) mask[4*q +: 4] = 4'b0111;
+    issue(make_instr(5, mask, 52, 4'b0011, 94, 6));
+    issue(make_instr(6, mask, 56, 4'b1101, 126, 7));
+    drain();
+
+    // The first pair of slices 0 to 4 makes two packets, and the second
+    // one's quad is parked at the sampler. The first packet's tag is freed
+    // and can be taken by the next instruction while the slot still waits
+    // and the return link is idle.
+    spread = '0;
+    for (int s = 0; s < 5; s++) spread |= quad_mask(s * PAIRS);
+    sampler_park_quad = 4 * PAIRS;
+    issue(make_instr(7, spread, 60, ALL_CHANNELS, 8, 8));
+    wait_cycles(60);
+    issue(make_instr(8, quad_mask(0) | quad_mask(1) | quad_mask(2) | quad_mask(3), 64, ALL_CHANNELS, 12, 9));
+    wait_cycles(60);
+    sampler_park_quad = -1;
+    drain();
   endtask
 
   task check_write_back_gaps(int base [SLICES], int count, int gap, string what);
