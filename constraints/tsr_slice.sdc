@@ -48,8 +48,11 @@ set core [at_mean_arrival core_clk]
 set latency_derate 21
 
 # ---------------------------------------------------------------- register file
-# The bank keeps 482 ps and the top's west-column buffer takes 25 ps.
-set rf_outside 507
+# The bank keeps 482 ps and the top's west-column buffer takes 25 ps. At the
+# top the slice's registers sit about 470 ps down the clock tree, whose 5%
+# derate costs a port path about 47 ps there against about 20 ps in the slice
+# alone, so the slice also gives up the difference of 27 ps.
+set rf_outside [expr {482 + 25 + 27}]
 
 set_input_delay  {*}$core -max $rf_outside [get_ports rf_rd_data*]
 set_input_delay  {*}$core -min 0           [get_ports rf_rd_data*]

@@ -158,7 +158,7 @@ Slice path                                  Budget
 ``rst_in_n`` to ``rst_out_n``               50 ps
 Clock to ``req_out`` (launch)               120 ps
 ``ret_in`` or ``ctl_in`` to a register      130 ps
-``rf_*`` pin to or from a register          about 230 ps
+``rf_*`` pin to or from a register          about 206 ps
 ==========================================  =========
 
 The budgets are checked on the placed and routed slice by the slice port

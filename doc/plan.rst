@@ -441,11 +441,14 @@ Slice path                                  Budget     Derivation
 ``ctl_in`` to ``ctl_out``                   50 ps      section 9.1
 Clock to ``req_out``                        120 ps     section 9.1
 ``ret_in`` or ``ctl_in`` to a register      130 ps     section 9.1, setup included
-``rf_*`` pin to or from a register          230 ps     740.7 - 482 - 25, rounded down
+``rf_*`` pin to or from a register          206 ps     740.7 - 482 - 25 - 27, rounded down
 ==========================================  =========  ==========================================
 
 The 25 ps is the west-column buffer and its wires between the top port and
-the slice pin.
+the slice pin. The 27 ps is the part of the clock derate that the top adds to
+a register-file path: the slice's registers sit about 470 ps down the top's
+clock tree, and 5% of that at both ends exceeds the derate of the slice's own
+tree by 27 ps.
 
 The timer also takes the 22 ps setup uncertainty from the register-file
 paths, so about 210 ps remain for the logic behind each of those pins. The

@@ -26,8 +26,8 @@ sdc  = ["constraints/tsr_slice.shift.sdc"]
 # flat traverse counts once (constraints/tsr_slice.sdc).
 [[timing.port]]
 name      = ["rf_*"]
-input_ns  = [0.0, 0.507]
-output_ns = [0.0, 0.507]
+input_ns  = [0.0, 0.534]
+output_ns = [0.0, 0.534]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
