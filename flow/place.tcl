@@ -15,6 +15,62 @@ source flow/bus_cells.tcl
 # kept from repair by now, so their pins keep the one bus cell alone.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# ---------------------------------------------------------------- register-file band
+# The register-file port registers and their port buffers are kept in a
+# band along the west edge, beside their pins, so that the 507 ps port
+# budgets leave the rest of the cycle inside the slice. Each is found from
+# its port net, through the port buffer and any inverter, up to the first
+# flip-flop. The write data registers stay free, because half of them load
+# straight from the SRAM outputs at the east end.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set band_cells {}
+foreach bterm [$block getBTerms] {
+  set name    [$bterm getName]
+  set matched 0
+  foreach pattern $rf_band_ports {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$inst in $band_cells} {
+        continue
+      }
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend band_cells $inst
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend band_cells $inst
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+set die     [$block getDieArea]
+set region  [odb::dbRegion_create $block rf_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$die xMin] [$die yMin] \
+  [expr {[$die xMin] + round($rf_band_width * $dbu)}] [$die yMax]
+set group [odb::dbGroup_create $region rf_band]
+foreach inst $band_cells {
+  $group addInst $inst
+}
+puts "place: [llength $band_cells] register-file port cells in the west band"
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

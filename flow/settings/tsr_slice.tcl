@@ -48,6 +48,8 @@ set return_band_rows  5
 set launch_flop_master     SDFHx4_ASAP7_75t_SL
 set launch_inverter_master INVx3_ASAP7_75t_SL
 set port_buffer       BUFx4_ASAP7_75t_R
+set rf_band_width     12.0
+set rf_band_ports     {rf_rd_* rf_wr_en rf_wr_addr* rf_wr_mask*}
 
 # ---------------------------------------------------------------- clock tree
 set sram_clock_pin     clk
@@ -60,6 +62,9 @@ set capture_tap_buffer BUFx2_ASAP7_75t_R
 set setup_margin       5
 
 # ---------------------------------------------------------------- global route
+set hold_kept_ports    {rf_rd_data* ret_in* ctl_in* rst_in_n}
+set capture_tap_swap_setup 10
+
 # Three tenths of every layer are held back for the detailed router. With
 # none held back, 15% of the die was routed beyond what it can fill, in the
 # SRAM pin channels and over the row.
