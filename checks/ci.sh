@@ -45,8 +45,8 @@ signoff_step() {
 step documents make -s docs
 
 # ---------------------------------------------------------------- function
-step function-top   signoff_step signoff/tsr_top.toml   "$BUILD/ci/function-top"   --only lock,design,bench,mutants
-step function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench,mutants
+step function-top   signoff_step signoff/tsr_top.toml   "$BUILD/ci/function-top"   --only lock,design,bench,mutants,coverage
+step function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench,mutants,coverage
 
 # ---------------------------------------------------------------- slice layout
 if step flow-slice make -s THREADS="$THREADS" tsr_slice-final; then
