@@ -17,11 +17,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ---------------------------------------------------------------- register-file band
 # The register-file port registers and their port buffers are kept in a
-# band along the west edge, beside their pins, so that the 507 ps port
-# budgets leave the rest of the cycle inside the slice. Each is found from
-# its port net, through the port buffer and any inverter, up to the first
-# flip-flop. The write data registers stay free, because half of them load
-# straight from the SRAM outputs at the east end.
+# band along the west edge, beside their pins, because the bank takes most
+# of the cycle. Each is found from its port net, through the port buffer
+# and any inverter, up to the first flip-flop. The write data registers
+# stay free, because half of them load straight from the SRAM outputs at
+# the east end.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
