@@ -87,6 +87,10 @@ set clock_max_skew     30
 set spine_layer        M7
 set request_capture_gate u_core.u_request_output.u_capture_gate.u_icg
 set request_margin     20
+# Fast-corner delay of one clock_root_buffer in the capture tree, and the
+# hold that the request capture registers must keep after it
+set request_hold_step  15
+set request_hold_guard 10
 set setup_margin       5
 # The register-file inputs have about 16 ps between their setup and hold
 # checks, so a hold margin of 10 ps cost them a hold buffer and 36 ps of

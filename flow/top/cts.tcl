@@ -109,6 +109,11 @@ proc request_slack {} {
   return [get_property $path slack]
 }
 
+proc request_hold_slack {} {
+  set path [find_timing_paths -path_delay min -through [get_pins "[lindex $::slices 0]/req_out*"]]
+  return [get_property $path slack]
+}
+
 # The tree builder leaves the slices early against the top's registers,
 # each by its own amount. Every slice clock pin gets clock buffers in front
 # of it, in the column beside it, until its registers meet the top mean
@@ -142,17 +147,50 @@ puts "cts: delay buffers at the slice clock pins, slice 0 first: $pads"
 # The request capture registers sit behind their own clock gate. Its clock
 # is delayed by whole buffers until the traverse from slice 7 keeps its
 # margin, which the capture registers give from their next stage, a short
-# hop to the sampler's output registers.
+# hop to the sampler's output registers. The same registers take slice 0's
+# launch, so a buffer goes in only while their hold at the fast corner
+# keeps the guard after it.
 set gate [[ord::get_db_block] findInst $request_capture_gate]
 set gated_net [[$gate findITerm GCLK] getNet]
 set rounds 0
-while {[request_slack] < $request_margin && $rounds < 4} {
+while {[request_slack] < $request_margin && $rounds < 4
+       && [request_hold_slack] - $request_hold_step >= $request_hold_guard} {
   insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$gated_net getName]] \
     -buffer_name request_capture_delay -net_name request_capture_delay
   estimate_parasitics -placement
   incr rounds
 }
-puts [format "cts: %d delay buffers on the request capture clock, traverse slack %.1f ps" $rounds [request_slack]]
+puts [format "cts: %d delay buffers on the request capture clock, traverse slack %.1f ps, hold %.1f ps" \
+  $rounds [request_slack] [request_hold_slack]]
+
+# Timing repair is kept off the request bus from here to the end of the
+# flow. A hold buffer there is paid by the traverse from slice 7, and
+# repair on global routes chained three of them (112 ps) in front of one
+# capture register that met hold by 10 ps without them.
+set request_nets {}
+foreach slice $slices {
+  foreach iterm [[[ord::get_db_block] findInst $slice] getITerms] {
+    if {[string match req_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend request_nets [$iterm getNet]
+    }
+  }
+}
+set kept 0
+while {[llength $request_nets] > 0} {
+  set request_nets [lassign $request_nets net]
+  if {[$net isDoNotTouch]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr kept
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend request_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "cts: $kept request bus nets kept from repair"
 
 # ---------------------------------------------------------------- balance report
 set report [open $level_dir/reports/6_cts_balance.txt w]
@@ -196,6 +234,7 @@ foreach {name pins} {request req_out* return ret_in* control ctl_in*} {
   set path [find_timing_paths -path_delay max -through [get_pins "g_slice\\\[7\\\].u_slice/$pins"]]
   puts $traverse [format "%-8s %8.1f ps" $name [get_property $path slack]]
 }
+puts $traverse [format "%-8s %8.1f ps" "request hold" [request_hold_slack]]
 close $traverse
 
 report_worst_slack -max -digits 1
