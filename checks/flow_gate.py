@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--stage", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--asynchronous", action="append", default=[],
+                        help="an input that is bounded by a maximum delay instead of an input delay")
     args = parser.parse_args()
 
     facts_path = os.path.join(args.reports, "gate_%s.txt" % args.stage)
@@ -53,10 +55,23 @@ def main():
             return 1
 
     misses = {}
-    unconstrained = [line for line in open(unconstrained_path) if line.strip()]
+    unread_path = os.path.join(args.reports, "gate_%s_unread.txt" % args.stage)
+    if not os.path.isfile(unread_path):
+        print("FAIL missing %s" % unread_path)
+        return 1
+    unread = {line.strip() for line in open(unread_path) if line.strip()}
+    # Only the indented endpoint names count; an input that drives nothing has
+    # no check to constrain.
+    unconstrained = [line.strip() for line in open(unconstrained_path)
+                     if line.startswith("  ") and line.strip() not in unread]
     if unconstrained:
         misses["unconstrained"] = "%d lines of unconstrained endpoints" % len(unconstrained)
     setup_warnings = [line for line in open(setup_path) if line.strip()]
+    # An asynchronous input has no input delay by design; its warning lines
+    # (the count and the name) go only when every named input is such a one.
+    named = [line.strip() for line in setup_warnings if line.startswith("  ")]
+    if named and all(name in args.asynchronous for name in named):
+        setup_warnings = []
     if setup_warnings:
         misses["constraints"] = "check_setup reports %d lines" % len(setup_warnings)
     unmatched = [line.strip() for line in open(args.log, errors="replace")

@@ -50,6 +50,19 @@ check_setup -verbose -unconstrained_endpoints > $level_dir/reports/gate_${stage}
 check_setup -verbose -no_clock -no_input_delay -multiple_clock -loops -generated_clocks \
   > $level_dir/reports/gate_${stage}_setup.txt
 
+# Input ports that drive nothing have no timing check; they are listed so
+# that the gate can tell them from endpoints that lack a constraint.
+set unread {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+    lappend unread [$bterm getName]
+  }
+}
+set handle [open $level_dir/reports/gate_${stage}_unread.txt w]
+puts $handle [join $unread "\n"]
+close $handle
+
 # ---------------------------------------------------------------- timing
 lappend lines "setup_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
 lappend lines "hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"

@@ -43,13 +43,14 @@ check-floorplan-selftest: $(BUILD)/tsr_slice/5_place.def
 # The last stage that each level reaches in CI
 GATE_STAGE_tsr_slice ?= final
 GATE_STAGE_tsr_top   ?= final
+ASYNC_tsr_top        := core_rst_n
 
 flow-gate-%: FORCE
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
-	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) $(RUN_LAYOUT) flow/gate_report.tcl \
-	  > $(BUILD)/$*/logs/gate.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate.log; false)
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) SLICE_VIEWS=$(BUILD)/tsr_slice/views \
+	  $(RUN_LAYOUT) flow/gate_report.tcl > $(BUILD)/$*/logs/gate.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate.log; false)
 	python3 checks/flow_gate.py --level $* --reports $(BUILD)/$*/reports --stage $(GATE_STAGE_$*) \
-	  --log $(BUILD)/$*/logs/gate.log
+	  --log $(BUILD)/$*/logs/gate.log $(addprefix --asynchronous ,$(ASYNC_$*))
 
 # An SDC that leaves req_out without an output delay must fail the gate.
 flow-gate-selftest: FORCE

@@ -105,6 +105,11 @@ what   = "constant_output"
 names  = ["ahb_hreadyout", "ahb_hresp", "ahb_hrdata[31]", "ahb_hrdata[30]", "ahb_hrdata[29]", "ahb_hrdata[28]", "ahb_hrdata[27]", "ahb_hrdata[26]", "ahb_hrdata[25]", "ahb_hrdata[24]", "ahb_hrdata[23]", "ahb_hrdata[22]", "ahb_hrdata[21]"]
 reason = "zero wait states and OKAY always, and register bits above 20 read 0"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word-aligned accesses ignore the byte address, NONSEQ and SEQ are told apart by no register, and no register has a field above bit 7"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
