@@ -60,6 +60,7 @@ place           density, seed              0.70, 1
 place           request, return band rows  3, 5
 place           launch flop, inverter      SDFHx4 SLVT, INVx3 SLVT
 place           port buffer                BUFx4 RVT
+place           register-file band         12.0 um at the west edge
 cts             clock buffers              BUFx12 SLVT
 cts             sinks per cluster          24
 cts             skew bound                 30 ps
@@ -67,6 +68,8 @@ cts             setup, hold margin         5 ps, 10 ps (hold at SS and FF)
 cts             SRAM clock buffer          BUFx12 SLVT
 cts             capture tap buffer         BUFx2 RVT
 groute          capacity held back         30% on M2 to M6
+groute          kept from hold repair      ``rf_rd_data``, south bus inputs
+groute          SLVT capture tap below     10 ps of setup slack
 route           decap and fill             DECAP x1 to x10, FILLER, all Vt
 scan            chains                     8
 =============== ========================== ============================
@@ -91,6 +94,12 @@ whole groups of four rows.
 The outline is therefore 196.020 um by 76.680 um on the current RTL, and
 the utilization at the floorplan is 57.9%. Scan, repair and the bus cell
 choices bring the placed design to 62% and the clock tree to 63%.
+
+The south and north rows are left out, so that the rows fill 0.270 um to
+76.410 um. A rail on a die edge lies half outside the die, and the via
+stacks that joined the edge rails to the M5 straps carried 18 VSS straps
+23 nm past the north edge, into the channel between slices, and 7 as far
+past the south edge. Every supply shape now lies inside the die.
 
 4. Bus cells
 ============
@@ -151,6 +160,30 @@ repair pads that buffer's net. Every other port that switches has a
 ``BUFx4`` port buffer, the scan ports from the moment the chains are
 stitched. The request inputs meet their ``OR2x6`` gate directly, as the bus
 plan requires (section 9).
+
+The register-file port registers sit in a band 12 um wide along the west
+edge, beside their pins, with their port buffers. Before global placement
+each is found from its ``rf_*`` port net through the port buffer and any
+inverter, and joins an inclusive region, which other cells may share. The
+write data registers are left out, because lanes 4 to 7 load them straight
+from the SRAM outputs at the east end, and their output paths keep about
+150 ps for the wire to the pin.
+
+The register-file read inputs keep 534 ps outside the slice, and the
+south bus inputs reach their capture registers within 130 ps. These paths
+must meet setup at the slow corner and hold at the fast one in a narrow
+window. Hold repair on global routes gave such a path a further buffer
+even where it met hold at both corners, because it aims at the 10 ps
+margin on estimated wires, and that buffer broke setup by up to 9 ps at
+sign-off. A port of this kind that meets hold at both corners therefore
+has the nets from the pin through its buffers to the register kept from
+that one repair. The tree stage still pads them.
+
+Setup repair works from the worst end, which on the slice is a return
+crossing that it may not change, and it left capture registers a few ps
+short. After hold repair on global routes, a capture tap whose path keeps
+less than 10 ps of setup slack at the slow corner, and at least the hold
+margin at the fast one, therefore takes its SLVT twin.
 
 7. Routing and hand-off
 =======================
@@ -235,9 +268,9 @@ Sign-off requires a buffer at every port that switches. The 512 request
 inputs and 512 request outputs meet their ``OR2x6`` gate with no buffer in
 between, as the bus plan specifies, and fail that check.
 
-The capture registers on the south bus miss setup at the slow corner by
-up to 23 ps and hold at the fast corner by up to 6 ps at sign-off. The
-worst setup end is clocked 33.5 ps ahead of the reference register at the
-slow corner, and the worst hold end 21 ps after it at the fast corner, both
-within the tree's skew bound. Their 121 ps input budget leaves no room for
-that spread.
+Three return crossings missed setup at sign-off by up to 5.9 ps in run
+017. Their pins lie a few um east of the pin edge of SRAM 3, where the
+detailed router gave their M5 tracks over the SRAM to other nets and
+detoured them by about 50 um. Keeping the bus pins 6 um off the channel
+mouths cleared them in run 018, but the moved pins gave the capture
+registers larger misses, so that change was not taken.

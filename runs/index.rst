@@ -37,14 +37,25 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 011   d9a02c3   top   8_route         -1.7   -0.0   3.0    2        66557 129085 (84%)
 012   17f033c   top   9_final         -39.2  -28.1  3.0    22       48    129071 (84%)
 013   9dc7923   top   9_final         -43.3  -46.0  4.1    15       48    129095 (84%)
+014   7a19fdb+  slice 9_final         -28.6  -11.7  2.8    3570     0     9972 (66%)
+015   7a19fdb+  slice 9_final         -28.3  -11.8  1.4    3570     0     9969 (66%)
+016   7a19fdb+  slice 9_final         -28.0  -11.6  2.3    3570     0     9969 (66%)
+017   a50457a   slice 9_final         -37.4  -17.8  2.5    3385     0     9955 (66%)
+018   a50457a+  slice 9_final         -26.7  -13.1  3.3    4507     0     10031 (67%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
 ``dea382c``. From run 010 on, hold is the worse of the slow and fast
 corners. At the top the area includes the eight slices, and run 011's
-timing is that of its global route, the last stage that it timed. The
-sign-off timing runs of runs 007, 009, 010, 012 and 013 are given in
-their records.
+timing is that of its global route, the last stage that it timed.
+
+Runs 014 to 016 ran uncommitted versions of the placement and global
+route stages on ``7a19fdb``, in a build tree of their own and with the
+register-file budget of 507 ps. Run 016's versions are those of
+``a50457a``. Run 018 tried an uncommitted change of the bus pins in that
+tree, which was not taken. From run 014 on, the slice leaves out its edge rows, so its
+core is 14925 um2. The sign-off timing runs of runs 007, 009, 010 and 012
+to 018 are given in their records.
 
 2. Records
 ==========
@@ -67,3 +78,11 @@ The records are as follows.
   slice abstract's edges, first routed top, GDS and sign-off timing.
 - ``013_top_scan_ports.rst``: hold and buffers at the top's scan ports,
   and sign-off timing.
+- ``014_west_band_and_edge_rows.rst``: the register-file band, the edge
+  rows and hold on the read inputs.
+- ``015_capture_hold_kept.rst``: capture paths kept from hold repair on
+  global routes.
+- ``016_capture_taps_slvt.rst``: SLVT capture taps where setup is short.
+- ``017_slice_handoff.rst``: the hand-off layout on the 534 ps budget.
+- ``018_sram_edge_keepout.rst``: bus pins kept off the SRAM pin edges,
+  not taken.
