@@ -306,7 +306,11 @@ at is the mean of the slow and fast corners' offsets, because wires weigh
 more at the slow corner. The request capture registers sit behind their
 own clock gate, whose clock is delayed by whole buffers until the request
 traverse from slice 7 keeps 20 ps. Their next stage is a short hop to the
-sampler output registers.
+sampler output registers. The same registers take the launch of slice 0,
+so a buffer goes in only while their hold from slice 0 keeps 10 ps at the
+fast corner after a 15 ps step. The request bus nets between the slices
+and up to the capture registers are then kept from timing repair, because
+a hold buffer there also delays the traverse from slice 7.
 
 The routed tree, timed on extracted parasitics, is summarized below.
 
@@ -324,8 +328,9 @@ The balance is made on wires estimated from placement, where it came within
 1 ps at both corners. The builder reports a skew of 46.3 ps among the
 top registers, and the clock gates 161 ps ahead of their registers. The
 tree has 774 buffers, with one or two delay buffers at each slice pin.
-The request traverse kept 31 ps at the tree stage without delay on the
-request capture clock, so that gate got none in the current build.
+At the tree stage, on placement wires, the request traverse read -16.7 ps
+and the hold from slice 0 read 12.1 ps, so the request capture gate got no
+delay in the current build.
 
 The strip traverses between slice 7 and the top region, after routing,
 are as follows.
@@ -333,14 +338,16 @@ are as follows.
 =========  ============  ===========
 Traverse   Direction     Slack (ps)
 =========  ============  ===========
-Request    slice to top  -4.2
-Return     top to slice  +106.2
-Control    top to slice  +121.6
+Request    slice to top  +14.3
+Return     top to slice  +44.2
+Control    top to slice  +77.7
 =========  ============  ===========
 
-The request traverse misses because hold repair put three buffers
-(112 ps) in front of one request capture register, whose hold is set by
-the short path from slice 0.
+The request capture registers keep 20.9 ps of hold from slice 0 at the
+fast corner, with no hold buffer on the bus. The request traverse keeps
+less than its 20 ps because each slice crossing of the current slice
+takes 73.4 ps at the slow corner, over the 65 ps budget, and the capture
+clock can't move later without breaking that hold.
 
 7.2 Fabric clock
 ----------------
