@@ -42,6 +42,7 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 016   7a19fdb+  slice 9_final         -28.0  -11.6  2.3    3570     0     9969 (66%)
 017   a50457a   slice 9_final         -37.4  -17.8  2.5    3385     0     9955 (66%)
 018   a50457a+  slice 9_final         -26.7  -13.1  3.3    4507     0     10031 (67%)
+019   904c88b   top   9_final         -7.1   -0.3   -5.0   30       37    128892 (84%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -86,3 +87,5 @@ The records are as follows.
 - ``017_slice_handoff.rst``: the hand-off layout on the 534 ps budget.
 - ``018_sram_edge_keepout.rst``: bus pins kept off the SRAM pin edges,
   not taken.
+- ``019_top_request_hold.rst``: request capture hold and the top on the
+  run 017 slice, with sign-off timing.
