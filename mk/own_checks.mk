@@ -117,7 +117,7 @@ ir-sum: ir-drop-top
 	python3 checks/ir_sum.py --build $(BUILD) --slice-dir $(IR_SLICE) --top-dir $(IR_TOP) --report $(OWN_DIR)/ir_sum.txt
 
 # Every slice VDD pin 21 mV lower, which alone uses the whole sum
-ir-sum-selftest:
+ir-sum-selftest: ir-drop-top
 	$(call own_inputs,$(IR_SLICE)/ir_drop.txt $(IR_TOP)/ir_drop.txt)
 	@mkdir -p $(OWN_SELFTEST)
 	python3 checks/plant_fault.py low-supply $(IR_SLICE) $(OWN_SELFTEST)/ir_slice
