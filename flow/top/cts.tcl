@@ -65,8 +65,9 @@ foreach inst [$block getInsts] {
     set net [[$driver findITerm A] getNet]
   }
 }
+source $::env(LAYOUT_HOOKS)
 foreach net $spine_nets {
-  set_net_routing -layers $spine_layer [get_nets [$net getName]]
+  keep_nets_on_layer $spine_layer [get_nets [$net getName]]
 }
 puts "cts: [llength $spine_nets] spine nets on $spine_layer"
 
