@@ -8,7 +8,7 @@ SYNTH_THREADS ?= $(THREADS)
 RUN_SYNTH      = gatesyn tools/synth.tcl
 
 # ------------------------------------------------------------------ layout
-RUN_LAYOUT     = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -no_splash -threads $(THREADS)
+RUN_LAYOUT     = env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # ------------------------------------------------------------------ equivalence
 RUN_EQUIV      = eqcheck --config
