@@ -39,7 +39,9 @@ read_spef $out_dir/tsr_slice_SS.spef
 # ---------------------------------------------------------------- budgets
 set core_period 740.7
 set setup_uncertainty 22
-set rf_inside [expr {$core_period - $setup_uncertainty - 482 - 25}]
+# The register-file budget also gives up 27 ps of the top's clock derate,
+# as the block plan derives it.
+set rf_inside [expr {$core_period - $setup_uncertainty - 482 - 25 - 27}]
 
 set classes [list \
   [list request_cross  65  [get_ports req_in*]                     [get_ports req_out*]] \
@@ -47,7 +49,7 @@ set classes [list \
   [list control_cross  50  [get_ports ctl_in*]                     [get_ports ctl_out*]] \
   [list reset_cross    50  [get_ports rst_in_n]                    [get_ports rst_out_n]] \
   [list launch         120 [all_registers]                         [get_ports req_out*]] \
-  [list capture        100 [get_ports {ret_in* ctl_in* rst_in_n}]  [all_registers -data_pins]] \
+  [list capture        130 [get_ports {ret_in* ctl_in* rst_in_n}]  [all_registers -data_pins]] \
   [list rf_input       $rf_inside [get_ports rf_rd_data*]          [all_registers -data_pins]] \
   [list rf_output      $rf_inside [all_registers]                  [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]]]
 

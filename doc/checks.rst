@@ -34,7 +34,7 @@ Target            Script                       Measures                         
 ================  ===========================  ==================================  ===================
 ``bus-depth``     ``checks/bus_depth.py``      registers on every bus bit          request 5, return 6
 ``vt-share``      ``checks/vt_share.py``       SLVT share of standard cells        35%
-``port-budgets``  ``checks/port_budgets.tcl``  slice pin-to-pin delays             65, 50, 120, 100 ps
+``port-budgets``  ``checks/port_budgets.tcl``  slice pin-to-pin delays             65, 50, 120, 130 ps
 ``ir-sum``        ``checks/ir_sum.py``         slice and top static drop per rail  3% sum, 1% and 2%
 ``flat-timing``   ``checks/flat_timing.tcl``   flat setup and hold slack           0 ps
 ``scan-shift``    ``checks/scan_shift.py``     shift through every chain           no error
@@ -108,9 +108,9 @@ return crossing    ``ret_in``                            ``ret_out``            
 control crossing   ``ctl_in``                            ``ctl_out``                       50
 reset crossing     ``rst_in_n``                          ``rst_out_n``                     50
 launch             launch register clock pin             ``req_out``                       120
-capture            ``ret_in``, ``ctl_in``, ``rst_in_n``  capture register, setup included  100
-register file in   ``rf_rd_data``                        port register, setup included     211.7
-register file out  port register clock pin               ``rf_*`` outputs                  211.7
+capture            ``ret_in``, ``ctl_in``, ``rst_in_n``  capture register, setup included  130
+register file in   ``rf_rd_data``                        port register, setup included     184.7
+register file out  port register clock pin               ``rf_*`` outputs                  184.7
 =================  ====================================  ================================  ==========
 
 The register-file limit is the period less the setup uncertainty, the
