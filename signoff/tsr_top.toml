@@ -91,13 +91,19 @@ reason = "test mode takes the reset straight from its port, bypassing the synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.image_request", "u_regs.snapshot_ack", "u_regs.image_ack", "u_regs.image_loaded", "u_regs.snapshot_request"]
+from   = ["u_regs.u_fabric.image_request", "u_regs.u_fabric.snapshot_ack", "u_regs.u_core.image_ack", "u_regs.u_core.image_loaded", "u_regs.u_core.snapshot_request"]
 reason = "request and acknowledge levels of the two register handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.image_word", "u_regs.snapshot_word"]
+from   = ["u_regs.u_fabric.image_word", "u_regs.u_core.snapshot_word"]
 reason = "held words, loaded only while no send is in flight and read only after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan data enters only while scan_en is 1, in the shift mode; the functional mode never selects it"
 
 # ---------------------------------------------------------------- structure
 [[allow]]
@@ -109,6 +115,11 @@ reason = "zero wait states and OKAY always, and register bits above 20 read 0"
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "word-aligned accesses ignore the byte address, NONSEQ and SEQ are told apart by no register, and no register has a field above bit 7"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that end each scan chain where it changes clock tree or leaves a slice, added by the layout flow"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
