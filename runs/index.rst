@@ -89,3 +89,5 @@ The records are as follows.
   not taken.
 - ``019_top_request_hold.rst``: request capture hold and the top on the
   run 017 slice, with sign-off timing.
+- ``020_whole_signoff.rst``: the whole sign-off of both levels, with the
+  report lines of every failed check.
