@@ -220,39 +220,29 @@ Target                     Planted fault                                       E
 9 Results
 =========
 
-The last results are given below. They were run with
-``make -k own-checks OWN_TOP_STAGE=5_place FLAT_TOP_SPEF=none`` on the
-routed slice and the placed top, because the top was not yet routed. The
-top's figures are therefore a trial, and flat timing has no top parasitics.
-
-The run was made on commit ``34c1dc7`` with the slice's final database,
-DEF and netlist and the top's placed database.
+The last results are given below. They were run with ``make -k
+own-checks`` on the routed slice of run 017 and the routed top of run 019,
+at commit ``5461dbf``, with the port budget limits of that commit.
 
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
 ``bus-depth``     pass    request 3 cycles and return 5 to 6 from every slice, control 1
-``vt-share``      pass    SLVT 15.9% in the slice, 1.2% in the top, 12.8% flat
-``port-budgets``  pass    worst request crossing 63.8 ps, return 46.3, control 41.8
-``ir-sum``        fail    slice 0.78% (VDD) and 0.75% (VSS), top 22.45% and 22.80%
-``flat-timing``   fail    func slow setup -3961.3 ps, no tree and no wires at the top
+``vt-share``      pass    SLVT 19.3% in the slice, 7.6% in the top, 16.6% flat
+``port-budgets``  fail    request crossing 66.6 ps on one bit, return up to 55.7 ps on three
+``ir-sum``        fail    slice 0.84% and 1.20%, top 8.53% and 8.43%, sums 9.37% and 9.63%
+``flat-timing``   fail    func slow setup -7.4 ps, func fast hold -8.1 ps
 ``scan-shift``    pass    8 slice chains of 719 flops, 80 top chains, no error
 ================  ======  ==============================================================
 
-The remaining port budget figures were 39.6 ps for the reset crossing,
-74.4 ps for the launch, 86.7 ps for the capture and 122.6 ps and 121.4 ps
-for the register-file inputs and outputs.
+The IR figures rest on the abstract SRAM model and the layout tool's own
+analysis. The sign-off command puts the slice at 0.50% and the top at 5.0%
+on its worst rail.
 
-The top's IR drop is an estimate on a placed database at the default
-activity. The layout tool reported that none of the slices' supply pin
-metal joins a wire or via of the top's grid, so the slices' current enters
-at the nearest metal inside each slice. The figure stands until the top is
-routed and its grid is checked.
+The flat timing run's register-file misses agree with the top's sign-off.
+Its strip traverse figures are not valid yet: the bus nets between the
+slices carry no wire parasitics in the flat session, so each request
+crossing reads 25.6 ps, the OR gate alone, against 64 to 73 ps in the
+slice's own timing. The traverse is therefore not yet checked flat.
 
-The flat timing run timed the placed top before its clock tree and without
-its parasitics. Its slacks only show that the session links, annotates the
-slices and reports every item. The request traverse met setup by 445.4 ps
-in that run, and the other traverses missed it.
-
-All six self-tests failed as they must.
-
+All six self-tests failed as they must, in the CI run of commit ``5461dbf``.
