@@ -1,0 +1,113 @@
+# TSR texture request splitter and reassembler
+
+The TSR block sits between the wave sequencer, the eight register-file banks
+and the texture sampler of one wave64 shader core. It accepts a sample
+instruction, reads the coordinates of the active lanes from the register
+file, sends them to the sampler one quad per cycle, collects the texels that
+come back out of order, and writes each completed instruction back to the
+register file. It is built in ASAP7 for 1.35 GHz as eight identical hardened
+slices (`tsr_slice`, eight lanes and four 64x256 SRAMs each) stacked above a
+shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
+
+<img src="doc/images/tsr_top.png" alt="Routed top level with its eight slices" height="420">
+
+**Status: not signed off.** Both levels are routed to GDS at full size with
+eight lanes per slice and have been through the whole sign-off command: the
+slice passes 25 of its 27 applicable checks and misses only 5.9 ps of setup on three
+return-bus crossings and the port-buffer rule on the request bus; the top
+misses timing on register-file inputs, static IR drop, routing at two west
+pins of each slice, gate-level simulation from random starts, and its
+levels check because the slice is not signed off. Every miss is listed in
+`signoff/pending` with its figure and cause. The figures below come from
+commit `5461dbf` (the layouts of runs 017 and 019 and their whole sign-off,
+recorded in `runs/020_whole_signoff.rst`) and the runs of `runs/index.rst`
+that they name.
+
+## Targets and results
+
+The targets are the specification's. Timing is at SS, 0.63 V, 100 C with 5%
+OCV for setup, and at SS and FF for hold. Figures that rest on the abstract
+SRAM model (typical timing only, no layout) are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice -5.9 ps on 3 return crossings, every register path meets; top -5.0 ps on 53 register-file inputs | sign-off, runs 017 and 019 |
+| Hold at SS and FF | 0 ps or more | slice +2.4 ps; top -9.9 ps at FF on 1,741 register-file inputs | sign-off, runs 017 and 019 |
+| Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
+| Request latency | at most 5 cycles | 3 on every bit from every slice | `make latency`, `make bus-depth` |
+| Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
+| Request-link cycles per full wave | at most 16.1 | 16.00 (8.00 at four lanes per slice) | bench run `test=workload` |
+| Slice starting utilization | 58% | 57.9% (196.02 x 76.68 um) | floorplan check, run 017 |
+| Channels between slices | at most 12 um | 9.72 um | floorplan check, run 019 |
+| SLVT share of cells | at most 35% | slice 19.3%, top 7.6%, flat 16.6% | `make vt-share` |
+| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.50%; top 5.0% (estimates) | sign-off, runs 017 and 019 |
+| Cells | about 30,000 per slice and 30,000 in the top | 13,199 per slice at eight lanes, 35,483 in the top (synthesized) | synthesis, runs 017 and 019 |
+| SRAM macros | 32 | 32 (`fakeram7_64x256`) | |
+| DRC and LVS | clean | slice clean; top LVS clean, DRC in `signoff/pending` | sign-off, runs 017 and 019 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; top 30 of 30 and 19 of 20, slice 28 of 30 | sign-off |
+
+The sizing parameter `LANES_PER_SLICE` stays at 8, the largest value that
+the specification accepts: the first synthesis gave about 13,000 cells per
+slice at 8 lanes and about 8,200 at 4, so 8 comes nearest the estimate of
+30,000. Both values build and pass the testbench (`make sim`, `make sim-l4`).
+
+## Using the repository
+
+The project needs the sign-off command `signoff` (the project's sign-off:
+only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
+equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
+and the ASAP7 platform of the flow scripts installed on the machine
+(`$FLOW_HOME/platforms/asap7`). `build/` holds every result; make it a link to
+a folder outside the checkout if the checkout is small.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The CI run and the test command: sign-off's lock, design, bench and mutant checks, both levels to routed GDS, the flow gate against `signoff/pending`, the floorplan and scan check, the early sign-off check, equivalence, and the self-tests of the project's own scripts |
+| `make sim`, `make sim-l4` | The twelve testbench runs at 8 and 4 lanes per slice |
+| `make latency`, `make xcheck` | Cycle-exact latency bench, four-state reset check |
+| `make model` | The two protocol models (outside CI) |
+| `make tsr_slice-final`, `make tsr_top-final` | One level from RTL to GDS, one checkpoint per stage |
+| `make own-checks` | The project's own sign-off scripts on the routed levels |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own scripts |
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit `0800107`, the last change to `rtl/`. The outline that 58% slice starting
+utilization and 9.72 um channels give is frozen with it: the slice is
+196.020 x 76.680 um (15,031 um2) and the die 204.228 x 754.920 um
+(154,175 um2). A later RTL change needs a reason from a report, a review or a
+failing test.
+
+## What is open
+
+The open items, in `signoff/pending`, and their planned fixes:
+
+- The 1,024 request-bus ports of the slice meet the bus OR gate directly,
+  where the sign-off command wants a buffer at each port. A buffer on each
+  side costs about 20 ps on each of seven crossings, more than the request
+  traverse keeps, so the fix is the request-bus station of the bus plan.
+- Three return-bus crossings of the slice miss 50 ps by up to 5.9 ps where
+  their M5 tracks over an SRAM are taken by other nets.
+- At the top, register-file inputs miss setup by 5.0 ps and hold at FF by
+  9.9 ps, the static drop is 5.0% against the top's 2% share (the supply is
+  fed only at the M8 pins), one net misses its slew limit, and the router
+  leaves violations at two west pins of every slice, where the slice's own
+  wires come within 0.12 um of its edge.
+- Gate-level simulation of the top from random starts fires slice
+  assertions at the first edge, before the slice's registered reset has
+  taken a value.
+- The reset crossing check reads the core reset through the synchronizer's
+  asynchronous clear into the flops that reset to 1 (a `tool:` row).
+- The project's flat timing (`make flat-timing`) shows the same register-file
+  misses as the top's sign-off, but its strip traverse figures are not valid
+  yet: the bus nets carry no wire parasitics in the flat session, so the
+  traverse has been timed only through the slice views (request +14.3 ps,
+  return +44.2 ps, control +77.7 ps at the top, run 019).
+
+## Documents
+
+- [Block plan](doc/plan.rst): the specification, with units, buses, memories, floorplan, clocks and budgets.
+- [Interface](doc/interface.rst): everything seen at the ports and registers.
+- [Registers](doc/registers.rst), [Bus plan](doc/bus_plan.rst), [Floorplan](doc/floorplan.rst), [Flow](doc/flow.rst).
+- [Design review](doc/design_review.rst), [Protocol models](doc/protocol_models.rst), [Own sign-off scripts](doc/checks.rst).
+- [Runs](runs/index.rst): every layout run that decided something.
