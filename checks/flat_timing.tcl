@@ -125,6 +125,14 @@ foreach {name from to} $traverses {
     -digits 1 > $out_dir/traverse_${name}_$mode.txt
 }
 
+# ---------------------------------------------------------------- clock
+# Insertion and skew of the flat design, slice registers and top registers
+# together, at both corners
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner -digits 1 > $out_dir/clock_skew_${mode}_$corner.txt
+  report_clock_latency -corner $corner -digits 1 > $out_dir/clock_latency_${mode}_$corner.txt
+}
+
 puts $report ""
 if {!$top_annotated} {
   puts $report "FAIL the top's own nets carry no parasitics"

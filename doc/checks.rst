@@ -245,4 +245,10 @@ slices carry no wire parasitics in the flat session, so each request
 crossing reads 25.6 ps, the OR gate alone, against 64 to 73 ps in the
 slice's own timing. The traverse is therefore not yet checked flat.
 
+The flat session also writes the clock's insertion and skew over both
+levels. At the slow corner the core clock reaches its sinks between 420.3 ps
+(a top lockup latch) and 531.1 ps (an SRAM clock pin of slice 3), a spread of
+110.8 ps that includes the SRAM pins and latches. The fabric clock reaches
+its sinks in 58 to 73 ps.
+
 All six self-tests failed as they must, in the CI run of commit ``5461dbf``.
