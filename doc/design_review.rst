@@ -135,9 +135,9 @@ C1   The first placed slice missed the capture   medium    Capture budgets of 60
      because a scan flop's setup time alone is             the slice), setup included. The request
      about 50 ps at the slow corner.                       margin falls to 37.7 ps and the return
                                                            margin to 142.7 ps.
-C3   The routed slice missed setup from          medium    Return capture budget of 130 ps, setup      Sign-off timing of the rebuilt slice, and   not run yet
+C3   The routed slice missed setup from          medium    Return capture budget of 130 ps, setup      Sign-off timing of the rebuilt slice, and   capture paths pass (run
      ``ret_in`` to the capture registers by                included, and an earliest return arrival    flat timing of the traverse
-     23 ps at the slow corner and hold by 6 ps             of 15 ps after the clock. The return
+     23 ps at the slow corner and hold by 6 ps             of 15 ps after the clock. The return        017); flat timing open
      at the fast one, because their clock                  margin falls to 112.7 ps.
      arrivals spread about 30 ps either side
      of the slice's mean.
