@@ -48,8 +48,8 @@ The power and the drop rest on the abstract SRAM model and are estimates.
 ======
 
 The top passed lock, placement, size, design, grid, bench, macros,
-coverage, equiv, parasitics, corners, mutants, power, lvs and rtl. These
-failed::
+coverage, equiv, parasitics, corners, mutants, power, lvs, rtl and drc
+(which took 51 minutes). These failed::
 
     FAIL  structure    6 of 7 items passed
             fail latch: 16 latches not listed under [[allow]] what = "latch": scan_lockup_0, ...
@@ -88,6 +88,7 @@ slice's registered reset has taken a value; the fix is in the pending list.
 5. Not checked
 ==============
 
-The top's drc check had not finished when this record was written, so its
-result is not given here. The levels check of the top needs the slice to
-pass its own sign-off first.
+The levels check of the top needs the slice to pass its own sign-off first.
+The timing checks that follow drc in the top's run (clocks, constrained,
+exceptions and sdc) are given in the run's report; the early run of the
+final configuration passed sdc, constrained and exceptions.
