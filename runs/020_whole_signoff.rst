@@ -89,6 +89,8 @@ slice's registered reset has taken a value; the fix is in the pending list.
 ==============
 
 The levels check of the top needs the slice to pass its own sign-off first.
-The timing checks that follow drc in the top's run (clocks, constrained,
-exceptions and sdc) are given in the run's report; the early run of the
-final configuration passed sdc, constrained and exceptions.
+The checks that follow drc in the top's run (clocks, constrained,
+exceptions, sdc, levels and record) had not finished when this record was
+written, so the top has no row in ``runs/signoff.csv`` yet. The early run of
+the final configuration passed sdc, constrained and exceptions on the top's
+placement, and the timing run of run 019 passed clocks.
