@@ -93,4 +93,4 @@ The checks that follow drc in the top's run (clocks, constrained,
 exceptions, sdc, levels and record) had not finished when this record was
 written, so the top has no row in ``runs/signoff.csv`` yet. The early run of
 the final configuration passed sdc, constrained and exceptions on the top's
-placement, and the timing run of run 019 passed clocks.
+placement. The top's clocks check has not yet run to its end on any layout.
