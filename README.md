@@ -17,7 +17,10 @@ slice passes 25 of its 27 applicable checks and misses only 5.9 ps of setup on t
 return-bus crossings and the port-buffer rule on the request bus; the top
 misses timing on register-file inputs, static IR drop, routing at two west
 pins of each slice, gate-level simulation from random starts, and its
-levels check because the slice is not signed off. Every miss is listed in
+levels check because the slice is not signed off. The top's run had not
+finished its clocks, sdc, constrained, exceptions and record checks when
+these figures were taken; the early run passed sdc, constrained and
+exceptions. Every miss is listed in
 `signoff/pending` with its figure and cause. The figures below come from
 commit `5461dbf` (the layouts of runs 017 and 019 and their whole sign-off,
 recorded in `runs/020_whole_signoff.rst`) and the runs of `runs/index.rst`
