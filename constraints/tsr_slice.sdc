@@ -60,11 +60,12 @@ set_output_delay {*}$core -max $rf_outside [get_ports {rf_rd_en rf_rd_addr* rf_w
 set_output_delay {*}$core -min 0           [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]
 
 # ---------------------------------------------------------------- request bus
-# A launch must reach req_out within 120 ps of the clock. req_in is given the
-# same 120 ps less one 65 ps crossing, so a bit that passes through leaves
-# within its crossing budget.
-set launch_budget   120
-set request_cross   65
+# A launch or the station register must reach req_out within 160 ps of the
+# clock. req_in is given the same 160 ps less one 100 ps crossing, so a bit
+# that passes through leaves within its crossing budget. With the station in
+# slice 3, no cycle holds more than three crossings.
+set launch_budget   160
+set request_cross   100
 set request_out     [expr {$core_period - $setup_uncertainty - $launch_budget - $latency_derate}]
 set request_in      [expr {$launch_budget - $request_cross}]
 

@@ -80,6 +80,19 @@ set_input_delay  {*}$core -min 0                  [get_ports {seq_valid seq_inst
 set_output_delay {*}$core -max $sequencer_outside [get_ports {seq_ready seq_src_* seq_done_*}]
 set_output_delay {*}$core -min 0                  [get_ports {seq_ready seq_src_* seq_done_*}]
 
+# ---------------------------------------------------------------- request bus
+set station_slice {g_slice\[3\].u_slice}
+
+if {![info exists test_inputs] || $test_inputs == 0} {
+  # The station slice registers the request bus and drives req_out from that
+  # register alone, but its timing view keeps the req_in to req_out arc that
+  # the other positions use. Paths through both pins of that slice are false,
+  # and its station_blocks_feed assertion holds it to this in every bench run.
+  # In the shift mode the position register is on a chain, so the path is
+  # timed there at the shift period.
+  set_false_path -through [get_pins $station_slice/req_in*] -through [get_pins $station_slice/req_out*]
+}
+
 # ---------------------------------------------------------------- test
 # Every chain, of the top or of a slice, starts and ends at its own port. The
 # last chain of the top holds the fabric-clock flops and is timed on fab_clk.

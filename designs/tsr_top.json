@@ -4,7 +4,7 @@
     "rtl/common/tsr_pkg.sv",
     "rtl/common/tsr_clock_gate.sv",
     "rtl/common/tsr_sram.sv",
-    "rtl/common/tsr_bus_or.sv",
+    "rtl/common/tsr_request_merge.sv",
     "rtl/common/tsr_bus_repeater.sv",
     "rtl/common/tsr_sync.sv",
     "rtl/common/tsr_reset_sync.sv",

@@ -23,6 +23,12 @@ package tsr_pkg;
   parameter int REQ_CREDITS_MAX = 16;
   parameter int STAGING_ENTRIES = 2;
 
+  // ---------------------------------------------------------------- request bus
+  // Slices above the station feed it, the station slice registers the bus,
+  // and slices below it launch one edge late.
+  parameter int REQ_STATION_SLICE = 3;
+  parameter int REQ_STATIONS      = 1;
+
   // ---------------------------------------------------------------- fields
   parameter int WAVE_BITS       = 6;
   parameter int REG_BITS        = 8;

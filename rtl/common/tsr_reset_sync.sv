@@ -12,7 +12,7 @@ module tsr_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Only flops of the block with an asynchronous clear
+  // Asynchronous clear, released through two stages
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       stage1 <= 1'b0;

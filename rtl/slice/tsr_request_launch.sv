@@ -8,6 +8,7 @@ module tsr_request_launch
 (
   input  logic                                             clk,
   input  logic                                             rst_n,
+  input  logic                                             bus_rst_n,
   input  logic                                             scan_en,
   input  logic [2:0]                                       slice_id,
 
@@ -81,10 +82,60 @@ module tsr_request_launch
     end
   end
 
-  tsr_bus_or #(.WIDTH(QUAD_DATA_BITS)) u_merge (
-    .upstream  (req_in),
-    .local_data(launch_q),
-    .downstream(req_out)
+  // ==========================================================================
+  // Station and late launch
+  // ==========================================================================
+
+  // slice_id decides the position. The station slice registers the bus and
+  // passes nothing straight through. A slice south of it sends its own quad
+  // through the same register, one edge late, so that every quad reaches the
+  // top at the same depth. The decoded position is registered, so that the
+  // strap has no path to req_out.
+  logic station;
+  logic delayed;
+  logic passing;
+
+  always_ff @(posedge clk) begin
+    station <= slice_id == 3'(REQ_STATION_SLICE);
+    delayed <= slice_id < 3'(REQ_STATION_SLICE);
+    passing <= slice_id > 3'(REQ_STATION_SLICE);
+  end
+
+  logic                      station_enable;
+  logic                      station_clk;
+  logic                      station_valid;
+  logic [QUAD_DATA_BITS-1:0] station_q;
+  logic [QUAD_DATA_BITS-1:0] upstream;
+
+  assign station_enable = station || (delayed && (launch_valid || station_valid)) || !rst_n;
+
+  tsr_clock_gate u_station_gate (
+    .clk        (clk),
+    .enable     (station_enable),
+    .test_enable(scan_en),
+    .gated_clk  (station_clk)
+  );
+
+  always_ff @(posedge station_clk) begin
+    station_q <= (station ? upstream : '0) | launch_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      station_valid <= 1'b0;
+    end else begin
+      station_valid <= launch_valid;
+    end
+  end
+
+  tsr_request_merge #(.WIDTH(QUAD_DATA_BITS)) u_merge (
+    .feed_enable      (!station),
+    .launch_enable    (passing),
+    .upstream         (req_in),
+    .launch_data      (launch_q),
+    .station_data     (station_q),
+    .upstream_buffered(upstream),
+    .downstream       (req_out)
   );
 
   // ==========================================================================
@@ -92,13 +143,40 @@ module tsr_request_launch
   // ==========================================================================
 
   launch_holds_quad: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     hit |=> launch_q == $past(quad_word)
   );
 
   launch_idle_zero: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     !hit |=> launch_q == '0
+  );
+
+  // The top's constraints take no path through the station slice from req_in
+  // to req_out. This holds them to it.
+  station_blocks_feed: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
+    station |-> req_out == station_q
+  );
+
+  station_holds_bus: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
+    station |=> station_q == ($past(upstream) | $past(launch_q))
+  );
+
+  late_launch: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
+    delayed |=> station_q == $past(launch_q) && req_out == (req_in | station_q)
+  );
+
+  station_idle_zero: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
+    passing |-> station_q == '0
+  );
+
+  early_launch: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
+    passing |-> req_out == (req_in | launch_q)
   );
 
 endmodule

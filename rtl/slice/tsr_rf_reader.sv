@@ -8,6 +8,7 @@ module tsr_rf_reader
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    bus_rst_n,
   input  logic                    scan_en,
 
   // issue command
@@ -106,7 +107,7 @@ module tsr_rf_reader
   // ==========================================================================
 
   issue_while_idle: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     issue_valid |-> !read_busy
   );
 

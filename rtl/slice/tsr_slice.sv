@@ -85,6 +85,7 @@ module tsr_slice
   tsr_rf_reader u_reader (
     .clk        (core_clk),
     .rst_n      (rst_q_n),
+    .bus_rst_n  (rst_in_n),
     .scan_en    (scan_en),
     .issue_valid(ctl_q.iss_valid),
     .issue_entry(ctl_q.iss_entry),
@@ -118,6 +119,7 @@ module tsr_slice
   tsr_request_launch u_launch (
     .clk         (core_clk),
     .rst_n       (rst_q_n),
+    .bus_rst_n   (rst_in_n),
     .scan_en     (scan_en),
     .slice_id    (slice_id),
     .select_valid(ctl_q.sel_valid),
@@ -182,6 +184,7 @@ module tsr_slice
     ) u_pair (
       .clk        (core_clk),
       .rst_n      (rst_q_n),
+      .bus_rst_n  (rst_in_n),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .write_valid(write_valid),
@@ -203,6 +206,7 @@ module tsr_slice
   tsr_writeback u_writeback (
     .clk              (core_clk),
     .rst_n            (rst_q_n),
+    .bus_rst_n        (rst_in_n),
     .scan_en          (scan_en),
     .slice_id         (slice_id),
     .read_done        (read_done),

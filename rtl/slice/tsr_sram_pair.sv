@@ -10,6 +10,7 @@ module tsr_sram_pair
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      bus_rst_n,
   input  logic                      scan_en,
   input  logic                      test_mode,
 
@@ -107,22 +108,22 @@ module tsr_sram_pair
   // ==========================================================================
 
   read_never_meets_hold: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     hold_valid |-> !read_here
   );
 
   held_write_drains: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     hold_valid |-> sram_write && address == hold_slot && sram_data == hold_data
   );
 
   write_direct: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     write_here && !read_here && !hold_valid |-> sram_write && address == write_slot && sram_data == write_data
   );
 
   write_held: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     write_here && (read_here || hold_valid) |=> sram_write && address == $past(write_slot)
   );
 

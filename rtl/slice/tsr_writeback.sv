@@ -8,6 +8,7 @@ module tsr_writeback
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  bus_rst_n,
   input  logic                                  scan_en,
   input  logic [2:0]                            slice_id,
 
@@ -212,17 +213,17 @@ module tsr_writeback
 
   // A new slot starts only after the last channel of the previous one
   start_when_idle: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     start |-> current_channels == '0
   );
 
   start_with_last_pair: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     start |-> read_done[LAST_PAIR]
   );
 
   start_with_channel: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     start |-> pending_channels != '0
   );
 

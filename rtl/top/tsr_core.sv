@@ -475,7 +475,7 @@ module tsr_core
 
   select_to_port: assert property (
     @(posedge clk) disable iff (!rst_n)
-    smp_req_valid == $past(ctl_out.sel_valid, 4)
+    smp_req_valid == $past(ctl_out.sel_valid, 4 + REQ_STATIONS)
   );
 
   // Hold register filled by a read of its pair, or refilled by a second

@@ -44,7 +44,7 @@ module tsr_packetizer
   output logic [SLOT_BITS-1:0]  select_slot,
   output logic [1:0]            select_length,
 
-  // sideband, two edges after the select
+  // sideband, three edges after the select
   output logic                  side_valid,
   output logic [TAG_BITS-1:0]   side_tag,
   output logic [1:0]            side_pos,
@@ -219,7 +219,7 @@ module tsr_packetizer
     logic [DESC_BITS-1:0] desc;
   } side_t;
 
-  localparam int SIDE_STAGES = 3;
+  localparam int SIDE_STAGES = 3 + REQ_STATIONS;
 
   logic                 select_stage_valid;
   logic                 select_stage_entry;

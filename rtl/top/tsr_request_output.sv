@@ -13,7 +13,7 @@ module tsr_request_output
   // request bus from slice 0
   input  logic [QUAD_DATA_BITS-1:0] req_in,
 
-  // sideband, two edges after the select
+  // sideband, three edges after the select
   input  logic                      side_valid,
   input  logic [TAG_BITS-1:0]       side_tag,
   input  logic [1:0]                side_pos,
@@ -35,7 +35,7 @@ module tsr_request_output
 );
 
   // ==========================================================================
-  // Capture, select plus 3
+  // Capture, select plus 4
   // ==========================================================================
 
   logic                      capture_clk;
@@ -72,7 +72,7 @@ module tsr_request_output
   end
 
   // ==========================================================================
-  // Port registers, select plus 4
+  // Port registers, select plus 5
   // ==========================================================================
 
   logic output_clk;

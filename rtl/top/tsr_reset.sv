@@ -24,9 +24,15 @@ module tsr_reset (
   // control it; the synchronizer is bypassed only there.
   assign rst_n = test_mode ? core_rst_n : rst_sync_n;
 
-  // Slice reset, registered at the north edge of the top region
-  always_ff @(posedge core_clk) begin
-    slice_rst_q_n <= rst_n;
+  // Slice reset, registered at the north edge of the top region. It is
+  // cleared with the synchronizer, so the slices see a reset from the start
+  // and not only after the first edge.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slice_rst_q_n <= 1'b0;
+    end else begin
+      slice_rst_q_n <= rst_n;
+    end
   end
 
   assign slice_rst_n = slice_rst_q_n;
