@@ -15,13 +15,15 @@ The request, return and control buses and the slice reset run the length of
 the strip, from the north edge of the top region to slice 7. Every slice is
 the same netlist, so each bus passes through every slice on feedthrough pins
 at the same positions. The request bus is the OR of the slices' launch
-registers and is captured at the north edge of the top region. The return
-and control buses and the reset leave registers at the same edge and are
-captured in each slice. No bus bit has a register inside a slice that it
-only passes through, so any slice can stand at any position.
+registers, has one station in slice 3, and is captured at the north edge of
+the top region. The return and control buses and the reset leave registers
+at the same edge and are captured in each slice. Every slice holds the
+station register, and ``slice_id`` decides its use, so any slice can stand
+at any position.
 
-Inside a slice the request bus passes one OR gate, which merges the slice's
-own launch register, and the other buses pass one buffer each. The channel
+Inside a slice a request bit passes an input buffer, one AO221 gate, which
+merges the slice's own launch or station register, and an output buffer.
+The other buses pass one buffer each. The channel
 wires between slices are straight, because every bus bit keeps one x
 position on the north and south edges.
 
@@ -29,7 +31,7 @@ position on the north and south edges.
 2 Stations
 ==========
 
-No station is placed at the planned timing. The table below gives the
+The request bus has one station, in slice 3. The table below gives the
 registers that a bit passes between its launch and capture registers. The
 register-count script checks these numbers on every bus bit of the routed
 netlist.
@@ -37,21 +39,32 @@ netlist.
 =========  =====================================  ======================  ==========
 Bus        Launch                                 Capture                 Stations
 =========  =====================================  ======================  ==========
-Request    launch register, every slice           top request capture     0
+Request    launch register, every slice           top request capture     1
 Return     top return broadcast                   every slice's capture   0
 Control    top control register                   every slice's capture   0
 Reset      top reset register                     every slice's register  0
 =========  =====================================  ======================  ==========
 
-A fallback station is kept for the request bus only. It is not taken unless
-placed timing shows less than 30 ps of margin on the request traverse. If
-taken, every slice gets a station register on the request bus behind a
-bypass, and ``slice_id`` enables it in one position only. Each slice south
-of the station then delays its launch by one cycle, also selected by
-``slice_id``, so that every quad reaches the top at the same depth and the
-request latency becomes four cycles. The return and control buses never get
-a station, because a held write already uses the sixth cycle of the return
-path.
+The station was the plan's fallback, taken when placed timing left 14 ps
+on the request traverse, under the threshold of 30 ps. Every slice has a
+station register on the request bus, and the three position bits below,
+decoded from ``slice_id`` and registered, select its use. A quad then reaches
+the top at the same depth from every slice, and the request latency is four
+cycles.
+
+=========  ========  ==============================================================
+Slices     Position  Request bit
+=========  ========  ==============================================================
+4 to 7     passing   ``req_out`` = ``req_in`` OR launch register
+3          station   ``req_out`` = station register, loaded with ``req_in`` OR launch
+0 to 2     delayed   ``req_out`` = ``req_in`` OR station register, loaded with launch
+=========  ========  ==============================================================
+
+The station slice keeps its feed arc from ``req_in`` to ``req_out`` in its
+timing view, so the top's constraints take no path through both pins of
+slice 3. The slice's assertions hold each position to the table in every
+bench run. The return and control buses never get a station, because a held
+write already uses the sixth cycle of the return path.
 
 ========
 3 Layers
@@ -84,7 +97,7 @@ north edge and one on the south edge.
 ===============================  ========  ========  ============
 Pins                             L = 8     L = 4     Cell between
 ===============================  ========  ========  ============
-``req_in``, ``req_out``          512       512       OR2
+``req_in``, ``req_out``          512       512       buffer, AO221, buffer
 ``ret_in``, ``ret_out``          614       581       buffer
 ``ctl_in``, ``ctl_out``          27        26        buffer
 ``rst_in_n``, ``rst_out_n``      1         1         buffer
@@ -127,20 +140,22 @@ routing.
 5 Cells and thresholds
 =======================
 
-Every cell on a bus is SLVT, because the crossing budgets of section 6 fail
-in LVT on the request bus. The cells are listed below.
+Every cell on a bus is SLVT, as the first request budgets failed in LVT.
+The cells are listed below.
 
 =========  =================================  =============  ==============
 Bus        Cell                               Per slice      In eight slices
 =========  =================================  =============  ==============
-Request    ``OR2x6_ASAP7_75t_SL``             512            4,096
+Request    ``BUFx4f_ASAP7_75t_SL`` (input)    512            4,096
+Request    ``AO221x2_ASAP7_75t_SL``           512            4,096
+Request    ``BUFx12f_ASAP7_75t_SL`` (output)  512            4,096
 Return     ``BUFx12f_ASAP7_75t_SL``           614            4,912
 Control    ``BUFx12f_ASAP7_75t_SL``           27             216
 Reset      ``BUFx12f_ASAP7_75t_SL``           1              8
 =========  =================================  =============  ==============
 
-The 1,154 bus cells are about 4% of a slice's 30,000 cells, well below the
-35% SLVT limit.
+The 2,178 bus cells are about 7% of a slice's cells, well below the 35% SLVT
+limit.
 
 ===============
 6 Port budgets
@@ -152,11 +167,12 @@ with derates. The derivation is given in the TSR Block Plan, section 9.
 ==========================================  =========
 Slice path                                  Budget
 ==========================================  =========
-``req_in`` to ``req_out``                   65 ps
+``req_in`` to ``req_out``                   100 ps
+``req_in`` to the station register          150 ps
 ``ret_in`` to ``ret_out``                   50 ps
 ``ctl_in`` to ``ctl_out``                   50 ps
 ``rst_in_n`` to ``rst_out_n``               50 ps
-Clock to ``req_out`` (launch)               120 ps
+Clock to ``req_out`` (launch or station)    160 ps
 ``ret_in`` or ``ctl_in`` to a register      130 ps
 ``rf_*`` pin to or from a register          about 206 ps
 ==========================================  =========

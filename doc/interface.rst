@@ -447,13 +447,13 @@ Next instruction's first read         cycle C+4 or later
 Write-back of N channels              cycles W to W+N-1, all slices              
 Done pulse                            cycle W+N or later                         
 Return credit, queue empty            two cycles after the beat                  
-Request latency                       3 cycles                                   5 cycles
+Request latency                       4 cycles                                   5 cycles
 Return latency                        5 cycles, 6 when the write is held         6 cycles
 ====================================  =========================================  ===============
 
 The source pulse comes seven edges after the issue command that starts the
 reads. The two latencies are internal and are measured by the testbench on
-the slice furthest from the top (slice 7). Request latency counts the edges
+every slice, and the request latency is the same from every slice. Request latency counts the edges
 from the one that moves a quad out of the slice's coordinate staging entry
 into its launch register to the edge that loads ``smp_req_data``, both
 included. Return latency counts the edges from the one that takes a beat

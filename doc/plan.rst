@@ -152,14 +152,16 @@ L = 4. Two entries therefore keep the request link busy.
 5.1 Buses
 ---------
 
-Three buses and the slice reset run the length of the strip. No bus has a
-register inside a slice that it passes through, so every slice can be placed
-at any position. The widths are given below at L = 8.
+Three buses and the slice reset run the length of the strip. Only the
+request bus has a register inside a slice that it passes through, the
+station in slice 3, and every slice holds it behind a bypass selected by
+``slice_id``, so every slice can be placed at any position. The widths are
+given below at L = 8.
 
 =========  ===============  ====  ==============================================================
 Bus        Direction        Bits  Content
 =========  ===============  ====  ==============================================================
-Request    north to south   512   OR of the launch registers
+Request    north to south   512   OR of the launch registers, one station
 Return     south to north   614   pair write, pair read, write-back information
 Control    south to north   27    issue command, select command, early capture enables
 Reset      south to north   1     registered core reset
@@ -171,18 +173,22 @@ section 10.
 5.2 Request latency
 -------------------
 
-The request path from the staging entry of slice 7 to the sampler port has
-three registers, against the limit of five.
+The request path from the staging entry of any slice to the sampler port has
+four registers, against the limit of five. The station in slice 3 takes the
+quads of slices 4 to 7, and slices 0 to 3 pass their own quads through their
+station register one edge after the launch, so every slice has the same
+depth. The edges are given below for slice 7.
 
-=====  ==============================================
+=====  ==================================================
 Edge   Register
-=====  ==============================================
+=====  ==================================================
 S      select command in the top's control register
 S+1    control capture, slice 7
 S+2    launch register, slice 7 (request latency 1)
-S+3    request capture, top (2)
-S+4    request output, ``smp_req_data`` (3)
-=====  ==============================================
+S+3    station register, slice 3 (2)
+S+4    request capture, top (3)
+S+5    request output, ``smp_req_data`` (4)
+=====  ==================================================
 
 5.3 Return latency and credits
 ------------------------------
@@ -391,39 +397,48 @@ mean arrival.
 9.1 Strip traverse
 ------------------
 
-The critical path is the strip traverse. A bit leaves slice 7 and is
-captured in the top in the same cycle, or the reverse. A slice crossing is
-one SLVT gate and 98 um of M5 (88 um of slice and 10 um of channel). The
-budget at the slow corner with the 5% derate is derived below.
+The critical path is the strip traverse. A return bit leaves the top and
+is captured in slice 7 in the same cycle. A request bit leaves slice 7 and
+is captured in the station of slice 3, and leaves that station and is
+captured in the top, each in one cycle. A slice crossing is 98 um of M5 (88
+um of slice and 10 um of channel) and, on the request bus, an input buffer,
+one complex gate and an output buffer. The budget at the slow corner with
+the 5% derate is derived below.
 
-===================================  ============  ============
-Item                                 Request (ps)  Return (ps)
-===================================  ============  ============
-Period                               740.7         740.7
-Setup uncertainty                    22            22
-Derate on clock latency              46            46
-Launch                               120           80
-Seven slices passed through          455 (7 x 65)  350 (7 x 50)
-Capture with setup                   60            130
-Margin                               37.7          112.7
-===================================  ============  ============
+===================================  ============  ============  ============
+Item                                 Request,      Request,      Return (ps)
+                                     to station    to top
+===================================  ============  ============  ============
+Period                               740.7         740.7         740.7
+Setup uncertainty                    22            22            22
+Derate on clock latency              46            46            46
+Launch                               160           160           80
+Slices passed through                300 (3 x 100) 300 (3 x 100) 350 (7 x 50)
+Capture with setup                   150           60            130
+Margin                               62.7          152.7         112.7
+===================================  ============  ============  ============
 
 The derate is 5% of about 460 ps of clock latency on each side of the path
 that is not common, 2 x 460 x 0.05 = 46 ps. The request launch runs from the
-clock pin of slice 7 to its ``req_out`` pin, and its capture from the top
-region's north edge to the capture register. The return launch runs from the
-broadcast register to the top region's north edge, and its capture from the
-``ret_in`` pin of slice 7 to the capture register.
+clock pin of slice 7, or of the station's slice, to its ``req_out`` pin, and
+its capture from the top region's north edge to the capture register, or
+from the ``req_in`` pin of slice 3 to its station register. The return
+launch runs from the broadcast register to the top region's north edge, and
+its capture from the ``ret_in`` pin of slice 7 to the capture register.
 
-At the slow corner a request crossing takes about 59 ps in SLVT and 69 ps in
-LVT, so the request bus needs SLVT to meet 65 ps. The margin would be about
-10 ps in LVT.
+Without the station, seven request crossings of 65 ps each left 37.7 ps,
+and placed timing left 14 ps, under the 30 ps at which section 11 takes the
+station. Each port of a crossing also needs its own buffer, which costs
+about 20 ps a crossing and could not fit seven times. With the station no
+cycle holds more than three crossings, so the crossing budget rises to 100
+ps and the launch budget to 160 ps. Slices 0 to 3 send their own quad
+through their station register one edge after the launch, so every slice
+has the same request depth of four cycles.
 
 The capture figures include the capturing flop's setup time. The first plan
 gave 30 ps and 40 ps, which no scan flop of the kit can meet because its
 setup alone is about 50 ps at the slow corner (seen on the first placed
-slice). They were raised to 60 ps and 130 ps, which leaves the request
-traverse 37.7 ps and the return traverse 112.7 ps. The return capture also
+slice). They were raised to 60 ps and 130 ps. The return capture also
 holds the spread of the capture registers' clock arrivals, about 30 ps
 either side of the slice's mean, seen on the first routed slice.
 
@@ -436,10 +451,11 @@ derates. The register-file budget is derived from the external delay.
 ==========================================  =========  ==========================================
 Slice path                                  Budget     Derivation
 ==========================================  =========  ==========================================
-``req_in`` to ``req_out``                   65 ps      section 9.1
+``req_in`` to ``req_out``                   100 ps     section 9.1
+``req_in`` to the station register          150 ps     section 9.1, setup included
 ``ret_in`` to ``ret_out``                   50 ps      section 9.1
 ``ctl_in`` to ``ctl_out``                   50 ps      section 9.1
-Clock to ``req_out``                        120 ps     section 9.1
+Clock to ``req_out``                        160 ps     section 9.1
 ``ret_in`` or ``ctl_in`` to a register      130 ps     section 9.1, setup included
 ``rf_*`` pin to or from a register          206 ps     740.7 - 482 - 25 - 27, rounded down
 ==========================================  =========  ==========================================
@@ -510,10 +526,10 @@ The main risks and their responses are listed below.
 ==================================  ==============================================================
 Risk                                Response
 ==================================  ==============================================================
-Request traverse margin             The margin is 38 ps in SLVT and about 10 ps in LVT. If placed
-                                    timing shows less than 30 ps, a request-bus station is added
-                                    in every slice behind a bypass selected by ``slice_id``, as
-                                    the TSR Bus Plan describes.
+Request traverse margin             The margin was 38 ps in SLVT and about 10 ps in LVT, and placed
+                                    timing showed 14 ps. The request-bus station was therefore
+                                    added in every slice behind a bypass selected by ``slice_id``,
+                                    as the TSR Bus Plan describes.
 Congested SRAM pin channels         Each channel carries about 1000 nets. A global route of the
                                     slice floorplan with only the SRAMs, pins, supply grid and bus
                                     nets is run before the outline is frozen.
