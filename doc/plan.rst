@@ -288,7 +288,9 @@ sampler's side of the link and the register-file banks. It asserts
 asynchronously and is released through a two-stage synchronizer, whose output
 gates ``seq_ready``, ``smp_req_valid`` and ``smp_rsp_credit`` at once. The top
 registers the reset before sending it north, and each slice registers it
-again, so the slices enter and leave reset two edges after the top. The top
+again, so the slices leave reset two edges after the top. The top's register
+is also cleared with the synchronizer, so the slices see the reset from its
+assertion and not only from the next edge. The top
 sends no control command in its first two cycles after release, because a
 command then would reach slices that are still in reset.
 

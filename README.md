@@ -81,6 +81,13 @@ utilization and 9.72 um channels give is frozen with it: the slice is
 (154,175 um2). A later RTL change needs a reason from a report, a review or a
 failing test.
 
+The changes made after the freeze, and their reasons, are listed below.
+
+| Commit | Change | Reason |
+|---|---|---|
+| `45607f5` | Request-bus station in slice 3, with an input buffer, an AO221 gate and an output buffer on every request bit; request latency 4 cycles | Placed timing left the request traverse 14 ps, under the plan's 30 ps threshold for the station, and sign-off's `electrical:port_buffers` failed on the 1,024 request ports (run 020) |
+| `45607f5` | The top's slice reset register is cleared with the core reset, and the slice units' assertions wait for the slice's reset input | Sign-off's gate-level simulation of the top from random starts failed at the first edge (run 020) |
+
 ## What is open
 
 The open items, in `signoff/pending`, and their planned fixes:
