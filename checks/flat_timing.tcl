@@ -6,12 +6,12 @@
 set env(LEVEL) tsr_top
 source flow/common.tcl
 
-set mode        $env(FLAT_MODE)
-set top_netlist $env(FLAT_TOP_NETLIST)
-set top_spef    $env(FLAT_TOP_SPEF)
+set mode          $env(FLAT_MODE)
+set top_netlist   $env(FLAT_TOP_NETLIST)
+set top_spef      $env(FLAT_TOP_SPEF)
 set slice_netlist $env(FLAT_SLICE_NETLIST)
-set slice_spef  $env(FLAT_SLICE_SPEF)
-set out_dir     $env(FLAT_DIR)
+set slice_spef    $env(FLAT_SLICE_SPEF)
+set out_dir       $env(FLAT_DIR)
 file mkdir $out_dir
 
 # ---------------------------------------------------------------- corners
@@ -35,22 +35,30 @@ foreach lib $slow_libs {
   read_liberty -corner fast $fast_lib
 }
 
+# ---------------------------------------------------------------- slice names
+# read_spef -path finds no instance whose name holds brackets, so every file
+# that names a slice instance is read from a copy in which g_slice[N].u_slice
+# becomes g_slice_N_u_slice. The netlist, the top's parasitics and the top's
+# constraints must all be renamed alike. Otherwise the top's bus nets lose
+# their wires at the slice pins and the station false path matches nothing.
+proc rename_slices {source target} {
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  set pattern {\\?g_slice\\?\[([0-7])\\?\]\\?\.u_slice(?![A-Za-z0-9_$])}
+  regsub -all $pattern $text {g_slice_\1_u_slice} text
+  set handle [open $target w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
 # ---------------------------------------------------------------- netlists
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-# The slice instances are renamed without brackets in a copy of the top's
-# netlist, because read_spef -path finds no bracketed hierarchical instance.
-set handle [open $top_netlist]
-set text [read $handle]
-close $handle
-set renamed $out_dir/tsr_top_renamed.v
-set handle [open $renamed w]
-puts -nonewline $handle [regsub -all {\\g_slice\[([0-7])\]\.u_slice } $text {g_slice_\1_u_slice }]
-close $handle
-
-read_verilog $renamed
+rename_slices $top_netlist $out_dir/tsr_top_renamed.v
+read_verilog $out_dir/tsr_top_renamed.v
 read_verilog $slice_netlist
 link_design -hier tsr_top
 
@@ -66,13 +74,140 @@ foreach slice $slices {
 }
 set top_annotated [expr {$top_spef ne "none"}]
 if {$top_annotated} {
-  read_spef $top_spef
+  rename_slices $top_spef $out_dir/tsr_top_renamed.spef
+  read_spef $out_dir/tsr_top_renamed.spef
 }
 
 # ---------------------------------------------------------------- constraints
+# The mode's file sources the common one beside it, so both are renamed into
+# the run folder.
+foreach name [list tsr_top.sdc tsr_top.$mode.sdc] {
+  rename_slices constraints/$name $out_dir/$name
+}
 set clock_tree_built 1
-read_sdc constraints/tsr_top.$mode.sdc
+read_sdc $out_dir/tsr_top.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- annotation
+# Every driver of the top and of each slice instance must carry wires. A
+# driver left bare is timed as a pin load alone, which hides the bus.
+report_parasitic_annotation -report_unannotated > $out_dir/annotation_$mode.txt
+set handle [open $out_dir/annotation_$mode.txt]
+set annotation [split [read $handle] "\n"]
+close $handle
+
+# The report gives a count of bare drivers, then of drivers that lack some
+# of their pins, each followed by the pins.
+set listed [dict create bare {} partial {}]
+set counts [dict create]
+set section ""
+foreach line $annotation {
+  if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+    set section bare
+    dict set counts bare $count
+  } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
+    set section partial
+    dict set counts partial $count
+  } elseif {$section ne "" && [regexp {^\s*(\S+)\s*$} $line -> pin]} {
+    dict lappend listed $section $pin
+  }
+}
+
+set levels [concat top [lmap slice $slices {get_full_name $slice}]]
+foreach level $levels {
+  set unwired_count($level,bare) 0
+  set unwired_count($level,partial) 0
+}
+set unwired {}
+set dangling 0
+foreach section {bare partial} {
+  foreach pin [dict get $listed $section] {
+    # A driver that reaches nothing has no wire to extract. Input ports are
+    # drivers too.
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports -quiet $pin]
+    }
+    set net [get_nets -quiet -of_objects $object]
+    set reached 0
+    if {$net ne ""} {
+      set reached [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    }
+    if {$section eq "bare" && $reached <= 1} {
+      incr dangling
+      continue
+    }
+    lappend unwired "$section $pin"
+    set level top
+    regexp {^(g_slice_[0-7]_u_slice)/} $pin -> level
+    incr unwired_count($level,$section)
+  }
+}
+
+# ---------------------------------------------------------------- top nets
+# A top net that the top's file lacks, or that reaches a slice pin under
+# another name, still looks annotated above, because the slices' own files
+# cover both of its ends. Every top net of two or more connections must
+# therefore be found in the file with each of its pins.
+proc spef_connections {path array_name} {
+  upvar $array_name connections
+  set handle [open $path]
+  set names [dict create]
+  set net ""
+  while {[gets $handle line] >= 0} {
+    set first [string index $line 0]
+    if {$first ne "*"} {
+      continue
+    }
+    set words [split [string trim $line]]
+    set key [lindex $words 0]
+    if {[regexp {^\*\d+$} $key]} {
+      dict set names $key [string map {\\ ""} [lindex $words 1]]
+    } elseif {$key eq "*D_NET"} {
+      set net [lindex $words 1]
+      if {[dict exists $names $net]} {
+        set net [dict get $names $net]
+      }
+      set net [string map {\\ ""} $net]
+      set connections($net) {}
+    } elseif {$key eq "*P" || $key eq "*I"} {
+      set node [lindex $words 1]
+      if {[regexp {^(\*\d+)(.*)$} $node -> index rest] && [dict exists $names $index]} {
+        set node [dict get $names $index]$rest
+      }
+      lappend connections($net) [string map {\\ "" : /} $node]
+    }
+  }
+  close $handle
+}
+
+set uncovered {}
+if {$top_annotated} {
+  spef_connections $out_dir/tsr_top_renamed.spef top_connections
+  foreach net [get_nets *] {
+    set wanted [lmap pin [get_pins -quiet -of_objects $net] {string map {\\ ""} [get_full_name $pin]}]
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend wanted [get_full_name $port]
+    }
+    if {[llength $wanted] < 2} {
+      continue
+    }
+    set name [string map {\\ ""} [get_full_name $net]]
+    if {![info exists top_connections($name)]} {
+      lappend uncovered "net $name is not in the top's parasitics"
+      continue
+    }
+    set found [dict create]
+    foreach node $top_connections($name) {
+      dict set found $node 1
+    }
+    foreach pin $wanted {
+      if {![dict exists $found $pin]} {
+        lappend uncovered "net $name has no node for $pin"
+      }
+    }
+  }
+}
 
 # ---------------------------------------------------------------- slack
 proc worst_path {corner delay args} {
@@ -83,46 +218,82 @@ proc worst_path {corner delay args} {
 
 set report [open $out_dir/flat_timing_$mode.txt w]
 set failed [expr {!$top_annotated}]
-puts $report [format "%-8s %-6s %-30s %10s" mode corner check "slack ps"]
+set faults {}
+puts $report [format "%-8s %-6s %-32s %10s" mode corner check "slack ps"]
 
 foreach {corner delay check} {slow max setup slow min hold fast min hold} {
   set path [worst_path $corner $delay]
   if {$path eq ""} {
-    puts $report [format "%-8s %-6s %-30s %10s" $mode $corner $check none]
+    puts $report [format "%-8s %-6s %-32s %10s" $mode $corner $check none]
     set failed 1
     continue
   }
   set slack [expr {[$path slack] * 1e12}]
-  puts $report [format "%-8s %-6s %-30s %10.1f" $mode $corner $check $slack]
+  puts $report [format "%-8s %-6s %-32s %10.1f" $mode $corner $check $slack]
   if {$slack < 0} {
     set failed 1
   }
 }
 
 # ---------------------------------------------------------------- strip traverse
-# The north slice is the farthest from the top's bus registers.
-set north g_slice_7_u_slice
+# The north slice is the farthest from the top. Its launch reaches the
+# station slice's register, which the top's capture takes a cycle later.
+set handle [open rtl/common/tsr_pkg.sv]
+regexp {REQ_STATION_SLICE\s*=\s*(\d+)} [read $handle] -> station_index
+close $handle
+set north   g_slice_7_u_slice
+set station g_slice_${station_index}_u_slice
+set capture [get_cells u_core.u_request_output.capture*]
+set station_registers [get_cells -quiet $station/u_launch.station_q*]
+
 set traverses [list \
-  request [get_cells $north/u_launch.launch_q*] [get_cells u_core.u_request_output.capture*] \
-  return  [get_cells u_core.u_return_broadcast.*] [get_cells $north/u_capture.*] \
-  control [get_cells u_core.u_control_bus.*] [get_cells $north/u_control.*]]
+  request         [get_cells $north/u_launch.launch_q*]    $station_registers \
+  request_station $station_registers                       $capture \
+  return          [get_cells u_core.u_return_broadcast.*]  [get_cells $north/u_capture.*] \
+  control         [get_cells u_core.u_control_bus.*]       [get_cells $north/u_control.*]]
 
 foreach {name from to} $traverses {
+  set label [string map {_ " "} $name]
   foreach {corner delay check} {slow max setup fast min hold} {
-    set path [worst_path $corner $delay -from $from -to $to]
+    set path ""
+    if {[llength $from] > 0 && [llength $to] > 0} {
+      set path [worst_path $corner $delay -from $from -to $to]
+    }
     if {$path eq ""} {
-      puts $report [format "%-8s %-6s %-30s %10s" $mode $corner "$name traverse $check" none]
+      puts $report [format "%-8s %-6s %-32s %10s" $mode $corner "$label traverse $check" none]
       set failed 1
       continue
     }
     set slack [expr {[$path slack] * 1e12}]
-    puts $report [format "%-8s %-6s %-30s %10.1f" $mode $corner "$name traverse $check" $slack]
+    puts $report [format "%-8s %-6s %-32s %10.1f" $mode $corner "$label traverse $check" $slack]
     if {$slack < 0} {
       set failed 1
     }
   }
-  report_checks -corner slow -path_delay max -from $from -to $to -format full_clock_expanded \
-    -digits 1 > $out_dir/traverse_${name}_$mode.txt
+  if {[llength $from] > 0 && [llength $to] > 0} {
+    report_checks -corner slow -path_delay max -from $from -to $to -format full_clock_expanded \
+      -digits 1 > $out_dir/traverse_${name}_$mode.txt
+  }
+}
+
+# ---------------------------------------------------------------- station false path
+# In the functional mode no path may be timed from the station slice's
+# req_in to its req_out. A path found here means that the constraint did not
+# match the flat design's names.
+if {$mode eq "func"} {
+  set through_in  [get_pins -quiet $station/req_in*]
+  set through_out [get_pins -quiet $station/req_out*]
+  set timed 0
+  if {[llength $through_in] == 0 || [llength $through_out] == 0} {
+    lappend faults "the station slice $station has no request pins"
+  } else {
+    set timed [llength [find_timing_paths -path_delay max -through $through_in -through $through_out \
+      -group_path_count 100 -endpoint_path_count 1]]
+  }
+  puts $report [format "%-8s %-6s %-32s %10d" $mode slow "station feed paths timed" $timed]
+  if {$timed > 0} {
+    lappend faults "$timed paths are timed through $station from req_in to req_out"
+  }
 }
 
 # ---------------------------------------------------------------- clock
@@ -133,9 +304,42 @@ foreach corner {slow fast} {
   report_clock_latency -corner $corner -digits 1 > $out_dir/clock_latency_${mode}_$corner.txt
 }
 
+# ---------------------------------------------------------------- verdict
 puts $report ""
+puts $report "drivers without parasitics ($dangling more drive no load)"
+puts $report [format "  %-20s %8s %8s" level bare partial]
+foreach level $levels {
+  puts $report [format "  %-20s %8d %8d" $level $unwired_count($level,bare) $unwired_count($level,partial)]
+}
+foreach section {bare partial} {
+  if {![dict exists $counts $section]} {
+    lappend faults "the parasitic annotation report gave no $section count"
+  } elseif {[dict get $counts $section] != [llength [dict get $listed $section]]} {
+    lappend faults "the parasitic annotation report lists other pins than it counts"
+  }
+}
+if {[llength $unwired] > 0} {
+  lappend faults "[llength $unwired] drivers lack parasitics"
+  foreach line [lrange $unwired 0 9] {
+    puts $report "  $line"
+  }
+}
+puts $report ""
+puts $report "top connections missing from the top's parasitics [llength $uncovered]"
+if {[llength $uncovered] > 0} {
+  lappend faults "[llength $uncovered] top nets or pins are missing from the top's parasitics"
+  foreach line [lrange $uncovered 0 9] {
+    puts $report "  $line"
+  }
+}
 if {!$top_annotated} {
-  puts $report "FAIL the top's own nets carry no parasitics"
+  lappend faults "the top's own nets carry no parasitics"
+}
+
+puts $report ""
+foreach fault $faults {
+  puts $report "FAIL $fault"
+  set failed 1
 }
 if {$failed} {
   puts $report "FLAT TIMING FAIL"

@@ -114,6 +114,21 @@ def slow_wires(source, target):
         sys.exit(f"no net resistance in {source}")
 
 
+def drop_net(source, target, port):
+    """The top's parasitics without the net that reaches one slice pin,
+    given as instance/pin."""
+    instance, _, pin = port.rpartition("/")
+    escaped = re.sub(r"([\[\].])", r"\\\1", instance)
+    text = read(source)
+    mapped = re.search(r"^(\*\d+) " + re.escape(escaped) + r"$", text, re.MULTILINE)
+    node = f"{mapped.group(1) if mapped else escaped}:{pin}"
+    blocks = re.split(r"(?=^\*D_NET )", text, flags=re.MULTILINE)
+    kept = [block for block in blocks if not re.search(r"^\*I " + re.escape(node) + r" ", block, re.MULTILINE)]
+    if len(kept) != len(blocks) - 1:
+        sys.exit(f"{len(blocks) - len(kept)} nets reach {port} in {source}")
+    write(target, "".join(kept))
+
+
 # ---------------------------------------------------------------- IR faults
 def low_supply(source, target):
     """A copy of a level's IR figures with every VDD pin 21 mV lower."""
@@ -140,7 +155,7 @@ def low_supply(source, target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
-                                          "low-supply", "slow-wires"])
+                                          "low-supply", "slow-wires", "drop-net"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port")
@@ -157,6 +172,8 @@ def main():
         weak_gate(args.source, args.target, args.port)
     elif args.fault == "low-supply":
         low_supply(args.source, args.target)
+    elif args.fault == "drop-net":
+        drop_net(args.source, args.target, args.port)
     else:
         slow_wires(args.source, args.target)
     print(f"planted {args.fault} in {args.target}")

@@ -133,30 +133,43 @@ FLAT_DIR        := $(OWN_DIR)/flat
 FLAT_TOP_SPEF   ?= $(BUILD)/tsr_top/final.spef
 FLAT_SLICE_SPEF ?= $(BUILD)/tsr_slice/final.spef
 FLAT_MODES      := func shift
+FLAT_NETLISTS    = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST)
 FLAT_SESSION     = LEVEL_DIR=$(BUILD)/tsr_top timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/flat_timing.tcl
 
 flat-timing: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(filter-out none,$(FLAT_TOP_SPEF)))
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for mode in $(FLAT_MODES); do \
-	  FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_DIR=$(FLAT_DIR) \
-	  $(FLAT_SESSION) > $(FLAT_DIR)/run_$$mode.log 2>&1 || status=1; \
+	  FLAT_MODE=$$mode $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  FLAT_DIR=$(FLAT_DIR) $(FLAT_SESSION) > $(FLAT_DIR)/run_$$mode.log 2>&1 || status=1; \
 	  cat $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || { tail -20 $(FLAT_DIR)/run_$$mode.log; status=1; }; \
 	  grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || status=1; \
 	done; exit $$status
 
-# The slice's wires a hundred times as resistive, which must make the
-# request traverse miss setup
+# Three faults, each of which must fail the functional run: no parasitics
+# for the top, the top's parasitics without the bus net into one slice pin,
+# and the slice's wires a hundred times as resistive, which must make a
+# request traverse miss setup.
+FLAT_FAULTS := $(OWN_SELFTEST)/flat
+
 flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
-	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF))
-	@mkdir -p $(OWN_SELFTEST)/flat
-	python3 checks/plant_fault.py slow-wires $(FLAT_SLICE_SPEF) $(OWN_SELFTEST)/flat/slow_wires.spef
-	! FLAT_MODE=func FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_SLICE_SPEF=$(OWN_SELFTEST)/flat/slow_wires.spef \
-	  FLAT_DIR=$(OWN_SELFTEST)/flat $(FLAT_SESSION) > $(OWN_SELFTEST)/flat/run.log 2>&1
-	grep -qE "^func +slow +request traverse setup +-[0-9]" $(OWN_SELFTEST)/flat/flat_timing_func.txt
-	@echo "flat timing fails on slow slice wires, as it must"
+	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))
+	@mkdir -p $(FLAT_FAULTS)/no_top_spef $(FLAT_FAULTS)/dropped_net $(FLAT_FAULTS)/slow_wires
+	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  FLAT_DIR=$(FLAT_FAULTS)/no_top_spef $(FLAT_SESSION) > $(FLAT_FAULTS)/no_top_spef/run.log 2>&1
+	grep -qE "^FAIL [0-9]+ drivers lack parasitics" $(FLAT_FAULTS)/no_top_spef/flat_timing_func.txt
+	python3 checks/plant_fault.py drop-net $(FLAT_TOP_SPEF) $(FLAT_FAULTS)/dropped_net/tsr_top.spef \
+	  --port 'g_slice[5].u_slice/req_in[5]'
+	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_FAULTS)/dropped_net/tsr_top.spef \
+	  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_DIR=$(FLAT_FAULTS)/dropped_net $(FLAT_SESSION) \
+	  > $(FLAT_FAULTS)/dropped_net/run.log 2>&1
+	grep -q "^FAIL 1 top nets or pins are missing" $(FLAT_FAULTS)/dropped_net/flat_timing_func.txt
+	python3 checks/plant_fault.py slow-wires $(FLAT_SLICE_SPEF) $(FLAT_FAULTS)/slow_wires/tsr_slice.spef
+	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_SPEF=$(FLAT_FAULTS)/slow_wires/tsr_slice.spef FLAT_DIR=$(FLAT_FAULTS)/slow_wires $(FLAT_SESSION) \
+	  > $(FLAT_FAULTS)/slow_wires/run.log 2>&1
+	grep -qE "^func +slow +request traverse setup +-[0-9]" $(FLAT_FAULTS)/slow_wires/flat_timing_func.txt
+	@echo "flat timing fails without the top's parasitics, on a dropped net and on slow slice wires, as it must"
 
 # ---------------------------------------------------------------- scan shift
 # The kit has models of its RVT cells only. The LVT and SLVT cells are
