@@ -43,12 +43,19 @@ set setup_uncertainty 22
 # as the block plan derives it.
 set rf_inside [expr {$core_period - $setup_uncertainty - 482 - 25 - 27}]
 
+# The station register takes the request bus in the station slice, and in
+# the slices below it holds their own quad for a cycle. Either way it
+# drives req_out like the launch register.
+set bus_registers [get_cells {u_launch.launch_q* u_launch.station_q*}]
+set station_data  [get_pins u_launch.station_q*/D]
+
 set classes [list \
-  [list request_cross  65  [get_ports req_in*]                     [get_ports req_out*]] \
+  [list request_cross  100 [get_ports req_in*]                     [get_ports req_out*]] \
   [list return_cross   50  [get_ports ret_in*]                     [get_ports ret_out*]] \
   [list control_cross  50  [get_ports ctl_in*]                     [get_ports ctl_out*]] \
   [list reset_cross    50  [get_ports rst_in_n]                    [get_ports rst_out_n]] \
-  [list launch         120 [all_registers]                         [get_ports req_out*]] \
+  [list launch         160 $bus_registers                          [get_ports req_out*]] \
+  [list station        150 [get_ports req_in*]                     $station_data] \
   [list capture        130 [get_ports {ret_in* ctl_in* rst_in_n}]  [all_registers -data_pins]] \
   [list rf_input       $rf_inside [get_ports rf_rd_data*]          [all_registers -data_pins]] \
   [list rf_output      $rf_inside [all_registers]                  [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]]]
