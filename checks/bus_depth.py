@@ -19,6 +19,10 @@ DEPTH_CAP = 12
 
 REGISTER = re.compile(r"^(SDF|DFF|DLL|DHL)")
 SLICE_PREFIX = re.compile(r"^g_slice\[(\d+)\]\.u_slice/")
+REQUEST_LOCAL = ("u_launch.launch_q", "u_launch.station", "u_launch.passing")
+
+# The request count is taken in the functional mode out of reset.
+FUNCTIONAL = {"scan_en": 0, "test_mode": 0, "core_rst_n": 1, "fab_rst_n": 1}
 
 
 def slice_of(name):
@@ -40,10 +44,12 @@ def output_nets(cell):
 
 
 # ---------------------------------------------------------------- traversal
-def forward(design, sources, sink_of):
+def forward(design, sources, sink_of, constants=None):
     """Walk forward from labelled source nets through logic and registers.
     sources is {net: [label, ...]}; sink_of(cell, pin) names a sink or gives
-    None. Returns {(sink, label): set of register counts}."""
+    None. With constants, the walk stops where a constant input blocks the
+    pin and at registers that never load. Returns {(sink, label): set of
+    register counts}."""
     found = defaultdict(set)
     queue = deque()
     seen = set()
@@ -74,14 +80,23 @@ def forward(design, sources, sink_of):
                 continue
             if is_register(master):
                 # A register that holds its own value is not a stage of the bus
-                if pin != "D" or cell_index == last:
+                if cell_index == last:
+                    continue
+                if constants is None:
+                    if pin != "D":
+                        continue
+                elif cell_index in constants.frozen or not constants.sensitive(cell_index, pin, None):
                     continue
                 for out in output_nets(cell):
                     queue.append((out, label, depth + 1, cell_index))
                 continue
             for out_pin, out in pins.items():
-                if design.driver.get(out) == (cell_index, out_pin):
-                    queue.append((out, label, depth, last))
+                if design.driver.get(out) != (cell_index, out_pin):
+                    continue
+                if constants is not None and (constants.value(out) is not None
+                                              or not constants.sensitive(cell_index, pin, out_pin)):
+                    continue
+                queue.append((out, label, depth, last))
     return found
 
 
@@ -157,6 +172,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -182,9 +198,10 @@ def main():
                 drivers = backward_registers(slice_design, [outward_bit])
                 ports = {item for kind, item in drivers if kind == "port"}
                 local = {slice_design.cells[item][1] for kind, item in drivers if kind == "cell"}
-                # The request OR also takes the slice's own launch register
+                # The request merge gate also takes the slice's launch and
+                # station registers and the position registers that select them
                 if inward == "req_in":
-                    local = {name for name in local if not name.startswith("u_launch.launch_q")}
+                    local = {name for name in local if not name.startswith(REQUEST_LOCAL)}
                 if ports == {inward_bit} and not local:
                     straight += 1
             lines.append(f"  {inward} to {outward}: {straight} of {len(ins)} bits straight")
@@ -201,23 +218,50 @@ def main():
         labels = list(range(SLICES))
 
         # ------------------------------------------------------------ request bus
-        sources = defaultdict(list)
+        # Each slice's position comes from the slice_id straps that the top
+        # ties, so the request walk runs on the constants of the functional
+        # mode. In the station slice the feed input of every merge gate is 0,
+        # and a slice below the station reaches the bus through its station
+        # register alone.
+        logic = netlist.read_liberty(args.liberty)
+        constants = netlist.Constants(design, logic, {port: value for port, value in FUNCTIONAL.items()
+                                                      if port in design.ports})
+        lines.append("request merge gate of bit 0 by slice (feed enable A2, launch enable B2)")
+        lines.append(f"  {'slice':<7}{'feed':>6}{'launch':>8}")
         for slice_index in labels:
+            shown = {"A2": "-", "B2": "-"}
             for index in cells_by_slice[slice_index]:
                 master, name, pins = design.cells[index]
-                if "u_staging." in name and is_register(master):
-                    for net in output_nets(design.cells[index]):
-                        sources[net].append(slice_index)
-        if not sources:
-            raise CheckError("no staging register found")
+                if name.endswith("u_launch.u_merge.g_bit[0].u_merge"):
+                    for pin in shown:
+                        value = constants.value(pins.get(pin, ""))
+                        shown[pin] = "x" if value is None else str(value)
+            lines.append(f"  {slice_index:<7}{shown['A2']:>6}{shown['B2']:>8}")
+
         sinks = [bit for bit in design.ports if bit.startswith("smp_req_data[")]
         sink_set = set(sinks)
-        found = forward(design, sources, lambda cell, pin: pin if cell is None and pin in sink_set else None)
-        bus_faults, low, high = summarize("request: staging register to smp_req_data (cycles)",
-                                          found, sinks, labels, REQUEST_LIMIT, 0, lines)
-        faults += bus_faults
-        lines.append(f"  {len(sinks)} bits, {len(sources)} staging outputs, cycles {low} to {high}, "
-                     f"limit {REQUEST_LIMIT}")
+
+        def request_sink(cell, pin):
+            return pin if cell is None and pin in sink_set else None
+
+        for title, marker, limit in (("staging register to smp_req_data (cycles)", "u_staging.", REQUEST_LIMIT),
+                                     ("launch register to smp_req_data (registers after it)",
+                                      "u_launch.launch_q", None)):
+            bus = "request" if limit else "request launch"
+            sources = defaultdict(list)
+            for slice_index in labels:
+                for index in cells_by_slice[slice_index]:
+                    master, name, pins = design.cells[index]
+                    if marker in name and is_register(master):
+                        for net in output_nets(design.cells[index]):
+                            sources[net].append(slice_index)
+            if not sources:
+                raise CheckError(f"no register named {marker} found")
+            found = forward(design, sources, request_sink, constants)
+            bus_faults, low, high = summarize(f"{bus}: {title}", found, sinks, labels, limit, 0, lines)
+            faults += bus_faults
+            lines.append(f"  {len(sinks)} bits, {len(sources)} source outputs, counts {low} to {high}"
+                         + (f", limit {limit}" if limit else ""))
 
         # ------------------------------------------------------------ return bus
         # A bit counts once it reaches an SRAM data pin, and the SRAM edge is

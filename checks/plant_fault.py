@@ -56,6 +56,18 @@ def chain_cut(source, target):
     write(target, text)
 
 
+def feed_open(source, target, bit):
+    """The feed enable of one request merge gate tied high, so that the
+    station slice passes that bit straight through."""
+    text = read(source)
+    gate = re.escape(f"u_launch.u_merge.g_bit[{bit}].u_merge")
+    match = re.search(r"\\?" + gate + r" *\((?:[^;]*?)\.A2\(([^)]+)\)", text, re.DOTALL)
+    if not match:
+        sys.exit(f"no merge gate of bit {bit} in {source}")
+    text = text[:match.start(1)] + "1'b1" + text[match.end(1):]
+    write(target, text)
+
+
 # ---------------------------------------------------------------- DEF faults
 def all_slvt(source, target):
     """Every placed standard cell turned into its SLVT twin."""
@@ -155,10 +167,11 @@ def low_supply(source, target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
-                                          "low-supply", "slow-wires", "drop-net"])
+                                          "low-supply", "slow-wires", "drop-net", "feed-open"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port")
+    parser.add_argument("--bit", type=int, default=5)
     args = parser.parse_args()
     if args.fault == "extra-register":
         extra_register(args.source, args.target, args.port)
@@ -172,6 +185,8 @@ def main():
         weak_gate(args.source, args.target, args.port)
     elif args.fault == "low-supply":
         low_supply(args.source, args.target)
+    elif args.fault == "feed-open":
+        feed_open(args.source, args.target, args.bit)
     elif args.fault == "drop-net":
         drop_net(args.source, args.target, args.port)
     else:

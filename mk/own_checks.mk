@@ -11,6 +11,10 @@ OWN_LEFS      := $(OWN_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                  $(OWN_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(OWN_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(OWN_PLATFORM)/lef/fakeram7_64x256.lef
+OWN_LIBS      := $(foreach vt,LVT RVT SLVT,$(addprefix $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+                   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   SEQ_$(vt)_SS_nldm_220123.lib))
 
 # The top is checked at its final stage. OWN_TOP_STAGE=5_place runs the
 # scripts on the placed top while it is not yet routed.
@@ -38,14 +42,17 @@ $(OWN_DIR)/tsr_top_%.v: FORCE
 	NETLIST_DB=$(BUILD)/tsr_top/$*.odb NETLIST_OUT=$@ $(RUN_LAYOUT) checks/write_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 
 # ---------------------------------------------------------------- bus register count
-BUS_DEPTH = timeout $(OWN_TIMEOUT) python3 checks/bus_depth.py $(addprefix --lef ,$(OWN_LEFS))
+BUS_DEPTH = timeout $(OWN_TIMEOUT) python3 checks/bus_depth.py $(addprefix --lef ,$(OWN_LEFS)) \
+            $(addprefix --liberty ,$(OWN_LIBS))
 
 bus-depth: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST))
 	@mkdir -p $(OWN_DIR)
 	$(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) --report $(OWN_DIR)/bus_depth.txt
 
-# One extra register in front of a request output of the slice
+# One extra register in front of a request output of the slice, and one
+# merge gate whose feed stays enabled, so that the station slice passes
+# that bit straight on and the slices above it reach the top a cycle early
 bus-depth-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST))
 	@mkdir -p $(OWN_SELFTEST)
@@ -53,7 +60,12 @@ bus-depth-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	! $(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(OWN_SELFTEST)/bus_slice.v > $(OWN_SELFTEST)/bus_depth.txt
 	grep -q "FAIL req_in to req_out: 1 bits" $(OWN_SELFTEST)/bus_depth.txt
 	grep -q "FAIL request: bit smp_req_data\[5\] has different register counts by slice" $(OWN_SELFTEST)/bus_depth.txt
-	@echo "bus register count fails on an extra register, as it must"
+	python3 checks/plant_fault.py feed-open $(SLICE_NETLIST) $(OWN_SELFTEST)/bus_feed_open.v --bit 5
+	! $(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(OWN_SELFTEST)/bus_feed_open.v \
+	  > $(OWN_SELFTEST)/bus_depth_feed_open.txt
+	grep -q "FAIL request launch: bit smp_req_data\[5\] has different register counts by slice" \
+	  $(OWN_SELFTEST)/bus_depth_feed_open.txt
+	@echo "bus register count fails on an extra register and on an open feed, as it must"
 
 # ---------------------------------------------------------------- SLVT share
 vt-share:
