@@ -129,6 +129,9 @@ module tsr_scoreboard
 
     // sampler link
     if (smp_req_valid) begin
+      if (model.requests.size() != 0) begin
+        note_request_beat(cycle, model.requests[0].id, int'(quad_slice(QUAD_BITS'(model.requests[0].quad))));
+      end
       model.check_request(cycle, smp_req_data, smp_req_tag, smp_req_pos, smp_req_last, smp_req_lanes, smp_req_desc);
     end
     if (smp_rsp_valid) begin

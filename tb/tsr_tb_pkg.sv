@@ -193,6 +193,58 @@ package tsr_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Request beats meeting across the station
+  // ==========================================================================
+
+  // Beats of two instructions in consecutive cycles, counted by the side of
+  // the station that launched the first one's last quad and the second
+  // one's first quad. These are the beats that merge on the request bus
+  // when the two sides reach the top at different depths.
+  typedef enum int {
+    SIDE_SOUTH,
+    SIDE_STATION,
+    SIDE_NORTH
+  } station_side_t;
+
+  int  request_meetings [3][3];
+  int  previous_beat_cycle = -2;
+  int  previous_beat_id = -1;
+  int  previous_beat_slice = 0;
+
+  function automatic station_side_t station_side(int slice);
+    if (slice < REQ_STATION_SLICE) return SIDE_SOUTH;
+    if (slice == REQ_STATION_SLICE) return SIDE_STATION;
+    return SIDE_NORTH;
+  endfunction
+
+  function automatic string side_name(int side);
+    case (side)
+      SIDE_SOUTH:   return "south";
+      SIDE_STATION: return "station";
+      default:      return "north";
+    endcase
+  endfunction
+
+  function automatic void note_request_beat(int at_cycle, int id, int slice);
+    if (at_cycle == previous_beat_cycle + 1 && id != previous_beat_id) begin
+      request_meetings[station_side(previous_beat_slice)][station_side(slice)]++;
+    end
+    previous_beat_cycle = at_cycle;
+    previous_beat_id = id;
+    previous_beat_slice = slice;
+  endfunction
+
+  function automatic string request_meetings_text();
+    string text = "";
+    for (int from = 0; from < 3; from++) begin
+      for (int to = 0; to < 3; to++) begin
+        text = {text, $sformatf(" %s-%s %0d", side_name(from), side_name(to), request_meetings[from][to])};
+      end
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
   // Instruction words
   // ==========================================================================
 

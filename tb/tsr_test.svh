@@ -257,6 +257,7 @@ class tsr_test;
   task finish();
     model.final_check();
     $display("instructions accepted %0d, retired %0d, errors %0d", model.accepted, model.retired, total_errors());
+    $display("instructions back to back on the request link, by side of the station:%s", request_meetings_text());
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -303,6 +304,7 @@ class tsr_test;
     real return_cycles;
     int  first;
     int  spans;
+    int  meetings;
     int  base [SLICES];
 
     // lone quad of the farthest slice, for the latencies seen at the ports
@@ -328,8 +330,15 @@ class tsr_test;
     sampler_statistics_clear();
     first = model.request_starts.size();
     spans = model.request_spans.size();
+    meetings = request_meetings[SIDE_NORTH][SIDE_SOUTH];
     for (int i = 0; i < 48; i++) issue(full_wave(i));
     drain();
+    meetings = request_meetings[SIDE_NORTH][SIDE_SOUTH] - meetings;
+    $display("workload: %0d of 47 waves began in the cycle after the last quad of the wave ahead", meetings);
+    if (meetings < 32) begin
+      bench_fail($sformatf("only %0d waves began in the cycle after the last quad of the wave ahead, expected 32 or more",
+                           meetings));
+    end
     wave_cycles = cycles_per_wave(model.request_starts, first + 8, first + 40);
     return_cycles = cycles_per_wave(model.return_starts, first + 8, first + 40);
     $display("FIGURE wave_cycles %0.2f", wave_cycles);
@@ -489,9 +498,9 @@ class tsr_test;
     end
   endfunction
 
-  // terms joined by +: all, none, quads:LIST, lanes:LIST, pattern:HEX (one
-  // nibble for every quad), spread:N (N quads spread evenly), slice_lane
-  // (lane s of slice s)
+  // terms joined by +: all, none, quads:LIST, lanes:LIST, slices:LIST (every
+  // lane of those slices), pattern:HEX (one nibble for every quad), spread:N
+  // (N quads spread evenly), slice_lane (lane s of slice s)
   function logic [WAVE_LANES-1:0] parse_mask(string text);
     logic [WAVE_LANES-1:0] mask = '0;
     string term = "";
@@ -514,6 +523,9 @@ class tsr_test;
       end else if (term.substr(0, 5) == "lanes:") begin
         parse_list(term.substr(6, term.len() - 1), values, 0);
         foreach (values[v]) mask[values[v]] = 1;
+      end else if (term.substr(0, 6) == "slices:") begin
+        parse_list(term.substr(7, term.len() - 1), values, 0);
+        foreach (values[v]) mask[values[v] * LANES_PER_SLICE +: LANES_PER_SLICE] = '1;
       end else if (term.substr(0, 7) == "pattern:") begin
         void'($sscanf(term.substr(8, term.len() - 1), "%h", nibble));
         for (int q = 0; q < QUADS; q++) mask[4*q +: 4] |= 4'(nibble);
@@ -543,10 +555,30 @@ class tsr_test;
     endcase
   endfunction
 
+  function int parse_side(string text);
+    for (int side = 0; side < 3; side++) begin
+      if (text == side_name(side)) return side;
+    end
+    bench_fail($sformatf("%s: unknown side %s", cases_file, text));
+    return SIDE_SOUTH;
+  endfunction
+
+  function void check_meeting(int base [3][3], string from_text, string to_text, string what);
+    int from = parse_side(from_text);
+    int to = parse_side(to_text);
+    $display("%s: %0d first quads from the %s side right behind a last quad from the %s side",
+             what, request_meetings[from][to] - base[from][to], to_text, from_text);
+    if (request_meetings[from][to] == base[from][to]) begin
+      bench_fail($sformatf("%s: no first quad from the %s side right behind a last quad from the %s side",
+                           what, to_text, from_text));
+    end
+  endfunction
+
   task test_directed();
     int    file;
     int    line_number = 0;
     int    base [SLICES];
+    int    meetings_base [3][3];
     string line;
     string word [7];
     logic [CHANNELS-1:0] channels;
@@ -558,6 +590,7 @@ class tsr_test;
       return;
     end
     for (int s = 0; s < SLICES; s++) base[s] = model.write_back_starts[s].size();
+    meetings_base = request_meetings;
 
     while ($fgets(line, file) != 0) begin
       line_number++;
@@ -591,7 +624,9 @@ class tsr_test;
         "drain": drain();
         "mark": begin
           for (int s = 0; s < SLICES; s++) base[s] = model.write_back_starts[s].size();
+          meetings_base = request_meetings;
         end
+        "meet": check_meeting(meetings_base, word[1], word[2], $sformatf("%s line %0d", cases_file, line_number));
         "gaps": check_write_back_gaps(base, word[1].atoi(), word[2].atoi(), $sformatf("%s line %0d", cases_file,
                                       line_number));
         default: bench_fail($sformatf("%s line %0d: unknown command %s", cases_file, line_number, word[0]));
