@@ -674,8 +674,12 @@ Name             Dir   Width         Edge   Meaning
 ``rst_out_n``    out   1             north  Core reset to the slice above
 ===============  ====  ============  =====  ===================================================
 
-``req_out`` is the OR of ``req_in`` and the slice's launch register, with no
-register between them. ``ret_out``, ``ctl_out`` and ``rst_out_n`` repeat
+``req_out`` depends on the slice's position, which ``slice_id`` gives
+(TSR Bus Plan, section 2). Slices 4 to 7 drive the OR of ``req_in`` and the
+launch register. Slice 3 drives its station register, which takes the OR of
+``req_in`` and its launch register. Slices 0 to 2 drive the OR of ``req_in``
+and their station register, which takes the launch register one edge late.
+Every request port has its own buffer. ``ret_out``, ``ctl_out`` and ``rst_out_n`` repeat
 their inputs through buffers only. The slice registers ``ctl_in`` and
 ``rst_in_n`` every cycle, and the registered reset is its synchronous reset.
 The top ties ``req_in`` of slice 7 to 0 and leaves the outputs of slice 7 on
@@ -747,7 +751,7 @@ Event                               Edge
 Slice registers ``ctl_in``          T+1
 Issue: read k at ``rf_rd_*``        T+2+k, data taken at T+4+k
 Issue: staging quarter k written    T+5+k
-Select: launch register loaded      T+2, captured in the top at T+3
+Select: launch register loaded      T+2, station at T+3, captured in the top at T+4
 Return beat captured                T+1, with enables registered at T
 SRAM access                         T+2, a held write at T+3
 ==================================  ==============================================
