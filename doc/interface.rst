@@ -751,7 +751,7 @@ Event                               Edge
 Slice registers ``ctl_in``          T+1
 Issue: read k at ``rf_rd_*``        T+2+k, data taken at T+4+k
 Issue: staging quarter k written    T+5+k
-Select: launch register loaded      T+2, station at T+3, captured in the top at T+4
+Select: launch register loaded      T+2, station T+3, captured in the top at T+4
 Return beat captured                T+1, with enables registered at T
 SRAM access                         T+2, a held write at T+3
 ==================================  ==============================================

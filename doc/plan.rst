@@ -407,18 +407,18 @@ um of slice and 10 um of channel) and, on the request bus, an input buffer,
 one complex gate and an output buffer. The budget at the slow corner with
 the 5% derate is derived below.
 
-===================================  ============  ============  ============
-Item                                 Request,      Request,      Return (ps)
-                                     to station    to top
-===================================  ============  ============  ============
-Period                               740.7         740.7         740.7
-Setup uncertainty                    22            22            22
-Derate on clock latency              46            46            46
-Launch                               160           160           80
-Slices passed through                300 (3 x 100) 300 (3 x 100) 350 (7 x 50)
-Capture with setup                   150           60            130
-Margin                               62.7          152.7         112.7
-===================================  ============  ============  ============
+===================================  ==============  ==============  ==============
+Item                                 Request,        Request,        Return (ps)
+                                     to station      to top
+===================================  ==============  ==============  ==============
+Period                               740.7           740.7           740.7
+Setup uncertainty                    22              22              22
+Derate on clock latency              46              46              46
+Launch                               160             160             80
+Slices passed through                300 (3 x 100)   300 (3 x 100)   350 (7 x 50)
+Capture with setup                   150             60              130
+Margin                               62.7            152.7           112.7
+===================================  ==============  ==============  ==============
 
 The derate is 5% of about 460 ps of clock latency on each side of the path
 that is not common, 2 x 460 x 0.05 = 46 ps. The request launch runs from the
