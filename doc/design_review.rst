@@ -42,10 +42,11 @@ R4     A pair read could not share a beat with a   high      A read of the same 
        cost a beat, an even-quads-first order at             in its hold register. Reads are delayed,    L = 8, and the same at L = 4 (``make
        L = 8 gave 17 cycles per wave, and the                never writes (rules 1 to 4).                sim-l4``). Return-bus model
        return queue grew past the latency limit.
-R5     With the station fallback, slices on        medium    Slices south of the station delay their     Station not taken (bus plan). ``make bus-   not needed, depth equal
-       either side of the station had different              launch by one cycle by ``slice_id``. Only   depth`` shows equal depth from every slice
-       request depths, so quads of two waves met             the request bus can get the station.
-       on the OR bus.
+R5     With the station fallback, slices on        medium    Slices south of the station delay their     Station taken in slice 3. ``make latency``  pass, 4 cycles from
+       either side of the station had different              launch by one cycle by ``slice_id``. Only   (equal depth on every slice), ``test=       every slice; depth
+       request depths, so quads of two waves met             the request bus can get the station.        workload`` and ``test=directed`` (waves     equal in the routed
+       on the OR bus.                                                                                    back to back across the station), ``make    netlist
+                                                                                                         bus-depth`` on every slice's launch
 R6     An empty instruction makes no packet and    high      Empty instructions are retired with both    ``test=directed`` (three empty              pass
        gets no return, so its slot and entry are             pulses and no other effect.                 instructions, then a full one). Message
        never freed. Two of them stop intake.                                                             model
