@@ -99,36 +99,56 @@ proc report_vt_share {} {
 }
 
 # ---------------------------------------------------------------- launch registers
-# Each request OR gate is fed by its launch register's QN through one
-# inverter. Returns {flop inverter} pairs.
+# Behind the output buffer of each request bit, the merge gate takes the
+# launch register on B1 and the station register on C, each from its flop's
+# QN through one inverter. Returns {flop inverter} pairs, and fails unless
+# every bit gives both.
 proc launch_pairs {} {
+  set driver {{net} {
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getInst]
+        }
+      }
+    }
+    return {}
+  }}
+
   set pairs {}
+  set bits  0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match {req_out*} [$bterm getName]]} {
       continue
     }
-    foreach gate_pin [[$bterm getNet] getITerms] {
-      if {![$gate_pin isOutputSignal]} {
+    incr bits
+    set output [apply $driver [$bterm getNet]]
+    if {$output eq ""} {
+      continue
+    }
+    set merge [apply $driver [[$output findITerm A] getNet]]
+    if {$merge eq "" || ![string match AO221* [[$merge getMaster] getName]]} {
+      continue
+    }
+    foreach pin {B1 C} {
+      set inverter [apply $driver [[$merge findITerm $pin] getNet]]
+      if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]]} {
         continue
       }
-      foreach iterm [[$gate_pin getInst] getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
-          continue
-        }
-        foreach source [$net getITerms] {
-          set inverter [$source getInst]
-          if {![$source isOutputSignal] || ![string match INV* [[$inverter getMaster] getName]]} {
-            continue
-          }
-          foreach flop_pin [[[$inverter findITerm A] getNet] getITerms] {
-            if {[$flop_pin isOutputSignal] && [string match SDFH* [[[$flop_pin getInst] getMaster] getName]]} {
-              lappend pairs [list [$flop_pin getInst] $inverter]
-            }
-          }
-        }
+      # Repair may have put a buffer behind the inverter, where the flop also
+      # drives the next scan input.
+      set flop [apply $driver [[$inverter findITerm A] getNet]]
+      while {$flop ne "" && [string match BUF* [[$flop getMaster] getName]]} {
+        set flop [apply $driver [[$flop findITerm A] getNet]]
+      }
+      if {$flop ne "" && [regexp {^(SDFH|DFFHQN)x} [[$flop getMaster] getName]]} {
+        lappend pairs [list $flop $inverter]
       }
     }
+  }
+
+  if {[llength $pairs] < 2 * $bits} {
+    error "launch_pairs: [llength $pairs] flop and inverter pairs behind $bits request merge gates, [expr {2 * $bits}] expected"
   }
   return $pairs
 }
