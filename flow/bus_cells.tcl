@@ -15,9 +15,10 @@ set core_bottom [[$block getCoreArea] yMin]
 # its halo, because nothing can sit lower over the SRAMs. That is also the
 # best height for timing. A return bit then has its longer wire (about
 # 49 um) behind its own buffer's input, where the capture registers of the
-# band tap it anyway, and only 28 um on to the north pin. The OR gate of a
-# request bit drives the long wire south, and its launch register sits in
-# the band just above it, which keeps the 120 ps launch path short.
+# band tap it anyway, and only 28 um on to the north pin. The output buffer
+# of a request bit drives the long wire south, and its launch and station
+# registers sit in the band just above it, which keeps the 160 ps launch
+# path short.
 set sram_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -30,10 +31,29 @@ set band_floor [expr {$core_bottom + int(ceil(double($band_floor - $core_bottom)
 set request_y  $band_floor
 set return_y   [expr {$band_floor + $request_band_rows * $row_height}]
 
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc expect_master {inst pattern what} {
+  if {$inst eq "" || ![string match $pattern [[$inst getMaster] getName]]} {
+    error "bus cells: $what is not a $pattern cell"
+  }
+}
+
 # ---------------------------------------------------------------- bus cells
 # Each output pin of a bus is driven by its own gate or repeater, found
-# from the pin. The cell is centred on the pin's x, which the input pin on
-# the other edge shares.
+# from the pin and centred on the pin's x, which the input pin on the other
+# edge shares. A request bit has two more cells behind its output buffer,
+# the merge gate and the input buffer, which take the same x.
 set bus_cells {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -41,44 +61,57 @@ foreach bterm [$block getBTerms] {
       ![string match {ctl_out*} $name] && $name ne "rst_out_n"} {
     continue
   }
-  set net    [$bterm getNet]
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [net_driver [$bterm getNet]]
   if {$driver eq ""} {
     error "bus pin $name has no driving cell"
   }
 
-  set pin_x  [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
-  set width  [[$driver getMaster] getWidth]
-  set x      [expr {($pin_x - $width / 2) / $site_width * $site_width}]
-  set y      [expr {[string match {req_out*} $name] ? $request_y : $return_y}]
+  set cells [list $driver]
+  set kept_nets {}
+  if {[string match {req_out*} $name]} {
+    expect_master $driver BUF* "the driver of $name"
+    set merged [[$driver findITerm A] getNet]
+    set merge  [net_driver $merged]
+    expect_master $merge AO221* "the gate behind $name"
+    set upstream [[$merge findITerm A1] getNet]
+    set input    [net_driver $upstream]
+    expect_master $input BUF* "the input buffer behind $name"
+    lappend cells $merge $input
+    lappend kept_nets $merged $upstream
+  }
 
-  $driver setOrient R0
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  lappend bus_cells [list $driver $y]
+  set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  set y     [expr {[string match {req_out*} $name] ? $request_y : $return_y}]
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
+    set x     [expr {($pin_x - $width / 2) / $site_width * $site_width}]
+    $cell setOrient R0
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend bus_cells [list $cell $y]
 
-  # The pass-through wires keep exactly one cell per slice, so no repair
-  # may buffer them or resize the cell.
-  $driver setDoNotTouch 1
-  foreach iterm [$driver getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL" && [llength [$pin_net getBTerms]] > 0} {
-      $pin_net setDoNotTouch 1
+    # The pass-through wires keep exactly their own cells in every slice, so
+    # no repair may buffer them or resize a cell.
+    $cell setDoNotTouch 1
+    foreach iterm [$cell getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL" && [llength [$pin_net getBTerms]] > 0} {
+        lappend kept_nets $pin_net
+      }
     }
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
   }
 }
 
-# ---------------------------------------------------------------- launch registers
-# A launch register reaches req_out through its QN inverter and the OR
-# gate within 120 ps. The synthesized LVT x1 flop takes 60 ps of that, so
-# the flop and its inverter get the fastest pair. The inverter is kept from
-# repair here, and the flop once the clock tree is built, since the tree
-# builder must reach it.
+# ---------------------------------------------------------------- launch and station registers
+# A launch or station register reaches req_out through its QN inverter, the
+# merge gate and the output buffer within 160 ps. The synthesized x1 flop
+# takes 60 to 100 ps of that, so the flop and its inverter get the fastest
+# pair. The inverter and its net are kept from repair here, and the flop
+# once the clock tree is built, since the tree builder must reach it. Before
+# the scan swap there is no scan flop to take the fast one.
 set db              [ord::get_db]
 set launch_flop     [$db findMaster $launch_flop_master]
 set launch_inverter [$db findMaster $launch_inverter_master]
@@ -87,13 +120,16 @@ foreach pair [launch_pairs] {
   lassign $pair flop inverter
   $inverter swapMaster $launch_inverter
   $inverter setDoNotTouch 1
-  $flop swapMaster $launch_flop
-  incr launch_swapped
+  [[$inverter findITerm Y] getNet] setDoNotTouch 1
+  if {[string match SDFH* [[$flop getMaster] getName]]} {
+    $flop swapMaster $launch_flop
+    incr launch_swapped
+  }
 }
-puts "bus cells: $launch_swapped launch registers set to $launch_flop_master"
+puts "bus cells: $launch_swapped launch and station registers set to $launch_flop_master"
 
 # ---------------------------------------------------------------- legalize
-# About 1150 cells do not fit in one row at their pins' x, so each band
+# About 2200 cells do not fit in one row at their pins' x, so each band
 # is a few rows deep. Cells are taken from west to east, and each goes to
 # the row of its band where it lands nearest its pin, clear of the taps.
 # The placer cannot do this yet, as it would move the unplaced logic too.

@@ -43,7 +43,11 @@ set m6_strap_offset   0.513
 # ---------------------------------------------------------------- placement
 set place_density     0.70
 set place_seed        1
-set request_band_rows 3
+# A request bit takes 2.0 um of cells (BUFx4f, AO221x2, BUFx12f), 1023 um
+# for 512 bits, or 5.3 rows of 195 um once taps and endcaps are out. The
+# pins keep off the SRAM channel mouths and the straps, so a bit has only
+# about 0.28 um of width where the pins lie, which needs 7 rows.
+set request_band_rows 7
 set return_band_rows  5
 set launch_flop_master     SDFHx4_ASAP7_75t_SL
 set launch_inverter_master INVx3_ASAP7_75t_SL
