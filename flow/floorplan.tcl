@@ -219,4 +219,19 @@ tapcell \
   -halo_width_x $sram_halo \
   -halo_width_y $sram_halo
 
+# ---------------------------------------------------------------- west keep-out
+# The top drops onto the west pins with vias just inside this edge. The
+# slice's own wires and cells keep off a strip there on every layer but the
+# pin layer, and the abstract carries the blockages, so the top's router
+# keeps its spacing to them.
+set keepout_x [expr {round($west_keepout_width * $dbu)}]
+set keepout_y [expr {round($die_height * $dbu)}]
+set tech      [[ord::get_db] getTech]
+foreach layer $west_keepout_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $keepout_x $keepout_y
+}
+# The endcaps stay at the row ends, and no other cell stands in the strip.
+set endcap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+create_blockage -region [list $endcap_width 0 $west_keepout_width $die_height]
+
 save_stage 2_floorplan

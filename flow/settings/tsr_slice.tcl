@@ -24,6 +24,11 @@ set bus_pin_layer     M5
 set bus_pin_margin    2.0
 set side_pin_margin   1.0
 
+# ---------------------------------------------------------------- west keep-out
+# Five M4 tracks, on every signal layer but the pin layer
+set west_keepout_width  0.240
+set west_keepout_layers {M2 M3 M5 M6}
+
 # ---------------------------------------------------------------- taps
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      24
