@@ -45,6 +45,47 @@ proc violation_count {report} {
 }
 
 set drc_report $level_dir/reports/8_route_drc.rpt
+
+# ---------------------------------------------------------------- bus nets first
+# The global router gave the M5 tracks over the SRAM row to SRAM pin nets
+# and sent a fifth of the bus bits round them, some by 50 um. The bus nets
+# that cross the row are therefore routed alone first, and all other nets
+# after them. Both routers pass over special nets, so the others are marked
+# special for the first pass.
+if {[info exists first_routed_ports]} {
+  set held  {}
+  set first_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    set first 0
+    foreach bterm [$net getBTerms] {
+      foreach pattern $first_routed_ports {
+        if {[string match $pattern [$bterm getName]]} {
+          set first 1
+        }
+      }
+    }
+    if {$first} {
+      incr first_count
+    } else {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  puts "route: $first_count bus nets routed first"
+
+  global_route -allow_congestion
+  detailed_route -output_drc $level_dir/reports/8_route_first_drc.rpt -droute_end_iter $router_iterations -verbose 1
+
+  foreach net $held {
+    $net clearSpecial
+  }
+  global_route -allow_congestion -congestion_report_file $level_dir/reports/8_route_congestion.rpt
+}
+
+# ---------------------------------------------------------------- all nets
 detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1
 
 # ---------------------------------------------------------------- cleanup

@@ -81,6 +81,7 @@ set routing_adjustments {M2 0.30 M3 0.30 M4 0.30 M5 0.30 M6 0.30}
 
 # ---------------------------------------------------------------- detailed route
 set router_iterations  64
+set first_routed_ports {req_out* ret_in* ctl_in* rst_in_n}
 # A gap takes decap and fill of its neighbours' threshold, so all three
 # flavors are offered.
 set decap_masters     {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
