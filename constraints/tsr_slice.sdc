@@ -69,6 +69,14 @@ set request_cross   100
 set request_out     [expr {$core_period - $setup_uncertainty - $launch_budget - $latency_derate}]
 set request_in      [expr {$launch_budget - $request_cross}]
 
+if {![info exists test_inputs] || $test_inputs == 0} {
+  # The three position registers load a decode of the slice_id strap, which
+  # the top ties, so they hold one value from the first edge on (assertion
+  # position_static). Their paths to the 512 merge gates are not timed in
+  # the functional mode. The shift mode times them, since they are on a chain.
+  set_false_path -from [get_cells {u_launch.station$* u_launch.delayed$* u_launch.passing$*}]
+}
+
 set_input_delay  {*}$core -max $request_in  [get_ports req_in*]
 set_input_delay  {*}$core -min 0            [get_ports req_in*]
 set_output_delay {*}$core -max $request_out [get_ports req_out*]

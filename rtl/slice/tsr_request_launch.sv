@@ -169,6 +169,13 @@ module tsr_request_launch
     delayed |=> station_q == $past(launch_q) && req_out == (req_in | station_q)
   );
 
+  // The slice's constraints take the position registers as static in the
+  // functional mode, which holds because the top ties slice_id.
+  position_static: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    $stable({station, delayed, passing}) && $onehot({station, delayed, passing})
+  );
+
   station_idle_zero: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     passing |-> station_q == '0
