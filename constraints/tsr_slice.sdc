@@ -69,13 +69,13 @@ set request_cross   100
 set request_out     [expr {$core_period - $setup_uncertainty - $launch_budget - $latency_derate}]
 set request_in      [expr {$launch_budget - $request_cross}]
 
-if {![info exists test_inputs] || $test_inputs == 0} {
-  # The three position registers load a decode of the slice_id strap, which
-  # the top ties, so they hold one value from the first edge on (assertion
-  # position_static). Their paths to the 512 merge gates are not timed in
-  # the functional mode. The shift mode times them, since they are on a chain.
-  set_false_path -from [get_cells {u_launch.station$* u_launch.delayed$* u_launch.passing$*}]
-}
+# The three position registers load a decode of the slice_id strap, which
+# the top ties, so in the functional mode they hold one value from the first
+# edge on (assertion position_static). In the shift mode they shift with
+# their chain, but then every register that the request bus reaches is a
+# scan flop taking its scan input. Their paths to the 512 merge gates are
+# therefore not timed.
+set_false_path -from [get_cells {u_launch.station$* u_launch.delayed$* u_launch.passing$*}]
 
 set_input_delay  {*}$core -max $request_in  [get_ports req_in*]
 set_input_delay  {*}$core -min 0            [get_ports req_in*]
@@ -114,6 +114,8 @@ set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$core -max 200 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
-# slice_id is tied at the top and never switches.
+# slice_id is tied at the top and never switches (assertion slice_id_static).
 set_input_delay  {*}$core -max 200 [get_ports slice_id*]
 set_input_delay  {*}$core -min 0   [get_ports slice_id*]
+# Same reason, so its paths are not timed
+set_false_path -from [get_ports slice_id*]

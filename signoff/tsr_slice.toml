@@ -33,13 +33,13 @@ load_ff   = 10.0
 
 [[timing.port]]
 name      = ["req_in*"]
-input_ns  = [0.0, 0.055]
+input_ns  = [0.0, 0.060]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["req_out*"]
-output_ns = [0.0, 0.5777]
+output_ns = [0.0, 0.5377]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 

@@ -7,7 +7,9 @@
 set core_utilization  0.58
 set die_width         196.020
 set height_step       1.080
-set die_height        {}
+# The outline is frozen with the RTL, so the height no longer follows the
+# cell area.
+set die_height        76.680
 
 set site              asap7sc7p5t
 set row_height        0.270

@@ -252,6 +252,12 @@ module tsr_slice
     ret_beat.info_valid |-> ret_beat.rd_valid
   );
 
+  // The constraints take slice_id as a strap that never switches
+  slice_id_static: assert property (
+    @(posedge core_clk) disable iff (rst_q_n !== 1'b1 || rst_in_n !== 1'b1)
+    $stable(slice_id)
+  );
+
   // A select on ctl_in fills the launch register two edges later
   select_to_launch: assert property (
     @(posedge core_clk) disable iff (rst_q_n !== 1'b1 || rst_in_n !== 1'b1)
