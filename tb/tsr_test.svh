@@ -372,6 +372,7 @@ class tsr_test;
     check_write_back_gaps(base, 8, CHANNELS, "workload");
 
     mixed_instructions();
+    same_quad_stream();
     check_link_idle("workload");
   endtask
 
@@ -405,6 +406,23 @@ class tsr_test;
     wait_cycles(60);
     sampler_park_quad = -1;
     drain();
+  endtask
+
+  // ------------------------------------------------------------ one quad back to back
+  // Eight one-channel instructions on quad 0 return back to back, so one
+  // pair of slice 0 takes a write in every beat while the first of them
+  // already read that pair for write-back. The lone instruction ahead leaves
+  // the pair's last write and a read of it behind, as earlier traffic would.
+  task same_quad_stream();
+    sampler_order = ORDER_IN_ORDER;
+    issue(make_instr(9, quad_mask(0), 68, 4'b0001, 16, 10));
+    drain();
+
+    sampler_order = ORDER_HOLD_LAST;
+    sampler_hold_last_count = 8;
+    for (int i = 0; i < 8; i++) issue(make_instr(10 + i, quad_mask(0), 72, 4'b0001, 16, 11 + i));
+    drain();
+    sampler_order = ORDER_IN_ORDER;
   endtask
 
   task check_write_back_gaps(int base [SLICES], int count, int gap, string what);
