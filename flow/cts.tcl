@@ -112,11 +112,12 @@ foreach pair [launch_pairs] {
 }
 
 # ---------------------------------------------------------------- capture taps
-# The south bus nets are kept from repair, so the capture registers that tap
-# them could get no hold buffer. Each register tap gets a buffer of its own,
-# whose net repair may then pad. The pass-through keeps its one cell.
+# The bus nets are kept from repair, so the capture registers that tap them
+# could get no hold buffer. Each register tap gets a buffer of its own,
+# whose net repair may then pad. The pass-through keeps its one cell. The
+# return beat is taken behind the repeater, on the ret_out net.
 set taps 0
-foreach port [get_ports {ret_in* ctl_in* rst_in_n}] {
+foreach port [get_ports {ret_in* ctl_in* rst_in_n ret_out*}] {
   set net   [get_nets -of_objects $port]
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {

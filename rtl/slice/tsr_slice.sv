@@ -62,7 +62,9 @@ module tsr_slice
   logic      rst_q_n;
 
   assign ctl_bus  = ctl_in;
-  assign ret_beat = ret_in;
+  // The return beat is taken behind the repeater, so that the long wire from
+  // the south pin carries the repeater's input alone.
+  assign ret_beat = ret_out;
 
   tsr_slice_control u_control (
     .core_clk(core_clk),
