@@ -9,6 +9,21 @@ set clock_tree_built 1
 set fast_corner      1
 open_stage 8_route
 
+# ---------------------------------------------------------------- setup ECO
+# flow/eco_find.tcl lists the registers that take their LVT twin. The swap
+# keeps every wire, so the routed database needs no new routing.
+set eco_swaps 0
+proc eco_swap {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr ::eco_swaps
+}
+
+if {[file exists $level_dir/9_eco.tcl]} {
+  source $level_dir/9_eco.tcl
+  puts "final: $eco_swaps registers swapped by the setup ECO"
+}
+
 # ---------------------------------------------------------------- views
 # Extraction drops the router's patches, so the database and DEF are
 # written first.

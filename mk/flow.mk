@@ -55,7 +55,7 @@ $(BUILD)/%/8_route.stamp: $(BUILD)/%/7_groute.odb FORCE
 	$(call update_stamp,$< flow/route.tcl $(FLOW_COMMON))
 
 $(BUILD)/%/9_final.stamp: $(BUILD)/%/8_route.odb FORCE
-	$(call update_stamp,$< flow/final.tcl $(FLOW_COMMON))
+	$(call update_stamp,$< flow/eco_find.tcl flow/final.tcl $(FLOW_COMMON))
 
 $(BUILD)/%/final_gds.stamp: $(BUILD)/%/final.def FORCE
 	$(call update_stamp,$< flow/gds.py)
@@ -102,6 +102,7 @@ $(BUILD)/%/8_route.def: $(BUILD)/%/8_route.odb
 
 # The final stage writes final.odb, final.def and final.v ahead of extraction.
 $(BUILD)/%/final.odb: $(BUILD)/%/9_final.stamp
+	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/eco_find.tcl 2>&1 | tee $(@D)/logs/9_eco.log; test $${PIPESTATUS[0]} -eq 0
 	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/logs/9_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb

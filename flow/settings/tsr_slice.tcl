@@ -72,6 +72,11 @@ set hold_margin        10
 set capture_tap_buffer BUFx2_ASAP7_75t_R
 set setup_margin       5
 
+# ---------------------------------------------------------------- setup ECO
+# The flow's timer reads bus captures about 15 ps worse than sign-off, so
+# registers below 5 ps of setup slack after routing take their LVT twin.
+set eco_setup_margin   5
+
 # ---------------------------------------------------------------- global route
 set hold_kept_ports    {rf_rd_data* ret_in* ctl_in* rst_in_n}
 set capture_tap_swap_setup 10
