@@ -172,7 +172,7 @@ module tsr_request_launch
   // The slice's constraints take the position registers as static in the
   // functional mode, which holds because the top ties slice_id.
   position_static: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_rst_n !== 1'b1)
     $stable({station, delayed, passing}) && $onehot({station, delayed, passing})
   );
 
