@@ -67,6 +67,12 @@ name      = ["core_clk"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "static"
+from   = ["slice_id"]
+reason = "the slice's position strap, which the top ties to a constant; the constraints take it out of timing and the assertion slice_id_static holds it stable in every bench run"
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
