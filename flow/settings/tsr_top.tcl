@@ -61,6 +61,7 @@ set m9_strap_width    1.600
 set m9_strap_spacing  1.000
 set m9_strap_pitch    21.600
 set m9_strap_offset   2.000
+set supply_pin_layers M9
 
 # Cut pitches that keep the stacked vias above M6 within the spacing rules
 set m6_m7_cut_pitch   0.078

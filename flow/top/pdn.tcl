@@ -18,7 +18,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails run wherever rows are left (top region, west column, north strip).
 # The M5 and M6 mesh stops at the slices, whose abstracts block M1 to M6,
 # and M7 to M9 run over the whole die.
-define_pdn_grid -name core -voltage_domains CORE
+#
+# Every M9 strap is a supply pin, because the chip's grid feeds the block
+# from above along each strap. With pins only at the M8 strap ends on the
+# die edge, the top region's drop was 5% against its 2% share.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
