@@ -78,6 +78,7 @@ set place_seed        1
 set tie_separation    0.5
 set port_buffer       BUFx4_ASAP7_75t_R
 set column_lanes      4
+set test_slew_margin  20
 
 # ---------------------------------------------------------------- clock tree
 # The spine of the slice clocks runs up the west column on M7.

@@ -74,8 +74,8 @@ source flow/top/scan_stitch.tcl
 set tie_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^TIE(HI|LO)} $master -> level]} {
-    dict set tie_masters $master [expr {$level eq "HI" ? "H" : "L"}]
+  if {[regexp {^TIE(HI|LO)} $master -> tie_level]} {
+    dict set tie_masters $master [expr {$tie_level eq "HI" ? "H" : "L"}]
   }
 }
 dict for {master pin} $tie_masters {
@@ -86,6 +86,36 @@ dict for {master pin} $tie_masters {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# ---------------------------------------------------------------- test_mode tree
+# The flow holds test_mode at 0, so its tree has no slew in the timer and
+# repair sized it for area alone. That left a 200 um wire up the west
+# column on a BUFx3, 367 ps at sign-off against 320, since sign-off checks
+# slew whatever the case. The tree is repaired once with the case lifted,
+# with a margin for the routed wires, and kept from later repair. The
+# timer is updated before repair_design, which otherwise reads the case.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+report_check_types -max_slew -violators > $level_dir/reports/5_place_test_mode_slew.txt
+repair_design -slew_margin $test_slew_margin
+read_sdc constraints/$level.sdc
+
+set tree_nets [list [[$block findBTerm test_mode] getNet]]
+set kept 0
+while {[llength $tree_nets] > 0} {
+  set tree_nets [lassign $tree_nets net]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+      lappend tree_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "place: $kept test_mode buffers kept from repair"
+
 detailed_placement
 check_placement -verbose
 
