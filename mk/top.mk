@@ -75,8 +75,19 @@ $(TOP_DIR)/7_groute.odb: $(TOP_DIR)/7_groute.stamp
 $(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_groute.odb $(TOP_FAST) FORCE
 	$(call update_stamp,$< flow/route.tcl $(TOP_FAST) $(TOP_COMMON))
 
-$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
+# The router's database is kept as 8_detail, and the repair on extracted
+# wires turns it into 8_route.
+$(TOP_DIR)/8_detail.odb: $(TOP_DIR)/8_route.stamp
 	$(TOP_LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/logs/8_route.log; test $${PIPESTATUS[0]} -eq 0
+	mv $(@D)/8_route.odb $@
+
+$(TOP_DIR)/8_repair.stamp: $(TOP_DIR)/8_detail.odb $(TOP_FAST) FORCE
+	$(call update_stamp,$< flow/top/repair.tcl $(TOP_FAST) $(TOP_COMMON))
+
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_repair.stamp
+	$(TOP_LAYOUT) flow/top/repair.tcl 2>&1 | tee $(@D)/logs/8_repair.log; test $${PIPESTATUS[0]} -eq 0
+
+.PRECIOUS: $(TOP_DIR)/8_detail.odb $(TOP_DIR)/8_repair.stamp
 
 $(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb $(TOP_FAST) FORCE
 	$(call update_stamp,$< flow/final.tcl $(TOP_FAST) $(TOP_COMMON))

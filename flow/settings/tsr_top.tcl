@@ -110,6 +110,16 @@ set decap_masters     {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75
                        DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
 set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# ---------------------------------------------------------------- repair on extracted wires
+# On the first layout repaired here, sign-off read every register-file input
+# 1.8 to 7.4 ps worse for setup than the flow's own extraction, by slice,
+# and up to 2.5 ps worse for hold. Repair keeps both margins where the
+# inputs' window allows, and hold gives way to setup where it does not.
+set routed_setup_margin 4
+set routed_hold_margin  2
+set routed_dont_use     {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+set routed_rounds       2
+
 # ---------------------------------------------------------------- final
 set gds_masters       {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds
                        asap7sc7p5t_28_SL_220121a.gds}

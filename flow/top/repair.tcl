@@ -1,0 +1,112 @@
+# ============================================================================
+# repair.tcl
+# Top timing repair on extracted wires
+# ============================================================================
+
+source flow/common.tcl
+
+set clock_tree_built 1
+set fast_corner      1
+open_stage 8_detail
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- parasitics
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $::level_dir/8_repair.spef
+  read_spef -corner slow $::level_dir/8_repair.spef
+  read_spef -corner fast $::level_dir/8_repair.spef
+}
+
+read_extraction
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ---------------------------------------------------------------- register-file inputs
+# Hold on the register-file read inputs was repaired to 3 ps on global
+# routes and read -5 ps once extracted, so it is repaired again here.
+#
+# Those inputs keep only 5 to 20 ps between their setup and hold checks,
+# and an RVT or LVT buffer costs up to three times its fast-corner delay at
+# the slow corner. Repair here takes SLVT buffers alone, so that each ps of
+# hold costs the least setup, and the buffers that earlier repair left on
+# those inputs take their SLVT twins, which have the same footprint and
+# pins, so no wire moves.
+set_dont_use [concat $dont_use_cells $routed_dont_use]
+
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match rf_rd_data* [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![string match BUF* $master]} {
+        continue
+      }
+      if {[regexp {^(.*)_(R|L)$} $master -> stem]} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}_SL]
+        incr swapped
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "repair: $swapped register-file input buffers swapped to SLVT"
+
+# ---------------------------------------------------------------- repair
+# Plain rounds of repair and route. The router can clear the markers at two
+# west pins of each slice by detouring their nets, which cost one of them
+# 30 ps, so a second round repairs what the first route left.
+set drc_report $level_dir/reports/8_route_drc.rpt
+for {set round 1} {$round <= $routed_rounds} {incr round} {
+  if {$round > 1} {
+    read_extraction
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  filler_placement [concat $decap_masters $filler_masters]
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1
+}
+
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "repair: $violations router violations"
+
+# The flow gate reads the count from here.
+set handle [open $level_dir/reports/route_violations.txt w]
+puts $handle $violations
+close $handle
+
+# ---------------------------------------------------------------- reports
+read_extraction
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $level_dir/reports/8_repair_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $level_dir/reports/8_repair_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_vt_share
+
+save_stage 8_route
+write_def $level_dir/8_route.def
