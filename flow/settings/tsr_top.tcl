@@ -61,6 +61,7 @@ set m9_strap_width    1.600
 set m9_strap_spacing  1.000
 set m9_strap_pitch    21.600
 set m9_strap_offset   2.000
+set supply_pin_layers M9
 
 # Cut pitches that keep the stacked vias above M6 within the spacing rules
 set m6_m7_cut_pitch   0.078
@@ -77,6 +78,7 @@ set place_seed        1
 set tie_separation    0.5
 set port_buffer       BUFx4_ASAP7_75t_R
 set column_lanes      4
+set test_slew_margin  20
 
 # ---------------------------------------------------------------- clock tree
 # The spine of the slice clocks runs up the west column on M7.
@@ -107,6 +109,16 @@ set router_iterations  64
 set decap_masters     {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
                        DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
 set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------- repair on extracted wires
+# On the first layout repaired here, sign-off read every register-file input
+# 1.8 to 7.4 ps worse for setup than the flow's own extraction, by slice,
+# and up to 2.5 ps worse for hold. Repair keeps both margins where the
+# inputs' window allows, and hold gives way to setup where it does not.
+set routed_setup_margin 4
+set routed_hold_margin  2
+set routed_dont_use     {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+set routed_rounds       2
 
 # ---------------------------------------------------------------- final
 set gds_masters       {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds
