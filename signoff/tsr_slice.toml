@@ -71,7 +71,7 @@ load_ff   = 10.0
 [[crossing]]
 scheme = "static"
 from   = ["slice_id"]
-reason = "the slice's position strap, which the top ties to a constant; the constraints take it out of timing and the assertion slice_id_static holds it stable in every bench run"
+reason = "the slice's position strap, which the top ties to a constant; the constraints keep only a bound of one period on it, and the assertion slice_id_static holds it stable in every bench run"
 
 # ---------------------------------------------------------------- structure
 [[allow]]

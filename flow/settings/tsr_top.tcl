@@ -15,6 +15,7 @@ set slice_grid_x      0.432
 set slice_grid_y      2.160
 
 set west_column       8.208
+set slice_edge_gap    0.108
 set channel_target    10.0
 set channel_limit     12.0
 set north_strip       4.320

@@ -102,6 +102,21 @@ foreach slice $slices {
   incr index
 }
 
+# ---------------------------------------------------------------- slice west edge
+# The slice's abstract blocks M2, M3, M5 and M6 from its west edge on, so
+# top cells and wires that end flush with that edge break the spacing to it.
+# A narrow strip west of each slice keeps cells and M2 and M3 wires off it.
+set tech [[ord::get_db] getTech]
+foreach slice $slices {
+  set box  [$slice getBBox]
+  set edge [$box xMin]
+  set gap  [expr {round($slice_edge_gap * $dbu)}]
+  odb::dbBlockage_create $block [expr {$edge - $gap}] [$box yMin] $edge [$box yMax]
+  foreach layer {M2 M3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$edge - $gap}] [$box yMin] $edge [$box yMax]
+  }
+}
+
 # ---------------------------------------------------------------- rows
 # Between the top region and the north strip, rows remain in the west column
 # only, so the channels carry the bus wires and nothing else.
