@@ -28,8 +28,9 @@ Stage Target           Script                   Result
 5     ``place``        ``flow/place.tcl``       bus cells, placement, chains, repair
 6     ``cts``          ``flow/cts.tcl``         clock tree, hold and setup repair
 7     ``groute``       ``flow/groute.tcl``      global route, repair on routes
-8     ``route``        ``flow/route.tcl``       decap, fill, detailed route
-9     ``final``        ``flow/final.tcl``       ``final.odb``, ``.def``, ``.v``, ``.spef``
+8     ``route``        ``flow/route.tcl``       decap, fill, bus nets first, detailed route
+9     ``final``        ``flow/eco_find.tcl``    setup ECO list on the routed database
+9     ``final``        ``flow/final.tcl``       ECO swaps, ``final.odb``, ``.def``, ``.v``, ``.spef``
 9     ``final``        ``flow/gds.py``          ``final.gds``
 ===== ================ ======================== ====================================
 
@@ -91,9 +92,17 @@ whole groups of four rows.
 
    h = \left\lceil \frac{2480.0 + 6224.4}{0.58 \times 196.020 \times 1.080} \right\rceil \times 1.080 = 76.680\ \mathrm{um}
 
-The outline is therefore 196.020 um by 76.680 um on the current RTL, and
-the utilization at the floorplan is 57.9%. Scan, repair and the bus cell
-choices bring the placed design to 62% and the clock tree to 63%.
+The outline was 196.020 um by 76.680 um on the RTL at its freeze, with
+57.9% utilization at the floorplan, and is frozen with it. The station
+registers and the request bit cells raised the floorplan's own estimate to
+81.0 um, so the height is now set to the frozen value, which gives 60.6% at
+the floorplan, 66% placed and 70% at the end.
+
+A strip of 0.24 um along the west edge is kept free of cells and of the
+slice's own wires on M2, M3, M5 and M6, and the abstract carries it as
+obstructions. The top's wires then reach the west pins on M4 without
+meeting the slice's wires, and the top keeps its own cells and M2 and M3
+wires 0.108 um west of each slice.
 
 The south and north rows are left out, so that the rows fill 0.270 um to
 76.410 um. A rail on a die edge lies half outside the die, and the via
@@ -104,8 +113,9 @@ past the south edge. Every supply shape now lies inside the die.
 4. Bus cells
 ============
 
-Every request bit passes one ``OR2x6`` SLVT gate and every return, control
-and reset bit one ``BUFx12f`` SLVT buffer, instantiated in the RTL. Before
+Every request bit passes a ``BUFx4f`` input buffer, an ``AO221x2`` gate and
+a ``BUFx12f`` output buffer, and every return, control and reset bit one
+``BUFx12f`` buffer, all SLVT and instantiated in the RTL. Before
 global placement each cell is found from the output pin that it drives,
 kept from repair with its port nets, and placed at the x of that pin,
 which its input pin on the other edge shares. All cells of a bus share one
@@ -114,12 +124,13 @@ them over the rows of their band, west to east, clear of the taps. The
 cells are then fixed.
 
 The request band starts on the first row above the SRAM row and its halo
-(48.87 um) and the return band three rows higher (49.68 um). Nothing can
-sit lower over the SRAMs. At that height a return bit runs about 49 um to
-its buffer, where the capture registers tap it, and 27 um on to the north
-pin. A request gate drives its long wire south, and its launch register is
-placed in the band just above. Every bus cell lies within 2.05 um of its
-pin's x.
+(48.87 um) and takes seven rows, and the return band starts above it
+(50.76 um). Nothing can sit lower over the SRAMs. At that height a return
+bit runs about 50 um to its buffer and 26 um on to the north pin, and the
+capture registers take the buffer's output. A request bit's output buffer
+drives its long wire south, and its launch and station registers, which
+get the fast ``SDFHx4`` flop and ``INVx3`` inverter, are placed just above
+the bands. Every bus cell lies within 3.19 um of its pin's x.
 
 5. Scan
 =======
@@ -196,7 +207,16 @@ is counted against the reduced capacity. No gcell edge is short of real
 tracks.
 
 Decap and fill are placed before detailed routing, because cells added to
-routed rows can break spacing to the wires. The final stage writes the
+routed rows can break spacing to the wires. The bus nets that cross the
+SRAM row (``req_out``, ``ret_in``, ``ctl_in``, ``rst_in_n``) are routed
+alone first, with every other net held as special, because the global
+router had given their M5 tracks over SRAMs 2 and 3 to SRAM pin nets and
+detoured 232 of them.
+
+The final stage starts with a setup ECO. A session on the routed database
+extracts it and lists every register below 5 ps of setup slack whose hold
+into and out of it keeps the hold margin. The final stage swaps each to
+its LVT twin, which has the same footprint and pins, so no wire changes. The final stage writes the
 database, the DEF and the netlist before extraction, which drops the
 router's patches, and then the SPEF. The GDS is the DEF merged with the
 platform's cell layouts by KLayout. The SRAM has no layout in the platform,
@@ -262,15 +282,5 @@ recorded in ``runs/``.
 The flow's own timer charges every bus port path the clock derate on the
 reference register's latency, 29 to 32 ps against the 21 ps that the
 constraints give back. Sign-off's timer charges less of it, so the flow
-reads the bus crossings worse than sign-off does.
-
-Sign-off requires a buffer at every port that switches. The 512 request
-inputs and 512 request outputs meet their ``OR2x6`` gate with no buffer in
-between, as the bus plan specifies, and fail that check.
-
-Three return crossings missed setup at sign-off by up to 5.9 ps in run
-017. Their pins lie a few um east of the pin edge of SRAM 3, where the
-detailed router gave their M5 tracks over the SRAM to other nets and
-detoured them by about 50 um. Keeping the bus pins 6 um off the channel
-mouths cleared them in run 018, but the moved pins gave the capture
-registers larger misses, so that change was not taken.
+reads the bus crossings worse than sign-off does (-24.6 ps against a pass
+in run 021).

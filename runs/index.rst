@@ -43,6 +43,7 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 017   a50457a   slice 9_final         -37.4  -17.8  2.5    3385     0     9955 (66%)
 018   a50457a+  slice 9_final         -26.7  -13.1  3.3    4507     0     10031 (67%)
 019   904c88b   top   9_final         -7.1   -0.3   -5.0   30       37    128892 (84%)
+021   5a28531   slice 9_final         -26.5  -20.0  4.5    4729     0     10575 (70%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -91,3 +92,5 @@ The records are as follows.
   run 017 slice, with sign-off timing.
 - ``020_whole_signoff.rst``: the whole sign-off of both levels, with the
   report lines of every failed check.
+- ``021_request_station.rst``: the slice with the request-bus station, in
+  its frozen outline, with its setup ECO.

@@ -1,0 +1,86 @@
+.. ==========================================================================
+.. 021_request_station.rst
+.. Slice with the request-bus station, in its frozen outline
+.. ==========================================================================
+
+==================================================
+Run 021: slice with the request-bus station
+==================================================
+
+1. Cause
+========
+
+The whole sign-off of run 020 left the slice on two items. The 1,024
+request ports met the bus OR gate with no buffer between
+(``electrical:port_buffers``), and three return crossings missed 50 ps by up
+to 5.9 ps where the router took their M5 tracks over SRAM 3. A buffer on each
+side of seven request crossings would not fit the traverse, and placed
+timing had left it 14 ps, under the 30 ps at which the plan takes the
+fallback station.
+
+2. Fix
+======
+
+The RTL took the station (``45607f5``). Slice 3 registers the request bus,
+slices 0 to 2 launch one edge late through the same register, and every
+request bit passes an input buffer, an AO221 gate and an output buffer. The
+request budgets became 160 ps for a launch and 100 ps for a crossing. The
+layout flow then changed as follows.
+
+* The three cells of each request bit are fixed in a seven-row request band,
+  and the 1,024 launch and station registers get the fast flop and inverter
+  (``654ba61``, ``da3e479``).
+* The slice keeps its routing and cells 0.24 um off its west edge on M2, M3,
+  M5 and M6, and its abstract carries the strip (``ac323a2``). At the top,
+  the router had left markers at two west pins of every slice.
+* The bus nets that cross the SRAM row are routed alone before all other
+  nets (``88e4d6e``). The global router had handed their M5 tracks over
+  SRAMs 2 and 3 to SRAM pin nets and detoured 232 of them.
+* Two trial builds grew the slice to 81.0 um, because the floorplan sized
+  the height from the cell area. The height is now the frozen 76.68 um.
+  Their worst path ran from the station position register through a 165 ps
+  buffer tree to the 512 merge gates. The position registers load a decode
+  of the ``slice_id`` strap, so their paths are false, with the assertion
+  ``position_static`` (``df1989c``, ``c283d65``, ``072983d``).
+* The return beat is captured behind the slice's own repeater, so that the
+  long wire from the south pin carries one pin (``515be93``). The capture
+  taps, pushed north by the station registers, had raised its load from
+  about 10 fF to 16 fF.
+* A setup ECO on the routed database swaps each register below 5 ps of
+  setup slack in the flow's timer, whose hold in and out keeps the margin,
+  to its LVT twin (``666367e``). It swapped 10 capture registers.
+
+3. Result
+=========
+
+The slice routed in its frozen outline with no router violation. Its
+figures are given below.
+
+============================== ============== ============== ==============
+Figure                         Run 017        Trial build 2  Run 021
+============================== ============== ============== ==============
+outline (um)                   196.02 x 76.68 196.02 x 81.00 196.02 x 76.68
+design area (um2)              9955 (66%)     10656 (67%)    10575 (70%)
+SLVT share                     19.3%          23.1%          24.2%
+flow WNS, final (ps)           -37.4          -95.9          -26.5
+flow TNS, final (ns)           -17.8          -63.2          -20.0
+worst hold, flow (ps)          2.5            0.7            4.5
+router violations              0              0              0
+sign-off setup, registers      passes         -10.3 ps       passes
+sign-off setup, outputs        -5.9 ps        -73.6 ps       passes
+sign-off hold                  passes         -0.6 ps        passes
+port_buffers                   1024 ports     passes         passes
+============================== ============== ============== ==============
+
+The flow's timer still reads the return crossings 26.5 ps short, because it
+charges more derate on the reference clock latency than sign-off does. The
+sign-off timing run (``slack``, ``electrical``, ``sdc``, ``clocks``) of run
+021 passed every item at every corner in both modes.
+
+4. Not checked
+==============
+
+The whole sign-off of this layout is recorded in ``runs/signoff.csv`` and
+in the README. The top had not been rebuilt on these views when this record
+was written, so the west keep-out is not yet seen to clear the top's
+markers.
