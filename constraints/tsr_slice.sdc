@@ -114,11 +114,12 @@ set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$core -max 200 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
-# slice_id is a strap that the top ties and that never switches (assertion
-# slice_id_static). Its paths keep only a bound of one period, so that no
-# repair works on them.
-set_input_delay  {*}$core -max 200 [get_ports slice_id*]
-set_input_delay  {*}$core -min 0   [get_ports slice_id*]
+# slice_id is a strap that the top ties to constants and that never
+# switches (assertion slice_id_static), so it arrives at no time after the
+# clock. Its paths keep only a bound of one period, so that no repair works
+# on them.
+set_input_delay  {*}$core -max 0 [get_ports slice_id*]
+set_input_delay  {*}$core -min 0 [get_ports slice_id*]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports slice_id*]
 # Same reason, for hold
 set_false_path -hold -from [get_ports slice_id*]

@@ -56,7 +56,13 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
-name      = ["scan_*", "test_mode", "slice_id*"]
+name      = ["slice_id*"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
 input_ns  = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 driver    = "BUFx4_ASAP7_75t_R"
