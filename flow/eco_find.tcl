@@ -47,6 +47,45 @@ foreach path $paths {
   lappend swaps [list [$inst getName] [regsub {_R$} $master _L] [$path slack]]
 }
 
+# ---------------------------------------------------------------- hold on scan hops
+# A scan hop from a fast register's output straight into the next one's
+# scan input can end below the hold margin at the fast corner once the
+# clock tree is routed. The launching SLVT or LVT register then takes the
+# next slower twin, about 5 ps slower, if every setup path out of it keeps
+# that over the ECO margin. On a path to an output port the flow's timer
+# charges about 15 ps more clock derate than sign-off, which is given back.
+set hold_paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max [expr {$eco_hold_margin * 1e-12}]]
+foreach path $hold_paths {
+  if {[[$path pin] port_name] ne "SI"} {
+    continue
+  }
+  set start [[$path startpoint] instance]
+  if {$start eq "NULL" || $start eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $start]
+  if {[dict exists $seen [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  dict set seen [$inst getName] 1
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDFH\w*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
+    continue
+  }
+  set setup_out [find_timing_paths -from $start -path_delay max]
+  if {[llength $setup_out] > 0} {
+    set slack [$setup_out slack]
+    if {[[$setup_out pin] is_top_level_port]} {
+      set slack [expr {$slack + $eco_port_offset * 1e-12}]
+    }
+    if {$slack < ($eco_setup_margin + 5) * 1e-12} {
+      continue
+    }
+  }
+  lappend swaps [list [$inst getName] $stem[expr {$flavor eq "SL" ? "L" : "R"}] [$path slack]]
+}
+
 # ---------------------------------------------------------------- swap list
 # The list is Tcl that the final stage sources.
 set handle [open $level_dir/9_eco.tcl w]
@@ -56,5 +95,5 @@ foreach swap $swaps {
   puts $handle [format "eco_swap {%s} %s ;# %.1f ps" $name $master [expr {$slack * 1e12}]]
 }
 close $handle
-puts [format "eco: %d of %d setup ends below %.1f ps take LVT registers" \
-  [llength $swaps] [llength $paths] $eco_setup_margin]
+puts [format "eco: %d registers swapped, from %d setup ends below %.1f ps and %d hold ends below %.1f ps" \
+  [llength $swaps] [llength $paths] $eco_setup_margin [llength $hold_paths] $eco_hold_margin]

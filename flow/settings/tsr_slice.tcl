@@ -75,7 +75,11 @@ set setup_margin       5
 # ---------------------------------------------------------------- setup ECO
 # The flow's timer reads bus captures about 15 ps worse than sign-off, so
 # registers below 5 ps of setup slack after routing take their LVT twin.
+# A fast register that launches a scan hop below 3 ps of hold takes its
+# next slower twin.
 set eco_setup_margin   5
+set eco_hold_margin    3
+set eco_port_offset    15
 
 # ---------------------------------------------------------------- global route
 set hold_kept_ports    {rf_rd_data* ret_in* ctl_in* rst_in_n}
