@@ -14,13 +14,15 @@ open_stage 8_route
 # patches, so the swaps are applied by the final stage to a fresh copy.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $level_dir/reports/eco.spef
-read_spef $level_dir/reports/eco.spef
+read_spef -corner slow $level_dir/reports/eco.spef
+read_spef -corner fast $level_dir/reports/eco.spef
 
 # ---------------------------------------------------------------- candidates
 # A register whose data pin keeps less than the ECO margin of setup slack at
 # the slow corner takes its LVT twin, which has the same footprint and pins,
-# so no wire moves. The faster twin also launches earlier, so it is taken
-# only where hold into the register and out of it keeps the hold margin.
+# so no wire moves. The faster twin launches earlier and has other hold
+# times, so it is taken only where hold into the register, at any of its
+# inputs, and out of it keeps the hold margin.
 set swaps {}
 set seen  {}
 set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
@@ -36,7 +38,7 @@ foreach path $paths {
   if {[$inst isDoNotTouch] || ![regexp {^(SDFH|DFFH)\w*_ASAP7_75t_R$} $master]} {
     continue
   }
-  set hold_in  [find_timing_paths -to $pin -path_delay min]
+  set hold_in  [find_timing_paths -to [$pin instance] -path_delay min]
   set hold_out [find_timing_paths -from [$pin instance] -path_delay min]
   if {[llength $hold_in] == 0 || [$hold_in slack] < $hold_margin * 1e-12} {
     continue
@@ -53,7 +55,8 @@ foreach path $paths {
 # clock tree is routed. The launching SLVT or LVT register then takes the
 # next slower twin, about 5 ps slower, if every setup path out of it keeps
 # that over the ECO margin. On a path to an output port the flow's timer
-# charges about 15 ps more clock derate than sign-off, which is given back.
+# charges more clock derate than sign-off, of which eco_port_offset is
+# given back.
 set hold_paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                   -slack_max [expr {$eco_hold_margin * 1e-12}]]
 foreach path $hold_paths {
@@ -64,15 +67,13 @@ foreach path $hold_paths {
   if {$start eq "NULL" || $start eq ""} {
     continue
   }
-  set inst [sta::sta_to_db_inst $start]
-  if {[dict exists $seen [$inst getName]] || [$inst isDoNotTouch]} {
+  set inst   [sta::sta_to_db_inst $start]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $seen [$inst getName]] || [$inst isDoNotTouch] ||
+      ![regexp {^(SDFH\w*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
     continue
   }
   dict set seen [$inst getName] 1
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(SDFH\w*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
-    continue
-  }
   set setup_out [find_timing_paths -from $start -path_delay max]
   if {[llength $setup_out] > 0} {
     set slack [$setup_out slack]

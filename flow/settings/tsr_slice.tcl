@@ -68,18 +68,18 @@ set clock_root_buffer  BUFx12_ASAP7_75t_SL
 set clock_buffers      {BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_max_skew     30
-set hold_margin        10
+set hold_margin        14
 set capture_tap_buffer BUFx2_ASAP7_75t_R
 set setup_margin       5
 
 # ---------------------------------------------------------------- setup ECO
 # The flow's timer reads bus captures about 15 ps worse than sign-off, so
 # registers below 5 ps of setup slack after routing take their LVT twin.
-# A fast register that launches a scan hop below 3 ps of hold takes its
+# A fast register that launches a scan hop below 5 ps of hold takes its
 # next slower twin.
 set eco_setup_margin   5
-set eco_hold_margin    3
-set eco_port_offset    15
+set eco_hold_margin    5
+set eco_port_offset    5
 
 # ---------------------------------------------------------------- global route
 set hold_kept_ports    {rf_rd_data* ret_in* ctl_in* rst_in_n}
