@@ -46,9 +46,16 @@ layout flow then changed as follows.
   long wire from the south pin carries one pin (``515be93``). The capture
   taps, pushed north by the station registers, had raised its load from
   about 10 fF to 16 fF.
+* ``slice_id`` keeps a bound of one period with no input delay in place
+  of a false path, since sign-off wants every input bound, and is listed
+  as a static crossing.
 * A setup ECO on the routed database swaps each register below 5 ps of
-  setup slack in the flow's timer, whose hold in and out keeps the margin,
-  to its LVT twin (``666367e``). It swapped 10 capture registers.
+  setup slack in the flow's timer, whose hold at every input and out of it
+  keeps the hold margin, to its LVT twin, and gives a fast register that
+  launches a scan hop below 5 ps of hold its next slower twin where its
+  setup allows (``666367e`` and later). The hold margin of the flow rose
+  from 10 to 14 ps, because scan hops lost about 11 ps of hold between the
+  global route and the extracted layout.
 
 3. Result
 =========
@@ -60,22 +67,34 @@ figures are given below.
 Figure                         Run 017        Trial build 2  Run 021
 ============================== ============== ============== ==============
 outline (um)                   196.02 x 76.68 196.02 x 81.00 196.02 x 76.68
-design area (um2)              9955 (66%)     10656 (67%)    10575 (70%)
-SLVT share                     19.3%          23.1%          24.2%
-flow WNS, final (ps)           -37.4          -95.9          -26.5
-flow TNS, final (ns)           -17.8          -63.2          -20.0
-worst hold, flow (ps)          2.5            0.7            4.5
+design area (um2)              9955 (66%)     10656 (67%)    10748 (72%)
+SLVT share                     19.3%          23.1%          22.1%
+flow WNS, final (ps)           -37.4          -95.9          -28.1
+flow TNS, final (ns)           -17.8          -63.2          -21.8
+worst hold, flow (ps)          2.5            0.7            0.3
 router violations              0              0              0
+ECO swaps                      none           none           104
 sign-off setup, registers      passes         -10.3 ps       passes
 sign-off setup, outputs        -5.9 ps        -73.6 ps       passes
-sign-off hold                  passes         -0.6 ps        passes
+sign-off hold                  passes         -0.6 ps        -1.0 ps, 1 end
 port_buffers                   1024 ports     passes         passes
 ============================== ============== ============== ==============
 
-The flow's timer still reads the return crossings 26.5 ps short, because it
-charges more derate on the reference clock latency than sign-off does. The
-sign-off timing run (``slack``, ``electrical``, ``sdc``, ``clocks``) of run
-021 passed every item at every corner in both modes.
+The flow's timer still reads the return crossings 28.1 ps short, because it
+charges more derate on the reference clock latency than sign-off does.
+Sign-off passes every setup check at every corner in both modes. One hold
+check misses by 1.0 ps at FF in both modes::
+
+    u_writeback.rf_wr_data[194]$_DFF_P_/QN to g_pair[1].u_pair.hold_data[56]$_DFF_P_/SI;
+    1 of 13611 endpoints miss, by 0.000979 ns in all
+
+This scan hop kept more than 5 ps of hold in the flow's timer before the
+ECO's swaps, which move the clock pins' load, and 0.3 ps after them. Its
+launching register drives an ``rf_wr_data`` output, which missed its budget
+by 1.5 ps when that register took its LVT twin in a trial, so the miss
+needs a hold buffer on the scan input and an ECO route. An attempt to add
+one in the final stage found no candidate on the ECO's extraction and was
+not kept.
 
 4. Not checked
 ==============
