@@ -74,8 +74,10 @@ set request_in      [expr {$launch_budget - $request_cross}]
 # edge on (assertion position_static). In the shift mode they shift with
 # their chain, but then every register that the request bus reaches is a
 # scan flop taking its scan input. Their paths to the 512 merge gates are
-# therefore not timed.
-set_false_path -from [get_cells {u_launch.station$* u_launch.delayed$* u_launch.passing$*}]
+# therefore not timed. Their scan hops and their loads in the station
+# register's enable and data stay timed.
+set_false_path -from [get_cells {u_launch.station$* u_launch.delayed$* u_launch.passing$*}] \
+  -through [get_pins {u_launch.u_merge.g_bit*.u_merge/A2 u_launch.u_merge.g_bit*.u_merge/B2}]
 
 set_input_delay  {*}$core -max $request_in  [get_ports req_in*]
 set_input_delay  {*}$core -min 0            [get_ports req_in*]
