@@ -37,13 +37,14 @@ repair_timing -setup -setup_margin $setup_margin
 # both corners. The extracted wires did not need it, since sign-off still
 # read about 20 ps of hold slack at the fast corner on those ends, and it broke
 # setup against their input budgets. The nets from each such port through
-# its buffers to the registers are kept from hold repair here.
+# its buffers to the registers are kept from hold repair here, if the port
+# keeps the hold margin. With less, the extracted wires took up to 8 ps more.
 set kept_nets {}
 if {[info exists hold_kept_ports]} {
   set block [ord::get_db_block]
   foreach port [get_ports $hold_kept_ports] {
     set path [find_timing_paths -from $port -path_delay min]
-    if {[llength $path] == 0 || [$path slack] < 0} {
+    if {[llength $path] == 0 || [$path slack] < $hold_margin * 1e-12} {
       continue
     }
     set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
