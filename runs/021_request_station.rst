@@ -56,6 +56,12 @@ layout flow then changed as follows.
   setup allows (``666367e`` and later). The hold margin of the flow rose
   from 10 to 14 ps, because scan hops lost about 11 ps of hold between the
   global route and the extracted layout.
+* The false path of the position registers runs only through the merge
+  gates' enable pins, so that their scan hops stay timed (the flow gate
+  found them unconstrained).
+* Register-file read inputs are kept from hold repair on global routes
+  only if they keep the hold margin. With 0 to 14 ps of estimated slack, 100
+  of them ended up to 8.2 ps short at FF in sign-off.
 
 3. Result
 =========
@@ -67,34 +73,26 @@ figures are given below.
 Figure                         Run 017        Trial build 2  Run 021
 ============================== ============== ============== ==============
 outline (um)                   196.02 x 76.68 196.02 x 81.00 196.02 x 76.68
-design area (um2)              9955 (66%)     10656 (67%)    10748 (72%)
-SLVT share                     19.3%          23.1%          22.1%
-flow WNS, final (ps)           -37.4          -95.9          -28.1
-flow TNS, final (ns)           -17.8          -63.2          -21.8
-worst hold, flow (ps)          2.5            0.7            0.3
+design area (um2)              9955 (66%)     10656 (67%)    10685 (71%)
+SLVT share                     19.3%          23.1%          21.9%
+flow WNS, final (ps)           -37.4          -95.9          -27.3
+flow TNS, final (ns)           -17.8          -63.2          -20.8
+worst hold, flow (ps)          2.5            0.7            6.7
 router violations              0              0              0
-ECO swaps                      none           none           104
+ECO swaps                      none           none           147
 sign-off setup, registers      passes         -10.3 ps       passes
 sign-off setup, outputs        -5.9 ps        -73.6 ps       passes
-sign-off hold                  passes         -0.6 ps        -1.0 ps, 1 end
+sign-off hold                  passes         -0.6 ps        passes
 port_buffers                   1024 ports     passes         passes
 ============================== ============== ============== ==============
 
-The flow's timer still reads the return crossings 28.1 ps short, because it
+The flow's timer still reads the return crossings 27.3 ps short, because it
 charges more derate on the reference clock latency than sign-off does.
-Sign-off passes every setup check at every corner in both modes. One hold
-check misses by 1.0 ps at FF in both modes::
-
-    u_writeback.rf_wr_data[194]$_DFF_P_/QN to g_pair[1].u_pair.hold_data[56]$_DFF_P_/SI;
-    1 of 13611 endpoints miss, by 0.000979 ns in all
-
-This scan hop kept more than 5 ps of hold in the flow's timer before the
-ECO's swaps, which move the clock pins' load, and 0.3 ps after them. Its
-launching register drives an ``rf_wr_data`` output, which missed its budget
-by 1.5 ps when that register took its LVT twin in a trial, so the miss
-needs a hold buffer on the scan input and an ECO route. An attempt to add
-one in the final stage found no candidate on the ECO's extraction and was
-not kept.
+Sign-off passes every setup and hold check at every corner in both modes.
+On the way, one build kept a single scan hop 1.0 ps short of hold at FF,
+after the ECO's swaps had moved the clock pins' load, and the next, with the
+narrower false path, left 100 register-file inputs up to 8.2 ps short; the
+two changes above cleared both.
 
 4. Not checked
 ==============

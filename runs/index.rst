@@ -43,7 +43,7 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 017   a50457a   slice 9_final         -37.4  -17.8  2.5    3385     0     9955 (66%)
 018   a50457a+  slice 9_final         -26.7  -13.1  3.3    4507     0     10031 (67%)
 019   904c88b   top   9_final         -7.1   -0.3   -5.0   30       37    128892 (84%)
-021   b5310df   slice 9_final         -28.1  -21.8  0.3    4976     0     10748 (72%)
+021   d42c393   slice 9_final         -27.3  -20.8  6.7    4495     0     10685 (71%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
