@@ -88,6 +88,16 @@ set clock_tree_built 1
 read_sdc $out_dir/tsr_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Each slice's own constraints cut the paths from its three position
+# registers, which hold a decode of the tied slice_id, to its merge gates'
+# enable pins. The flat session reads the top's constraints only, so the
+# same exception is set here for every slice instance.
+foreach slice [get_cells g_slice_*_u_slice] {
+  set name [get_full_name $slice]
+  set_false_path -from [get_cells [list $name/u_launch.station\$* $name/u_launch.delayed\$* $name/u_launch.passing\$*]] \
+    -through [get_pins [list $name/u_launch.u_merge.g_bit*.u_merge/A2 $name/u_launch.u_merge.g_bit*.u_merge/B2]]
+}
+
 # ---------------------------------------------------------------- annotation
 # Every driver of the top and of each slice instance must carry wires. A
 # driver left bare is timed as a pin load alone, which hides the bus.
@@ -233,6 +243,8 @@ foreach {corner delay check} {slow max setup slow min hold fast min hold} {
   if {$slack < 0} {
     set failed 1
   }
+  report_checks -corner $corner -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded > $out_dir/worst_${check}_${corner}_$mode.txt
 }
 
 # ---------------------------------------------------------------- strip traverse
