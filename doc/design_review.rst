@@ -80,9 +80,12 @@ R14    The SRAM row was short of about 316         medium    Pin channels of abo
        vertical tracks, with 679 tracks per 14 um            spread across the whole slice width, clear  SRAM pin nets not included), then the       routed with 0 violations
        channel for 1,040 SRAM pins and 1,151 bus             of the channel mouths.                      routed slice
        wires crossing the row.
-R15    A request crossing takes 69 ps in LVT and   medium    65 ps per slice on the request bus, 50 ps   ``make port-budgets`` on the routed slice   slice pass (63.8 and
-       59 ps in SLVT, so 60 ps needed SLVT, and              on the others, launch 120 ps, derate 46     and ``make flat-timing``                    46.3 ps); flat timing
-       the launch and derate were understated.               ps, and SLVT bus cells.                                                                 open
+R15    A request crossing takes 69 ps in LVT and   medium    The request station in slice 3, 100 ps      ``make port-budgets`` on the routed slice   flat pass (request
+       59 ps in SLVT, so 60 ps needed SLVT, and              per request crossing, 50 ps on the other    and ``make flat-timing``                    +103.0, station
+       the launch and derate were understated.               buses, launch 160 ps, derate 46 ps, and                                                 +183.9, return +120.1,
+                                                             SLVT bus cells.                                                                         control +73.6 ps);
+                                                                                                                                                     slice 100.7 ps on 2
+                                                                                                                                                     request bits
 =====  ==========================================  ========  ==========================================  ==========================================  ========================
 
 A note on the flow was also recorded. If the flow's constraints held

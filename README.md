@@ -11,20 +11,20 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 
 <img src="doc/images/tsr_top.png" alt="Routed top level with its eight slices" height="420">
 
-**Status: not signed off.** Both levels are routed to GDS at full size with
-eight lanes per slice and have been through the whole sign-off command: the
-slice passes 25 of its 27 applicable checks and misses only 5.9 ps of setup on three
-return-bus crossings and the port-buffer rule on the request bus; the top
-misses timing on register-file inputs, static IR drop, routing at two west
-pins of each slice, gate-level simulation from random starts, and its
-levels check because the slice is not signed off. The top's run had not
-finished its clocks, sdc, constrained, exceptions and record checks when
-these figures were taken; the early run passed sdc, constrained and
-exceptions. Every miss is listed in
+**Status: the slice is signed off; the top is not.** The slice
+(`tsr_slice`) passes the whole sign-off command, SIGNOFF PASS with 27 checks
+passed, on the layout of run 021 at commit `d42c393`, with the request-bus
+station that the bus plan keeps as its fallback. The top (`tsr_top`) is
+routed on that slice and its whole sign-off (run 022) is open: the slice's
+timing view gives its return-bus input a setup time about 300 ps too large,
+so the return paths into slice 7 read -122 ps at the top while the
+project's flat timing of both netlists reads the return traverse at
++120 ps; a few top paths and 33 register-file inputs still miss setup and
+hold; and the reset crossing item is a `tool:` row. Every miss is listed in
 `signoff/pending` with its figure and cause. The figures below come from
-commit `5461dbf` (the layouts of runs 017 and 019 and their whole sign-off,
-recorded in `runs/020_whole_signoff.rst`) and the runs of `runs/index.rst`
-that they name.
+commit `d42c393` for the slice and the top's layout of run 022, recorded in
+`runs/021_request_station.rst`, `runs/022_top_on_station.rst` and
+`runs/signoff.csv`.
 
 ## Targets and results
 
@@ -94,27 +94,27 @@ The changes made after the freeze, and their reasons, are listed below.
 
 The open items, in `signoff/pending`, and their planned fixes:
 
-- The 1,024 request-bus ports of the slice meet the bus OR gate directly,
-  where the sign-off command wants a buffer at each port. A buffer on each
-  side costs about 20 ps on each of seven crossings, more than the request
-  traverse keeps, so the fix is the request-bus station of the bus plan.
-- Three return-bus crossings of the slice miss 50 ps by up to 5.9 ps where
-  their M5 tracks over an SRAM are taken by other nets.
-- At the top, register-file inputs miss setup by 5.0 ps and hold at FF by
-  9.9 ps, the static drop is 5.0% against the top's 2% share (the supply is
-  fed only at the M8 pins), one net misses its slew limit, and the router
-  leaves violations at two west pins of every slice, where the slice's own
-  wires come within 0.12 um of its edge.
-- Gate-level simulation of the top from random starts fires slice
-  assertions at the first edge, before the slice's registered reset has
-  taken a value.
+- The slice's timing view gives each `ret_in` pin a setup time of 217 to
+  235 ps, where the slice itself times the same capture at about -100 ps.
+  The view changed so when the capture registers moved behind the slice's
+  return repeater (run 021); a build with the capture in front of it gave
+  -120 ps but missed hold on 47 return captures. The top reads its return
+  paths into slice 7 up to 122 ps short from this view, while the project's
+  flat timing of both netlists reads the return traverse at +120.1 ps. The
+  cause in the view writer is not yet found.
+- At the top, 33 register-file inputs miss hold at FF by up to 1.0 ps, and
+  flat timing finds top paths in the tag allocator and packetizer 43.8 ps
+  short and a register-file output 26.6 ps short. The top's repair ran
+  against the return paths above, which the view makes look far worse.
 - The reset crossing check reads the core reset through the synchronizer's
-  asynchronous clear into the flops that reset to 1 (a `tool:` row).
-- The project's flat timing (`make flat-timing`) shows the same register-file
-  misses as the top's sign-off, but its strip traverse figures are not valid
-  yet: the bus nets carry no wire parasitics in the flat session, so the
-  traverse has been timed only through the slice views (request +14.3 ps,
-  return +44.2 ps, control +77.7 ps at the top, run 019).
+  asynchronous clear into the flops that reset to 1 (a `tool:` row, seen
+  again with signoff 1.6d). The core reset bench runs and `make xcheck`
+  stand in.
+- The router reports 16 markers at two west pins of each slice on M4,
+  against the slice abstract's edge obstruction. Sign-off's own routing
+  check passes.
+- The project's port-budget script reads the request crossing 0.7 ps over
+  its 100 ps budget on two bits; sign-off passes the same crossings.
 
 ## Documents
 
