@@ -157,21 +157,30 @@ top's ``func`` and ``shift`` constraints): slow for setup and hold, fast for
 hold. ASAP7 has one set of extraction rules, so both corners read the same
 parasitics. The SRAM has a typical view only, which serves both corners.
 
-The report gives the worst slack of each mode and corner and the strip
-traverses to and from slice 7, the farthest slice.
+The report gives the worst slack of each mode and corner, with the worst
+paths in the run folder, and the strip traverses to and from slice 7, the
+farthest slice.
 
-========  ====================================  ===================================
-Traverse  From                                  To
-========  ====================================  ===================================
-request   slice 7 launch registers              the top's request capture registers
-return    the top's return broadcast registers  slice 7 return capture registers
-control   the top's control bus registers       slice 7 control capture registers
-========  ====================================  ===================================
+================  ====================================  =====================================
+Traverse          From                                  To
+================  ====================================  =====================================
+request           slice 7 launch registers              slice 3 station registers
+request station   slice 3 station registers             the top's request capture registers
+return            the top's return broadcast registers  slice 7 return capture registers
+control           the top's control bus registers       slice 7 control capture registers
+================  ====================================  =====================================
 
-Note that the slice instances are renamed without brackets in a copy of the
-top's netlist, because the parasitic reader finds no bracketed hierarchical
-instance. A missing top parasitic file (``FLAT_TOP_SPEF=none``) leaves the
-top's nets without wires, and the check then fails.
+The session sets the slice's own exception on each slice instance (its
+position registers to its merge gates' enable pins), because it reads only
+the top's constraints, and it counts the paths timed through slice 3's feed
+arc, which must be none.
+
+Note that the slice instances are renamed without brackets in copies of the
+top's netlist, parasitics and constraints, because the parasitic reader
+finds no bracketed hierarchical instance. The run fails when any driver of
+the top or of a slice instance carries no parasitics, or when a top net is
+missing from the top's file. A missing top parasitic file
+(``FLAT_TOP_SPEF=none``) makes it fail.
 
 ============
 7 Scan shift
@@ -220,35 +229,33 @@ Target                     Planted fault                                       E
 9 Results
 =========
 
-The last results are given below. They were run with ``make -k
-own-checks`` on the routed slice of run 017 and the routed top of run 019,
-at commit ``5461dbf``, with the port budget limits of that commit.
+The last results are given below. They were run with the separate make
+targets on the signed-off slice of run 021 and the top of run 022, both at
+commit ``d42c393``.
 
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
-``bus-depth``     pass    request 3 cycles and return 5 to 6 from every slice, control 1
-``vt-share``      pass    SLVT 19.3% in the slice, 7.6% in the top, 16.6% flat
-``port-budgets``  fail    request crossing 66.6 ps on one bit, return up to 55.7 ps on three
-``ir-sum``        fail    slice 0.84% and 1.20%, top 8.53% and 8.43%, sums 9.37% and 9.63%
-``flat-timing``   fail    func slow setup -7.4 ps, func fast hold -8.1 ps
-``scan-shift``    pass    8 slice chains of 719 flops, 80 top chains, no error
+``bus-depth``     pass    request 4 cycles from every slice, return 5 to 6, control 1
+``vt-share``      pass    SLVT 21.9% in the slice, 14.5% in the top, 20.4% flat
+``port-budgets``  fail    request crossing 100.7 ps against 100 on two bits
+``ir-sum``        pass    slice 0.35% and 0.37%, top 1.83% and 1.56%, sums 2.18% and 1.93%
+``flat-timing``   fail    func slow setup -43.8 ps (top paths), fast hold +2.1 ps
+``scan-shift``    pass    8 slice chains, 80 top chains, no error
 ================  ======  ==============================================================
 
 The IR figures rest on the abstract SRAM model and the layout tool's own
-analysis. The sign-off command puts the slice at 0.50% and the top at 5.0%
-on its worst rail.
+analysis. The sign-off command puts the slice at 0.37%.
 
-The flat timing run's register-file misses agree with the top's sign-off.
-Its strip traverse figures are not valid yet: the bus nets between the
-slices carry no wire parasitics in the flat session, so each request
-crossing reads 25.6 ps, the OR gate alone, against 64 to 73 ps in the
-slice's own timing. The traverse is therefore not yet checked flat.
+Flat timing reads every strip traverse with margin at the slow corner:
+request +103.0 ps, request station +183.9 ps, return +120.1 ps and control
++73.6 ps, and their hold at the fast corner +170.9 ps or more. Its worst
+setup paths are top paths in the tag allocator and packetizer (-43.8 ps and
+-40.9 ps) and a register-file output of slice 2 (-26.6 ps).
 
 The flat session also writes the clock's insertion and skew over both
-levels. At the slow corner the core clock reaches its sinks between 420.3 ps
-(a top lockup latch) and 531.1 ps (an SRAM clock pin of slice 3), a spread of
-110.8 ps that includes the SRAM pins and latches. The fabric clock reaches
-its sinks in 58 to 73 ps.
+levels. At the slow corner the core clock reaches its sinks between 447.3 ps
+(a top lockup latch) and 578.5 ps (an SRAM clock pin of slice 4), a spread of
+131.2 ps that includes the SRAM pins and latches.
 
 All six self-tests failed as they must, in the CI run of commit ``5461dbf``.
