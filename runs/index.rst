@@ -44,6 +44,7 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 018   a50457a+  slice 9_final         -26.7  -13.1  3.3    4507     0     10031 (67%)
 019   904c88b   top   9_final         -7.1   -0.3   -5.0   30       37    128892 (84%)
 021   d42c393   slice 9_final         -27.3  -20.8  6.7    4495     0     10685 (71%)
+022   d42c393   top   9_final         -124.4 -10.4  0.5    2        16    129210 (84%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -94,3 +95,5 @@ The records are as follows.
   report lines of every failed check.
 - ``021_request_station.rst``: the slice with the request-bus station, in
   its frozen outline, with its setup ECO.
+- ``022_top_on_station.rst``: the top on the station slice, its M9 supply
+  pins and repair on extracted wires, and flat timing.
