@@ -11,6 +11,9 @@ import re
 import sys
 from collections import defaultdict
 
+# Slice outline declared at the RTL freeze, in um
+FROZEN_SLICE = (196.020, 76.680)
+
 
 # ---------------------------------------------------------------- LEF sizes
 def read_lef_sizes(paths):
@@ -261,9 +264,13 @@ def main():
     report.lines.append("INFO die %.3f x %.3f um, synthesized area %.1f um2" % (width, height, area))
 
     if args.level == "tsr_slice":
-        target = float(settings["core_utilization"])
-        report.check(abs(utilization - target) <= 0.01,
-                     "starting utilization %.1f%% within 1 point of %.0f%%" % (100 * utilization, 100 * target))
+        # The 58% starting utilization sized the outline, which is frozen with
+        # the RTL. Later RTL changes raise the utilization inside it instead.
+        report.check(abs(width - FROZEN_SLICE[0]) < 0.001 and abs(height - FROZEN_SLICE[1]) < 0.001,
+                     "outline %.3f x %.3f um is the frozen %.3f x %.3f um"
+                     % (width, height, FROZEN_SLICE[0], FROZEN_SLICE[1]))
+        report.lines.append("INFO starting utilization %.1f%% (%.0f%% sized the outline)"
+                            % (100 * utilization, 100 * float(settings["core_utilization"])))
     else:
         report.check(3.5 <= height / width <= 4.5, "strip aspect %.2f (height over width) is about four" % (height / width))
 
