@@ -34,20 +34,20 @@ SRAM model (typical timing only, no layout) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice -5.9 ps on 3 return crossings, every register path meets; top -5.0 ps on 53 register-file inputs | sign-off, runs 017 and 019 |
-| Hold at SS and FF | 0 ps or more | slice +2.4 ps; top -9.9 ps at FF on 1,741 register-file inputs | sign-off, runs 017 and 019 |
+| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +4.4 ps; top -122.2 ps on return paths read through the slice's view (see below), flat timing -43.8 ps on top paths, every strip traverse +73.6 ps or more | sign-off, runs 021 and 022; `make flat-timing` |
+| Hold at SS and FF | 0 ps or more | slice +2.5 ps; top -1.0 ps at FF on 33 register-file inputs; flat +2.1 ps | sign-off, runs 021 and 022; `make flat-timing` |
 | Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
-| Request latency | at most 5 cycles | 3 on every bit from every slice | `make latency`, `make bus-depth` |
+| Request latency | at most 5 cycles | 4 on every bit from every slice | `make latency`, `make bus-depth` |
 | Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
 | Request-link cycles per full wave | at most 16.1 | 16.00 (8.00 at four lanes per slice) | bench run `test=workload` |
-| Slice starting utilization | 58% | 57.9% (196.02 x 76.68 um) | floorplan check, run 017 |
-| Channels between slices | at most 12 um | 9.72 um | floorplan check, run 019 |
-| SLVT share of cells | at most 35% | slice 19.3%, top 7.6%, flat 16.6% | `make vt-share` |
-| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.50%; top 5.0% (estimates) | sign-off, runs 017 and 019 |
-| Cells | about 30,000 per slice and 30,000 in the top | 13,199 per slice at eight lanes, 35,483 in the top (synthesized) | synthesis, runs 017 and 019 |
+| Slice outline, frozen | 196.02 x 76.68 um | 196.02 x 76.68 um, 71.6% used with the SRAMs | sign-off, run 021 |
+| Channels between slices | at most 12 um | 9.72 um | floorplan check, run 022 |
+| SLVT share of cells | at most 35% | slice 21.9%, top 14.5%, flat 20.4% | `make vt-share` |
+| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.37%; slice and top 2.18% (estimate) | sign-off, run 021; `make ir-sum` |
+| Cells | about 270,000 flat | 15,726 per slice synthesized, 268,730 flat placed | sign-off, run 021; `make vt-share` |
 | SRAM macros | 32 | 32 (`fakeram7_64x256`) | |
-| DRC and LVS | clean | clean at both levels | sign-off, runs 017 and 019 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; top 30 of 30 and 19 of 20, slice 28 of 30 | sign-off |
+| DRC and LVS | clean | clean in the slice | sign-off, run 021 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | sign-off |
 
 The sizing parameter `LANES_PER_SLICE` stays at 8, the largest value that
 the specification accepts: the first synthesis gave about 13,000 cells per
