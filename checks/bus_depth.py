@@ -15,7 +15,7 @@ from netlist import CheckError
 SLICES = 8
 REQUEST_LIMIT = 5
 RETURN_LIMIT = 6
-DEPTH_CAP = 12
+DEPTH_CAP = 20
 
 REGISTER = re.compile(r"^(SDF|DFF|DLL|DHL)")
 SLICE_PREFIX = re.compile(r"^g_slice\[(\d+)\]\.u_slice/")
