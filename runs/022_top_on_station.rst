@@ -96,8 +96,41 @@ control traverse, setup         73.6
 The worst paths are top paths in the tag allocator (-43.8 ps) and the
 packetizer (-40.9 ps), and a register-file output of slice 2 (-26.6 ps).
 
-5. Not checked
-==============
+5. Whole sign-off
+=================
 
-The top's whole sign-off of this layout is given in the README and in
-``runs/signoff.csv``.
+The whole sign-off command ran on this layout. These checks had ended
+when this record was written::
+
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    OPEN  crossings    6 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 2.0239 % (at most 2), 14.2 mV at g_slice[7].u_slice
+    PASS  rtl          6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+
+Lock, placement, size, structure, grid and macros passed as well. The
+crossing item is the reset row listed as ``tool:``. The IR row was added to
+the pending list after the run had started. DRC, slack, electrical, clocks,
+sdc, constrained, exceptions, levels and the record had not ended, so the
+top has no row in ``runs/signoff.csv``. A run of the timing checks alone on
+the same layout gave::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    FAIL  slack        38 of 42 items passed
+            fail setup/func/SS: -0.12216 ns, info_active_mask_q[42] to
+            g_slice[7].u_slice/ret_in[42]; 783 of 38523 endpoints miss
+            fail hold/func/FF: -0.001046 ns, rf_rd_data[1437] to
+            g_slice[5].u_slice/rf_rd_data[157]; 33 endpoints miss
+
+Its electrical check failed only on the old slew row, whose pin now passes.

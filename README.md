@@ -15,16 +15,22 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 (`tsr_slice`) passes the whole sign-off command, SIGNOFF PASS with 27 checks
 passed, on the layout of run 021 at commit `d42c393`, with the request-bus
 station that the bus plan keeps as its fallback. The top (`tsr_top`) is
-routed on that slice and its whole sign-off (run 022) is open: the slice's
-timing view gives its return-bus input a setup time about 300 ps too large,
-so the return paths into slice 7 read -122 ps at the top while the
-project's flat timing of both netlists reads the return traverse at
-+120 ps; a few top paths and 33 register-file inputs still miss setup and
-hold; and the reset crossing item is a `tool:` row. Every miss is listed in
-`signoff/pending` with its figure and cause. The figures below come from
-commit `d42c393` for the slice and the top's layout of run 022, recorded in
-`runs/021_request_station.rst`, `runs/022_top_on_station.rst` and
-`runs/signoff.csv`.
+routed on that slice at the same commit (run 022). Its whole sign-off run
+passed lock, placement, size, structure, design, grid, equivalence,
+macros, the bench, coverage, mutants, gate-level simulation, routing, LVS,
+power and the RTL comparison; it failed static IR drop on VDD (2.02%
+against the top's 2% share) and left the reset crossing item open as a
+`tool:` row; its DRC, timing and clock checks had not finished when this
+was written. A separate run of the timing checks on the same layout passed
+the clocks, sdc, constrained, exceptions and electrical checks and missed
+setup and hold. The slice's timing view gives its return-bus input a setup
+time about 300 ps too large, so the return paths into slice 7 read -122 ps
+at the top, while the project's flat timing of both netlists reads the
+return traverse at +120 ps; a few top paths and 33 register-file inputs
+still miss setup and hold. Every miss is listed in `signoff/pending` with
+its figure and cause. The figures below come from commit `d42c393`,
+recorded in `runs/021_request_station.rst`, `runs/022_top_on_station.rst`
+and `runs/signoff.csv` (the slice's row).
 
 ## Targets and results
 
@@ -106,6 +112,9 @@ The open items, in `signoff/pending`, and their planned fixes:
   flat timing finds top paths in the tag allocator and packetizer 43.8 ps
   short and a register-file output 26.6 ps short. The top's repair ran
   against the return paths above, which the view makes look far worse.
+- The top's static drop on VDD is 2.02% against its 2% share, at slice 7's
+  supply pins where the M7 straps join the slice's M6 grid. More M7 straps
+  or vias over the slices are the planned fix.
 - The reset crossing check reads the core reset through the synchronizer's
   asynchronous clear into the flops that reset to 1 (a `tool:` row, seen
   again with signoff 1.6d). The core reset bench runs and `make xcheck`
