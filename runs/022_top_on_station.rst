@@ -115,10 +115,11 @@ when this record was written::
             fail drop/VDD: 2.0239 % (at most 2), 14.2 mV at g_slice[7].u_slice
     PASS  rtl          6 of 6 items passed
     PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
 
 Lock, placement, size, structure, grid and macros passed as well. The
 crossing item is the reset row listed as ``tool:``. The IR row was added to
-the pending list after the run had started. DRC, slack, electrical, clocks,
+the pending list after the run had started. Slack, electrical, clocks,
 sdc, constrained, exceptions, levels and the record had not ended, so the
 top has no row in ``runs/signoff.csv``. A run of the timing checks alone on
 the same layout gave::

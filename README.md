@@ -17,11 +17,11 @@ passed, on the layout of run 021 at commit `d42c393`, with the request-bus
 station that the bus plan keeps as its fallback. The top (`tsr_top`) is
 routed on that slice at the same commit (run 022). Its whole sign-off run
 passed lock, placement, size, structure, design, grid, equivalence,
-macros, the bench, coverage, mutants, gate-level simulation, routing, LVS,
-power and the RTL comparison; it failed static IR drop on VDD (2.02%
+macros, the bench, coverage, mutants, gate-level simulation, routing, DRC,
+LVS, power and the RTL comparison; it failed static IR drop on VDD (2.02%
 against the top's 2% share) and left the reset crossing item open as a
-`tool:` row; its DRC, timing and clock checks had not finished when this
-was written. A separate run of the timing checks on the same layout passed
+`tool:` row; its timing and clock checks had not finished when this was
+written. A separate run of the timing checks on the same layout passed
 the clocks, sdc, constrained, exceptions and electrical checks and missed
 setup and hold. The slice's timing view gives its return-bus input a setup
 time about 300 ps too large, so the return paths into slice 7 read -122 ps
@@ -52,7 +52,7 @@ SRAM model (typical timing only, no layout) are estimates.
 | Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.37%; slice and top 2.18% (estimate) | sign-off, run 021; `make ir-sum` |
 | Cells | about 270,000 flat | 15,726 per slice synthesized, 268,730 flat placed | sign-off, run 021; `make vt-share` |
 | SRAM macros | 32 | 32 (`fakeram7_64x256`) | |
-| DRC and LVS | clean | clean in the slice | sign-off, run 021 |
+| DRC and LVS | clean | clean at both levels | sign-off, runs 021 and 022 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | sign-off |
 
 The sizing parameter `LANES_PER_SLICE` stays at 8, the largest value that
