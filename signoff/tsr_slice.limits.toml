@@ -28,3 +28,11 @@ name           = ["core_clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# ------------------------------------------------------------------
+# Frozen outline, 196.020 x 76.680 um
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 15031

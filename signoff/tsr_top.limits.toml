@@ -67,3 +67,11 @@ load_ff   = 10.0
 [[goal]]
 figure = "bench_wave_cycles"
 max    = 16.1
+
+# ------------------------------------------------------------------
+# Frozen outline, 204.228 x 754.920 um
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 154176
