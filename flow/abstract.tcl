@@ -43,6 +43,15 @@ read_sdc $sdc_file
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
+
+# ---------------------------------------------------------------- output load
+# The model writer times every input check with each output at the design's
+# capacitance limit, which the bus repeaters' own limit puts at 369 fF. The
+# return capture taps the repeater's output net, so its setup came out about
+# 170 ps too long. The bound covers the largest load on a slice pin at the
+# top (a scan_out wire of 20 fF and its load) and is written to every output.
+set output_load_bound 24
+set_max_capacitance $output_load_bound [current_design]
 source $platform/setRC.tcl
 if {[file exists $level_dir/$source.spef]} {
   read_spef $level_dir/$source.spef
