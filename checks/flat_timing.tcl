@@ -288,6 +288,63 @@ foreach {name from to} $traverses {
   }
 }
 
+# ---------------------------------------------------------------- views against flat
+# The top is signed off on the slices' timing views. The same traverses,
+# timed here through the same slice pins, must agree with the view-based
+# session's figures within view_tolerance.
+set view_tolerance 10.0
+set view_figures [dict create]
+set view_file $out_dir/view_traverse_$mode.txt
+if {![file exists $view_file]} {
+  lappend faults "the view-based traverse report $view_file is missing"
+} else {
+  set handle [open $view_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(slow|fast)\s+(setup|hold)\s+(-?[0-9.]+|none)$} [string trim $line] -> name corner check value]} {
+      dict set view_figures $name,$corner,$check $value
+    } else {
+      lappend faults "unparsed line in $view_file: $line"
+    }
+  }
+  close $handle
+}
+
+set north_cells   [get_cells $north/*]
+set station_cells [get_cells $station/*]
+set compared [list \
+  request         [list -through [get_pins $north/req_out*] -through [get_pins $station/req_in*] -to $station_cells] \
+  request_station [list -through [get_pins $station/req_out*] -to $capture] \
+  return          [list -from [get_cells u_core.u_return_broadcast.*] -through [get_pins $north/ret_in*] -to $north_cells] \
+  control         [list -from [get_cells u_core.u_control_bus.*] -through [get_pins $north/ctl_in*] -to $north_cells]]
+
+puts $report ""
+puts $report [format "%-8s %-6s %-32s %10s %10s %10s" mode corner "traverse on views" "view ps" "flat ps" "diff ps"]
+foreach {name selection} $compared {
+  foreach {corner delay check} {slow max setup fast min hold} {
+    set label "$name $check"
+    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack {*}$selection]
+    set key $name,$corner,$check
+    if {[llength $paths] == 0 || ![dict exists $view_figures $key] || [dict get $view_figures $key] eq "none"} {
+      puts $report [format "%-8s %-6s %-32s %10s %10s %10s" $mode $corner $label \
+        [expr {[dict exists $view_figures $key] ? [dict get $view_figures $key] : "missing"}] \
+        [expr {[llength $paths] ? "found" : "none"}] -]
+      lappend faults "$name $check at $corner is not timed in both sessions"
+      continue
+    }
+    set flat [expr {[[lindex $paths 0] slack] * 1e12}]
+    set view [dict get $view_figures $key]
+    set difference [expr {$view - $flat}]
+    puts $report [format "%-8s %-6s %-32s %10.1f %10.1f %10.1f" $mode $corner $label $view $flat $difference]
+    if {abs($difference) > $view_tolerance} {
+      lappend faults [format "the views give %s %s at %s %.1f ps from flat timing" $name $check $corner $difference]
+    }
+  }
+}
+
 # ---------------------------------------------------------------- station false path
 # In the functional mode no path may be timed from the station slice's
 # req_in to its req_out. A path found here means that the constraint did not

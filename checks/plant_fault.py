@@ -164,10 +164,41 @@ def low_supply(source, target):
     write(os.path.join(target, "ir_drop.txt"), "\n".join(lines) + "\n")
 
 
+# ---------------------------------------------------------------- view faults
+def late_setup(source, target, port):
+    """A copy of the slice views whose slow view asks 50 ps more setup on each
+    bit of one input bus."""
+    import os
+    import shutil
+    os.makedirs(target, exist_ok=True)
+    for name in os.listdir(source):
+        if os.path.isfile(os.path.join(source, name)):
+            shutil.copy(os.path.join(source, name), os.path.join(target, name))
+    lines = read(os.path.join(source, "tsr_slice_SS.lib")).splitlines()
+    in_port = in_setup = False
+    changed = 0
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if stripped.startswith("pin("):
+            in_port = stripped.startswith(f'pin("{port}[')
+            in_setup = False
+        elif stripped.startswith("timing()"):
+            in_setup = False
+        elif in_port and stripped == "timing_type : setup_rising;":
+            in_setup = True
+        elif in_setup and (stripped.startswith('values("') or stripped.startswith('"')):
+            lines[index] = re.sub(r"-?\d+\.?\d*", lambda number: f"{float(number.group()) + 50:.2f}", line)
+            changed += 1
+    if changed == 0:
+        sys.exit(f"no setup table of {port} in {source}")
+    write(os.path.join(target, "tsr_slice_SS.lib"), "\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
-                                          "low-supply", "slow-wires", "drop-net", "feed-open"])
+                                          "low-supply", "slow-wires", "drop-net", "feed-open",
+                                          "late-setup"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port")
@@ -189,6 +220,8 @@ def main():
         feed_open(args.source, args.target, args.bit)
     elif args.fault == "drop-net":
         drop_net(args.source, args.target, args.port)
+    elif args.fault == "late-setup":
+        late_setup(args.source, args.target, args.port)
     else:
         slow_wires(args.source, args.target)
     print(f"planted {args.fault} in {args.target}")

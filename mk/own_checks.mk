@@ -147,21 +147,26 @@ FLAT_SLICE_SPEF ?= $(BUILD)/tsr_slice/final.spef
 FLAT_MODES      := func shift
 FLAT_NETLISTS    = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST)
 FLAT_SESSION     = LEVEL_DIR=$(BUILD)/tsr_top timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/flat_timing.tcl
+VIEW_SESSION     = LEVEL_DIR=$(BUILD)/tsr_top SLICE_VIEWS=$(SLICE_VIEWS) timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/view_timing.tcl
 
 flat-timing: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(filter-out none,$(FLAT_TOP_SPEF)))
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for mode in $(FLAT_MODES); do \
+	  rm -f $(FLAT_DIR)/view_traverse_$$mode.txt; \
+	  FLAT_MODE=$$mode $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_DIR=$(FLAT_DIR) $(VIEW_SESSION) > $(FLAT_DIR)/view_$$mode.log 2>&1 || status=1; \
 	  FLAT_MODE=$$mode $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	  FLAT_DIR=$(FLAT_DIR) $(FLAT_SESSION) > $(FLAT_DIR)/run_$$mode.log 2>&1 || status=1; \
 	  cat $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || { tail -20 $(FLAT_DIR)/run_$$mode.log; status=1; }; \
 	  grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || status=1; \
 	done; exit $$status
 
-# Three faults, each of which must fail the functional run: no parasitics
+# Four faults, each of which must fail the functional run: no parasitics
 # for the top, the top's parasitics without the bus net into one slice pin,
-# and the slice's wires a hundred times as resistive, which must make a
-# request traverse miss setup.
+# the slice's wires a hundred times as resistive, which must make a request
+# traverse miss setup, and a slice view that asks 50 ps more setup of every
+# ret_in bit, which must part the view-based return traverse from flat.
 FLAT_FAULTS := $(OWN_SELFTEST)/flat
 
 flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
@@ -181,7 +186,15 @@ flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	  FLAT_SLICE_SPEF=$(FLAT_FAULTS)/slow_wires/tsr_slice.spef FLAT_DIR=$(FLAT_FAULTS)/slow_wires $(FLAT_SESSION) \
 	  > $(FLAT_FAULTS)/slow_wires/run.log 2>&1
 	grep -qE "^func +slow +request traverse setup +-[0-9]" $(FLAT_FAULTS)/slow_wires/flat_timing_func.txt
-	@echo "flat timing fails without the top's parasitics, on a dropped net and on slow slice wires, as it must"
+	python3 checks/plant_fault.py late-setup $(SLICE_VIEWS) $(FLAT_FAULTS)/late_view/views --port ret_in
+	FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_DIR=$(FLAT_FAULTS)/late_view \
+	  LEVEL_DIR=$(BUILD)/tsr_top SLICE_VIEWS=$(FLAT_FAULTS)/late_view/views timeout $(OWN_TIMEOUT) \
+	  $(RUN_LAYOUT) checks/view_timing.tcl > $(FLAT_FAULTS)/late_view/view.log 2>&1
+	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  FLAT_DIR=$(FLAT_FAULTS)/late_view $(FLAT_SESSION) > $(FLAT_FAULTS)/late_view/run.log 2>&1
+	grep -q "^FAIL the views give return setup at slow" $(FLAT_FAULTS)/late_view/flat_timing_func.txt
+	@echo "flat timing fails without the top's parasitics, on a dropped net, on slow slice wires and on a slice view"
+	@echo "that asks 50 ps more setup of ret_in, as it must"
 
 # ---------------------------------------------------------------- scan shift
 # The kit has models of its RVT cells only. The LVT and SLVT cells are

@@ -1,0 +1,61 @@
+# ============================================================================
+# view_timing.tcl
+# Strip traverses of the top timed on slice views
+# ============================================================================
+
+set env(LEVEL) tsr_top
+source flow/common.tcl
+
+set mode     $env(FLAT_MODE)
+set top_spef $env(FLAT_TOP_SPEF)
+set out_dir  $env(FLAT_DIR)
+file mkdir $out_dir
+
+# ---------------------------------------------------------------- design
+# The top's netlist with every slice as its timing view, slow and fast, and
+# the top's own parasitics, as the top is signed off
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_lef $env(SLICE_VIEWS)/$slice_master.lef
+read_corner_views
+read_verilog $env(FLAT_TOP_NETLIST)
+link_design tsr_top
+read_spef $top_spef
+
+set clock_tree_built 1
+read_sdc constraints/tsr_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- traverses
+# Each traverse is named by the slice pins it passes, so that the flat
+# session can time the same paths through the same pins.
+set handle [open rtl/common/tsr_pkg.sv]
+regexp {REQ_STATION_SLICE\s*=\s*(\d+)} [read $handle] -> station_index
+close $handle
+set north   {g_slice\[7\].u_slice}
+set station "g_slice\\\[$station_index\\\].u_slice"
+set capture [get_cells u_core.u_request_output.capture*]
+
+set traverses [list \
+  request         [list -through [get_pins $north/req_out*]   -to [get_pins $station/req_in*]] \
+  request_station [list -through [get_pins $station/req_out*] -to $capture] \
+  return          [list -from [get_cells u_core.u_return_broadcast.*] -to [get_pins $north/ret_in*]] \
+  control         [list -from [get_cells u_core.u_control_bus.*]      -to [get_pins $north/ctl_in*]]]
+
+set report [open $out_dir/view_traverse_$mode.txt w]
+foreach {name selection} $traverses {
+  foreach {corner delay check} {slow max setup fast min hold} {
+    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack {*}$selection]
+    if {[llength $paths] == 0} {
+      puts $report [format "%-16s %-6s %-6s %10s" $name $corner $check none]
+      continue
+    }
+    puts $report [format "%-16s %-6s %-6s %10.1f" $name $corner $check [expr {[[lindex $paths 0] slack] * 1e12}]]
+  }
+  report_checks -corner slow -path_delay max {*}$selection -format full_clock_expanded -digits 1 \
+    > $out_dir/view_traverse_${name}_$mode.txt
+}
+close $report
