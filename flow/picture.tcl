@@ -29,15 +29,60 @@ proc png_chunk {type data} {
 }
 
 # ---------------------------------------------------------------- routed view
-# A routed level is drawn by the renderer with its wires, which show at any
-# scale. Supply straps are left out, since they would cover the signals.
+# Routed wires would cover everything else and are left out. Display
+# colours, highlights and labels take effect only in a layout window, which
+# is opened offscreen for the picture.
 if {[info exists env(PICTURE_ROUTED)]} {
-  save_image -resolution [expr {1.0 / ($scale * $dbu)}] \
-    -display_option {{Nets/Power} false} \
-    -display_option {{Nets/Ground} false} \
-    -display_option {{Misc/Instances/Pins} false} \
-    -display_option {{Misc/Instances/Names} false} \
-    $env(PICTURE_OUT)
+  set hidden_controls {
+    {Shape Types/Routing/Segments}
+    {Shape Types/Routing/Vias}
+    {Shape Types/Special Routing/Segments}
+    {Shape Types/Special Routing/Vias}
+    {Nets/Power}
+    {Nets/Ground}
+    {Misc/Instances/Blockages}
+    {Misc/Instances/Pins}
+    {Misc/Instances/Names}
+  }
+
+  gui::show {
+    foreach control $hidden_controls {
+      gui::set_display_controls $control visible false
+    }
+
+    # Cells below a pixel are drawn only in the detailed view.
+    gui::set_display_controls {Misc/Detailed view} visible true
+    gui::set_display_controls {Misc/Regions} color #ff8c0080
+
+    # Macros in one colour, each under its own name
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      gui::highlight_inst [$inst getName] 2
+
+      # A name too long for one line is broken before its last level.
+      set name  [regsub {\.u_sram\.u_macro$} [string map {\\ ""} [$inst getName]] ""]
+      set box   [$inst getBBox]
+      set span  [expr {[$box getDX] * $scale}]
+      set lines [list $name]
+      if {$span / (0.8 * [string length $name]) < 10} {
+        set cut   [string last . $name]
+        set lines [list [string range $name 0 $cut-1] [string range $name $cut+1 end]]
+      }
+      set longest [tcl::mathfunc::max {*}[lmap line $lines {string length $line}]]
+      set size    [expr {min(16, int($span / (0.8 * $longest)))}]
+      set pitch   [expr {1.5 * $size / ($scale * $dbu)}]
+      set x       [expr {double([$box xMin] + [$box xMax]) / (2 * $dbu)}]
+      set y       [expr {double([$box yMin] + [$box yMax]) / (2 * $dbu) + ([llength $lines] - 1) * $pitch / 2}]
+      foreach line $lines {
+        add_label -position [list $x $y] -color white -size $size $line
+        set y [expr {$y - $pitch}]
+      }
+    }
+
+    save_image -resolution [expr {1.0 / ($scale * $dbu)}] $env(PICTURE_OUT)
+  } false
 
   # The generator is named in a text chunk after the header.
   set file [open $env(PICTURE_OUT) rb]

@@ -116,12 +116,12 @@ pictures: doc/images/tsr_slice_placed.png doc/images/tsr_top_placed.png doc/imag
 
 doc/images/tsr_slice.png: $(SLICE_DIR)/final.def flow/picture.tcl
 	@mkdir -p $(@D)
-	LEVEL=tsr_slice LEVEL_DIR=$(SLICE_DIR) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_HEIGHT=280 PICTURE_ROUTED=1 \
+	LEVEL=tsr_slice LEVEL_DIR=$(SLICE_DIR) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_HEIGHT=320 PICTURE_ROUTED=1 \
 	$(RUN_PICTURE) flow/picture.tcl
 
 doc/images/tsr_top.png: $(TOP_DIR)/final.def $(SLICE_VIEWS)/tsr_slice.lef flow/picture.tcl
 	@mkdir -p $(@D)
-	LEVEL=tsr_top LEVEL_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_HEIGHT=800 \
+	LEVEL=tsr_top LEVEL_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_HEIGHT=840 \
 	PICTURE_ROUTED=1 $(RUN_PICTURE) flow/picture.tcl
 
 doc/images/tsr_slice_placed.png: $(SLICE_DIR)/5_place.def flow/picture.tcl
