@@ -60,6 +60,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The write data registers stay free, but their port buffers join the band.
+# Left beside their registers, up to 105 um from the pin, they hid that wire
+# in the view's pin capacitance (25 fF), and the top chained repeaters in the
+# west column to meet the pin's load limit.
+set write_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set matched 0
+  foreach pattern $rf_band_buffer_ports {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ni $band_cells} {
+      lappend band_cells $inst
+      incr write_buffers
+    }
+  }
+}
+puts "place: $write_buffers write data port buffers in the west band"
+
 set die     [$block getDieArea]
 set region  [odb::dbRegion_create $block rf_band]
 $region setRegionType INCLUSIVE

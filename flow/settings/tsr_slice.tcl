@@ -61,6 +61,7 @@ set launch_inverter_master INVx3_ASAP7_75t_SL
 set port_buffer       BUFx4_ASAP7_75t_R
 set rf_band_width     12.0
 set rf_band_ports     {rf_rd_* rf_wr_en rf_wr_addr* rf_wr_mask*}
+set rf_band_buffer_ports {rf_wr_data*}
 
 # ---------------------------------------------------------------- clock tree
 set sram_clock_pin     clk
