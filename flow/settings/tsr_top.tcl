@@ -50,13 +50,17 @@ set m6_strap_width    0.288
 set m6_strap_spacing  0.096
 set m6_strap_pitch    5.400
 set m6_strap_offset   0.513
+# M7 and M8 at half the M9 pitch: at 10.8 and 21.6 um the slices' supply
+# pins sat 14.2 mV (2.02%) below the M9 straps against the top's 2% share.
+# The own drop analysis of the routed top read 13.5 mV before, 10.9 mV with
+# the M7 pitch halved, and 8.4 mV with the M8 pitch halved as well.
 set m7_strap_width    0.544
 set m7_strap_spacing  0.320
-set m7_strap_pitch    10.800
+set m7_strap_pitch    5.400
 set m7_strap_offset   1.000
 set m8_strap_width    1.600
 set m8_strap_spacing  1.000
-set m8_strap_pitch    21.600
+set m8_strap_pitch    10.800
 set m8_strap_offset   2.000
 set m9_strap_width    1.600
 set m9_strap_spacing  1.000
