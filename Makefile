@@ -15,6 +15,7 @@ include tools/tools.mk
 -include mk/top.mk
 -include mk/checks.mk
 -include mk/own_checks.mk
+-include mk/handoff.mk
 
 .PHONY: help
 help:
