@@ -1,0 +1,168 @@
+.. ============================================================================
+   release_notes.rst
+   Changes since the RTL freeze
+   ============================================================================
+
+#################
+TSR Release Notes
+#################
+
+=========
+1 Release
+=========
+
+The release hands over the routed top ``tsr_top``, with its eight slices,
+and the views that ``make handoff`` writes from the final databases of both
+levels (TSR Integration Notes, section 9). The RTL was frozen at commit
+``0800107``, and the outlines of both levels were frozen with it. The release
+is identified below.
+
+==================  ======================================================
+Item                Value
+==================  ======================================================
+Release commit      **to be set at release**
+RTL freeze          ``0800107``
+Slice outline       196.020 x 76.680 um
+Die outline         204.228 x 754.920 um
+==================  ======================================================
+
+Every RTL change after the freeze needed a reason from a report, a review
+or a failing test. The changes of the RTL, the constraints and the layout
+flow are listed below with their reasons, and the run records hold the
+report lines and the figures before and after each.
+
+=======================
+2 Changes at the ports
+=======================
+
+The request latency, counted from the edge that moves a quad into a slice's
+launch register to the edge that loads ``smp_req_data``, is four cycles from
+every slice, where it was three. The specification's limit of five cycles
+still holds, and the testbench measures the latency on every slice. The
+cause is the request-bus station of section 3. The port list, the bus
+formats and the register map are unchanged.
+
+What each reset does at the ports is specified in the TSR Block Interface
+Specification, section 8 (Resets). The slices now see a core reset from its
+assertion, which section 3 lists.
+
+==============
+3 RTL changes
+==============
+
+The RTL changes after the freeze are listed below.
+
+=====================================  ========================================  ============================================
+Commit                                 Change                                    Reason
+=====================================  ========================================  ============================================
+``45607f5``                            Request-bus station in slice 3, with an   Placed timing left the request traverse
+                                       input buffer, an AO221 gate and an        14 ps, under the plan's 30 ps threshold for
+                                       output buffer on every request bit.       the station, and sign-off found the 1,024
+                                       Request latency four cycles.              request ports without a buffer (run 020).
+``45607f5``                            The top's slice reset register is         Gate-level simulation of the top from random
+                                       cleared with the core reset, and the      starts failed at the first edge (run 020).
+                                       slice units' assertions wait for the
+                                       slice's reset input.
+``df1989c``, ``c283d65``, ``072983d``  Assertions ``position_static`` and        The first station layout missed setup by
+                                       ``slice_id_static``, which hold the       95.9 ps through the position registers'
+                                       slice's straps to the constraints that    buffer tree (run 021).
+                                       take them out of timing.
+``515be93``                            The slice captures the return beat        The capture taps loaded the long return
+                                       behind its repeater.                      wire, and 96 return crossings missed
+                                                                                 sign-off by up to 11.7 ps (run 021).
+=====================================  ========================================  ============================================
+
+====================
+4 Constraint changes
+====================
+
+The constraint changes after the freeze are listed below. No target of the
+specification was relaxed.
+
+========================  ==============================================  ==============================================
+Commit                    Change                                          Reason
+========================  ==============================================  ==============================================
+``5edcc6e``               The slice's return capture budget rises to      The routed slice missed setup from ``ret_in``
+                          130 ps, the earliest return arrival is the      by 23 ps and hold by 6 ps, because the capture
+                          broadcast register's 15 ps, and every mode      registers' clock arrivals spread about 30 ps
+                          gets port budgets.                              either side of the mean.
+``cfe633c``               The slice's register-file ports keep 534 ps     The routed top missed setup by 35 ps on 1,834
+                          outside the slice (482 for the bank, 25 for     register-file inputs, because the top's clock
+                          the west-column buffer, 27 for the top's        derate on a slice register costs more than the
+                          derate).                                        slice's own.
+``812449c``               The top's core scan ports are named one by      The sign-off reader takes no regular
+                          one.                                            expression, so 79 scan inputs had no delay.
+``9dc7923``               Only the setup of the scan ports is false at    The shift mode missed hold by 72 ps from
+                          the functional period, and their buffers are    ``scan_in`` (run 013).
+                          kept.
+``45607f5``               Request budgets of 160 ps for a launch and      The station of section 3. The station slice's
+                          100 ps for a crossing, and no top path through  view keeps the feed arc of the other
+                          both request pins of the station slice.         positions.
+``df1989c``, ``90cb756``  The position registers' paths to the merge      The station layout missed setup by 95.9 ps
+                          gates are false, through the gates' enable      through their buffer tree, and the first
+                          pins only.                                      exception also cut their scan hops (run 021).
+``c6d9975``, ``9f52583``  ``slice_id`` keeps a bound of one period with   Sign-off wants every input bound, and timed
+                          no input delay, and is listed as a static       the bound from the input delay (run 021).
+                          crossing.
+========================  ==============================================  ==============================================
+
+======================
+5 Layout flow changes
+======================
+
+The changes of the layout flow after the freeze are listed below, by the
+run that led to each.
+
+==========  ==========================  ===========================================  ===========================================
+Run         Commit                      Change                                       Reason
+==========  ==========================  ===========================================  ===========================================
+012         ``17f033c``                 Slice origins on a grid of whole tracks      No west pin of a slice could be reached,
+                                        and rows, and a slice abstract with its      and the blanket abstract left 66,557
+                                        real shapes within 1 um of its edges.        router violations at the slice edges.
+014         ``7a19fdb``                 The slice leaves out its edge rows.          VSS straps reached 23 nm past the die
+                                                                                     edges.
+014 to 016  ``a50457a``                 Register-file port registers in a 12 um      Hold buffers on the read inputs broke
+                                        west band, read and capture inputs that      setup by 8.9 ps, and capture registers
+                                        meet hold kept from hold repair on global    missed setup by up to 7.2 ps.
+                                        routes, and short capture taps in SLVT.
+019         ``904c88b``                 The request capture clock is delayed only    Three hold buffers on one request bit took
+                                        while its hold keeps a guard, and the        the traverse from slice 7 to -4.2 ps.
+                                        request bus nets are kept from repair.
+021         ``da3e479``, ``654ba61``    The three cells of each request bit fixed    The station's bus cells must keep one
+                                        in a seven-row band, with the fast launch    crossing at every slice position.
+                                        and station registers.
+021         ``ac323a2``                 Wires and cells kept 0.24 um off the         The top's router left markers at two west
+                                        slice's west edge.                           pins of every slice.
+021         ``88e4d6e``                 Bus nets that cross the SRAM row are routed  The global router had detoured 232 bus
+                                        first.                                       nets round SRAM pin nets.
+021         ``666367e``, ``b5310df``,   A setup ECO on the routed slice swaps        Sign-off left return captures and scan hops
+            ``b81c249``                 registers to their LVT twins, and the hold   a few ps short.
+                                        margin rises from 10 to 14 ps.
+021         ``d42c393``                 Register-file inputs are kept from hold      100 read inputs ended up to 8.2 ps short of
+                                        repair only with the hold margin.            hold at FF.
+022         ``3631787``                 Every M9 strap is a supply pin of the top.   Fed only at its M8 strap ends, the top
+                                                                                     dropped 5.0% against its 2% share.
+022         ``c5d0118``                 Slew repair of the ``test_mode`` tree with   A ``test_mode`` pin read 367 ps of slew
+                                        its case lifted.                             against the 320 ps limit.
+022         ``70a7471``                 The top repairs setup and hold on extracted  Register-file inputs missed hold by 9.9 ps
+                                        wires after detailed routing.                at sign-off after repair on global routes.
+022         ``c6d9975``                 A strip of 0.108 um keeps top cells and      The first route left 64 router violations
+                                        wires off each slice's west edge.            at that edge.
+after 022   ``7b26538``                 The slice's timing models bound every        The model gave ``ret_in`` a setup of about
+                                        output at 24 fF.                             +63 ps where the slice times the capture
+                                                                                     at about -110 ps.
+==========  ==========================  ===========================================  ===========================================
+
+Run 018 tried bus pins kept further from the SRAM pin edges, and that
+change was not taken. ``make handoff`` was added to write the hand-off
+views, and it changes nothing in the layout.
+
+=================
+6 Open items
+=================
+
+The misses that are still open stand in the sign-off configuration's
+pending list (``signoff/pending``) with their figures and causes, and the
+TSR Integration Notes, section 10, give the limits of the hand-off views.
+The block is signed off only when one sign-off run passes at both levels,
+and the README states its status.
