@@ -229,7 +229,7 @@ below, with ``tsr_top`` standing for the level.
 =====================  ==========================================================
 File                   Content
 =====================  ==========================================================
-``tsr_top.gds``        layout stream, with the slices merged into the top's
+``tsr_top.gds``        layout stream, with the slices' streams merged in
 ``tsr_top.lef``        abstract: outline, pins and obstructions
 ``tsr_top_SS.lib``     timing model at SS, 0.63 V, 100 C
 ``tsr_top_TT.lib``     timing model at TT, 0.70 V, 25 C
@@ -273,6 +273,8 @@ Sign-off run        **to be set at release**
 * The SRAM model is the project's own, because the kit ships only a stub,
   and its timing is typical only. Every figure that rests on it, the SRAM
   paths, the power and the IR drop among them, is an estimate.
+* The platform has no layout of the SRAM, so each SRAM cell in the streams
+  is left empty and is treated as a black box.
 * The timing models leave out the exceptions that name a ``-through`` or
   ``-to`` point, so a model can be tighter than the block that it stands
   for.
