@@ -78,6 +78,7 @@ a folder outside the checkout if the checkout is small.
 | `make tsr_slice-final`, `make tsr_top-final` | One level from RTL to GDS, one checkpoint per stage |
 | `make own-checks` | The project's own sign-off scripts on the routed levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own scripts |
+| `make handoff` | The hand-off views of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) in `build/handoff/` |
 
 ## RTL freeze
 
@@ -131,4 +132,5 @@ The open items, in `signoff/pending`, and their planned fixes:
 - [Interface](doc/interface.rst): everything seen at the ports and registers.
 - [Registers](doc/registers.rst), [Bus plan](doc/bus_plan.rst), [Floorplan](doc/floorplan.rst), [Flow](doc/flow.rst).
 - [Design review](doc/design_review.rst), [Protocol models](doc/protocol_models.rst), [Own sign-off scripts](doc/checks.rst).
+- [Integration notes](doc/integration.rst) and [Release notes](doc/release_notes.rst): what the chip needs from the block, and the changes since the RTL freeze.
 - [Runs](runs/index.rst): every layout run that decided something.
