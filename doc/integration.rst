@@ -128,7 +128,7 @@ are listed below.
 =====  ==========  ==========  ==========  ===========  ============  ================
 Layer  Direction   Width (um)  Pitch (um)  Offset (um)  Spacing (um)  Extent
 =====  ==========  ==========  ==========  ===========  ============  ================
-M8     horizontal  1.600       21.600      2.000        1.000         whole die
+M8     horizontal  1.600       10.800      2.000        1.000         whole die
 M9     vertical    1.600       21.600      2.000        1.000         whole die, pins
 =====  ==========  ==========  ==========  ===========  ============  ================
 
