@@ -14,7 +14,7 @@ CHAINS_tsr_top   := 16
 LEFS_tsr_slice   := $(KIT_LEFS)
 LEFS_tsr_top     := $(KIT_LEFS) $(BUILD)/tsr_slice/views/tsr_slice.lef
 
-.PHONY: ci docs check-floorplan-selftest signoff
+.PHONY: ci docs bus-tables check-floorplan-selftest signoff
 
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) bash checks/ci.sh
@@ -22,6 +22,16 @@ ci:
 # ---------------------------------------------------------------- documents
 docs:
 	@for file in doc/*.rst; do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done
+
+# The bus plan's tables of pins, wires and cells, from the routed slice and
+# top. The runs that built them are named for the file's header, as in
+# make bus-tables SLICE_RUN=021 TOP_RUN=022.
+bus-tables:
+	$(if $(and $(SLICE_RUN),$(TOP_RUN)),,$(error bus-tables needs SLICE_RUN and TOP_RUN))
+	$(call own_inputs,$(BUILD)/tsr_slice/final.def $(BUILD)/tsr_top/final.def)
+	python3 flow/bus_tables.py --def $(BUILD)/tsr_slice/final.def --top-def $(BUILD)/tsr_top/final.def \
+	  $(addprefix --lef ,$(KIT_LEFS)) --run $(SLICE_RUN) --top-run $(TOP_RUN) --output doc/bus_tables.rst
+	python3 -m docutils --halt=2 doc/bus_tables.rst /dev/null
 
 # ---------------------------------------------------------------- floorplan and scan targets
 check-floorplan-%: $(BUILD)/%/5_place.def FORCE
