@@ -127,6 +127,70 @@ def backward_registers(design, nets):
     return sources
 
 
+def slice_pin_nets(top_module, slice_module, port):
+    """{slice: top nets on each bit of one slice port, MSB first}."""
+    width = len(netlist.port_bits(slice_module, port))
+    found = {}
+    for master, name, connections in top_module.instances:
+        slice_index = slice_of(name + "/")
+        if master != "tsr_slice" or slice_index is None:
+            continue
+        bits = connections.get(port, [])
+        if len(bits) != width:
+            raise CheckError(f"{name}.{port}: {len(bits)} bits for {width}")
+        found[slice_index] = bits
+    return found
+
+
+def feed_depth(design, net):
+    """Slice registers passed back from a slice input net to the top
+    register that launches it, and that register; (None, what) if the net
+    has another source."""
+    depth = 0
+    while True:
+        sources = backward_registers(design, [net])
+        if len(sources) != 1:
+            return None, f"{len(sources)} sources"
+        kind, item = next(iter(sources))
+        if kind == "port":
+            return None, f"port {item}"
+        master, name, pins = design.cells[item]
+        if slice_of(name) is None:
+            return depth, name
+        if not is_register(master) or "D" not in pins:
+            return None, name
+        depth += 1
+        if depth > DEPTH_CAP:
+            raise CheckError(f"more than {DEPTH_CAP} registers behind net {net}, a loop on the bus")
+        net = pins["D"]
+
+
+def slice_captures(design, net, prefix):
+    """Registers, SRAM and clock-gate pins of one slice that the net reaches
+    through logic alone, named inside the slice."""
+    found = set()
+    queue = deque([net])
+    seen = set()
+    while queue:
+        net = queue.popleft()
+        if net in seen:
+            continue
+        seen.add(net)
+        for cell_index, pin in design.loads.get(net, []):
+            if cell_index is None:
+                continue
+            master, name, pins = design.cells[cell_index]
+            if not name.startswith(prefix):
+                continue
+            if is_register(master) or is_sram(master) or master.startswith("ICG"):
+                found.add(f"{name[len(prefix):]}/{pin}")
+                continue
+            for out_pin, out in pins.items():
+                if design.driver.get(out) == (cell_index, out_pin):
+                    queue.append(out)
+    return found
+
+
 # ---------------------------------------------------------------- report
 def summarize(title, found, sinks, labels, limit, offset, lines):
     """Per label: least and most cycles over all sinks. Returns faults."""
@@ -305,39 +369,66 @@ def main():
             lines.append(f"  {len(sources)} bits, cycles {min(all_counts)} to {max(all_counts)}, "
                          f"limit {RETURN_LIMIT}")
 
-        # ------------------------------------------------------------ control bus
-        # Each capture register must be fed through logic alone from the same
-        # top register in every slice, so that it loads one edge after it.
-        capture = defaultdict(dict)
-        for slice_index in labels:
-            for index in cells_by_slice[slice_index]:
-                master, name, pins = design.cells[index]
-                if ("u_control.ctl_q" in name or "u_control.rst_q_n" in name) and is_register(master):
-                    capture[slice_index][name.split("/", 1)[1]] = index
-        names = sorted(capture[0])
-        lines.append("control: top register to slice capture (cycles)")
-        lines.append(f"  {'slice':<7}{'min':>5}{'max':>5}")
-        reference = {}
-        for slice_index in labels:
-            if sorted(capture[slice_index]) != names or not names:
-                faults.append(f"control: slice {slice_index} has other capture registers than slice 0")
-                continue
-            good = 0
-            for name in names:
-                master, cell_name, pins = design.cells[capture[slice_index][name]]
-                drivers = backward_registers(design, [pins["D"]])
-                keys = frozenset(design.cells[item][1] if kind == "cell" else item for kind, item in drivers)
-                inside = [key for key in keys if slice_of(key) is not None]
-                reference.setdefault(name, keys)
-                if keys and not inside and keys == reference[name]:
-                    good += 1
-            if good == len(names):
-                lines.append(f"  {slice_index:<7}{1:>5}{1:>5}")
-            else:
-                lines.append(f"  {slice_index:<7}{'-':>5}{'-':>5}")
-                faults.append(f"control: {len(names) - good} capture registers of slice {slice_index} "
-                              "are not fed straight from the top's registers of slice 0's")
-        lines.append(f"  {len(names)} capture registers per slice")
+        # ------------------------------------------------------------ bus bits into the slices
+        # Every bit of the return, control and reset buses, at the input pin
+        # of every slice, is followed back to the top register that launches
+        # it and forward to the slice's own registers that load it.
+        top_module = top_modules["tsr_top"]
+        for bus, port in (("return", "ret_in"), ("control", "ctl_in"), ("reset", "rst_in_n")):
+            pin_nets = slice_pin_nets(top_module, slice_module, port)
+            if sorted(pin_nets) != labels:
+                raise CheckError(f"{bus}: {port} of the eight slices not found in the top netlist")
+            names = netlist.port_bits(slice_module, port)
+            counts = {label: set() for label in labels}
+            problems = defaultdict(list)
+            passed = []
+            for position, bit in enumerate(names):
+                launchers = set()
+                shapes = set()
+                per_slice = {}
+                for slice_index in labels:
+                    net = pin_nets[slice_index][position]
+                    depth, launcher = feed_depth(design, net)
+                    if depth is None:
+                        problems[f"is fed by {launcher}, not by one top register"].append(bit)
+                        continue
+                    launchers.add(launcher)
+                    loads = slice_captures(design, net, f"g_slice[{slice_index}].u_slice/")
+                    shapes.add(frozenset(loads))
+                    per_slice[slice_index] = (depth, loads)
+                if len(launchers) > 1:
+                    problems["leaves different top registers by slice"].append(bit)
+                if len(shapes) > 1:
+                    problems["has different captures by slice"].append(bit)
+                if len(per_slice) != len(labels) or len(shapes) != 1:
+                    continue
+                loads = next(iter(shapes))
+                wrong = sorted(load for load in loads if not load.endswith("/D"))
+                if wrong:
+                    problems[f"enters {wrong[0]} without a register"].append(bit)
+                if not loads:
+                    passed.append(bit)
+                    continue
+                depths = {per_slice[label][0] + 1 for label in labels}
+                for label in labels:
+                    counts[label].add(per_slice[label][0] + 1)
+                if len(depths) > 1:
+                    problems["has different register counts by slice"].append(bit)
+                elif depths != {1}:
+                    problems[f"is captured {depths.pop()} cycles after the top register, not 1"].append(bit)
+
+            lines.append(f"{bus}: top register to slice capture, every {port} bit (cycles)")
+            lines.append(f"  {'slice':<7}{'min':>5}{'max':>5}")
+            for label in labels:
+                low = min(counts[label]) if counts[label] else None
+                high = max(counts[label]) if counts[label] else None
+                lines.append(f"  {label:<7}{str(low):>5}{str(high):>5}")
+            captured = len(names) - len(passed) - len({bit for bits in problems.values() for bit in bits})
+            lines.append(f"  {len(names)} bit{'s' if len(names) > 1 else ''}, {captured} captured in every slice"
+                         + (f", {len(passed)} passed on without a register: {', '.join(passed)}" if passed else ""))
+            for problem, bits in problems.items():
+                faults.append(f"{bus}: bit {bits[0]} {problem}"
+                              + (f" ({len(bits)} bits)" if len(bits) > 1 else ""))
     except CheckError as error:
         faults.append(str(error))
 

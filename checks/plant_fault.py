@@ -20,15 +20,20 @@ def write(path, text):
 
 
 # ---------------------------------------------------------------- netlist faults
-def extra_register(source, target, port):
-    """A register between a slice output port and the cell that drives it."""
+def extra_register(source, target, port, driver_pin=None):
+    """A register between a slice output port and the cell that drives it.
+    With driver_pin, only that cell pin moves to the register's input, and
+    other loads of the port net stay behind the register."""
     text = read(source)
-    pattern = re.compile(r"\(" + re.escape(port) + r"\)")
+    if driver_pin:
+        pattern = re.compile(r"\." + re.escape(driver_pin) + r"\s*(\(\s*" + re.escape(port) + r"\s*\))")
+    else:
+        pattern = re.compile(r"(\(" + re.escape(port) + r"\))")
     matches = list(pattern.finditer(text))
     if len(matches) != 1:
         sys.exit(f"{port} is connected {len(matches)} times in {source}")
-    start = matches[0].start()
-    text = text[:start] + "(planted_fault_net)" + text[matches[0].end():]
+    start, end = matches[0].span(1)
+    text = text[:start] + "(planted_fault_net)" + text[end:]
     register = ("\n DFFHQNx1_ASAP7_75t_R planted_fault_register (.CLK(core_clk),\n"
                 f"    .D(planted_fault_net),\n    .QN({port}));\n")
     position = text.rindex("endmodule")
@@ -202,10 +207,11 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port")
+    parser.add_argument("--driver-pin")
     parser.add_argument("--bit", type=int, default=5)
     args = parser.parse_args()
     if args.fault == "extra-register":
-        extra_register(args.source, args.target, args.port)
+        extra_register(args.source, args.target, args.port, args.driver_pin)
     elif args.fault == "scan-enable-off":
         scan_enable_off(args.source, args.target)
     elif args.fault == "chain-cut":

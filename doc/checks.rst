@@ -53,27 +53,42 @@ The top's netlist is flattened with the slice netlist under each of its
 eight instances. The script walks forward from a set of source nets through
 logic and counts every register that it passes on a data pin. Scan, clock,
 enable and reset pins end a walk, and a register that feeds its own data
-pin is not counted again, so hold loops add nothing. A count above twelve
+pin is not counted again, so hold loops add nothing. A count above twenty
 is taken as a loop and fails.
 
 The buses are counted as follows.
 
-=======  ===============================  =================================  =========================
-Bus      From                             To                                 Cycles counted
-=======  ===============================  =================================  =========================
-request  staging registers of each slice  every ``smp_req_data`` bit         registers passed
-return   every ``smp_rsp_data`` bit       SRAM data pins of each slice       registers passed plus one
-control  top registers driving the bus    ``ctl_q`` and ``rst_q_n`` of each  one, if fed through logic
-=======  ===============================  =================================  =========================
+===========  =================================  ====================================  =========================
+Bus          From                               To                                    Cycles counted
+===========  =================================  ====================================  =========================
+request      staging registers of each slice    every ``smp_req_data`` bit            registers passed
+return data  every ``smp_rsp_data`` bit         SRAM data pins of each slice          registers passed plus one
+return       each ``ret_in`` bit of each slice  the slice's registers that load it    registers behind the pin
+                                                                                      plus one
+control      each ``ctl_in`` bit of each slice  the slice's registers that load it    the same
+reset        ``rst_in_n`` of each slice         the slice's registers that load it    the same
+===========  =================================  ====================================  =========================
 
-The return count adds one cycle for the SRAM write edge. The control bus
-passes when each capture register of every slice is fed through logic alone
-from the same top registers as slice 0's. A bit passes when every slice
-reaches it with the same set of counts. The slice netlist is also checked
-alone: each ``req_out``, ``ret_out``, ``ctl_out`` and ``rst_out_n`` bit must
-be fed through logic by its own input bit, with only the slice's launch
-register besides on the request bus. This proves that no register sits
-inside a slice on a passing bus.
+The return data count adds one cycle for the SRAM write edge. A request or
+return data bit passes when every slice reaches it with the same set of
+counts.
+
+Every return, control and reset bit is also followed at the input pin of
+each slice, back through logic and any slice registers to the top register
+that launches it, and forward through logic to the registers of that slice
+that load it. Such a bit passes when it leaves one top register, the same
+for every slice, and reaches the same registers of every slice one edge
+later. A bit that reaches an SRAM or a clock gate before a register fails.
+A bit that no register of the slice loads is listed as passed on. At
+eight lanes these are ``wr_valid``, the upper three bits of ``wr_quad`` and
+``rd_valid`` (``ret_in[613:610]`` and ``ret_in[90]``), because the slice
+takes the write and read enables from the control bus one cycle earlier.
+
+The slice netlist is also checked alone: each ``req_out``, ``ret_out``,
+``ctl_out`` and ``rst_out_n`` bit must be fed through logic by its own input
+bit, with only the slice's launch and station registers besides on the
+request bus. This proves that no register sits inside a slice on a passing
+bus.
 
 The script does not check what the counted registers hold in a given cycle,
 nor the sideband delay line of the request output. The latency bench covers
@@ -217,7 +232,9 @@ its check to fail with a given line.
 =========================  ==================================================  ===========================
 Target                     Planted fault                                       Expected failure
 =========================  ==================================================  ===========================
-``bus-depth-selftest``     a register in front of the slice's ``req_out[5]``   crossing and depth by slice
+``bus-depth-selftest``     a register in front of the slice's ``req_out[5]``,  crossing and depth by slice,
+                           a merge gate of bit 5 with its feed held open, and  launch depth by slice, and
+                           a register behind the ``ret_out[85]`` repeater      ``ret_in[85]`` count by slice
 ``vt-share-selftest``      every slice cell renamed to its SLVT twin           slice share 100%
 ``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin    request crossing violator
 ``ir-sum-selftest``        every slice VDD pin 21 mV lower                     slice VDD over its share
@@ -236,13 +253,19 @@ commit ``d42c393``.
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
-``bus-depth``     pass    request 4 cycles from every slice, return 5 to 6, control 1
+``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
+                          return, control and reset bit captured 1 cycle after the top
 ``vt-share``      pass    SLVT 21.9% in the slice, 14.5% in the top, 20.4% flat
 ``port-budgets``  fail    request crossing 100.7 ps against 100 on two bits
 ``ir-sum``        pass    slice 0.35% and 0.37%, top 1.83% and 1.56%, sums 2.18% and 1.93%
 ``flat-timing``   fail    func slow setup -43.8 ps (top paths), fast hold +2.1 ps
 ``scan-shift``    pass    8 slice chains, 80 top chains, no error
 ================  ======  ==============================================================
+
+The bus register count was run again on the same layouts once it walked
+every return, control and reset bit. It found 609 of the 614 return bits,
+all 27 control bits and the reset captured one cycle after the top in every
+slice, and the five return bits of section 2 passed on without a register.
 
 The IR figures rest on the abstract SRAM model and the layout tool's own
 analysis. The sign-off command puts the slice at 0.37%.

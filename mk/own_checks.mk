@@ -50,9 +50,11 @@ bus-depth: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	@mkdir -p $(OWN_DIR)
 	$(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) --report $(OWN_DIR)/bus_depth.txt
 
-# One extra register in front of a request output of the slice, and one
-# merge gate whose feed stays enabled, so that the station slice passes
-# that bit straight on and the slices above it reach the top a cycle early
+# One extra register in front of a request output of the slice, one merge
+# gate whose feed stays enabled, so that the station slice passes that bit
+# straight on and the slices above it reach the top a cycle early, and one
+# register behind the repeater of a return read-slot bit, which no data
+# path passes
 bus-depth-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST))
 	@mkdir -p $(OWN_SELFTEST)
@@ -65,7 +67,12 @@ bus-depth-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	  > $(OWN_SELFTEST)/bus_depth_feed_open.txt
 	grep -q "FAIL request launch: bit smp_req_data\[5\] has different register counts by slice" \
 	  $(OWN_SELFTEST)/bus_depth_feed_open.txt
-	@echo "bus register count fails on an extra register and on an open feed, as it must"
+	python3 checks/plant_fault.py extra-register $(SLICE_NETLIST) $(OWN_SELFTEST)/bus_return.v \
+	  --port 'ret_out[85]' --driver-pin Y
+	! $(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(OWN_SELFTEST)/bus_return.v \
+	  > $(OWN_SELFTEST)/bus_depth_return.txt
+	grep -q "FAIL return: bit ret_in\[85\] has different register counts by slice" $(OWN_SELFTEST)/bus_depth_return.txt
+	@echo "bus register count fails on an extra register, on an open feed and on a late return bit, as it must"
 
 # ---------------------------------------------------------------- SLVT share
 vt-share:
