@@ -103,6 +103,31 @@ def weak_gate(source, target, port):
     write(target, text)
 
 
+def open_ports(source, target, ports):
+    """Each port's net keeps its pin but loses every cell connection, so that
+    no path starts or ends at the port."""
+    text = read(source)
+    head, found, rest = text.partition("\nNETS ")
+    if not found:
+        sys.exit(f"no NETS in {source}")
+    for port in ports:
+        net = re.search(r"^(\s*- " + re.escape(port) + r" )(.*?)(\+ USE|\+ ROUTED|;)", rest,
+                        re.MULTILINE | re.DOTALL)
+        if not net or "( PIN " + port + " )" not in net.group(2):
+            sys.exit(f"no net of port {port} in {source}")
+        rest = rest[:net.start(2)] + f"( PIN {port} ) " + rest[net.end(2):]
+    write(target, head + "\nNETS " + rest)
+
+
+def slow_clock(source, target):
+    """Every clock-tree buffer swapped for its RVT twin."""
+    text = read(source)
+    text, count = re.subn(r"(^\s*- clkbuf_\S+ \w+_ASAP7_75t_)(SL|L)\b", r"\1R", text, flags=re.MULTILINE)
+    if count == 0:
+        sys.exit(f"no clock-tree buffer in {source}")
+    write(target, text)
+
+
 # ---------------------------------------------------------------- parasitic faults
 def slow_wires(source, target):
     """Every net of a level with a hundred times its resistance. Port nets
@@ -203,15 +228,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
                                           "low-supply", "slow-wires", "drop-net", "feed-open",
-                                          "late-setup"])
+                                          "late-setup", "open-ports", "slow-clock"])
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--port")
+    parser.add_argument("--port", action="append")
     parser.add_argument("--driver-pin")
     parser.add_argument("--bit", type=int, default=5)
     args = parser.parse_args()
     if args.fault == "extra-register":
-        extra_register(args.source, args.target, args.port, args.driver_pin)
+        extra_register(args.source, args.target, args.port[0], args.driver_pin)
     elif args.fault == "scan-enable-off":
         scan_enable_off(args.source, args.target)
     elif args.fault == "chain-cut":
@@ -219,15 +244,19 @@ def main():
     elif args.fault == "all-slvt":
         all_slvt(args.source, args.target)
     elif args.fault == "weak-gate":
-        weak_gate(args.source, args.target, args.port)
+        weak_gate(args.source, args.target, args.port[0])
     elif args.fault == "low-supply":
         low_supply(args.source, args.target)
     elif args.fault == "feed-open":
         feed_open(args.source, args.target, args.bit)
+    elif args.fault == "open-ports":
+        open_ports(args.source, args.target, args.port)
+    elif args.fault == "slow-clock":
+        slow_clock(args.source, args.target)
     elif args.fault == "drop-net":
-        drop_net(args.source, args.target, args.port)
+        drop_net(args.source, args.target, args.port[0])
     elif args.fault == "late-setup":
-        late_setup(args.source, args.target, args.port)
+        late_setup(args.source, args.target, args.port[0])
     else:
         slow_wires(args.source, args.target)
     print(f"planted {args.fault} in {args.target}")

@@ -49,34 +49,51 @@ set rf_inside [expr {$core_period - $setup_uncertainty - 482 - 25 - 27}]
 set bus_registers [get_cells {u_launch.launch_q* u_launch.station_q*}]
 set station_data  [get_pins u_launch.station_q*/D]
 
+# Each class names the ports that must each start or end a path of it. The
+# capture class names none, because five return bits reach no register of
+# the slice.
 set classes [list \
-  [list request_cross  100 [get_ports req_in*]                     [get_ports req_out*]] \
-  [list return_cross   50  [get_ports ret_in*]                     [get_ports ret_out*]] \
-  [list control_cross  50  [get_ports ctl_in*]                     [get_ports ctl_out*]] \
-  [list reset_cross    50  [get_ports rst_in_n]                    [get_ports rst_out_n]] \
-  [list launch         160 $bus_registers                          [get_ports req_out*]] \
-  [list station        150 [get_ports req_in*]                     $station_data] \
-  [list capture        130 [get_ports {ret_in* ctl_in* rst_in_n}]  [all_registers -data_pins]] \
-  [list rf_input       $rf_inside [get_ports rf_rd_data*]          [all_registers -data_pins]] \
-  [list rf_output      $rf_inside [all_registers]                  [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]]]
+  [list request_cross  100 [get_ports req_in*]                     [get_ports req_out*]   [get_ports req_out*]] \
+  [list return_cross   50  [get_ports ret_in*]                     [get_ports ret_out*]   [get_ports ret_out*]] \
+  [list control_cross  50  [get_ports ctl_in*]                     [get_ports ctl_out*]   [get_ports ctl_out*]] \
+  [list reset_cross    50  [get_ports rst_in_n]                    [get_ports rst_out_n]  [get_ports rst_out_n]] \
+  [list launch         160 $bus_registers                          [get_ports req_out*]   [get_ports req_out*]] \
+  [list station        150 [get_ports req_in*]                     $station_data          [get_ports req_in*]] \
+  [list capture        130 [get_ports {ret_in* ctl_in* rst_in_n}]  [all_registers -data_pins] {}] \
+  [list rf_input       $rf_inside [get_ports rf_rd_data*]          [all_registers -data_pins] [get_ports rf_rd_data*]] \
+  [list rf_output      $rf_inside [all_registers]                  [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}] \
+     [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]]]
 
 # A path's delay runs from its first pin, a port or a register clock pin,
 # to its last, plus the setup time where it ends at a register.
 set report [open $out_dir/port_budgets.txt w]
 set failed 0
-puts $report [format "%-15s %8s %8s %7s %10s" class limit worst paths violators]
+puts $report [format "%-15s %8s %8s %7s %10s %8s" class limit worst paths violators unpathed]
 set violator_lines {}
 
-foreach class $classes {
-  lassign $class name limit from to
-  set paths [find_timing_paths -from $from -to $to -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1]
+proc measure_class {name limit from to ports} {
+  upvar report report failed failed violator_lines violator_lines
+  if {$to eq ""} {
+    set paths [find_timing_paths -from $from -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -from $from -to $to -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1]
+  }
   set worst -1.0
   set violators 0
+  set ends {}
+  set counted 0
   foreach path $paths {
     set points [$path points]
     set first [lindex $points 0]
     set last  [lindex $points end]
+    # A port with nothing behind it gives a path of its pin alone.
+    if {[llength $points] < 2} {
+      continue
+    }
+    incr counted
+    dict set ends [get_full_name [$first pin]] 1
+    dict set ends [get_full_name [$last pin]] 1
     set delay [expr {([$last arrival] - [$first arrival]) * 1e12}]
     if {[$path is_check]} {
       set delay [expr {$delay + [$path margin] * 1e12}]
@@ -90,15 +107,57 @@ foreach class $classes {
         [get_full_name [$first pin]] [get_full_name [$last pin]]]
     }
   }
-  if {[llength $paths] == 0} {
-    puts $report [format "%-15s %8.1f %8s %7d %10s" $name $limit none 0 "no path"]
-    set failed 1
-    continue
+
+  # A port that starts or ends no path is not held to its budget at all.
+  set unpathed 0
+  foreach port $ports {
+    if {![dict exists $ends [get_full_name $port]]} {
+      incr unpathed
+      lappend violator_lines [format "%-15s %8s  %s has no path" $name - [get_full_name $port]]
+    }
   }
-  puts $report [format "%-15s %8.1f %8.1f %7d %10d" $name $limit $worst [llength $paths] $violators]
-  if {$violators > 0} {
+
+  if {$counted == 0} {
+    puts $report [format "%-15s %8.1f %8s %7d %10s %8d" $name $limit none 0 "no path" $unpathed]
+    set failed 1
+    return
+  }
+  puts $report [format "%-15s %8.1f %8.1f %7d %10d %8d" $name $limit $worst $counted $violators $unpathed]
+  if {$violators > 0 || $unpathed > 0} {
     set failed 1
   }
+}
+
+foreach class $classes {
+  measure_class {*}$class
+}
+
+# ---------------------------------------------------------------- test ports and strap
+# The functional constraints hold scan_en and test_mode at 0, so their
+# paths are timed here with the case analysis lifted, at the functional
+# period, which is tighter than the shift mode. Test ports keep 200 ps
+# outside the slice. The lockup latch that ends each chain opens on the
+# falling edge, so scan_out keeps half a period.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set test_inside [expr {$core_period - $setup_uncertainty - 200}]
+set scan_out_inside [expr {$core_period / 2 - $setup_uncertainty - 200}]
+
+measure_class scan_input  $test_inside     [get_ports {scan_in* scan_en}] {} [get_ports {scan_in* scan_en}]
+measure_class scan_output $scan_out_inside [all_registers]   [get_ports scan_out*]  [get_ports scan_out*]
+measure_class test_mode   $test_inside     [get_ports test_mode] {}                 [get_ports test_mode]
+# The strap keeps only its bound of one period.
+measure_class slice_id    $core_period     [get_ports slice_id*] {}                 [get_ports slice_id*]
+
+# ---------------------------------------------------------------- clock
+# The bus ports give back 21 ps of derate, 5% of the slice's insertion at
+# both ends, so the mean insertion must stay within 210 ps.
+set insertion_limit 210
+set insertion [mean_clock_arrival core_clk]
+set clock_violators [expr {$insertion > $insertion_limit}]
+puts $report [format "%-15s %8.1f %8.1f %7s %10d %8s" clock $insertion_limit $insertion - $clock_violators -]
+if {$clock_violators} {
+  set failed 1
+  lappend violator_lines [format "%-15s %8.1f  mean insertion of core_clk" clock $insertion]
 }
 
 puts $report ""

@@ -34,7 +34,7 @@ Target            Script                       Measures                         
 ================  ===========================  ==================================  ===================
 ``bus-depth``     ``checks/bus_depth.py``      registers on every bus bit          request 5, return 6
 ``vt-share``      ``checks/vt_share.py``       SLVT share of standard cells        35%
-``port-budgets``  ``checks/port_budgets.tcl``  slice pin-to-pin delays             65, 50, 120, 130 ps
+``port-budgets``  ``checks/port_budgets.tcl``  slice pin-to-pin delays             50 to 740.7 ps
 ``ir-sum``        ``checks/ir_sum.py``         slice and top static drop per rail  3% sum, 1% and 2%
 ``flat-timing``   ``checks/flat_timing.tcl``   flat setup and hold slack           0 ps
 ``scan-shift``    ``checks/scan_shift.py``     shift through every chain           no error
@@ -112,28 +112,49 @@ component count that differs from the section's header.
 The routed slice is read in the layout tool, its parasitics are extracted
 afresh, and it is timed at the slow corner with the functional constraints,
 which hold the 5% derates and the propagated tree. Each path's delay runs
-from its first pin to its last. A path that ends at a register also counts
-the register's setup time. The classes are given below.
+from its first pin to its last. A path that ends at a register or an SRAM
+pin also counts its setup time. The classes and their limits, which the
+TSR Block Plan derives in its budget section, are given below.
 
-=================  ====================================  ================================  ==========
-Class              From                                  To                                Limit (ps)
-=================  ====================================  ================================  ==========
-request crossing   ``req_in``                            ``req_out``                       65
-return crossing    ``ret_in``                            ``ret_out``                       50
-control crossing   ``ctl_in``                            ``ctl_out``                       50
-reset crossing     ``rst_in_n``                          ``rst_out_n``                     50
-launch             launch register clock pin             ``req_out``                       120
-capture            ``ret_in``, ``ctl_in``, ``rst_in_n``  capture register, setup included  130
-register file in   ``rf_rd_data``                        port register, setup included     184.7
-register file out  port register clock pin               ``rf_*`` outputs                  184.7
-=================  ====================================  ================================  ==========
+=================  ====================================  =================================  ==========
+Class              From                                  To                                 Limit (ps)
+=================  ====================================  =================================  ==========
+request crossing   ``req_in``                            ``req_out``                        100
+return crossing    ``ret_in``                            ``ret_out``                        50
+control crossing   ``ctl_in``                            ``ctl_out``                        50
+reset crossing     ``rst_in_n``                          ``rst_out_n``                      50
+launch             launch or station register            ``req_out``                        160
+station            ``req_in``                            station register, setup included   150
+capture            ``ret_in``, ``ctl_in``, ``rst_in_n``  capture register, setup included   130
+register file in   ``rf_rd_data``                        port register, setup included      184.7
+register file out  port register clock pin               ``rf_*`` outputs                   184.7
+scan input         ``scan_in``, ``scan_en``              any endpoint, setup included       518.7
+scan output        chain-end lockup latch                ``scan_out``                       148.4
+test mode          ``test_mode``                         any endpoint, setup included       518.7
+strap              ``slice_id``                          any endpoint, setup included       740.7
+clock              ``core_clk``                          mean insertion at the registers    210
+=================  ====================================  =================================  ==========
 
 The register-file limit is the period less the setup uncertainty, the
-bank's 482 ps and the 25 ps of the west-column buffer. Each endpoint is
-measured on its worst path. The report gives the worst delay of each class
-and every violator. The input ports are driven by the constraints'
-``BUFx4``, not by the neighbor slice's bus cell, and the capture clock's
-offset from the mean arrival is left to the sign-off clock check.
+bank's 482 ps, the 25 ps of the west-column buffer and the 27 ps of clock
+derate that the top adds. The test ports keep 200 ps outside the slice, and
+the lockup latch at the end of each chain opens on the falling edge, so
+``scan_out`` has half a period. ``slice_id`` keeps only its bound of one
+period. The clock limit follows from the 21 ps of derate that the bus ports
+give back, which is 5% of 210 ps at each end.
+
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the
+test and strap classes are timed last, with that case analysis lifted, at
+the functional period. The shift mode gives the same paths 10 ns.
+
+Each endpoint is measured on its worst path. Every port of a class must
+also start or end one of its paths, because a port that none reaches is
+held to nothing. The capture class is the exception, since five return
+bits reach no register of the slice (section 2). The report gives the worst
+delay and the ports without a path of each class, and every violator. The
+input ports are driven by the constraints' ``BUFx4``, not by the neighbor
+slice's bus cell, and the capture clock's offset from the mean arrival is
+left to the sign-off clock check.
 
 =============
 5 IR drop sum
@@ -226,8 +247,8 @@ timing are not checked here.
 8 Self-tests
 ============
 
-Each self-test plants one fault with ``checks/plant_fault.py`` and expects
-its check to fail with a given line.
+Each self-test plants its faults with ``checks/plant_fault.py`` in copies
+of the inputs and expects its check to fail on each with a given line.
 
 =========================  ==================================================  ===========================
 Target                     Planted fault                                       Expected failure
@@ -236,7 +257,10 @@ Target                     Planted fault                                       E
                            a merge gate of bit 5 with its feed held open, and  launch depth by slice, and
                            a register behind the ``ret_out[85]`` repeater      ``ret_in[85]`` count by slice
 ``vt-share-selftest``      every slice cell renamed to its SLVT twin           slice share 100%
-``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin    request crossing violator
+``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin,   request crossing violator,
+                           one port of each test and strap class cut from its  a port without a path in
+                           cells, and every clock-tree buffer swapped for its  each of those classes, and
+                           RVT twin                                            the clock insertion
 ``ir-sum-selftest``        every slice VDD pin 21 mV lower                     slice VDD over its share
 ``flat-timing-selftest``   every slice net a hundred times as resistive        request traverse setup
 ``scan-shift-selftest``    one chain cut, and one flop's scan enable tied low  trace, and then simulation
@@ -256,7 +280,8 @@ Target            Result  Figures
 ``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
                           return, control and reset bit captured 1 cycle after the top
 ``vt-share``      pass    SLVT 21.9% in the slice, 14.5% in the top, 20.4% flat
-``port-budgets``  fail    request crossing 100.7 ps against 100 on two bits
+``port-budgets``  fail    request crossing 100.7 ps against 100 on two bits, every other
+                          class within its limit, clock insertion 205.2 ps
 ``ir-sum``        pass    slice 0.35% and 0.37%, top 1.83% and 1.56%, sums 2.18% and 1.93%
 ``flat-timing``   fail    func slow setup -43.8 ps (top paths), fast hold +2.1 ps
 ``scan-shift``    pass    8 slice chains, 80 top chains, no error
@@ -266,6 +291,10 @@ The bus register count was run again on the same layouts once it walked
 every return, control and reset bit. It found 609 of the 614 return bits,
 all 27 control bits and the reset captured one cycle after the top in every
 slice, and the five return bits of section 2 passed on without a register.
+The port budgets were run again on the same slice once they held the test,
+strap and clock classes. Those classes read 372.2 ps (``scan_en``), 62.7 ps
+(``scan_out``), 423.3 ps (``test_mode`` to the SRAM enables), 418.7 ps
+(``slice_id``) and 205.2 ps of mean insertion.
 
 The IR figures rest on the abstract SRAM model and the layout tool's own
 analysis. The sign-off command puts the slice at 0.37%.

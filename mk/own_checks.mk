@@ -99,15 +99,30 @@ port-budgets:
 	  status=$$?; cat $(OWN_DIR)/port_budgets/port_budgets.txt 2>/dev/null || tail -20 $(OWN_DIR)/port_budgets/run.log; \
 	  test $$status -eq 0 && grep -q "^PORT BUDGETS PASS" $(OWN_DIR)/port_budgets/port_budgets.txt
 
-# The request gate of one bit swapped for its RVT twin
+# The request gate of one bit swapped for its RVT twin, one port of each
+# test and strap class cut from its cells, and every clock-tree buffer
+# swapped for its RVT twin
+BUDGET_FAULTS := $(OWN_SELFTEST)/port_budgets
+
 port-budgets-selftest:
 	$(call own_inputs,$(SLICE_DEF))
-	@mkdir -p $(OWN_SELFTEST)/port_budgets
-	python3 checks/plant_fault.py weak-gate $(SLICE_DEF) $(OWN_SELFTEST)/port_budgets/weak_gate.def --port 'req_out[5]'
-	! BUDGET_LAYOUT=$(OWN_SELFTEST)/port_budgets/weak_gate.def BUDGET_DIR=$(OWN_SELFTEST)/port_budgets \
-	  $(PORT_BUDGETS) > $(OWN_SELFTEST)/port_budgets/run.log 2>&1
-	grep -q "^violator request_cross .* req_in\[5\] -> req_out\[5\]" $(OWN_SELFTEST)/port_budgets/port_budgets.txt
-	@echo "port budgets fail on a weak request gate, as they must"
+	@mkdir -p $(BUDGET_FAULTS)/open_ports $(BUDGET_FAULTS)/slow_clock
+	python3 checks/plant_fault.py weak-gate $(SLICE_DEF) $(BUDGET_FAULTS)/weak_gate.def --port 'req_out[5]'
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/weak_gate.def BUDGET_DIR=$(BUDGET_FAULTS) \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/run.log 2>&1
+	grep -q "^violator request_cross .* req_in\[5\] -> req_out\[5\]" $(BUDGET_FAULTS)/port_budgets.txt
+	python3 checks/plant_fault.py open-ports $(SLICE_DEF) $(BUDGET_FAULTS)/open_ports.def \
+	  --port 'scan_in[3]' --port 'scan_out[3]' --port test_mode --port 'slice_id[0]'
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/open_ports.def BUDGET_DIR=$(BUDGET_FAULTS)/open_ports \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/open_ports/run.log 2>&1
+	for class in scan_input scan_output test_mode slice_id; do \
+	  grep -q "^violator $$class .* has no path" $(BUDGET_FAULTS)/open_ports/port_budgets.txt || exit 1; \
+	done
+	python3 checks/plant_fault.py slow-clock $(SLICE_DEF) $(BUDGET_FAULTS)/slow_clock.def
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/slow_clock.def BUDGET_DIR=$(BUDGET_FAULTS)/slow_clock \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/slow_clock/run.log 2>&1
+	grep -q "^violator clock .* mean insertion of core_clk" $(BUDGET_FAULTS)/slow_clock/port_budgets.txt
+	@echo "port budgets fail on a weak request gate, on open test and strap ports and on a slow clock tree, as they must"
 
 # ---------------------------------------------------------------- IR drop sum
 # Each level's drop comes from its latest sign-off IR check where one has
