@@ -55,6 +55,43 @@ A slot is addressed in the SRAM by its number. A word of 256 bits holds two
 lanes of four 32-bit channels, so L lanes need L/2 SRAMs, grouped in pairs of
 four lanes. At L = 4 a slice has one pair and the wave has 32 lanes.
 
+2.1 Size
+--------
+
+The requirements estimate about 30,000 cells for each slice and 30,000 for
+the top's own logic, about 270,000 in all with 32 SRAM macros. The counts
+of the current build at L = 8 are compared with them below. Synthesis
+counts are the standard cells of each level's synthesis report
+(``build/<level>/reports/synth_results.txt``), less the four SRAMs of the
+slice and the eight slice instances of the top. Placed counts are the
+standard cells that the final stage counts in its log
+(``build/<level>/logs/9_final.log``), without taps, fill, decaps and tie
+cells. The slice is that of run 021 and the top that of run 022.
+
+============================  ==========  ===========  ==========
+Part                          Estimate    Synthesis    Placed
+============================  ==========  ===========  ==========
+Slice, each                   30,000      15,726       26,703
+Top's own logic               30,000      35,446       54,544
+Block, eight slices and top   270,000     161,254      268,168
+SRAM macros                   32          32           32
+============================  ==========  ===========  ==========
+
+The slice synthesizes at about half the estimate and the top at about 18%
+above it. Layout adds 10,977 cells to each slice, of which 10,132 are
+buffers and 833 inverters, and 19,098 to the top, of which 19,060 are
+buffers (counted from the final DEFs against the synthesis reports). The
+placed block comes within 1% of the requirements' total.
+
+Eight lanes per slice is the top of the accepted range of 4 to 8, so the
+slice cannot grow toward its estimate. No logic is added to reach a size,
+and no function is left out to save one. The planned size is therefore
+corrected to the measured one: about 15,700 cells per slice and 35,400 in
+the top at synthesis (161,000 in all), and about 26,700 per slice and
+54,500 in the top as placed (268,000 in all), with 32 SRAMs. Each level
+stays well below the 110,000 synthesized cells that one sign-off run can
+take.
+
 ============
 3 Interfaces
 ============
