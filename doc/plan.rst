@@ -484,39 +484,102 @@ either side of the slice's mean, seen on the first routed slice.
 9.2 Port budgets
 ----------------
 
-Each slice port has a budget, measured pin to pin at the slow corner with
-derates. The register-file budget is derived from the external delay.
+Every slice port has an input or output delay in each mode, set by the
+slice's constraints, and the rest of the cycle is the slice's own. The bus
+ports are set so that each slice takes exactly its share of the strip
+traverse of section 9.1. The register-file, test and strap ports do not lie
+on the traverse. The delays are derived below, with T the period (740.7 ps
+in ``func``, 10 ns in ``shift``), U the setup uncertainty of 22 ps and D the
+clock derate that a bus port gives back.
 
-==========================================  =========  ==========================================
-Slice path                                  Budget     Derivation
-==========================================  =========  ==========================================
-``req_in`` to ``req_out``                   100 ps     section 9.1
-``req_in`` to the station register          150 ps     section 9.1, setup included
-``ret_in`` to ``ret_out``                   50 ps      section 9.1
-``ctl_in`` to ``ctl_out``                   50 ps      section 9.1
-Clock to ``req_out``                        160 ps     section 9.1
-``ret_in`` or ``ctl_in`` to a register      130 ps     section 9.1, setup included
-``rf_*`` pin to or from a register          206 ps     740.7 - 482 - 25 - 27, rounded down
-==========================================  =========  ==========================================
+==============================================  ===============  ============================================
+Delay                                           Value (ps)       Derivation
+==============================================  ===============  ============================================
+D, the derate given back                        21               5% of about 210 ps of slice insertion, at
+                                                                 both ends of a bus path
+``req_out``                                     T - U - 160 - D  launch budget of 160 ps
+``req_in``                                      60               160 - 100, a launch less one crossing
+``ret_in``, ``ctl_in``, ``rst_in_n``, maximum   T - U - 130 - D  capture budget of 130 ps, setup included
+``ret_in``, ``ctl_in``, ``rst_in_n``, minimum   15               clock to output of the top's broadcast
+                                                                 register at the fast corner
+``ret_out``, ``ctl_out``, ``rst_out_n``         80               130 - 50, the capture budget less one
+                                                                 crossing
+``rf_*``, input and output                      534              482 + 25 + 27
+Test ports                                      200              the top's scan repeaters and wires
+``slice_id``                                    0                a tied strap, bounded by one period
+==============================================  ===============  ============================================
 
 The 25 ps is the west-column buffer and its wires between the top port and
 the slice pin. The 27 ps is the part of the clock derate that the top adds to
 a register-file path: the slice's registers sit about 470 ps down the top's
 clock tree, and 5% of that at both ends exceeds the derate of the slice's own
-tree by 27 ps.
+tree by 27 ps. D is given back because a bus path is checked in the slice
+against the mean clock arrival, derated late at one end and early at the
+other, while the flat traverse of section 9.1 already holds that derate.
 
-The timer also takes the 22 ps setup uncertainty from the register-file
-paths, so about 210 ps remain for the logic behind each of those pins. The
-top's own port paths keep 444.7 ps at the sequencer, 407.7 ps at the sampler
-and 1200 ps at the AHB-Lite port.
+The port budgets that follow are listed below. Delays are in ps, maximum
+and minimum, against the mean clock arrival of the slice's registers. The
+budget inside the slice is measured pin to pin at the slow corner with
+derates, setup included where a path ends at a register, and the share is
+that of the 740.7 ps cycle of the traverse.
+
+=================  ====  ==============  ==============  ===================================  ============================
+Port               Dir   ``func``        ``shift``       Inside the slice                     Share of the traverse
+=================  ====  ==============  ==============  ===================================  ============================
+``req_in``         in    60 / 0          60 / 0          100 to ``req_out``, 150 to the       one of three crossings,
+                                                         station register                     13.5%, or the station
+                                                                                              capture, 20.3%
+``req_out``        out   537.7 / 0       9797 / 0        160 from the clock                   the launch, 21.6%
+``ret_in``         in    567.7 / 15      9827 / 15       50 to ``ret_out``, 130 to a          one of seven crossings,
+                                                         register                             6.8%, or the capture, 17.6%
+``ret_out``        out   80 / 0          80 / 0          50 from ``ret_in``                   the end of that crossing
+``ctl_in``         in    567.7 / 15      9827 / 15       as ``ret_in``                        as ``ret_in``
+``ctl_out``        out   80 / 0          80 / 0          as ``ret_out``                       as ``ret_out``
+``rst_in_n``       in    567.7 / 15      9827 / 15       as ``ret_in``                        as ``ret_in``
+``rst_out_n``      out   80 / 0          80 / 0          as ``ret_out``                       as ``ret_out``
+``rf_*``           both  534 / 0         534 / 0         184.7                                none
+``scan_in``        in    200 / 0         200 / 0         518.7, or 9778 in ``shift``          none
+``scan_en``        in    200 / 0         200 / 0         518.7, or 9778 in ``shift``          none
+``scan_out``       out   200 / 0         200 / 0         148.4 from the lockup latch, which   none
+                                                         opens on the falling edge
+``test_mode``      in    200 / 0         200 / 0         518.7, or 9778 in ``shift``          none
+``slice_id``       in    0 / 0           0 / 0           one period, a maximum delay          none
+``core_clk``       in    740.7 period    10000 period    210 of mean insertion                21 of the 46 ps of clock
+                                                                                              derate, 2.8%
+=================  ====  ==============  ==============  ===================================  ============================
+
+The crossings keep 100 ps and 50 ps in the ``shift`` mode as well, because
+both ends of a crossing are fixed delays. In both sign-off modes
+``scan_en`` and ``test_mode`` are held by case analysis (0 in ``func``, 1 in
+``shift``), so their delays bind only in the flow's own constraints, which
+leave them free. The slice's sign-off configuration carries the ``func``
+delays as its port bounds, and every clocked input and output has the
+``BUFx4`` driver and 10 fF load of the constraints.
+
+Note that the constraints hold ``req_in`` to its crossing only. A path from
+``req_in`` to the station register has T - U - 60 - D = 637.7 ps in them,
+so the 150 ps of the station capture is held by the slice port budget
+check alone, and by flat timing across both levels.
+
+``make port-budgets`` measures every row of the table on the routed slice,
+with the case analysis of the test ports lifted. On run 021 every class is
+within its budget except the request crossing, 100.7 ps on two bits, which
+the pending list carries. The test, strap and clock figures are 372.2 ps
+(``scan_en``), 62.7 ps (``scan_out``), 423.3 ps (``test_mode`` to the SRAM
+enables), 418.7 ps (``slice_id``) and 205.2 ps of mean insertion.
+
+The top's own port paths keep 444.7 ps at the sequencer, 407.7 ps at the
+sampler and 1200 ps at the AHB-Lite port.
 
 9.3 Other budgets
 -----------------
 
 The static IR drop limit of 3% per rail is shared as 2.0% for the top level
 and 1.0% for the slice, because the drops of the two levels add. Each SRAM
-is assumed to draw 3 mW. At most 35% of cells are SLVT. The bus cells of a
-slice are 1,154 (512 OR2 and 642 buffers), about 4% of its cells.
+is assumed to draw 3 mW. At most 35% of cells are SLVT. Every cell on a bus
+crossing is SLVT, three per request bit and one per other bit, 2,178 in a
+slice, which is 8.2% of its 26,703 placed cells. The whole slice of run 021
+is 21.9% SLVT.
 
 ===============================
 10 Verification and sign-off
