@@ -1,6 +1,6 @@
 .. ============================================================================
    bus_plan.rst
-   Strip buses, feedthroughs, layers and port budgets
+   Strip buses as built: stations, layers, pins and cells
    ============================================================================
 
 ############
@@ -14,43 +14,59 @@ TSR Bus Plan
 The request, return and control buses and the slice reset run the length of
 the strip, from the north edge of the top region to slice 7. Every slice is
 the same netlist, so each bus passes through every slice on feedthrough pins
-at the same positions. The request bus is the OR of the slices' launch
-registers, has one station in slice 3, and is captured at the north edge of
-the top region. The return and control buses and the reset leave registers
-at the same edge and are captured in each slice. Every slice holds the
-station register, and ``slice_id`` decides its use, so any slice can stand
-at any position.
+at the same positions, and the channel wires between slices are straight.
+The request bus runs south. It is the OR of the slices' launch registers, has
+one station in slice 3, and is captured at the north edge of the top region.
+The return and control buses and the reset run north. They leave registers
+at that edge and are captured in every slice with no register between.
 
 Inside a slice a request bit passes an input buffer, one AO221 gate, which
 merges the slice's own launch or station register, and an output buffer.
-The other buses pass one buffer each. The channel
-wires between slices are straight, because every bus bit keeps one x
-position on the north and south edges.
+The other buses pass one buffer each. A control or reset bit is captured
+from the pin side of its buffer, and a return bit from the far side, so that
+the long wire from the south pin carries one load.
+
+The figures of sections 3 to 5 are read from the routed slice of run 021 and
+the routed top of run 022 by ``flow/bus_tables.py`` (``make bus-tables``).
 
 ==========
 2 Stations
 ==========
 
-The request bus has one station, in slice 3. The table below gives the
-registers that a bit passes between its launch and capture registers. The
-register-count script checks these numbers on every bus bit of the routed
-netlist.
+2.1 Position
+------------
 
-=========  =====================================  ======================  ==========
-Bus        Launch                                 Capture                 Stations
-=========  =====================================  ======================  ==========
-Request    launch register, every slice           top request capture     1
-Return     top return broadcast                   every slice's capture   0
-Control    top control register                   every slice's capture   0
-Reset      top reset register                     every slice's register  0
-=========  =====================================  ======================  ==========
+The request bus has one station, in slice 3. Without it a request bit from
+slice 7 crossed seven slices in one cycle, which left 14 ps in placed
+timing, under the 30 ps at which the TSR Block Plan takes the station. With
+the station in slice k, slice 7's launch crosses 6 - k slices to reach it
+and the station crosses k slices to reach the top. The margins below follow
+from the budgets of the TSR Block Plan, section 9.1: a launch of 160 ps,
+100 ps per crossing, a capture of 150 ps in a slice and 60 ps in the top,
+and 68 ps of uncertainty and derate in the 740.7 ps cycle.
 
-The station was the plan's fallback, taken when placed timing left 14 ps
-on the request traverse, under the threshold of 30 ps. Every slice has a
-station register on the request bus, and the three position bits below,
-decoded from ``slice_id`` and registered, select its use. A quad then reaches
-the top at the same depth from every slice, and the request latency is four
-cycles.
+=========  =====================  =====================  =================
+Station    Slice 7 to station     Station to top         Smaller margin
+=========  =====================  =====================  =================
+slice 2    4 crossings, -37.3 ps  2 crossings, 252.7 ps  -37.3 ps
+slice 3    3 crossings, 62.7 ps   3 crossings, 152.7 ps  62.7 ps
+slice 4    2 crossings, 162.7 ps  4 crossings, 52.7 ps   52.7 ps
+slice 5    1 crossing, 262.7 ps   5 crossings, -47.3 ps  -47.3 ps
+=========  =====================  =====================  =================
+
+Slice 3 gives the largest of the smaller margins. With the station in slice
+4 the south cycle takes a fourth crossing of 100 ps, more than the 90 ps by
+which a station's capture exceeds the top's. One station also leaves
+the request latency at four cycles, against the limit of five. The return
+and control buses never get a station, because a held write already uses
+the sixth cycle of the return path.
+
+2.2 Slice positions
+-------------------
+
+Every slice holds the station register, and three position registers,
+decoded from ``slice_id`` and registered, select its use. A quad then
+reaches the top at the same depth from every slice.
 
 =========  ========  ==============================================================
 Slices     Position  Request bit
@@ -63,26 +79,58 @@ Slices     Position  Request bit
 The station slice keeps its feed arc from ``req_in`` to ``req_out`` in its
 timing view, so the top's constraints take no path through both pins of
 slice 3. The slice's assertions hold each position to the table in every
-bench run. The return and control buses never get a station, because a held
-write already uses the sixth cycle of the return path.
+bench run.
+
+2.3 Register count
+------------------
+
+The registers on every bus bit are counted in the routed netlists by
+``make bus-depth``, with the slice netlist flattened under each of the top's
+eight instances, and the latencies are measured cycle-exact by the latency
+bench (``make latency``) in its workload run. The count was run on the
+netlists of runs 021 and 022 and the bench on the RTL from which they were
+built. The counts from each slice are given below.
+
+===========  ======================  =========================  ==========  ==========  =====  ==================
+Bus          From                    To                         Each slice  Bits        Limit  Latency bench
+===========  ======================  =========================  ==========  ==========  =====  ==================
+request      staging register        ``smp_req_data``           4           512         5      4 from every slice
+request      launch register         ``smp_req_data``           3 after it  512         -      -
+return data  ``smp_rsp_data``        SRAM write, edge included  5 to 6      512         6      5 to 6
+return       top broadcast register  slice capture register     1           609 of 614  -      -
+control      top control register    slice capture register     1           27          -      -
+reset        top reset register      slice reset register       1           1           -      -
+===========  ======================  =========================  ==========  ==========  =====  ==================
+
+The request depth is the launch, station, request capture and request output
+registers, and the bench counts the same four edges from the launch. The
+return data passes the return input, lookup and broadcast registers, the
+slice's capture register and the SRAM edge, and a held write adds its hold
+register. The bench saw 5 to 6 edges in slices 0, 1, 4, 6 and 7 and 5 edges
+in slices 2, 3 and 5, whose writes were never held in the workload run.
+
+Five return bits reach no register of any slice: ``wr_valid``, the upper
+three bits of ``wr_quad`` and ``rd_valid`` (``ret_in[613:610]`` and
+``ret_in[90]``). The slice takes the write and read enables and the slice
+number of a write from the control bus one cycle earlier, and these bits
+only pass through.
 
 ========
 3 Layers
 ========
 
-The layers used by the buses are given below.
+Inside a slice each bus bit runs on M5 between its pins and its cells, and
+drops to the cells on M3 and M4. A bit whose pins lie over the SRAM row
+crosses the macros on M5, because they block M1 to M4 only. The slice's vertical supply straps share
+M5 with the bus and its horizontal straps take M6.
 
-=======  ==============================================  ==============================================
-Layer    Slice                                           Top
-=======  ==============================================  ==============================================
-M5       bus pins on the north and south edges, and      channel wires between slices and between the
-         the feedthrough wires across the slice          top region and slice 0
-M7       not used                                        clock spine, scan and reset wires over the
-                                                         slices
-=======  ==============================================  ==============================================
+.. include:: bus_tables.rst
+   :start-after: .. wires-start
+   :end-before: .. wires-end
 
-The feedthrough wires cross the SRAMs on M5, because the macros block M1 to
-M4 only. The slice's vertical supply straps share M5 with them.
+The top's router took 1,121 of the 4,298 return channel wires, and a few
+request and control wires, up over M6 to M7 across the 9.72 um channel and
+back to M5 at the next slice's pin. The others run straight on M5.
 
 =====================
 4 Feedthrough pins
@@ -94,15 +142,15 @@ M4 only. The slice's vertical supply straps share M5 with them.
 Each slice has the feedthrough pins below. Every bus bit has one pin on the
 north edge and one on the south edge.
 
-===============================  ========  ========  ============
-Pins                             L = 8     L = 4     Cell between
-===============================  ========  ========  ============
+===============================  ========  ========  =====================
+Pins                             L = 8     L = 4     Cells between
+===============================  ========  ========  =====================
 ``req_in``, ``req_out``          512       512       buffer, AO221, buffer
 ``ret_in``, ``ret_out``          614       581       buffer
 ``ctl_in``, ``ctl_out``          27        26        buffer
 ``rst_in_n``, ``rst_out_n``      1         1         buffer
 Total per edge                   1,154     1,120
-===============================  ========  ========  ============
+===============================  ========  ========  =====================
 
 4.2 Placement rule
 ------------------
@@ -110,73 +158,49 @@ Total per edge                   1,154     1,120
 The pins follow these rules.
 
 * A bus bit has the same x position on the north and south edges.
-* The pins are spread over the whole slice width, over the west strip as
-  well as over the SRAM row.
-* No pin lies in the mouth of an SRAM pin channel, so that the channels keep
-  their vertical tracks for the SRAM pins.
+* The control bits and the reset lie at the west end. The request and
+  return bits follow, interleaved in proportion, over the whole width.
+* No pin lies within 2 um of an SRAM pin channel's mouth, so that the
+  channels keep their vertical tracks for the SRAM pins, nor within two
+  tracks of an M5 supply strap.
 * All pins lie on M5 tracks.
 
-The x position of each bit is given by the pin placement script.
+The floorplan of run 021 found 2,731 free M5 tracks for the 1,154 bits, so
+the bus takes 42% of the free tracks. The remaining tracks carry the slice's
+own vertical routing.
 
-The track budget at L = 8 is derived below from the first floorplan
-estimate of the TSR Block Plan, section 8.
+4.3 Positions
+-------------
 
-=====================================  ==========  ======================================
-Item                                   Value       Derivation
-=====================================  ==========  ======================================
-Slice width                            196 um
-M5 track pitch                         0.048 um
-M5 tracks across the slice             4,083       196 / 0.048
-Width of the two channel mouths        40 um       2 x 20
-M5 tracks outside the mouths           3,250       156 / 0.048
-Bus pins per edge                      1,154       section 4.1
-Share of those tracks                  36%         1,154 / 3,250, one in 2.8 tracks
-=====================================  ==========  ======================================
+The pins of every slice lie at the positions below. At the top a slice
+stands at x = 8.208 um, so a pin's die position is 8.208 um more.
 
-The remaining tracks carry the M5 straps and the slice's own vertical
-routing.
+.. include:: bus_tables.rst
+   :start-after: .. pins-start
+   :end-before: .. pins-end
 
 =======================
 5 Cells and thresholds
 =======================
 
-Every cell on a bus is SLVT, as the first request budgets failed in LVT.
-The cells are listed below.
+Every cell on a crossing is SLVT, as the first request budgets failed in
+LVT, and the RTL instantiates them so that the flow keeps them as they are.
+The capture taps and capture registers are placed and sized by the flow, and
+its repair steps and the setup ECO give them mixed thresholds.
 
-=========  =================================  =============  ==============
-Bus        Cell                               Per slice      In eight slices
-=========  =================================  =============  ==============
-Request    ``BUFx4f_ASAP7_75t_SL`` (input)    512            4,096
-Request    ``AO221x2_ASAP7_75t_SL``           512            4,096
-Request    ``BUFx12f_ASAP7_75t_SL`` (output)  512            4,096
-Return     ``BUFx12f_ASAP7_75t_SL``           614            4,912
-Control    ``BUFx12f_ASAP7_75t_SL``           27             216
-Reset      ``BUFx12f_ASAP7_75t_SL``           1              8
-=========  =================================  =============  ==============
+.. include:: bus_tables.rst
+   :start-after: .. cells-start
+   :end-before: .. cells-end
 
-The 2,178 bus cells are about 7% of a slice's cells, well below the 35% SLVT
-limit.
+On its capture branch a request bit passes the AO21 gate in front of its
+station register and one or two buffers that the flow's hold repair added,
+except the 35 bits that need none. The five return bits without cells are
+those of section 2.3.
 
 ===============
 6 Port budgets
 ===============
 
-Each slice port has the budget below, measured pin to pin at the slow corner
-with derates. The derivation is given in the TSR Block Plan, section 9.
-
-==========================================  =========
-Slice path                                  Budget
-==========================================  =========
-``req_in`` to ``req_out``                   100 ps
-``req_in`` to the station register          150 ps
-``ret_in`` to ``ret_out``                   50 ps
-``ctl_in`` to ``ctl_out``                   50 ps
-``rst_in_n`` to ``rst_out_n``               50 ps
-Clock to ``req_out`` (launch or station)    160 ps
-``ret_in`` or ``ctl_in`` to a register      130 ps
-``rf_*`` pin to or from a register          about 206 ps
-==========================================  =========
-
-The budgets are checked on the placed and routed slice by the slice port
-budget script. The track figures of section 4.2 use the abstract SRAM model's
-size and are estimates.
+The delays and budgets of every slice port, in both modes and with the share
+of the strip traverse that each takes, are derived in the TSR Block Plan,
+section 9.2. ``make port-budgets`` measures them on the routed slice.
