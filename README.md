@@ -77,6 +77,7 @@ a folder outside the checkout if the checkout is small.
 | `make model` | The two protocol models (outside CI) |
 | `make tsr_slice-final`, `make tsr_top-final` | One level from RTL to GDS, one checkpoint per stage |
 | `make own-checks` | The project's own sign-off scripts on the routed levels |
+| `make bus-tables SLICE_RUN=021 TOP_RUN=022` | The bus plan's tables of pin positions, wire layers and bus cells, generated from the routed slice and top of the named runs |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own scripts |
 | `make handoff` | The hand-off views of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) in `build/handoff/` |
 
