@@ -553,20 +553,21 @@ both ends of a crossing are fixed delays. In both sign-off modes
 ``scan_en`` and ``test_mode`` are held by case analysis (0 in ``func``, 1 in
 ``shift``), so their delays bind only in the flow's own constraints, which
 leave them free. The slice's sign-off configuration carries the ``func``
-delays as its port bounds, and every clocked input and output has the
-``BUFx4`` driver and 10 fF load of the constraints.
+delays as its port bounds, with the constraints' ``BUFx4`` driver on every
+input and their 10 fF load on every output.
 
-Note that the constraints hold ``req_in`` to its crossing only. A path from
-``req_in`` to the station register has T - U - 60 - D = 637.7 ps in them,
-so the 150 ps of the station capture is held by the slice port budget
-check alone, and by flat timing across both levels.
+Note that the constraints hold ``req_in`` to its crossing only. They leave
+a path from ``req_in`` to the station register about T - U - 60 - D =
+637.7 ps, so the 150 ps of the station capture is held by the slice port
+budget check alone, and by flat timing across both levels.
 
-``make port-budgets`` measures every row of the table on the routed slice,
-with the case analysis of the test ports lifted. On run 021 every class is
-within its budget except the request crossing, 100.7 ps on two bits, which
-the pending list carries. The test, strap and clock figures are 372.2 ps
-(``scan_en``), 62.7 ps (``scan_out``), 423.3 ps (``test_mode`` to the SRAM
-enables), 418.7 ps (``slice_id``) and 205.2 ps of mean insertion.
+``make port-budgets`` measures the budget of every row on the routed slice
+at the functional period, with the case analysis of the test ports lifted.
+On run 021 every class is within its budget except the request crossing,
+100.7 ps on two bits, which the pending list carries. The test, strap and
+clock figures are 372.2 ps (``scan_en``), 62.7 ps (``scan_out``), 423.3 ps
+(``test_mode`` to the SRAM enables), 418.7 ps (``slice_id``) and 205.2 ps
+of mean insertion.
 
 The top's own port paths keep 444.7 ps at the sequencer, 407.7 ps at the
 sampler and 1200 ps at the AHB-Lite port.
