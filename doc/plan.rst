@@ -537,11 +537,12 @@ Port               Dir   ``func``        ``shift``       Inside the slice       
 ``ctl_out``        out   80 / 0          80 / 0          as ``ret_out``                       as ``ret_out``
 ``rst_in_n``       in    567.7 / 15      9827 / 15       as ``ret_in``                        as ``ret_in``
 ``rst_out_n``      out   80 / 0          80 / 0          as ``ret_out``                       as ``ret_out``
-``rf_*``           both  534 / 0         534 / 0         184.7                                none
+``rf_*``           both  534 / 0         534 / 0         184.7, or 9444 in ``shift``          none
 ``scan_in``        in    200 / 0         200 / 0         518.7, or 9778 in ``shift``          none
 ``scan_en``        in    200 / 0         200 / 0         518.7, or 9778 in ``shift``          none
-``scan_out``       out   200 / 0         200 / 0         148.4 from the lockup latch, which   none
-                                                         opens on the falling edge
+``scan_out``       out   200 / 0         200 / 0         148.4, or 4778 in ``shift``, from    none
+                                                         the lockup latch, which opens on
+                                                         the falling edge
 ``test_mode``      in    200 / 0         200 / 0         518.7, or 9778 in ``shift``          none
 ``slice_id``       in    0 / 0           0 / 0           one period, a maximum delay          none
 ``core_clk``       in    740.7 period    10000 period    210 of mean insertion                21 of the 46 ps of clock
