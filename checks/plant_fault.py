@@ -119,6 +119,16 @@ def open_ports(source, target, ports):
     write(target, head + "\nNETS " + rest)
 
 
+def slow_launch(source, target):
+    """Every request launch and station register swapped for its RVT twin."""
+    text = read(source)
+    text, count = re.subn(r"(^\s*- u_launch\.(?:launch|station)_q\S+ \w+_ASAP7_75t_)(SL|L)\b", r"\1R", text,
+                          flags=re.MULTILINE)
+    if count == 0:
+        sys.exit(f"no launch register in {source}")
+    write(target, text)
+
+
 def slow_clock(source, target):
     """Every clock-tree buffer swapped for its RVT twin."""
     text = read(source)
@@ -228,7 +238,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
                                           "low-supply", "slow-wires", "drop-net", "feed-open",
-                                          "late-setup", "open-ports", "slow-clock"])
+                                          "late-setup", "open-ports", "slow-clock", "slow-launch"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port", action="append")
@@ -253,6 +263,8 @@ def main():
         open_ports(args.source, args.target, args.port)
     elif args.fault == "slow-clock":
         slow_clock(args.source, args.target)
+    elif args.fault == "slow-launch":
+        slow_launch(args.source, args.target)
     elif args.fault == "drop-net":
         drop_net(args.source, args.target, args.port[0])
     elif args.fault == "late-setup":

@@ -64,12 +64,32 @@ set classes [list \
   [list rf_output      $rf_inside [all_registers]                  [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}] \
      [get_ports {rf_rd_en rf_rd_addr* rf_wr_*}]]]
 
-# A path's delay runs from its first pin, a port or a register clock pin,
-# to its last, plus the setup time where it ends at a register.
+# A path's delay runs from its input port or from the clock edge that
+# launches it to its last pin, plus the setup time where it ends at a
+# register.
 set report [open $out_dir/port_budgets.txt w]
 set failed 0
 puts $report [format "%-15s %8s %8s %7s %10s %8s" class limit worst paths violators unpathed]
 set violator_lines {}
+
+proc launch_edge {cell before} {
+  set found {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+      continue
+    }
+    foreach edge {arrival_max_rise arrival_max_fall} {
+      set time [get_property $pin $edge]
+      if {$time <= $before && ($found eq "" || $time > $found)} {
+        set found $time
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "no clock edge at [get_full_name $cell] before its output"
+  }
+  return $found
+}
 
 proc measure_class {name limit from to ports} {
   upvar report report failed failed violator_lines violator_lines
@@ -94,7 +114,13 @@ proc measure_class {name limit from to ports} {
     incr counted
     dict set ends [get_full_name [$first pin]] 1
     dict set ends [get_full_name [$last pin]] 1
-    set delay [expr {([$last arrival] - [$first arrival]) * 1e12}]
+    set start [expr {[$first arrival] * 1e12}]
+    # A path from a register or latch starts at its output, so it is counted
+    # from the last clock edge at the cell before that output.
+    if {[get_property [$first pin] direction] eq "output"} {
+      set start [launch_edge [get_cells -of_objects [$first pin]] $start]
+    }
+    set delay [expr {[$last arrival] * 1e12 - $start}]
     if {[$path is_check]} {
       set delay [expr {$delay + [$path margin] * 1e12}]
     }

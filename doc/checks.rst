@@ -112,8 +112,9 @@ component count that differs from the section's header.
 The routed slice is read in the layout tool, its parasitics are extracted
 afresh, and it is timed at the slow corner with the functional constraints,
 which hold the 5% derates and the propagated tree. Each path's delay runs
-from its first pin to its last. A path that ends at a register or an SRAM
-pin also counts its setup time. The classes and their limits, which the
+from its input port, or from the clock edge that launches it at a register
+or latch, to its last pin. A path that ends at a register or an SRAM pin
+also counts its setup time. The classes and their limits, which the
 TSR Block Plan derives in its budget section, are given below.
 
 =================  ====================================  =================================  ==========
@@ -258,9 +259,10 @@ Target                     Planted fault                                       E
                            a register behind the ``ret_out[85]`` repeater      ``ret_in[85]`` count by slice
 ``vt-share-selftest``      every slice cell renamed to its SLVT twin           slice share 100%
 ``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin,   request crossing violator,
-                           one port of each test and strap class cut from its  a port without a path in
-                           cells, and every clock-tree buffer swapped for its  each of those classes, and
-                           RVT twin                                            the clock insertion
+                           the launch and station registers swapped for        launch violators, a port
+                           theirs, one port of each test and strap class cut   without a path in each of
+                           from its cells, and every clock-tree buffer         those classes, and the
+                           swapped for its RVT twin                            clock insertion
 ``ir-sum-selftest``        every slice VDD pin 21 mV lower                     slice VDD over its share
 ``flat-timing-selftest``   every slice net a hundred times as resistive        request traverse setup
 ``scan-shift-selftest``    one chain cut, and one flop's scan enable tied low  trace, and then simulation
@@ -292,9 +294,12 @@ every return, control and reset bit. It found 609 of the 614 return bits,
 all 27 control bits and the reset captured one cycle after the top in every
 slice, and the five return bits of section 2 passed on without a register.
 The port budgets were run again on the same slice once they held the test,
-strap and clock classes. Those classes read 372.2 ps (``scan_en``), 62.7 ps
-(``scan_out``), 423.3 ps (``test_mode`` to the SRAM enables), 418.7 ps
-(``slice_id``) and 205.2 ps of mean insertion.
+strap and clock classes and counted register paths from the clock edge.
+Those classes read 372.2 ps (``scan_en``), 115.3 ps (``scan_out``),
+423.3 ps (``test_mode`` to the SRAM enables), 418.7 ps (``slice_id``) and
+205.2 ps of mean insertion. The launch class reads 147.0 ps and the
+register-file outputs 172.8 ps, where the earlier count from the register's
+output read 93.5 ps and 114.5 ps.
 
 The IR figures rest on the abstract SRAM model and the layout tool's own
 analysis. The sign-off command puts the slice at 0.37%.

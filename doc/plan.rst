@@ -566,7 +566,7 @@ budget check alone, and by flat timing across both levels.
 at the functional period, with the case analysis of the test ports lifted.
 On run 021 every class is within its budget except the request crossing,
 100.7 ps on two bits, which the pending list carries. The test, strap and
-clock figures are 372.2 ps (``scan_en``), 62.7 ps (``scan_out``), 423.3 ps
+clock figures are 372.2 ps (``scan_en``), 115.3 ps (``scan_out``), 423.3 ps
 (``test_mode`` to the SRAM enables), 418.7 ps (``slice_id``) and 205.2 ps
 of mean insertion.
 

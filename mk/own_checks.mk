@@ -99,18 +99,23 @@ port-budgets:
 	  status=$$?; cat $(OWN_DIR)/port_budgets/port_budgets.txt 2>/dev/null || tail -20 $(OWN_DIR)/port_budgets/run.log; \
 	  test $$status -eq 0 && grep -q "^PORT BUDGETS PASS" $(OWN_DIR)/port_budgets/port_budgets.txt
 
-# The request gate of one bit swapped for its RVT twin, one port of each
-# test and strap class cut from its cells, and every clock-tree buffer
-# swapped for its RVT twin
+# The request gate of one bit swapped for its RVT twin, the launch and
+# station registers swapped for theirs, one port of each test and strap
+# class cut from its cells, and every clock-tree buffer swapped for its RVT
+# twin
 BUDGET_FAULTS := $(OWN_SELFTEST)/port_budgets
 
 port-budgets-selftest:
 	$(call own_inputs,$(SLICE_DEF))
-	@mkdir -p $(BUDGET_FAULTS)/open_ports $(BUDGET_FAULTS)/slow_clock
+	@mkdir -p $(BUDGET_FAULTS)/slow_launch $(BUDGET_FAULTS)/open_ports $(BUDGET_FAULTS)/slow_clock
 	python3 checks/plant_fault.py weak-gate $(SLICE_DEF) $(BUDGET_FAULTS)/weak_gate.def --port 'req_out[5]'
 	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/weak_gate.def BUDGET_DIR=$(BUDGET_FAULTS) \
 	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/run.log 2>&1
 	grep -q "^violator request_cross .* req_in\[5\] -> req_out\[5\]" $(BUDGET_FAULTS)/port_budgets.txt
+	python3 checks/plant_fault.py slow-launch $(SLICE_DEF) $(BUDGET_FAULTS)/slow_launch.def
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/slow_launch.def BUDGET_DIR=$(BUDGET_FAULTS)/slow_launch \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/slow_launch/run.log 2>&1
+	grep -q "^violator launch .* -> req_out" $(BUDGET_FAULTS)/slow_launch/port_budgets.txt
 	python3 checks/plant_fault.py open-ports $(SLICE_DEF) $(BUDGET_FAULTS)/open_ports.def \
 	  --port 'scan_in[3]' --port 'scan_out[3]' --port test_mode --port 'slice_id[0]'
 	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/open_ports.def BUDGET_DIR=$(BUDGET_FAULTS)/open_ports \
@@ -122,7 +127,7 @@ port-budgets-selftest:
 	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/slow_clock.def BUDGET_DIR=$(BUDGET_FAULTS)/slow_clock \
 	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/slow_clock/run.log 2>&1
 	grep -q "^violator clock .* mean insertion of core_clk" $(BUDGET_FAULTS)/slow_clock/port_budgets.txt
-	@echo "port budgets fail on a weak request gate, on open test and strap ports and on a slow clock tree, as they must"
+	@echo "port budgets fail on a weak request gate, slow launch registers, open test and strap ports and a slow clock tree, as they must"
 
 # ---------------------------------------------------------------- IR drop sum
 # Each level's drop comes from its latest sign-off IR check where one has
