@@ -316,3 +316,6 @@ levels. At the slow corner the core clock reaches its sinks between 447.3 ps
 131.2 ps that includes the SRAM pins and latches.
 
 All six self-tests failed as they must, in the CI run of commit ``5461dbf``.
+The bus register count and port budget self-tests with the faults of
+section 8 were run again on the layouts of runs 021 and 022 and failed as
+they must.
