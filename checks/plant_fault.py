@@ -20,15 +20,20 @@ def write(path, text):
 
 
 # ---------------------------------------------------------------- netlist faults
-def extra_register(source, target, port):
-    """A register between a slice output port and the cell that drives it."""
+def extra_register(source, target, port, driver_pin=None):
+    """A register between a slice output port and the cell that drives it.
+    With driver_pin, only that cell pin moves to the register's input, and
+    other loads of the port net stay behind the register."""
     text = read(source)
-    pattern = re.compile(r"\(" + re.escape(port) + r"\)")
+    if driver_pin:
+        pattern = re.compile(r"\." + re.escape(driver_pin) + r"\s*(\(\s*" + re.escape(port) + r"\s*\))")
+    else:
+        pattern = re.compile(r"(\(" + re.escape(port) + r"\))")
     matches = list(pattern.finditer(text))
     if len(matches) != 1:
         sys.exit(f"{port} is connected {len(matches)} times in {source}")
-    start = matches[0].start()
-    text = text[:start] + "(planted_fault_net)" + text[matches[0].end():]
+    start, end = matches[0].span(1)
+    text = text[:start] + "(planted_fault_net)" + text[end:]
     register = ("\n DFFHQNx1_ASAP7_75t_R planted_fault_register (.CLK(core_clk),\n"
                 f"    .D(planted_fault_net),\n    .QN({port}));\n")
     position = text.rindex("endmodule")
@@ -95,6 +100,41 @@ def weak_gate(source, target, port):
     text, count = re.subn(r"(^\s*- " + instance + r" \w+_ASAP7_75t_)SL\b", r"\1R", text, flags=re.MULTILINE)
     if count != 1:
         sys.exit(f"driver {drivers[0]} of {port} is no SLVT cell")
+    write(target, text)
+
+
+def open_ports(source, target, ports):
+    """Each port's net keeps its pin but loses every cell connection, so that
+    no path starts or ends at the port."""
+    text = read(source)
+    head, found, rest = text.partition("\nNETS ")
+    if not found:
+        sys.exit(f"no NETS in {source}")
+    for port in ports:
+        net = re.search(r"^(\s*- " + re.escape(port) + r" )(.*?)(\+ USE|\+ ROUTED|;)", rest,
+                        re.MULTILINE | re.DOTALL)
+        if not net or "( PIN " + port + " )" not in net.group(2):
+            sys.exit(f"no net of port {port} in {source}")
+        rest = rest[:net.start(2)] + f"( PIN {port} ) " + rest[net.end(2):]
+    write(target, head + "\nNETS " + rest)
+
+
+def slow_launch(source, target):
+    """Every request launch and station register swapped for its RVT twin."""
+    text = read(source)
+    text, count = re.subn(r"(^\s*- u_launch\.(?:launch|station)_q\S+ \w+_ASAP7_75t_)(SL|L)\b", r"\1R", text,
+                          flags=re.MULTILINE)
+    if count == 0:
+        sys.exit(f"no launch register in {source}")
+    write(target, text)
+
+
+def slow_clock(source, target):
+    """Every clock-tree buffer swapped for its RVT twin."""
+    text = read(source)
+    text, count = re.subn(r"(^\s*- clkbuf_\S+ \w+_ASAP7_75t_)(SL|L)\b", r"\1R", text, flags=re.MULTILINE)
+    if count == 0:
+        sys.exit(f"no clock-tree buffer in {source}")
     write(target, text)
 
 
@@ -198,14 +238,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["extra-register", "scan-enable-off", "chain-cut", "all-slvt", "weak-gate",
                                           "low-supply", "slow-wires", "drop-net", "feed-open",
-                                          "late-setup"])
+                                          "late-setup", "open-ports", "slow-clock", "slow-launch"])
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--port")
+    parser.add_argument("--port", action="append")
+    parser.add_argument("--driver-pin")
     parser.add_argument("--bit", type=int, default=5)
     args = parser.parse_args()
     if args.fault == "extra-register":
-        extra_register(args.source, args.target, args.port)
+        extra_register(args.source, args.target, args.port[0], args.driver_pin)
     elif args.fault == "scan-enable-off":
         scan_enable_off(args.source, args.target)
     elif args.fault == "chain-cut":
@@ -213,15 +254,21 @@ def main():
     elif args.fault == "all-slvt":
         all_slvt(args.source, args.target)
     elif args.fault == "weak-gate":
-        weak_gate(args.source, args.target, args.port)
+        weak_gate(args.source, args.target, args.port[0])
     elif args.fault == "low-supply":
         low_supply(args.source, args.target)
     elif args.fault == "feed-open":
         feed_open(args.source, args.target, args.bit)
+    elif args.fault == "open-ports":
+        open_ports(args.source, args.target, args.port)
+    elif args.fault == "slow-clock":
+        slow_clock(args.source, args.target)
+    elif args.fault == "slow-launch":
+        slow_launch(args.source, args.target)
     elif args.fault == "drop-net":
-        drop_net(args.source, args.target, args.port)
+        drop_net(args.source, args.target, args.port[0])
     elif args.fault == "late-setup":
-        late_setup(args.source, args.target, args.port)
+        late_setup(args.source, args.target, args.port[0])
     else:
         slow_wires(args.source, args.target)
     print(f"planted {args.fault} in {args.target}")

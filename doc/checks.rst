@@ -34,7 +34,7 @@ Target            Script                       Measures                         
 ================  ===========================  ==================================  ===================
 ``bus-depth``     ``checks/bus_depth.py``      registers on every bus bit          request 5, return 6
 ``vt-share``      ``checks/vt_share.py``       SLVT share of standard cells        35%
-``port-budgets``  ``checks/port_budgets.tcl``  slice pin-to-pin delays             65, 50, 120, 130 ps
+``port-budgets``  ``checks/port_budgets.tcl``  slice pin-to-pin delays             50 to 740.7 ps
 ``ir-sum``        ``checks/ir_sum.py``         slice and top static drop per rail  3% sum, 1% and 2%
 ``flat-timing``   ``checks/flat_timing.tcl``   flat setup and hold slack           0 ps
 ``scan-shift``    ``checks/scan_shift.py``     shift through every chain           no error
@@ -53,27 +53,42 @@ The top's netlist is flattened with the slice netlist under each of its
 eight instances. The script walks forward from a set of source nets through
 logic and counts every register that it passes on a data pin. Scan, clock,
 enable and reset pins end a walk, and a register that feeds its own data
-pin is not counted again, so hold loops add nothing. A count above twelve
+pin is not counted again, so hold loops add nothing. A count above twenty
 is taken as a loop and fails.
 
 The buses are counted as follows.
 
-=======  ===============================  =================================  =========================
-Bus      From                             To                                 Cycles counted
-=======  ===============================  =================================  =========================
-request  staging registers of each slice  every ``smp_req_data`` bit         registers passed
-return   every ``smp_rsp_data`` bit       SRAM data pins of each slice       registers passed plus one
-control  top registers driving the bus    ``ctl_q`` and ``rst_q_n`` of each  one, if fed through logic
-=======  ===============================  =================================  =========================
+===========  =================================  ====================================  =========================
+Bus          From                               To                                    Cycles counted
+===========  =================================  ====================================  =========================
+request      staging registers of each slice    every ``smp_req_data`` bit            registers passed
+return data  every ``smp_rsp_data`` bit         SRAM data pins of each slice          registers passed plus one
+return       each ``ret_in`` bit of each slice  the slice's registers that load it    registers behind the pin
+                                                                                      plus one
+control      each ``ctl_in`` bit of each slice  the slice's registers that load it    the same
+reset        ``rst_in_n`` of each slice         the slice's registers that load it    the same
+===========  =================================  ====================================  =========================
 
-The return count adds one cycle for the SRAM write edge. The control bus
-passes when each capture register of every slice is fed through logic alone
-from the same top registers as slice 0's. A bit passes when every slice
-reaches it with the same set of counts. The slice netlist is also checked
-alone: each ``req_out``, ``ret_out``, ``ctl_out`` and ``rst_out_n`` bit must
-be fed through logic by its own input bit, with only the slice's launch
-register besides on the request bus. This proves that no register sits
-inside a slice on a passing bus.
+The return data count adds one cycle for the SRAM write edge. A request or
+return data bit passes when every slice reaches it with the same set of
+counts.
+
+Every return, control and reset bit is also followed at the input pin of
+each slice, back through logic and any slice registers to the top register
+that launches it, and forward through logic to the registers of that slice
+that load it. Such a bit passes when it leaves one top register, the same
+for every slice, and reaches the same registers of every slice one edge
+later. A bit that reaches an SRAM or a clock gate before a register fails.
+A bit that no register of the slice loads is listed as passed on. At
+eight lanes these are ``wr_valid``, the upper three bits of ``wr_quad`` and
+``rd_valid`` (``ret_in[613:610]`` and ``ret_in[90]``), because the slice
+takes the write and read enables from the control bus one cycle earlier.
+
+The slice netlist is also checked alone: each ``req_out``, ``ret_out``,
+``ctl_out`` and ``rst_out_n`` bit must be fed through logic by its own input
+bit, with only the slice's launch and station registers besides on the
+request bus. This proves that no register sits inside a slice on a passing
+bus.
 
 The script does not check what the counted registers hold in a given cycle,
 nor the sideband delay line of the request output. The latency bench covers
@@ -97,28 +112,50 @@ component count that differs from the section's header.
 The routed slice is read in the layout tool, its parasitics are extracted
 afresh, and it is timed at the slow corner with the functional constraints,
 which hold the 5% derates and the propagated tree. Each path's delay runs
-from its first pin to its last. A path that ends at a register also counts
-the register's setup time. The classes are given below.
+from its input port, or from the clock edge that launches it at a register
+or latch, to its last pin. A path that ends at a register or an SRAM pin
+also counts its setup time. The classes and their limits, which the
+TSR Block Plan derives in its budget section, are given below.
 
-=================  ====================================  ================================  ==========
-Class              From                                  To                                Limit (ps)
-=================  ====================================  ================================  ==========
-request crossing   ``req_in``                            ``req_out``                       65
-return crossing    ``ret_in``                            ``ret_out``                       50
-control crossing   ``ctl_in``                            ``ctl_out``                       50
-reset crossing     ``rst_in_n``                          ``rst_out_n``                     50
-launch             launch register clock pin             ``req_out``                       120
-capture            ``ret_in``, ``ctl_in``, ``rst_in_n``  capture register, setup included  130
-register file in   ``rf_rd_data``                        port register, setup included     184.7
-register file out  port register clock pin               ``rf_*`` outputs                  184.7
-=================  ====================================  ================================  ==========
+=================  ====================================  =================================  ==========
+Class              From                                  To                                 Limit (ps)
+=================  ====================================  =================================  ==========
+request crossing   ``req_in``                            ``req_out``                        100
+return crossing    ``ret_in``                            ``ret_out``                        50
+control crossing   ``ctl_in``                            ``ctl_out``                        50
+reset crossing     ``rst_in_n``                          ``rst_out_n``                      50
+launch             launch or station register            ``req_out``                        160
+station            ``req_in``                            station register, setup included   150
+capture            ``ret_in``, ``ctl_in``, ``rst_in_n``  capture register, setup included   130
+register file in   ``rf_rd_data``                        port register, setup included      184.7
+register file out  port register clock pin               ``rf_*`` outputs                   184.7
+scan input         ``scan_in``, ``scan_en``              any endpoint, setup included       518.7
+scan output        chain-end lockup latch                ``scan_out``                       148.4
+test mode          ``test_mode``                         any endpoint, setup included       518.7
+strap              ``slice_id``                          any endpoint, setup included       740.7
+clock              ``core_clk``                          mean insertion at the registers    210
+=================  ====================================  =================================  ==========
 
 The register-file limit is the period less the setup uncertainty, the
-bank's 482 ps and the 25 ps of the west-column buffer. Each endpoint is
-measured on its worst path. The report gives the worst delay of each class
-and every violator. The input ports are driven by the constraints'
-``BUFx4``, not by the neighbor slice's bus cell, and the capture clock's
-offset from the mean arrival is left to the sign-off clock check.
+bank's 482 ps, the 25 ps of the west-column buffer and the 27 ps of clock
+derate that the top adds. The test ports keep 200 ps outside the slice, and
+the lockup latch at the end of each chain opens on the falling edge, so
+``scan_out`` has half a period. ``slice_id`` keeps only its bound of one
+period. The clock limit follows from the 21 ps of derate that the bus ports
+give back, which is 5% of 210 ps at each end.
+
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the
+test and strap classes are timed last, with that case analysis lifted, at
+the functional period. The shift mode gives the same paths 10 ns.
+
+Each endpoint is measured on its worst path. Every port of a class must
+also start or end one of its paths, because a port that none reaches is
+held to nothing. The capture class is the exception, since five return
+bits reach no register of the slice (section 2). The report gives the worst
+delay and the ports without a path of each class, and every violator. The
+input ports are driven by the constraints' ``BUFx4``, not by the neighbor
+slice's bus cell, and the capture clock's offset from the mean arrival is
+left to the sign-off clock check.
 
 =============
 5 IR drop sum
@@ -211,15 +248,21 @@ timing are not checked here.
 8 Self-tests
 ============
 
-Each self-test plants one fault with ``checks/plant_fault.py`` and expects
-its check to fail with a given line.
+Each self-test plants its faults with ``checks/plant_fault.py`` in copies
+of the inputs and expects its check to fail on each with a given line.
 
 =========================  ==================================================  ===========================
 Target                     Planted fault                                       Expected failure
 =========================  ==================================================  ===========================
-``bus-depth-selftest``     a register in front of the slice's ``req_out[5]``   crossing and depth by slice
+``bus-depth-selftest``     a register in front of the slice's ``req_out[5]``,  crossing and depth by slice,
+                           a merge gate of bit 5 with its feed held open, and  launch depth by slice, and
+                           a register behind the ``ret_out[85]`` repeater      ``ret_in[85]`` count by slice
 ``vt-share-selftest``      every slice cell renamed to its SLVT twin           slice share 100%
-``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin    request crossing violator
+``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin,   request crossing violator,
+                           the launch and station registers swapped for        launch violators, a port
+                           theirs, one port of each test and strap class cut   without a path in each of
+                           from its cells, and every clock-tree buffer         those classes, and the
+                           swapped for its RVT twin                            clock insertion
 ``ir-sum-selftest``        every slice VDD pin 21 mV lower                     slice VDD over its share
 ``flat-timing-selftest``   every slice net a hundred times as resistive        request traverse setup
 ``scan-shift-selftest``    one chain cut, and one flop's scan enable tied low  trace, and then simulation
@@ -236,13 +279,27 @@ commit ``d42c393``.
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
-``bus-depth``     pass    request 4 cycles from every slice, return 5 to 6, control 1
+``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
+                          return, control and reset bit captured 1 cycle after the top
 ``vt-share``      pass    SLVT 21.9% in the slice, 14.5% in the top, 20.4% flat
-``port-budgets``  fail    request crossing 100.7 ps against 100 on two bits
+``port-budgets``  fail    request crossing 100.7 ps against 100 on two bits, every other
+                          class within its limit, clock insertion 205.2 ps
 ``ir-sum``        pass    slice 0.35% and 0.37%, top 1.83% and 1.56%, sums 2.18% and 1.93%
 ``flat-timing``   fail    func slow setup -43.8 ps (top paths), fast hold +2.1 ps
 ``scan-shift``    pass    8 slice chains, 80 top chains, no error
 ================  ======  ==============================================================
+
+The bus register count was run again on the same layouts once it walked
+every return, control and reset bit. It found 609 of the 614 return bits,
+all 27 control bits and the reset captured one cycle after the top in every
+slice, and the five return bits of section 2 passed on without a register.
+The port budgets were run again on the same slice once they held the test,
+strap and clock classes and counted register paths from the clock edge.
+Those classes read 372.2 ps (``scan_en``), 115.3 ps (``scan_out``),
+423.3 ps (``test_mode`` to the SRAM enables), 418.7 ps (``slice_id``) and
+205.2 ps of mean insertion. The launch class reads 147.0 ps and the
+register-file outputs 172.8 ps, where the earlier count from the register's
+output read 93.5 ps and 114.5 ps.
 
 The IR figures rest on the abstract SRAM model and the layout tool's own
 analysis. The sign-off command puts the slice at 0.37%.
@@ -259,3 +316,6 @@ levels. At the slow corner the core clock reaches its sinks between 447.3 ps
 131.2 ps that includes the SRAM pins and latches.
 
 All six self-tests failed as they must, in the CI run of commit ``5461dbf``.
+The bus register count and port budget self-tests with the faults of
+section 8 were run again on the layouts of runs 021 and 022 and failed as
+they must.

@@ -50,9 +50,11 @@ bus-depth: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	@mkdir -p $(OWN_DIR)
 	$(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) --report $(OWN_DIR)/bus_depth.txt
 
-# One extra register in front of a request output of the slice, and one
-# merge gate whose feed stays enabled, so that the station slice passes
-# that bit straight on and the slices above it reach the top a cycle early
+# One extra register in front of a request output of the slice, one merge
+# gate whose feed stays enabled, so that the station slice passes that bit
+# straight on and the slices above it reach the top a cycle early, and one
+# register behind the repeater of a return read-slot bit, which no data
+# path passes
 bus-depth-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST))
 	@mkdir -p $(OWN_SELFTEST)
@@ -65,7 +67,12 @@ bus-depth-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	  > $(OWN_SELFTEST)/bus_depth_feed_open.txt
 	grep -q "FAIL request launch: bit smp_req_data\[5\] has different register counts by slice" \
 	  $(OWN_SELFTEST)/bus_depth_feed_open.txt
-	@echo "bus register count fails on an extra register and on an open feed, as it must"
+	python3 checks/plant_fault.py extra-register $(SLICE_NETLIST) $(OWN_SELFTEST)/bus_return.v \
+	  --port 'ret_out[85]' --driver-pin Y
+	! $(BUS_DEPTH) --top-netlist $(TOP_NETLIST) --slice-netlist $(OWN_SELFTEST)/bus_return.v \
+	  > $(OWN_SELFTEST)/bus_depth_return.txt
+	grep -q "FAIL return: bit ret_in\[85\] has different register counts by slice" $(OWN_SELFTEST)/bus_depth_return.txt
+	@echo "bus register count fails on an extra register, on an open feed and on a late return bit, as it must"
 
 # ---------------------------------------------------------------- SLVT share
 vt-share:
@@ -92,15 +99,35 @@ port-budgets:
 	  status=$$?; cat $(OWN_DIR)/port_budgets/port_budgets.txt 2>/dev/null || tail -20 $(OWN_DIR)/port_budgets/run.log; \
 	  test $$status -eq 0 && grep -q "^PORT BUDGETS PASS" $(OWN_DIR)/port_budgets/port_budgets.txt
 
-# The request gate of one bit swapped for its RVT twin
+# The request gate of one bit swapped for its RVT twin, the launch and
+# station registers swapped for theirs, one port of each test and strap
+# class cut from its cells, and every clock-tree buffer swapped for its RVT
+# twin
+BUDGET_FAULTS := $(OWN_SELFTEST)/port_budgets
+
 port-budgets-selftest:
 	$(call own_inputs,$(SLICE_DEF))
-	@mkdir -p $(OWN_SELFTEST)/port_budgets
-	python3 checks/plant_fault.py weak-gate $(SLICE_DEF) $(OWN_SELFTEST)/port_budgets/weak_gate.def --port 'req_out[5]'
-	! BUDGET_LAYOUT=$(OWN_SELFTEST)/port_budgets/weak_gate.def BUDGET_DIR=$(OWN_SELFTEST)/port_budgets \
-	  $(PORT_BUDGETS) > $(OWN_SELFTEST)/port_budgets/run.log 2>&1
-	grep -q "^violator request_cross .* req_in\[5\] -> req_out\[5\]" $(OWN_SELFTEST)/port_budgets/port_budgets.txt
-	@echo "port budgets fail on a weak request gate, as they must"
+	@mkdir -p $(BUDGET_FAULTS)/slow_launch $(BUDGET_FAULTS)/open_ports $(BUDGET_FAULTS)/slow_clock
+	python3 checks/plant_fault.py weak-gate $(SLICE_DEF) $(BUDGET_FAULTS)/weak_gate.def --port 'req_out[5]'
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/weak_gate.def BUDGET_DIR=$(BUDGET_FAULTS) \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/run.log 2>&1
+	grep -q "^violator request_cross .* req_in\[5\] -> req_out\[5\]" $(BUDGET_FAULTS)/port_budgets.txt
+	python3 checks/plant_fault.py slow-launch $(SLICE_DEF) $(BUDGET_FAULTS)/slow_launch.def
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/slow_launch.def BUDGET_DIR=$(BUDGET_FAULTS)/slow_launch \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/slow_launch/run.log 2>&1
+	grep -q "^violator launch .* -> req_out" $(BUDGET_FAULTS)/slow_launch/port_budgets.txt
+	python3 checks/plant_fault.py open-ports $(SLICE_DEF) $(BUDGET_FAULTS)/open_ports.def \
+	  --port 'scan_in[3]' --port 'scan_out[3]' --port test_mode --port 'slice_id[0]'
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/open_ports.def BUDGET_DIR=$(BUDGET_FAULTS)/open_ports \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/open_ports/run.log 2>&1
+	for class in scan_input scan_output test_mode slice_id; do \
+	  grep -q "^violator $$class .* has no path" $(BUDGET_FAULTS)/open_ports/port_budgets.txt || exit 1; \
+	done
+	python3 checks/plant_fault.py slow-clock $(SLICE_DEF) $(BUDGET_FAULTS)/slow_clock.def
+	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/slow_clock.def BUDGET_DIR=$(BUDGET_FAULTS)/slow_clock \
+	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/slow_clock/run.log 2>&1
+	grep -q "^violator clock .* mean insertion of core_clk" $(BUDGET_FAULTS)/slow_clock/port_budgets.txt
+	@echo "port budgets fail on a weak request gate, slow launch registers, open test and strap ports and a slow clock tree, as they must"
 
 # ---------------------------------------------------------------- IR drop sum
 # Each level's drop comes from its latest sign-off IR check where one has
