@@ -65,6 +65,16 @@ flow-gate-selftest: FORCE
 	grep -q "FAIL flow-gate.tsr_slice.unconstrained" $(BUILD)/selftest/gate/result.txt
 	@echo "flow gate fails on an incomplete SDC, as it must"
 
+# ---------------------------------------------------------------- worst endpoints
+# The 20 worst setup and hold endpoints of a routed level in the functional
+# mode, to set beside sign-off's
+worst-endpoints-%: FORCE
+	@test -f $(BUILD)/$*/final.odb || { echo "FAIL missing $(BUILD)/$*/final.odb"; exit 1; }
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* TIMING_MODE=func SLICE_VIEWS=$(BUILD)/tsr_slice/views \
+	  $(RUN_LAYOUT) checks/worst_endpoints.tcl > $(BUILD)/$*/logs/worst_endpoints.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/logs/worst_endpoints.log; false)
+	@cat $(BUILD)/$*/reports/worst_endpoints_func.txt
+
 # ---------------------------------------------------------------- whole sign-off
 # Every level from a clean checkout to GDS, the sign-off command on each, the
 # slice first, then the project's own scripts. It runs outside CI.
