@@ -6,25 +6,18 @@
 source flow/common.tcl
 
 set mode   $env(TIMING_MODE)
+set corner $env(CORNER)
 set count  20
-set report $level_dir/reports/worst_endpoints_$mode.txt
+set report $level_dir/reports/worst_endpoints_${mode}_$corner.txt
 
-# ---------------------------------------------------------------- session
-# Loaded as the final stage loads it, with the mode's SDC in place of the
+# Loaded as the final stage times it, with the mode's SDC in place of the
 # flow's own
-set clock_tree_built 1
-read_db $level_dir/final.odb
-read_corner_views
-read_sdc constraints/$level.$mode.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-read_spef $level_dir/final.spef
+open_corner final $corner constraints/$level.$mode.sdc
 
 # ---------------------------------------------------------------- endpoints
 set lines {}
-foreach {check side corner} {setup max slow hold min fast} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
-               -group_path_count $count -endpoint_path_count 1]
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count $count -endpoint_path_count 1]
   if {[llength $paths] < $count} {
     error "worst_endpoints: [llength $paths] $check endpoints at $corner, $count expected"
   }

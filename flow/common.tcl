@@ -40,9 +40,16 @@ if {[info exists slice_master] && [info exists env(SLICE_VIEWS)]} {
 # bus cells and clock gates that the RTL instantiates.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL*}
 
-proc read_timing_views {} {
+proc corner_view {lib corner} {
+  if {$corner eq "fast"} {
+    return [string map {_SS_ _FF_ _SS. _FF.} $lib]
+  }
+  return $lib
+}
+
+proc read_timing_views {{corner slow}} {
   foreach lib $::slow_libs {
-    read_liberty $lib
+    read_liberty [corner_view $lib $corner]
   }
   set_dont_use $::dont_use_cells
 }
@@ -54,7 +61,7 @@ proc read_corner_views {} {
   define_corners slow fast
   foreach lib $::slow_libs {
     read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {_SS_ _FF_ _SS. _FF.} $lib]
+    read_liberty -corner fast [corner_view $lib fast]
   }
   set_dont_use $::dont_use_cells
 }
@@ -75,6 +82,24 @@ proc open_stage {name} {
     set_propagated_clock [all_clocks]
   }
   source $::platform/setRC.tcl
+}
+
+# Final timing takes one corner a session and reads the parasitics ahead of
+# the SDC, as sign-off does. The SDC hangs every port budget on the register
+# nearest the mean clock arrival. Chosen on unextracted wires, or for both
+# corners at once, that register is another than sign-off's, and the
+# request inputs then read 7 ps more hold at FF than sign-off gives them.
+proc open_corner {name corner {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc constraints/$::level.sdc
+  }
+  set ::clock_tree_built 1
+  read_db $::level_dir/$name.odb
+  read_timing_views $corner
+  source $::platform/setRC.tcl
+  read_spef $::level_dir/$name.spef
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {name} {

@@ -37,14 +37,8 @@ write_spef $level_dir/final.spef
 read_spef $level_dir/final.spef
 
 # ---------------------------------------------------------------- reports
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $level_dir/reports/9_final_setup.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $level_dir/reports/9_final_hold.txt
+# Slack is reported by flow/final_timing.tcl, one corner a session.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/reports/9_final_electrical.txt
 report_clock_skew -digits 1 > $level_dir/reports/9_final_skew.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 report_design_area
 report_vt_share

@@ -67,13 +67,15 @@ flow-gate-selftest: FORCE
 
 # ---------------------------------------------------------------- worst endpoints
 # The 20 worst setup and hold endpoints of a routed level in the functional
-# mode, to set beside sign-off's
+# mode at each corner, to set beside sign-off's
 worst-endpoints-%: FORCE
 	@test -f $(BUILD)/$*/final.odb || { echo "FAIL missing $(BUILD)/$*/final.odb"; exit 1; }
-	LEVEL=$* LEVEL_DIR=$(BUILD)/$* TIMING_MODE=func SLICE_VIEWS=$(BUILD)/tsr_slice/views \
-	  $(RUN_LAYOUT) checks/worst_endpoints.tcl > $(BUILD)/$*/logs/worst_endpoints.log 2>&1 \
-	  || (tail -20 $(BUILD)/$*/logs/worst_endpoints.log; false)
-	@cat $(BUILD)/$*/reports/worst_endpoints_func.txt
+	@for corner in $(FINAL_CORNERS); do \
+	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* TIMING_MODE=func CORNER=$$corner SLICE_VIEWS=$(BUILD)/tsr_slice/views \
+	    $(RUN_LAYOUT) checks/worst_endpoints.tcl > $(BUILD)/$*/logs/worst_endpoints_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/worst_endpoints_$$corner.log; exit 1; }; \
+	  cat $(BUILD)/$*/reports/worst_endpoints_func_$$corner.txt; \
+	done
 
 # ---------------------------------------------------------------- whole sign-off
 # Every level from a clean checkout to GDS, the sign-off command on each, the
