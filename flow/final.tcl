@@ -1,6 +1,6 @@
 # ============================================================================
 # final.tcl
-# Hand-off database, netlist, parasitics and timing
+# Setup ECO, hand-off database and netlist
 # ============================================================================
 
 source flow/common.tcl
@@ -25,20 +25,12 @@ if {[file exists $level_dir/9_eco.tcl]} {
 }
 
 # ---------------------------------------------------------------- views
-# Extraction drops the router's patches, so the database and DEF are
-# written first.
+# The parasitics are extracted from the DEF by flow/final_parasitics.tcl,
+# and timed by flow/final_timing.tcl.
 save_stage final
 write_def $level_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/final.v
 
-# ---------------------------------------------------------------- parasitics
-extract_parasitics -ext_model_file $rc_rules
-write_spef $level_dir/final.spef
-read_spef $level_dir/final.spef
-
 # ---------------------------------------------------------------- reports
-# Slack is reported by flow/final_timing.tcl, one corner a session.
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/reports/9_final_electrical.txt
-report_clock_skew -digits 1 > $level_dir/reports/9_final_skew.txt
 report_design_area
 report_vt_share

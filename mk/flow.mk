@@ -55,7 +55,7 @@ $(BUILD)/%/8_route.stamp: $(BUILD)/%/7_groute.odb FORCE
 	$(call update_stamp,$< flow/route.tcl $(FLOW_COMMON))
 
 $(BUILD)/%/9_final.stamp: $(BUILD)/%/8_route.odb FORCE
-	$(call update_stamp,$< flow/eco_find.tcl flow/final.tcl flow/final_timing.tcl $(FLOW_COMMON))
+	$(call update_stamp,$< flow/eco_find.tcl flow/final.tcl flow/final_parasitics.tcl flow/final_timing.tcl $(FLOW_COMMON))
 
 $(BUILD)/%/final_gds.stamp: $(BUILD)/%/final.def FORCE
 	$(call update_stamp,$< flow/gds.py)
@@ -100,13 +100,17 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/8_route.stamp
 $(BUILD)/%/8_route.def: $(BUILD)/%/8_route.odb
 	@test -f $@
 
-# The final stage writes final.odb, final.def and final.v ahead of extraction,
-# and its slack is then timed at each corner in a session of its own.
+# The final stage writes final.odb, final.def and final.v. The parasitics are
+# then extracted from the DEF by OpenROAD's extractor, which sign-off runs too,
+# and the slack is timed at each corner in a session of its own.
 FINAL_CORNERS := slow fast
+RUN_EXTRACT    = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/9_final.stamp
 	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/eco_find.tcl 2>&1 | tee $(@D)/logs/9_eco.log; test $${PIPESTATUS[0]} -eq 0
 	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/logs/9_final.log; test $${PIPESTATUS[0]} -eq 0
+	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_EXTRACT) flow/final_parasitics.tcl > $(@D)/logs/9_parasitics.log 2>&1 \
+	  || { tail -20 $(@D)/logs/9_parasitics.log; exit 1; }
 	for corner in $(FINAL_CORNERS); do \
 	  LEVEL=$* LEVEL_DIR=$(@D) CORNER=$$corner $(RUN_LAYOUT) flow/final_timing.tcl > $(@D)/logs/9_final_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/logs/9_final_$$corner.log; exit 1; }; \

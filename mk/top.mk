@@ -90,10 +90,12 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_repair.stamp
 .PRECIOUS: $(TOP_DIR)/8_detail.odb $(TOP_DIR)/8_repair.stamp
 
 $(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb $(TOP_FAST) FORCE
-	$(call update_stamp,$< flow/final.tcl flow/final_timing.tcl $(TOP_FAST) $(TOP_COMMON))
+	$(call update_stamp,$< flow/final.tcl flow/final_parasitics.tcl flow/final_timing.tcl $(TOP_FAST) $(TOP_COMMON))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/9_final.stamp
 	$(TOP_LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/logs/9_final.log; test $${PIPESTATUS[0]} -eq 0
+	LEVEL=tsr_top LEVEL_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) $(RUN_EXTRACT) flow/final_parasitics.tcl \
+	  > $(@D)/logs/9_parasitics.log 2>&1 || { tail -20 $(@D)/logs/9_parasitics.log; exit 1; }
 	for corner in $(FINAL_CORNERS); do \
 	  CORNER=$$corner $(TOP_LAYOUT) flow/final_timing.tcl > $(@D)/logs/9_final_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/logs/9_final_$$corner.log; exit 1; }; \
