@@ -35,24 +35,31 @@ def main():
     args = parser.parse_args()
 
     facts_path = os.path.join(args.reports, "gate_%s.txt" % args.stage)
+    fast_path = os.path.join(args.reports, "gate_%s_fast.txt" % args.stage)
     unconstrained_path = os.path.join(args.reports, "gate_%s_unconstrained.txt" % args.stage)
     setup_path = os.path.join(args.reports, "gate_%s_setup.txt" % args.stage)
-    for path in (facts_path, unconstrained_path, setup_path, args.log):
+    for path in (facts_path, fast_path, unconstrained_path, setup_path, args.log):
         if not os.path.isfile(path):
             print("FAIL missing %s" % path)
             return 1
 
-    facts = {}
-    for line in open(facts_path):
-        words = line.split()
-        if len(words) != 2:
-            print("FAIL unparsed line in %s: %r" % (facts_path, line))
-            return 1
-        facts[words[0]] = words[1]
-    for key in ("setup_slack_ps", "hold_slack_ps", "placement", "supply_VDD", "supply_VSS"):
-        if key not in facts:
-            print("FAIL %s has no %s" % (facts_path, key))
-            return 1
+    # The slow session gives every fact, the fast one its slack alone.
+    corners = {}
+    for corner, path, keys in (
+            ("slow", facts_path, ("setup_slack_ps", "hold_slack_ps", "placement", "supply_VDD", "supply_VSS")),
+            ("fast", fast_path, ("setup_slack_ps", "hold_slack_ps"))):
+        corners[corner] = {}
+        for line in open(path):
+            words = line.split()
+            if len(words) != 2:
+                print("FAIL unparsed line in %s: %r" % (path, line))
+                return 1
+            corners[corner][words[0]] = words[1]
+        for key in keys:
+            if key not in corners[corner]:
+                print("FAIL %s has no %s" % (path, key))
+                return 1
+    facts = corners["slow"]
 
     misses = {}
     unread_path = os.path.join(args.reports, "gate_%s_unread.txt" % args.stage)
@@ -83,10 +90,11 @@ def main():
     for net in ("VDD", "VSS"):
         if facts["supply_%s" % net] != "ok":
             misses["supply"] = "%s fails the power-grid check" % net
-    if float(facts["setup_slack_ps"]) < 0:
-        misses["setup"] = "worst setup slack %s ps" % facts["setup_slack_ps"]
-    if float(facts["hold_slack_ps"]) < 0:
-        misses["hold"] = "worst hold slack %s ps" % facts["hold_slack_ps"]
+    for check in ("setup", "hold"):
+        key = "%s_slack_ps" % check
+        slack, corner = min((float(corners[name][key]), name) for name in corners)
+        if slack < 0:
+            misses[check] = "worst %s slack %.1f ps at the %s corner" % (check, slack, corner)
     if "unrouted_nets" in facts and int(facts["unrouted_nets"]) > 0:
         misses["unrouted"] = "%s nets without wires" % facts["unrouted_nets"]
     if "router_violations" in facts and int(facts["router_violations"]) > 0:
@@ -109,6 +117,8 @@ def main():
             print("NOTE %s is pending but nothing fails under it: remove the row" % key)
     for key, value in sorted(facts.items()):
         print("INFO %s %s" % (key, value))
+    for key, value in sorted(corners["fast"].items()):
+        print("INFO %s_fast %s" % (key, value))
     print("%s: %d failed" % ("GATE FAIL" if failures else "GATE PASS", failures))
     return 1 if failures else 0
 

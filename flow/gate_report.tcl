@@ -6,7 +6,7 @@
 source flow/common.tcl
 
 set stage  $env(GATE_STAGE)
-set report $level_dir/reports/gate_$stage.txt
+set corner $env(GATE_CORNER)
 set lines  {}
 
 # A deliberately incomplete SDC replaces the level's one in the self-test
@@ -22,8 +22,9 @@ if {$tree_built} {
   set ::clock_tree_built 1
 }
 
+# One corner a session, as sign-off times it
 read_db $level_dir/$stage.odb
-read_timing_views
+read_timing_views $corner
 read_sdc $sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]
@@ -37,12 +38,40 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$wired} {
+# The final stage leaves the parasitics of its own extraction, which are
+# sign-off's. An earlier routed stage is extracted here.
+if {[file exists $level_dir/$stage.spef]} {
+  read_spef $level_dir/$stage.spef
+} elseif {$wired} {
   extract_parasitics -ext_model_file $rc_rules
   write_spef $level_dir/reports/gate_$stage.spef
   read_spef $level_dir/reports/gate_$stage.spef
 } else {
   estimate_parasitics -placement
+}
+
+# The SDC is read again on the parasitics, so that the port budgets hang on
+# the register that sign-off takes for the mean clock arrival.
+if {$tree_built} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------- timing
+lappend lines "setup_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+lappend lines "hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+
+proc write_facts {path lines} {
+  set handle [open $path w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
+
+# The fast corner adds its slack alone.
+if {$corner ne "slow"} {
+  write_facts $level_dir/reports/gate_${stage}_$corner.txt $lines
+  exit
 }
 
 # ---------------------------------------------------------------- constraints
@@ -62,10 +91,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set handle [open $level_dir/reports/gate_${stage}_unread.txt w]
 puts $handle [join $unread "\n"]
 close $handle
-
-# ---------------------------------------------------------------- timing
-lappend lines "setup_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
-lappend lines "hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
 
 # ---------------------------------------------------------------- placement and macros
 if {[catch {check_placement -verbose} message]} {
@@ -117,7 +142,4 @@ if {$routed > 0} {
   lappend lines "router_violations $violations"
 }
 
-set handle [open $report w]
-puts $handle [join $lines "\n"]
-close $handle
-puts [join $lines "\n"]
+write_facts $level_dir/reports/gate_$stage.txt $lines

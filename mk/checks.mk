@@ -45,10 +45,13 @@ GATE_STAGE_tsr_slice ?= final
 GATE_STAGE_tsr_top   ?= final
 ASYNC_tsr_top        := core_rst_n
 
+# Each corner is timed in a session of its own, the slow one first.
 flow-gate-%: FORCE
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
-	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) SLICE_VIEWS=$(BUILD)/tsr_slice/views \
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) GATE_CORNER=slow SLICE_VIEWS=$(BUILD)/tsr_slice/views \
 	  $(RUN_LAYOUT) flow/gate_report.tcl > $(BUILD)/$*/logs/gate.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate.log; false)
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) GATE_CORNER=fast SLICE_VIEWS=$(BUILD)/tsr_slice/views \
+	  $(RUN_LAYOUT) flow/gate_report.tcl > $(BUILD)/$*/logs/gate_fast.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate_fast.log; false)
 	python3 checks/flow_gate.py --level $* --reports $(BUILD)/$*/reports --stage $(GATE_STAGE_$*) \
 	  --log $(BUILD)/$*/logs/gate.log $(addprefix --asynchronous ,$(ASYNC_$*))
 
@@ -56,12 +59,14 @@ flow-gate-%: FORCE
 flow-gate-selftest: FORCE
 	@mkdir -p $(BUILD)/selftest/gate/reports
 	grep -v "req_out" constraints/tsr_slice.sdc > $(BUILD)/selftest/gate/partial.sdc
-	LEVEL=tsr_slice LEVEL_DIR=$(BUILD)/tsr_slice GATE_STAGE=$(GATE_STAGE_tsr_slice) \
-	  GATE_SDC=$(BUILD)/selftest/gate/partial.sdc $(RUN_LAYOUT) flow/gate_report.tcl \
-	  > $(BUILD)/selftest/gate/gate.log 2>&1 || true
+	for corner in slow fast; do \
+	  LEVEL=tsr_slice LEVEL_DIR=$(BUILD)/tsr_slice GATE_STAGE=$(GATE_STAGE_tsr_slice) GATE_CORNER=$$corner \
+	    GATE_SDC=$(BUILD)/selftest/gate/partial.sdc $(RUN_LAYOUT) flow/gate_report.tcl \
+	    > $(BUILD)/selftest/gate/gate_$$corner.log 2>&1 || true; \
+	done
 	mv $(BUILD)/tsr_slice/reports/gate_$(GATE_STAGE_tsr_slice)*.txt $(BUILD)/selftest/gate/reports/
 	! python3 checks/flow_gate.py --level tsr_slice --reports $(BUILD)/selftest/gate/reports \
-	  --stage $(GATE_STAGE_tsr_slice) --log $(BUILD)/selftest/gate/gate.log > $(BUILD)/selftest/gate/result.txt
+	  --stage $(GATE_STAGE_tsr_slice) --log $(BUILD)/selftest/gate/gate_slow.log > $(BUILD)/selftest/gate/result.txt
 	grep -q "FAIL flow-gate.tsr_slice.unconstrained" $(BUILD)/selftest/gate/result.txt
 	@echo "flow gate fails on an incomplete SDC, as it must"
 
