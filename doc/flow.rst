@@ -18,21 +18,23 @@ inputs changes. The tools that run each step are listed in ``tools/``.
 
 The stages are as follows.
 
-===== ================ ======================== ====================================
-Stage Target           Script                   Result
-===== ================ ======================== ====================================
-1     ``synth``        ``tools/synth.tcl``      ``1_synth.v``
-2     ``floorplan``    ``flow/floorplan.tcl``   outline, SRAM row, pins, taps
-3     ``pdn``          ``flow/pdn.tcl``         rails and straps on M1, M2, M5, M6
-4     ``scan``         ``flow/scan_swap.tcl``   scan flip-flops in place of plain ones
-5     ``place``        ``flow/place.tcl``       bus cells, placement, chains, repair
-6     ``cts``          ``flow/cts.tcl``         clock tree, hold and setup repair
-7     ``groute``       ``flow/groute.tcl``      global route, repair on routes
-8     ``route``        ``flow/route.tcl``       decap, fill, bus nets first, detailed route
-9     ``final``        ``flow/eco_find.tcl``    setup ECO list on the routed database
-9     ``final``        ``flow/final.tcl``       ECO swaps, ``final.odb``, ``.def``, ``.v``, ``.spef``
-9     ``final``        ``flow/gds.py``          ``final.gds``
-===== ================ ======================== ====================================
+===== ============= ============================= ===========================================
+Stage Target        Script                        Result
+===== ============= ============================= ===========================================
+1     ``synth``     ``tools/synth.tcl``           ``1_synth.v``
+2     ``floorplan`` ``flow/floorplan.tcl``        outline, SRAM row, pins, taps
+3     ``pdn``       ``flow/pdn.tcl``              rails and straps on M1, M2, M5, M6
+4     ``scan``      ``flow/scan_swap.tcl``        scan flip-flops in place of plain ones
+5     ``place``     ``flow/place.tcl``            bus cells, placement, chains, repair
+6     ``cts``       ``flow/cts.tcl``              clock tree, hold and setup repair
+7     ``groute``    ``flow/groute.tcl``           global route, repair on routes
+8     ``route``     ``flow/route.tcl``            decap, fill, bus nets first, detailed route
+9     ``final``     ``flow/eco_find.tcl``         setup ECO list on the routed database
+9     ``final``     ``flow/final.tcl``            ECO swaps, ``final.odb``, ``.def``, ``.v``
+9     ``final``     ``flow/final_parasitics.tcl`` ``final.spef``, extracted from the DEF
+9     ``final``     ``flow/final_timing.tcl``     slack at each corner, one session each
+9     ``final``     ``flow/gds.py``               ``final.gds``
+===== ============= ============================= ===========================================
 
 Every stage from the floorplan on saves a database, and every stage from
 placement on also a DEF. ``make equiv-tsr_slice`` proves the netlist of the
@@ -217,10 +219,28 @@ The final stage starts with a setup ECO. A session on the routed database
 extracts it and lists every register below 5 ps of setup slack whose hold
 into and out of it keeps the hold margin. The final stage swaps each to
 its LVT twin, which has the same footprint and pins, so no wire changes. The final stage writes the
-database, the DEF and the netlist before extraction, which drops the
-router's patches, and then the SPEF. The GDS is the DEF merged with the
+database, the DEF and the netlist. The SPEF is extracted from the DEF by
+OpenROAD's extractor with the platform's rules and via resistances, which
+gives the file that sign-off extracts. The GDS is the DEF merged with the
 platform's cell layouts by KLayout. The SRAM has no layout in the platform,
 so its cell is left empty and is treated as a black box.
+
+The final slack is timed as sign-off times it: each corner in a session of
+its own, with the SPEF read before the SDC. The SDC hangs every port budget
+on the register nearest the mean clock arrival, and that register is found
+when the SDC is read. With both corners loaded, or on unextracted wires, it
+is another register than sign-off's. The flow gate times its stage in the
+same way. The repair stages keep both corners in one session, since hold is
+repaired at both.
+
+The two timers still differ at output ports. Sign-off's timer checks an
+output budget against the late clock arrival of its reference register,
+as at the launch, while the flow's timer takes the early arrival. Every
+setup check at a slice output therefore reads about 30 ps worse in the
+flow at SS, and about 50 ps worse at the top, where the tree is longer.
+Register-to-output paths get back part of it as clock reconvergence credit
+in the flow's timer. Elsewhere the 20 worst ends of each level agree within
+1.2 ps (run 023).
 
 For the equivalence check the netlist of the last stage reached is written
 without the scan outputs and is proved against the RTL with ``scan_en``
