@@ -45,6 +45,8 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 019   904c88b   top   9_final         -7.1   -0.3   -5.0   30       37    128892 (84%)
 021   d42c393   slice 9_final         -27.3  -20.8  6.7    4495     0     10685 (71%)
 022   d42c393   top   9_final         -124.4 -10.4  0.5    2        16    129210 (84%)
+023   20b34d4   slice 9_final         -25.2  -17.8  2.0    4495     0     10685 (71%)
+023   20b34d4   top   9_final         -23.1  -1.9   -8.8   2        16    129344 (84%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -59,6 +61,12 @@ register-file budget of 507 ps. Run 016's versions are those of
 tree, which was not taken. From run 014 on, the slice leaves out its edge rows, so its
 core is 14925 um2. The sign-off timing runs of runs 007, 009, 010 and 012
 to 018 are given in their records.
+
+Run 023 timed the slice of run 021, built again on ``20b34d4`` with the
+same final DEF, and the top built from ``7b26538``, with the final timing
+of ``20b34d4``. That timing reads each corner in a session of its own, on
+the extraction that sign-off runs, so its figures are not comparable with
+the earlier rows.
 
 2. Records
 ==========
@@ -97,3 +105,5 @@ The records are as follows.
   its frozen outline, with its setup ECO.
 - ``022_top_on_station.rst``: the top on the station slice, its M9 supply
   pins and repair on extracted wires, and flat timing.
+- ``023_timer_agreement.rst``: the flow's timer set beside sign-off's on both
+  levels, and the final timing and flow gate on sign-off's setup.
