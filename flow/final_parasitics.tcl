@@ -1,6 +1,6 @@
 # ============================================================================
 # final_parasitics.tcl
-# Hand-off parasitics, extracted from the final DEF
+# Parasitics extracted from a routed DEF
 # ============================================================================
 
 source flow/common.tcl
@@ -14,11 +14,13 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $level_dir/final.def
+set def_file  [expr {[info exists env(EXTRACT_DEF)] ? $env(EXTRACT_DEF) : "$level_dir/final.def"}]
+set spef_file [expr {[info exists env(EXTRACT_SPEF)] ? $env(EXTRACT_SPEF) : "$level_dir/final.spef"}]
+read_def $def_file
 
 # The libraries set the units in which the platform gives its via resistance.
 read_timing_views
 source $platform/setRC.tcl
 
 extract_parasitics -ext_model_file $rc_rules
-write_spef $level_dir/final.spef
+write_spef $spef_file

@@ -82,10 +82,11 @@ $(TOP_DIR)/8_detail.odb: $(TOP_DIR)/8_route.stamp
 	mv $(@D)/8_route.odb $@
 
 $(TOP_DIR)/8_repair.stamp: $(TOP_DIR)/8_detail.odb $(TOP_FAST) FORCE
-	$(call update_stamp,$< flow/top/repair.tcl $(TOP_FAST) $(TOP_COMMON))
+	$(call update_stamp,$< flow/top/repair.tcl flow/final_parasitics.tcl $(TOP_FAST) $(TOP_COMMON))
 
 $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_repair.stamp
-	$(TOP_LAYOUT) flow/top/repair.tcl 2>&1 | tee $(@D)/logs/8_repair.log; test $${PIPESTATUS[0]} -eq 0
+	EXTRACT_COMMAND="$(RUN_EXTRACT)" $(TOP_LAYOUT) flow/top/repair.tcl 2>&1 | tee $(@D)/logs/8_repair.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 .PRECIOUS: $(TOP_DIR)/8_detail.odb $(TOP_DIR)/8_repair.stamp
 

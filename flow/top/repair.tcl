@@ -13,11 +13,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- parasitics
+# Each round reads the parasitics of sign-off's extractor, run on a DEF of
+# the session. This session's own extraction gave the clock trunk about 10%
+# less capacitance, which moved the mean clock arrival of the port budgets
+# by 18 ps, and repair placed the register-file inputs' hold buffers by it.
 proc read_extraction {} {
-  extract_parasitics -ext_model_file $::rc_rules
-  write_spef $::level_dir/8_repair.spef
+  set ::env(EXTRACT_DEF)  $::level_dir/8_repair.def
+  set ::env(EXTRACT_SPEF) $::level_dir/8_repair.spef
+  write_def $::env(EXTRACT_DEF)
+  exec {*}$::env(EXTRACT_COMMAND) flow/final_parasitics.tcl > $::level_dir/logs/8_repair_parasitics.log 2>@1
   read_spef -corner slow $::level_dir/8_repair.spef
   read_spef -corner fast $::level_dir/8_repair.spef
+  read_sdc constraints/$::level.sdc
+  set_propagated_clock [all_clocks]
 }
 
 read_extraction
