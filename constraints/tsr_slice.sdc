@@ -79,8 +79,16 @@ set request_in      [expr {$launch_budget - $request_cross}]
 set_false_path -from [get_cells {u_launch.station$* u_launch.delayed$* u_launch.passing$*}] \
   -through [get_pins {u_launch.u_merge.g_bit*.u_merge/A2 u_launch.u_merge.g_bit*.u_merge/B2}]
 
-set_input_delay  {*}$core -max $request_in  [get_ports req_in*]
-set_input_delay  {*}$core -min 0            [get_ports req_in*]
+# The earliest request bit leaves the slice above 49 ps after its mean clock
+# arrival at the fast corner (its launch register, merge gate and output
+# buffer, from the slice's view). The slices' clock arrivals at the top
+# spread by up to 20 ps, so 25 ps is taken. With 0, hold repair put three
+# buffers in front of the station register, and the station traverse lost
+# 60 ps at the slow corner.
+set request_early   25
+
+set_input_delay  {*}$core -max $request_in    [get_ports req_in*]
+set_input_delay  {*}$core -min $request_early [get_ports req_in*]
 set_output_delay {*}$core -max $request_out [get_ports req_out*]
 set_output_delay {*}$core -min 0            [get_ports req_out*]
 

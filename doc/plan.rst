@@ -498,7 +498,11 @@ Delay                                           Value (ps)       Derivation
 D, the derate given back                        21               5% of about 210 ps of slice insertion, at
                                                                  both ends of a bus path
 ``req_out``                                     T - U - 160 - D  launch budget of 160 ps
-``req_in``                                      60               160 - 100, a launch less one crossing
+``req_in``, maximum                             60               160 - 100, a launch less one crossing
+``req_in``, minimum                             25               the earliest ``req_out`` of the slice above,
+                                                                 49 ps after its mean clock arrival at the
+                                                                 fast corner, less 20 ps of spread between
+                                                                 the slices' clock arrivals at the top
 ``ret_in``, ``ctl_in``, ``rst_in_n``, maximum   T - U - 130 - D  capture budget of 130 ps, setup included
 ``ret_in``, ``ctl_in``, ``rst_in_n``, minimum   15               clock to output of the top's broadcast
                                                                  register at the fast corner
@@ -526,7 +530,7 @@ that of the 740.7 ps cycle of the traverse.
 =================  ====  ==============  ==============  ===================================  ============================
 Port               Dir   ``func``        ``shift``       Inside the slice                     Share of the traverse
 =================  ====  ==============  ==============  ===================================  ============================
-``req_in``         in    60 / 0          60 / 0          100 to ``req_out``, 150 to the       one of three crossings,
+``req_in``         in    60 / 25         60 / 25         100 to ``req_out``, 150 to the       one of three crossings,
                                                          station register                     13.5%, or the station
                                                                                               capture, 20.3%
 ``req_out``        out   537.7 / 0       9797 / 0        160 from the clock                   the launch, 21.6%

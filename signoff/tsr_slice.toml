@@ -33,7 +33,7 @@ load_ff   = 10.0
 
 [[timing.port]]
 name      = ["req_in*"]
-input_ns  = [0.0, 0.060]
+input_ns  = [0.025, 0.060]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
