@@ -34,6 +34,33 @@ step() {
   return 1
 }
 
+# A step that shares no input with the layout runs beside it, and is
+# reported where it is collected.
+declare -A started
+background() {
+  local name="$1"
+  shift
+  started[$name]=$SECONDS
+  ( "$@" > "$LOGS/$name.log" 2>&1; echo $? > "$LOGS/$name.status" ) &
+}
+
+collect() {
+  local name="$1"
+  while [ ! -f "$LOGS/$name.status" ]; do
+    sleep 5
+  done
+  if [ "$(cat "$LOGS/$name.status")" = 0 ]; then
+    passed=$((passed + 1))
+    printf "pass  %-28s %5d s\n" "$name" $((SECONDS - started[$name]))
+    return 0
+  fi
+  failed=$((failed + 1))
+  failures+=("$name")
+  printf "FAIL  %-28s %5d s  (%s)\n" "$name" $((SECONDS - started[$name])) "$LOGS/$name.log"
+  tail -n 15 "$LOGS/$name.log" | sed 's/^/      /'
+  return 1
+}
+
 signoff_step() {
   local config="$1"
   local out="$2"
@@ -45,8 +72,10 @@ signoff_step() {
 step documents make -s docs
 
 # ---------------------------------------------------------------- function
-step function-top   signoff_step signoff/tsr_top.toml   "$BUILD/ci/function-top"   --only lock,design,bench,mutants,coverage
-step function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench,mutants,coverage
+# The simulations run beside the layout stages.
+rm -f "$LOGS"/*.status
+background function-top   signoff_step signoff/tsr_top.toml   "$BUILD/ci/function-top"   --only lock,design,bench,mutants,coverage
+background function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench,mutants,coverage
 
 # ---------------------------------------------------------------- slice layout
 if step flow-slice make -s THREADS="$THREADS" tsr_slice-final; then
@@ -63,6 +92,10 @@ if step flow-top make -s THREADS="$THREADS" slice-views tsr_top-final; then
   step early-top     signoff_step signoff/tsr_top.toml "$BUILD/ci/early-top" --early "$BUILD/tsr_top/5_place.def"
   step equiv-top     make -s equiv-tsr_top
 fi
+
+# ---------------------------------------------------------------- function results
+collect function-top
+collect function-slice
 
 # ---------------------------------------------------------------- own checks
 step floorplan-selftest make -s check-floorplan-selftest
