@@ -69,6 +69,17 @@ source $::env(LAYOUT_HOOKS)
 foreach net $spine_nets {
   keep_nets_on_layer $spine_layer [get_nets [$net getName]]
 }
+
+# At the layer's least width the longest spine hop, up to slices 6 and 7,
+# was about 31 ps of wire at both corners. Wire delay does not scale with
+# the corner as the cells' does, so those slices came out 17 ps later than
+# slice 1 at the fast corner and only 7 ps at the slow one, and their
+# register-file inputs had no window left between setup at SS and hold at
+# FF. The spine takes the next width of the layer's width table.
+create_ndr -name spine -width [list $spine_layer $spine_width] -spacing [list $spine_layer $spine_spacing]
+foreach net $spine_nets {
+  assign_ndr -ndr spine -net [$net getName]
+}
 puts "cts: [llength $spine_nets] spine nets on $spine_layer"
 
 # ---------------------------------------------------------------- budgets after the tree
