@@ -88,10 +88,14 @@ set test_slew_margin  20
 # ---------------------------------------------------------------- clock tree
 # The spine of the slice clocks runs up the west column on M7.
 set clock_root_buffer  BUFx12_ASAP7_75t_SL
+# One clock_root_buffer in a slice's delay chain, mean of SS and FF
+set slice_delay_step   17.0
 set clock_buffers      {BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_max_skew     30
 set spine_layer        M7
+set spine_width        0.160
+set spine_spacing      0.064
 set request_capture_gate u_core.u_request_output.u_capture_gate.u_icg
 set request_margin     20
 # Fast-corner delay of one clock_root_buffer in the capture tree, and the

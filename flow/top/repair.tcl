@@ -11,6 +11,7 @@ open_stage 8_detail
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- parasitics
 # Each round reads the parasitics of sign-off's extractor, run on a DEF of
@@ -32,6 +33,82 @@ read_extraction
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# ---------------------------------------------------------------- slice clock balance
+# The tree stage balances each slice against the top's registers on wires
+# estimated at the least M5 width, but the spine is routed on wide M7, so
+# after routing slice 7 sat about 50 ps late and its register-file inputs
+# had no window left between setup at SS and hold at FF. Each slice now
+# takes or gives up whole delay buffers at its clock pin, by the mean of
+# its two corners' offsets on the extracted wires, and the rounds below
+# route the changed clock nets again.
+foreach {corner view} {slow SS fast FF} {
+  set handle [open $env(SLICE_VIEWS)/${slice_master}_$view.insertion]
+  set slice_insertion($corner) [string trim [read $handle]]
+  close $handle
+  set top_mean($corner) [mean_clock_arrival core_clk $corner]
+}
+
+proc slice_offset {slice corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $slice/core_clk]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "repair: no rising arrival at $slice/core_clk at the $corner corner"
+  }
+  return [expr {($early + $late) / 2 + $::slice_insertion($corner) - $::top_mean($corner)}]
+}
+
+proc delay_buffer_at {slice} {
+  set net [[[$::block findInst $slice] findITerm core_clk] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match slice_clock_delay* [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc balance_slices {} {
+  set slices {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::slice_master} {
+      lappend slices [$inst getName]
+    }
+  }
+  set moves_made {}
+  foreach slice $slices {
+    set inst   [$::block findInst $slice]
+    set offset [expr {([slice_offset $slice slow] + [slice_offset $slice fast]) / 2}]
+    set moves  [expr {int(round($offset / $::slice_delay_step))}]
+    set done   0
+    while {$done < $moves} {
+      set buffer [delay_buffer_at $slice]
+      if {$buffer eq "NULL"} {
+        break
+      }
+      set name  [$buffer getName]
+      set cells [get_cells $name]
+      if {[llength $cells] != 1} {
+        error "repair: $name names [llength $cells] cells"
+      }
+      remove_buffers $cells
+      if {[$::block findInst $name] ne "NULL"} {
+        error "repair: $name stays at the clock pin of $slice"
+      }
+      incr done
+    }
+    set box [[$inst findITerm core_clk] getBBox]
+    set x   [expr {$::west_column / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    while {$done > $moves} {
+      insert_buffer -buffer_cell $::clock_root_buffer -load_pins [get_pins $slice/core_clk] -location [list $x $y] \
+        -buffer_name slice_clock_delay -net_name slice_clock_delay
+      incr done -1
+    }
+    lappend moves_made [format "%s %.1f ps, %+d" $slice $offset [expr {-$done}]]
+  }
+  puts "repair: slice clock offsets and buffers taken (+) or given up (-): [join $moves_made {; }]"
+}
 
 # ---------------------------------------------------------------- register-file inputs
 # Hold on the register-file read inputs was repaired to 3 ps on global
@@ -80,6 +157,9 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
+  if {$round == 1} {
+    balance_slices
+  }
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin
   detailed_placement
