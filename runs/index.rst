@@ -47,6 +47,12 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 022   d42c393   top   9_final         -124.4 -10.4  0.5    2        16    129210 (84%)
 023   20b34d4   slice 9_final         -25.2  -17.8  2.0    4495     0     10685 (71%)
 023   20b34d4   top   9_final         -23.1  -1.9   -8.8   2        16    129344 (84%)
+024   7b26538   top   9_final         -14.4  -0.5   1.0             16
+025   56101e3   top   9_final         -7.1   -3.0   -10.0           16
+026   75c7ca8   top   9_final         -8.4   -3.0   -10.0           16
+027   0e44ed9+  top   7_groute        -53.5         4.6
+028   1c4f2a9   top   9_final         -37.5         1.5             8
+029   fd9eb21   top   9_final         -17.9         0.4             8
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
