@@ -68,9 +68,9 @@ The clock, reset and test ports are listed below.
 Name            Dir   Width  Clock         Meaning
 ==============  ====  =====  ============  ============================================
 ``core_clk``    in    1                    Core clock, 1.35 GHz
-``core_rst_n``  in    1      async         Core reset, asserted low (section 8.1)
+``core_rst_n``  in    1      async         Core reset, asserted low, synchronized (section 8.1)
 ``fab_clk``     in    1                    Fabric clock, 500 MHz
-``fab_rst_n``   in    1      ``fab_clk``   AHB-Lite HRESETn, released synchronously
+``fab_rst_n``   in    1      async         AHB-Lite HRESETn, asserted low, synchronized (section 8.2)
 ``scan_en``     in    1      both          Scan shift enable, 0 in functional mode
 ``test_mode``   in    1      both          Test mode, 0 in functional mode
 ``scan_in``     in    80     both          Scan chain inputs
@@ -523,80 +523,123 @@ directions cross by handshake, so the following bounds apply.
 8 Resets
 ========
 
+Each clock domain has its own reset pin, and a reset of one domain leaves the
+other running. Both pins are asynchronous. Each enters a two-stage
+synchronizer on the clock of its own domain, which takes the assertion as well
+as the release at a clock edge, and every flip-flop behind it has a
+synchronous reset. A pin that changes inside the setup window of an edge can
+be taken at that edge or at the next one. In test mode both synchronizers are
+bypassed and the pins act directly as synchronous resets, so that scan
+controls them.
+
+No port accepts a transfer at an edge at which the logic behind it is reset.
+Sections 8.1 and 8.2 give, for each domain, the edges at which its logic is
+reset and the cycles in which its ports are closed.
+
 8.1 Core reset alone
 --------------------
 
-``core_rst_n`` is the shader core's reset, which the sequencer, the
-sampler's side of the link and the register-file banks share. It asserts
-asynchronously and is released through a two-stage synchronizer. Let edge 0
-be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled
-high. The core domain of the block is in reset from the assertion up to and
-including edge 1, and takes transfers from edge 2 on. The slices follow the
-top by two edges, on entry and on release. ``seq_ready`` comes from a
-register that is still reset at edge 1, so it is 0 up to and including
-cycle 1 and the first instruction can be taken at edge 3.
+``core_rst_n`` is the shader core's reset, which the sequencer, the sampler's
+side of the link and the register-file banks share. It must be held low for
+at least 2 ``core_clk`` cycles while ``core_clk`` runs. A shorter pulse can be
+missed.
+
+Let edge A be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
+sampled low, and edge 0 the first rising edge after it at which
+``core_rst_n`` is sampled high. The synchronized reset is low in cycles A+1
+to 0. The registers of the top take their reset values at edges A+2 to 1, and
+the top takes transfers again from edge 2. The slices follow the top by two
+edges on entry and on release, so they are reset at edges A+4 to 3.
+
+``seq_ready``, ``smp_req_valid`` and ``smp_rsp_credit`` are gated with the
+synchronized reset, so they are 0 from cycle A+1 up to and including cycle 1.
+The gate is needed because these ports come from registers that are reset only
+at edge A+2. Without it, ``seq_ready`` could be 1 in cycle A+1, and an
+instruction offered then would be taken at edge A+2, at which the intake is
+cleared. In the same way a request beat or a return credit sent in cycle A+1
+would be lost from the counts that the block and the sampler start from after
+the reset.
+
+An instruction taken at edge A+1 or earlier that has not completed is lost
+with the others in flight, and no pulse is given for it afterwards.
+``seq_ready`` comes from a register that is still reset at edge 1, so the
+first instruction after the reset can be taken at edge 3.
 
 A core reset clears the slots, tags, credit counts, staging entries, queues,
-STATUS and the error counters. Instructions in flight are lost, and no pulse
-is given for them afterwards. The AHB-Lite registers keep their values. The
+STATUS and the error counters. The AHB-Lite registers keep their values. The
 core applies the defaults (REQ_CREDITS 16, TAG_LIMIT 128) from edge 2 until
 the fabric side has sent its register image again, which happens once after
 every core reset, within 32 ``fab_clk`` cycles.
 
-8.2 Fabric reset alone
-----------------------
-
-``fab_rst_n`` is HRESETn. It asserts asynchronously and is released
-synchronously to ``fab_clk`` by the fabric, and the fabric side of the block
-takes it as a synchronous reset. A fabric reset returns REQ_CREDITS and
-TAG_LIMIT to their defaults, and the copies of STATUS and the error counters
-read 0 until the next snapshot arrives, within 32 ``fab_clk`` cycles. The
-core domain runs on without loss. The counters in the core are not cleared,
-so they read their counts again after the snapshot. The defaults are then
-sent to the core as a new register image and are applied there.
-
-8.3 Ports during and after each reset
--------------------------------------
-
-The behavior of each port during a core reset and in the first cycles after
-it is given below, with edges numbered as in section 8.1.
+The behavior of each port from the assertion and after the release is given
+below, with the edges and cycles numbered as above.
 
 ========================================  ============================================  ==========================================
-Port                                      During core reset                             After release
+Port                                      From the assertion                            After release
 ========================================  ============================================  ==========================================
-``seq_ready``                             0 from the assertion, in the same cycle       0 up to cycle 1, can be 1 from cycle 2,
+``seq_ready``                             can be 1 up to cycle A, 0 from cycle A+1      0 up to cycle 1, can be 1 from cycle 2,
                                                                                         and is 1 by cycle 4 when nothing blocks
-``seq_valid``, ``seq_instr``              ignored                                       taken from edge 3
-``seq_src_valid``, ``seq_done_valid``     can finish a pulse in the cycle of the        no pulse until an instruction
-                                          assertion, 0 from the next edge               accepted after the reset
-``smp_req_valid``                         0 from the assertion, in the same cycle       0 until a new request
-``smp_req_credit``                        ignored                                       counted from edge 2
-``smp_rsp_valid``                         ignored, no credit returned                   taken from edge 2
-``smp_rsp_credit``                        0 from the assertion, in the same cycle       pulses only for beats taken
-``rf_rd_en``, ``rf_wr_en``                can be 1 up to the third edge after the       0 until a new instruction
-                                          assertion, then 0
+``seq_valid``, ``seq_instr``              taken at edge A+1 at the latest               taken from edge 3
+``seq_src_valid``, ``seq_done_valid``     can pulse up to cycle A+1, 0 from cycle A+2   no pulse until an instruction
+                                                                                        accepted after the reset
+``smp_req_valid``                         can be 1 up to cycle A, 0 from cycle A+1      0 until a new request
+``smp_req_credit``                        counted up to edge A+1, ignored from A+2      counted from edge 2
+``smp_rsp_valid``                         no credit for a beat taken at edge A or       taken from edge 2
+                                          later, ignored from edge A+2
+``smp_rsp_credit``                        can be 1 up to cycle A, 0 from cycle A+1      pulses only for beats taken
+``rf_rd_en``, ``rf_wr_en``                can be 1 up to cycle A+3, 0 from cycle A+4    0 until a new instruction
 AHB-Lite ports                            unaffected                                    unaffected
 ========================================  ============================================  ==========================================
 
-The register-file accesses that continue into a core reset finish work
-started before it. The banks are in reset then, so the contents they touch
-are not specified.
+The register-file accesses in cycles A to A+3 finish work started before the
+reset. The banks are in reset then, so the contents they touch are not
+specified. The sampler holds no outstanding request after a core reset, so a
+return beat that it sends is dropped as an unknown tag from edge 2 on.
 
-The behavior of each port during a fabric reset and in the first cycle after
-it is given below.
+8.2 Fabric reset alone
+----------------------
+
+``fab_rst_n`` is HRESETn. It can be asserted and released at any time and
+must be held low for at least 2 ``fab_clk`` cycles while ``fab_clk`` runs.
+In this section edges are rising edges of ``fab_clk``. Let edge F be the
+first edge at which ``fab_rst_n`` is sampled low, and edge 0 the first edge
+after it at which it is sampled high. The synchronized reset is low in cycles
+F+1 to 0, and the fabric side of the handshakes and the copies of STATUS and
+the error counters take their reset values at edges F+2 to 1.
+
+The AHB-Lite slave takes an address phase at every edge from edge 0 on. Its
+address-phase registers have no reset, a write in its data phase takes
+precedence over the reset of REQ_CREDITS and TAG_LIMIT, and a read whose
+address phase is taken while the synchronized reset is low returns the reset
+values. A transfer driven in the first cycle after the release is taken at
+edge 0 and completes as at any other time, so the port never accepts a
+transfer that the reset then discards. While ``fab_rst_n`` is low the master
+keeps HTRANS at IDLE, as AHB-Lite requires of every master in reset. A write
+whose data phase is cut by the assertion is lost, because the defaults are
+loaded after it.
+
+A fabric reset returns REQ_CREDITS and TAG_LIMIT to their defaults, and the
+copies of STATUS and the error counters read 0 until the next snapshot
+arrives, within 32 ``fab_clk`` cycles. The core domain runs on without loss.
+The counters in the core are not cleared, so they read their counts again
+after the snapshot. The defaults, or a value written from edge 0 on, are then
+sent to the core as a new register image and are applied there.
+
+The behavior of each port from the assertion and in the first cycle after the
+release is given below.
 
 ========================================  ============================================  ==========================================
-Port                                      During fabric reset                           First cycle after release
+Port                                      From the assertion                            First cycle after release
 ========================================  ============================================  ==========================================
 ``ahb_hreadyout``                         1                                             1
 ``ahb_hresp``                             0                                             0
-AHB-Lite address phase                    ignored                                       taken at the first edge at which
-                                                                                        ``fab_rst_n`` is high
-``ahb_hrdata``                            not specified                                 valid in a read data phase
+AHB-Lite address phase                    no effect while ``fab_rst_n`` is low          taken at edge 0, a write lands at edge 1
+``ahb_hrdata``                            not specified outside a read data phase       valid in a read data phase, a read taken
+                                                                                        at edge 0 or 1 returns REQ_CREDITS 16,
+                                                                                        TAG_LIMIT 128 and 0 elsewhere unless a
+                                                                                        write from edge 0 on changed a limit
 ``core_clk`` ports                        unaffected                                    unaffected
 ========================================  ============================================  ==========================================
-
-A write whose data phase is cut by a fabric reset is lost.
 
 ====================================
 9 Requests that meet on one resource
