@@ -65,14 +65,12 @@ module tsr_regs_fabric (
   logic write_req_credits;
   logic write_tag_limit;
 
+  // The address phase is taken without reset, so that a transfer in the
+  // first cycle after the reset pin rises is not lost while the synchronized
+  // reset is still low. The master keeps the bus idle during its own reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_req_credits <= 1'b0;
-      write_tag_limit   <= 1'b0;
-    end else begin
-      write_req_credits <= write_access && (index == REQ_CREDITS_INDEX);
-      write_tag_limit   <= write_access && (index == TAG_LIMIT_INDEX);
-    end
+    write_req_credits <= write_access && (index == REQ_CREDITS_INDEX);
+    write_tag_limit   <= write_access && (index == TAG_LIMIT_INDEX);
   end
 
   // ---------------------------------------------------------------- writable registers
@@ -82,18 +80,19 @@ module tsr_regs_fabric (
   logic [7:0] tag_limit_next;
 
   // The next values carry a write in its data phase, so a read in the
-  // following cycle and an image loaded at the same edge both see it.
-  assign req_credits_next = write_req_credits ? ahb_hwdata[4:0] : req_credits;
-  assign tag_limit_next   = write_tag_limit ? ahb_hwdata[7:0] : tag_limit;
+  // following cycle and an image loaded at the same edge both see it. The
+  // write takes precedence over the reset, which can still be low at the
+  // edge that ends the first data phase after the pin rises.
+  assign req_credits_next = write_req_credits ? ahb_hwdata[4:0]
+                          : !rst_n            ? REQ_CREDITS_RESET
+                          :                     req_credits;
+  assign tag_limit_next   = write_tag_limit   ? ahb_hwdata[7:0]
+                          : !rst_n            ? TAG_LIMIT_RESET
+                          :                     tag_limit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_credits <= REQ_CREDITS_RESET;
-      tag_limit   <= TAG_LIMIT_RESET;
-    end else begin
-      req_credits <= req_credits_next;
-      tag_limit   <= tag_limit_next;
-    end
+    req_credits <= req_credits_next;
+    tag_limit   <= tag_limit_next;
   end
 
   // ---------------------------------------------------------------- core copies
@@ -147,14 +146,19 @@ module tsr_regs_fabric (
       ERR_REPEAT_INDEX:  read_value[15:0] = err_repeat_copy;
       default:           read_value       = '0;
     endcase
+
+    // After a short reset the copies are cleared only at its last edge, so
+    // they are read as 0 while the reset is low.
+    if (!rst_n && index != REQ_CREDITS_INDEX && index != TAG_LIMIT_INDEX) begin
+      read_value = '0;
+    end
   end
 
   logic [20:0] read_data;
 
+  // Taken without reset, like the address phase
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (read_access) begin
+    if (read_access) begin
       read_data <= read_value;
     end else begin
       read_data <= '0;
@@ -206,7 +210,7 @@ module tsr_regs_fabric (
     @(posedge clk) image_request && $past(image_request) |-> $stable(image_word));
 
   image_start_idle: assert property (
-    @(posedge clk) disable iff (!rst_n) $rose(image_request) |-> $past(!image_ack_sync));
+    @(posedge clk) disable iff (rst_n !== 1'b1) $rose(image_request) |-> $past(!image_ack_sync));
 
   image_end_acked: assert property (
     @(posedge clk) $fell(image_request) |-> $past(image_ack_sync || !rst_n));
