@@ -1,6 +1,6 @@
 // ============================================================================
 // tsr_reset_sync.sv
-// Reset synchronizer, asynchronous assert and synchronous release
+// Reset synchronizer, synchronous assert and release
 // ============================================================================
 
 module tsr_reset_sync (
@@ -12,15 +12,12 @@ module tsr_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Asynchronous clear, released through two stages
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges of the pin pass through the two stages. An asynchronous clear
+  // here would carry the assertion into the D input of every synchronous
+  // reset at a time unrelated to the clock.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_async_n;
+    stage2 <= stage1;
   end
 
   assign rst_sync_n = stage2;

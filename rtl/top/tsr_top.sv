@@ -70,13 +70,17 @@ module tsr_top
   // ---------------------------------------------------------------- reset
   logic rst_n;
   logic slice_rst_n;
+  logic fabric_rst_n;
 
   tsr_reset u_reset (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (rst_n),
-    .slice_rst_n(slice_rst_n)
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fab_clk     (fab_clk),
+    .fab_rst_n   (fab_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_n),
+    .slice_rst_n (slice_rst_n),
+    .fabric_rst_n(fabric_rst_n)
   );
 
   // ---------------------------------------------------------------- shared control
@@ -133,7 +137,8 @@ module tsr_top
     .err_repeat           (err_repeat)
   );
 
-  // No transfer crosses these ports from the cycle the reset asserts
+  // The synchronized reset closes these ports one edge before it clears the
+  // registers behind them, so that no transfer is taken at a reset edge.
   assign seq_ready      = core_seq_ready & rst_n;
   assign smp_rsp_credit = core_smp_rsp_credit & rst_n;
   assign smp_req_valid  = core_smp_req_valid & rst_n;
@@ -141,7 +146,7 @@ module tsr_top
   // ---------------------------------------------------------------- registers
   tsr_regs u_regs (
     .fab_clk              (fab_clk),
-    .fab_rst_n            (fab_rst_n),
+    .fab_rst_n            (fabric_rst_n),
     .core_clk             (core_clk),
     .core_rst_n           (rst_n),
     .ahb_hsel             (ahb_hsel),
