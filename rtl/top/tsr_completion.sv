@@ -320,17 +320,17 @@ module tsr_completion
   // ==========================================================================
 
   queue_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     queue_count <= (SLOT_BITS+1)'(SLOTS)
   );
 
   done_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     done_count <= 3'(DONE_DEPTH)
   );
 
   read_not_held: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     read_decide |-> !(hold_next && write_pair == pair_now)
   );
 

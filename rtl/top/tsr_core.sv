@@ -464,31 +464,31 @@ module tsr_core
 
   // A good beat reaches the return bus two edges after the return input
   return_input_to_bus: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     ret_out.wr_valid == $past(beat_valid && early_write, 2)
   );
 
   return_credit_delay: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     smp_rsp_credit == $past(smp_rsp_valid, 2)
   );
 
   select_to_port: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     smp_req_valid == $past(ctl_out.sel_valid, 4 + REQ_STATIONS)
   );
 
   // Hold register filled by a read of its pair, or refilled by a second
   // write to the same pair of the same slice
   read_after_held_write: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     ret_out.rd_valid
     && $past(ret_out.wr_valid && ret_out.rd_valid && ret_out.rd_pair == bus_write_pair)
     |-> ret_out.rd_pair != $past(bus_write_pair)
   );
 
   read_after_refilled_hold: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     ret_out.rd_valid
     && $past(ret_out.wr_valid && ret_out.rd_valid && ret_out.rd_pair == bus_write_pair, 2)
     && $past(ret_out.wr_valid)
@@ -498,21 +498,21 @@ module tsr_core
   );
 
   read_after_last_write: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     ret_out.rd_valid
     |-> !(ret_out.wr_valid && ret_out.wr_slot == ret_out.rd_slot)
      && !($past(ret_out.wr_valid) && $past(ret_out.wr_slot) == ret_out.rd_slot)
   );
 
   info_with_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     ret_out.info_valid |-> ret_out.rd_valid
   );
 
   // No select for an entry in the six edges after the issue that fills it
   for (genvar k = 1; k < 7; k++) begin : g_select_after_issue
     select_after_issue: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       ctl_out.sel_valid && $past(ctl_out.iss_valid, k)
       |-> ctl_out.sel_entry != $past(ctl_out.iss_entry, k)
     );

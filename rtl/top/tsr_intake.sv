@@ -303,29 +303,29 @@ module tsr_intake
   // ==========================================================================
 
   take_has_slot: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> next_slot_valid && !slot_available[next_slot]
   );
 
   take_has_entry: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> entries_free != '0
   );
 
   // A slot is never freed twice
   release_of_used_slot: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     slot_release |-> !slot_available[slot_release_index]
                   && !(next_slot_valid && next_slot == slot_release_index)
   );
 
   queue_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     queue_count <= 3'(QUEUE_DEPTH)
   );
 
   pop_from_queue: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     head_pop |-> head_valid
   );
 

@@ -134,7 +134,7 @@ module tsr_issue
   // ==========================================================================
 
   issue_spacing: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     issue_valid |-> !$past(issue_valid) && !$past(issue_valid, 2) && !$past(issue_valid, 3)
   );
 

@@ -275,22 +275,22 @@ module tsr_packetizer
   // ==========================================================================
 
   select_has_quad: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     select_valid |-> quad_found && left != '0
   );
 
   credit_for_beat: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     credit_returned |-> outstanding != '0
   );
 
   credits_within_limit: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     outstanding <= 5'(REQ_CREDITS_MAX)
   );
 
   job_written_when_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     job_write |-> !ready[job_entry] && !(entry_ready && entry_ready_index == job_entry)
   );
 

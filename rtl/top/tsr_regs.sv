@@ -133,11 +133,11 @@ module tsr_regs (
   // its own clock. A word that changes near the capture edge can be taken
   // half old and half new.
   image_word_settled: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     image_request_sync && !image_ack |-> $stable(image_word));
 
   snapshot_word_settled: assert property (
-    @(posedge fab_clk) disable iff (!fab_rst_n)
+    @(posedge fab_clk) disable iff (fab_rst_n !== 1'b1)
     snapshot_request_sync && !snapshot_ack |-> $stable(snapshot_word));
 
 endmodule

@@ -126,13 +126,13 @@ module tsr_regs_core (
     @(posedge clk) snapshot_request && $past(snapshot_request) |-> $stable(snapshot_word));
 
   snapshot_start_idle: assert property (
-    @(posedge clk) disable iff (!rst_n) $rose(snapshot_request) |-> $past(!snapshot_ack_sync));
+    @(posedge clk) disable iff (rst_n !== 1'b1) $rose(snapshot_request) |-> $past(!snapshot_ack_sync));
 
   snapshot_end_acked: assert property (
     @(posedge clk) $fell(snapshot_request) |-> $past(snapshot_ack_sync || !rst_n));
 
   cfg_changes_on_capture: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !$stable({cfg_req_credits, cfg_tag_limit}) |-> $past(image_capture || !rst_n));
 
 endmodule

@@ -118,7 +118,7 @@ module tsr_slot_table
   // ==========================================================================
 
   count_of_open_slot: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     count_valid |-> remaining[count_slot] != '0
   );
 

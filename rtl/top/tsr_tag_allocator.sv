@@ -113,12 +113,12 @@ module tsr_tag_allocator
   // ==========================================================================
 
   take_when_valid: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> alloc_valid && !tag_in_use[alloc_tag] && 8'(alloc_tag) < cfg_tag_limit
   );
 
   count_in_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     in_use_count <= 8'(TAGS)
   );
 

@@ -132,22 +132,22 @@ module tsr_tag_table
   // ==========================================================================
 
   allocate_free_tag: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     select_valid && select_first |-> !tag_in_use[select_tag]
   );
 
   select_into_open_packet: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     select_valid && !select_first |-> tag_in_use[select_tag]
   );
 
   update_of_used_tag: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     update_valid |-> tag_in_use[update_tag]
   );
 
   no_update_on_allocation: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     select_valid && select_first && update_valid |-> select_tag != update_tag
   );
 
