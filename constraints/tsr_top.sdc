@@ -136,11 +136,11 @@ if {$core_period < 1000} {
 }
 
 # ---------------------------------------------------------------- core reset
-# core_rst_n asserts at any time and reaches the synchronizer's clear pins,
-# and the flops directly only in test mode. It gets no input delay, and the
-# bound of one core period keeps its wire short.
+# core_rst_n asserts and releases at any time and reaches only the first
+# stage of its synchronizer, and the flops directly only in test mode. It gets
+# no input delay, and the bound of one core period keeps its wire short.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# No hold check on an asynchronous assertion
+# No hold check on an asynchronous input
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ================================================================ fab_clk
@@ -154,10 +154,13 @@ set_output_delay {*}$fabric -max $bus_outside [get_ports {ahb_hrdata* ahb_hready
 set_output_delay {*}$fabric -min 0            [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
 # ---------------------------------------------------------------- fabric reset
-# fab_rst_n is released on a fabric edge and only fabric flops take it, as a
-# synchronous reset, so it is timed like the bus it belongs to.
-set_input_delay  {*}$fabric -max $bus_outside [get_ports fab_rst_n]
-set_input_delay  {*}$fabric -min 0            [get_ports fab_rst_n]
+# fab_rst_n asserts and releases at any time and reaches only the first stage
+# of its own synchronizer on fab_clk, and the fabric flops directly only in
+# test mode. It gets no input delay, and the bound of one fabric period keeps
+# its wire short.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fab_rst_n]
+# No hold check on an asynchronous input
+set_false_path -hold -from [get_ports fab_rst_n]
 
 # ================================================================ crossings
 
