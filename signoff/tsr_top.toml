@@ -49,7 +49,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
-name      = ["ahb_*", "fab_rst_n"]
+name      = ["ahb_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.800]
 output_ns = [0.0, 0.800]
@@ -58,13 +58,6 @@ load_ff   = 10.0
 
 # ---------------------------------------------------------------- other ports
 [[timing.port]]
-name      = ["fab_rst_n"]
-modes     = ["func"]
-input_ns  = [0.0, 0.800]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10.0
-
-[[timing.port]]
 name      = ["scan_*", "test_mode"]
 input_ns  = [0.0, 0.200]
 output_ns = [0.0, 0.200]
@@ -72,7 +65,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
-name      = ["core_clk", "fab_clk", "core_rst_n"]
+name      = ["core_clk", "fab_clk", "core_rst_n", "fab_rst_n"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
@@ -81,13 +74,25 @@ load_ff   = 10.0
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "the shader core's reset, asserted at any time and released through the two-stage synchronizer"
+reason = "the shader core's reset, asserted and released at any time and taken through its own two-stage synchronizer on core_clk"
 
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "test mode takes the reset straight from its port, bypassing the synchronizer, so that scan tests control it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+modes  = ["func"]
+reason = "HRESETn, asserted and released at any time and taken through its own two-stage synchronizer on fab_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["fab_rst_n"]
+modes  = ["shift"]
+reason = "test mode takes the fabric reset straight from its port, bypassing its synchronizer, so that scan tests control it"
 
 [[crossing]]
 scheme = "synchroniser"
