@@ -58,7 +58,7 @@
     {
       "port": "fab_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

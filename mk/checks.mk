@@ -43,7 +43,7 @@ check-floorplan-selftest: $(BUILD)/tsr_slice/5_place.def
 # The last stage that each level reaches in CI
 GATE_STAGE_tsr_slice ?= final
 GATE_STAGE_tsr_top   ?= final
-ASYNC_tsr_top        := core_rst_n
+ASYNC_tsr_top        := core_rst_n fab_rst_n
 
 flow-gate-%: FORCE
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
