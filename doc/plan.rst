@@ -110,8 +110,9 @@ Return broadcast      Registers each return-bus beat at the north edge of the to
                       its capture enables one beat early on the control bus.
 Registers             AHB-Lite slave on ``fab_clk``. Limits cross to the core and the status
                       snapshot crosses back by request and acknowledge handshakes.
-Reset                 Synchronizes ``core_rst_n``, gates ``seq_ready``, ``smp_req_valid`` and
-                      ``smp_rsp_credit``, and sends the registered reset to the slices.
+Reset                 Synchronizes ``core_rst_n`` and ``fab_rst_n``, gates ``seq_ready``,
+                      ``smp_req_valid`` and ``smp_rsp_credit``, and sends the registered core
+                      reset to the slices.
 ====================  ===========================================================================
 
 4.2 Slice units
@@ -284,27 +285,35 @@ Clock          Functional      Shift        Sinks
 =============  ==============  ===========  =========================================
 
 ``core_rst_n`` is the shader core's reset, shared with the sequencer, the
-sampler's side of the link and the register-file banks. It asserts
-asynchronously and is released through a two-stage synchronizer, whose output
-gates ``seq_ready``, ``smp_req_valid`` and ``smp_rsp_credit`` at once. The top
-registers the reset before sending it north, and each slice registers it
-again, so the slices leave reset two edges after the top. The top's register
-is also cleared with the synchronizer, so the slices see the reset from its
-assertion and not only from the next edge. The top
-sends no control command in its first two cycles after release, because a
-command then would reach slices that are still in reset.
+sampler's side of the link and the register-file banks. It enters a
+two-stage synchronizer on ``core_clk`` that has no asynchronous clear, so the
+pin is sampled at a clock edge on assertion as well as on release and never
+reaches the D input of a synchronous reset directly. The synchronized reset
+gates ``seq_ready``, ``smp_req_valid`` and ``smp_rsp_credit`` in the cycle in
+which it falls, one edge before the registers behind them are cleared, so
+that no transfer is taken at a reset edge. The top registers the synchronized
+reset before sending it north, and each slice registers it again, so the
+slices enter and leave reset two edges after the top. The top sends no
+control command in its first two cycles after release, because a command then
+would reach slices that are still in reset.
 
-``fab_rst_n`` is HRESETn with a synchronous release, so the fabric domain
-takes it as a timed synchronous reset and can accept a transfer in the first
-cycle after it. After either reset the fabric side sends its whole register
-image to the core once, and the core runs on the defaults until it arrives.
-The core sends its status snapshot continuously, so the AHB-Lite copies
-follow a reset of either side without a special case. A handshake's held word
-is not reset, and a send starts only when request and acknowledge are both
-low.
+``fab_rst_n`` is HRESETn, which the fabric can assert and release at any
+time. It has its own two-stage synchronizer on ``fab_clk``. The AHB-Lite
+address phase is registered without reset, and a write in its data phase
+takes precedence over the reset of the two limits, so a transfer in the first
+cycle after the pin rises lands while the synchronized reset is still low.
+After either reset the fabric side sends its whole register image to the core
+once, and the core runs on the defaults until it arrives. The core sends its
+status snapshot continuously, so the AHB-Lite copies follow a reset of either
+side without a special case. A handshake's held word is not reset, and a send
+starts only when request and acknowledge are both low.
 
-All flip-flops except the synchronizers have synchronous reset, because the
-kit has no scan flip-flop with an asynchronous reset.
+No flip-flop has an asynchronous reset, the synchronizers included, because
+the kit has no scan flip-flop with one. In test mode
+both synchronizers are bypassed, so that scan controls the resets from their
+pins. The edges at which each domain enters and leaves reset, and the minimum
+assertion widths, are given in the TSR Block Interface Specification,
+section 8.
 
 The two modes are below.
 
