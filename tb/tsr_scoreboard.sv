@@ -49,11 +49,41 @@ module tsr_scoreboard
   input  logic                              ahb_hresp
 );
 
-  int  reset_cycles = 0;
-  int  release_cycles = 0;
-  bit  ready_seen = 0;
-  int  fabric_reset_cycles = 0;
-  int  fabric_edges = 0;
+  // ==========================================================================
+  // Core reset edges
+  // ==========================================================================
+
+  // Edge A samples core_rst_n low first, and edge 0 (release_edge) is the
+  // first after it that samples it high. Edges are counted like cycle, so
+  // cycle c begins at edge c.
+  int  edge_count = 0;
+  bit  pin_low = 0;
+  bit  episode = 0;
+  bit  released = 0;
+  int  assert_edge = 0;
+  int  release_edge = 0;
+  bit  accepted_since_release = 0;
+  bit  ready_since_release = 0;
+  int  credit_due [$];
+
+  always @(posedge core_clk) begin
+    edge_count++;
+    if (!core_rst_n && !pin_low) begin
+      pin_low = 1;
+      episode = 1;
+      released = 0;
+      assert_edge = edge_count;
+      core_assert_edge = edge_count;
+      core_release_edge = -1;
+      first_accept_edge = -1;
+      first_return_edge = -1;
+    end else if (core_rst_n && pin_low) begin
+      pin_low = 0;
+      released = 1;
+      release_edge = edge_count;
+      core_release_edge = edge_count;
+    end
+  end
 
   // ==========================================================================
   // Core clock ports
@@ -61,55 +91,98 @@ module tsr_scoreboard
 
   always @(negedge core_clk) begin
     model.cycle = cycle;
-    if (!core_rst_n) begin
-      reset_cycles++;
-      release_cycles = 0;
-      if (reset_cycles == 1) begin
-        model.core_reset(cycle);
-      end
-      check_reset_outputs();
-    end else begin
-      reset_cycles = 0;
-      release_cycles++;
-      check_release();
-      monitor_cycle();
+    core_activity = {seq_ready, seq_valid && seq_ready, smp_req_valid, smp_rsp_valid, smp_rsp_credit,
+                     rf_rd_en != '0, rf_wr_en != '0, seq_src_valid || seq_done_valid};
+    if (episode && cycle == assert_edge) begin
+      start_core_reset();
+    end
+    if (episode) begin
+      check_core_reset();
+    end
+    if (!episode) begin
+      monitor_cycle(1, 1);
+    end else if (released && cycle > release_edge) begin
+      monitor_cycle(cycle >= assert_edge + 2, cycle >= assert_edge + 4);
+    end
+    check_return_credit();
+    if (episode && released && cycle >= release_edge + 5 && cycle >= assert_edge + 4) begin
+      episode = 0;
     end
   end
 
-  // Cycle 0 follows the first edge that samples the reset released. The
-  // block takes sampler transfers from edge 2 on, and seq_ready comes from a
-  // flop that is still reset at edge 1.
-  function automatic void check_release();
-    if (release_cycles <= 3 && seq_ready) begin
-      bench_fail($sformatf("seq_ready high in cycle %0d after core reset", release_cycles - 2));
-    end
-    if (release_cycles <= 2 && (smp_req_valid || smp_rsp_credit || seq_src_valid || seq_done_valid)) begin
-      bench_fail($sformatf("output active in cycle %0d after core reset", release_cycles - 2));
-    end
-    if (release_cycles <= 2) ready_seen = 0;
-    if (seq_ready) ready_seen = 1;
-    if (release_cycles == 6 && !ready_seen) begin
-      bench_fail("seq_ready not high by cycle 4 after core reset");
+  // Work in flight is lost at edge A+1. Beats taken at edge A or later get
+  // no return credit.
+  function automatic void start_core_reset();
+    model.core_reset(cycle);
+    while (credit_due.size() != 0 && credit_due[$] > cycle) void'(credit_due.pop_back());
+    accepted_since_release = 0;
+    ready_since_release = 0;
+    if (cycle > 2) begin
+      $display("core reset: edge A %0d, ports active in cycle A:%s", cycle, activity_text(core_activity));
     end
   endfunction
 
-  // Ready, request valid and the return credit fall with the reset pin.
-  // Pulses clear at the first edge in reset and the slices two edges later.
-  function automatic void check_reset_outputs();
-    if (seq_ready) bench_fail("seq_ready high while core_rst_n is asserted");
-    if (smp_rsp_credit) bench_fail("smp_rsp_credit high while core_rst_n is asserted");
-    if (smp_req_valid) bench_fail("smp_req_valid high while core_rst_n is asserted");
-    if (reset_cycles >= 2) begin
-      if (seq_src_valid) bench_fail("seq_src_valid high in core reset");
-      if (seq_done_valid) bench_fail("seq_done_valid high in core reset");
+  function automatic string reset_cycle_name();
+    if (released) begin
+      return $sformatf("cycle %0d after release (A+%0d)", cycle - release_edge, cycle - assert_edge);
     end
-    if (reset_cycles >= 4) begin
-      if (rf_rd_en != '0) bench_fail("rf_rd_en high in core reset");
-      if (rf_wr_en != '0) bench_fail("rf_wr_en high in core reset");
+    return $sformatf("cycle A+%0d", cycle - assert_edge);
+  endfunction
+
+  // Each port closes and falls quiet from its own edge after A, and opens
+  // again from its own edge after 0.
+  function automatic void check_core_reset();
+    int  since_assert = cycle - assert_edge;
+    bit  closed = !released || cycle <= release_edge + 1;
+    string when = reset_cycle_name();
+
+    // gated outputs, 0 from cycle A+1 up to and including cycle 1
+    if (since_assert >= 1 && closed) begin
+      if (seq_ready) begin
+        bench_fail($sformatf("seq_ready 1 in %s, expected 0%s", when,
+                             seq_valid ? ", and an instruction is taken" : ""));
+      end
+      if (smp_req_valid) bench_fail($sformatf("smp_req_valid 1 in %s, expected 0", when));
+      if (smp_rsp_credit) bench_fail($sformatf("smp_rsp_credit 1 in %s, expected 0", when));
+    end
+
+    // pulses from cycle A+2 and register-file ports from cycle A+4, until new work
+    if (since_assert >= 2 && !accepted_since_release) begin
+      if (seq_src_valid) bench_fail($sformatf("seq_src_valid 1 in %s, expected 0", when));
+      if (seq_done_valid) bench_fail($sformatf("seq_done_valid 1 in %s, expected 0", when));
+    end
+    if (since_assert >= 4 && !accepted_since_release) begin
+      if (rf_rd_en != '0) bench_fail($sformatf("rf_rd_en %b in %s, expected 0", rf_rd_en, when));
+      if (rf_wr_en != '0) bench_fail($sformatf("rf_wr_en %b in %s, expected 0", rf_wr_en, when));
+    end
+
+    // seq_ready is 1 by cycle 4 after release
+    if (released && cycle >= release_edge + 2 && cycle <= release_edge + 4 && seq_ready) begin
+      ready_since_release = 1;
+    end
+    if (released && cycle == release_edge + 4 && !ready_since_release) begin
+      bench_fail("seq_ready 0 in cycles 2 to 4 after release, expected 1 by cycle 4");
     end
   endfunction
 
-  function automatic void monitor_cycle();
+  // A return beat driven in cycle c is credited in cycle c+2, and nothing
+  // else is.
+  function automatic void check_return_credit();
+    bit due = credit_due.size() != 0 && credit_due[0] == cycle;
+    if (due) void'(credit_due.pop_front());
+    if (cycle <= 2) return;
+    if (smp_rsp_credit && !due) begin
+      bench_fail("smp_rsp_credit 1 with no return beat taken two cycles before");
+    end
+    if (!smp_rsp_credit && due) begin
+      bench_fail("smp_rsp_credit 0 two cycles after a return beat, expected 1");
+    end
+  endfunction
+
+  // Transfers of one cycle, taken at the edge that ends it. Pulses and
+  // register-file ports are left out while they may still finish work
+  // from before a core reset.
+  function automatic void monitor_cycle(bit pulses, bit register_file);
     quad_data_t coords [QUADS];
 
     if (sampler_in_reset && smp_req_valid) begin
@@ -118,13 +191,17 @@ module tsr_scoreboard
 
     // register-file reads
     for (int s = 0; s < SLICES; s++) begin
-      if (rf_rd_en[s]) model.check_read(cycle, s, rf_rd_addr[RF_ADDR_BITS*s +: RF_ADDR_BITS]);
+      if (register_file && rf_rd_en[s]) model.check_read(cycle, s, rf_rd_addr[RF_ADDR_BITS*s +: RF_ADDR_BITS]);
     end
 
     // acceptance
     if (seq_valid && seq_ready) begin
       rf_coordinates(instr_t'(seq_instr), coords);
       model.accept(cycle, instr_t'(seq_instr), coords);
+      if (episode && !accepted_since_release) begin
+        accepted_since_release = 1;
+        first_accept_edge = cycle + 1 - release_edge;
+      end
     end
 
     // sampler link
@@ -136,6 +213,8 @@ module tsr_scoreboard
     end
     if (smp_rsp_valid) begin
       model.observe_return(cycle, smp_rsp_tag, smp_rsp_pos, smp_rsp_data);
+      credit_due.push_back(cycle + 2);
+      if (episode && first_return_edge < 0) first_return_edge = cycle + 1 - release_edge;
     end
     if (smp_req_credit) begin
       model.request_credit();
@@ -143,7 +222,7 @@ module tsr_scoreboard
 
     // register-file writes
     for (int s = 0; s < SLICES; s++) begin
-      if (rf_wr_en[s]) begin
+      if (register_file && rf_wr_en[s]) begin
         model.check_write(cycle, s, rf_wr_addr[RF_ADDR_BITS*s +: RF_ADDR_BITS],
                           rf_wr_mask[LANES_PER_SLICE*s +: LANES_PER_SLICE],
                           rf_wr_data[RF_DATA_BITS*s +: RF_DATA_BITS]);
@@ -151,8 +230,8 @@ module tsr_scoreboard
     end
 
     // sequencer pulses
-    if (seq_src_valid) model.check_source(cycle, seq_src_wave);
-    if (seq_done_valid) model.check_done(cycle, seq_done_wave, seq_done_reg);
+    if (pulses && seq_src_valid) model.check_source(cycle, seq_src_wave);
+    if (pulses && seq_done_valid) model.check_done(cycle, seq_done_wave, seq_done_reg);
     model.end_of_cycle();
   endfunction
 
@@ -161,12 +240,12 @@ module tsr_scoreboard
   // ==========================================================================
 
   // Outputs are taken just after the edge, before any input moves, and
-  // again mid-cycle. A difference means a path from an input to an output.
+  // again mid-cycle. A difference means a path from an input to an output,
+  // the reset pins included, since the gates use the synchronized reset.
   logic [SLICES*(1+RF_ADDR_BITS)-1:0]                                      early_reads;
   logic [SLICES*(1+RF_ADDR_BITS+LANES_PER_SLICE+RF_DATA_BITS)-1:0]         early_writes;
   logic [1+QUAD_DATA_BITS+TAG_BITS+2+1+4+DESC_BITS-1:0]                    early_request;
   logic [1+1+WAVE_BITS+1+WAVE_BITS+REG_BITS+1-1:0]                         early_control;
-  logic                                                                    early_reset;
 
   always @(posedge core_clk) begin
     #(skew_ns / 2);
@@ -175,11 +254,10 @@ module tsr_scoreboard
     early_request = {smp_req_valid, smp_req_data, smp_req_tag, smp_req_pos, smp_req_last, smp_req_lanes, smp_req_desc};
     early_control = {seq_ready, seq_src_valid, seq_src_wave, seq_done_valid, seq_done_wave, seq_done_reg,
                      smp_rsp_credit};
-    early_reset = core_rst_n;
   end
 
   always @(negedge core_clk) begin
-    if (core_rst_n && early_reset && cycle > 2) begin
+    if (cycle > 2) begin
       if (early_reads != {rf_rd_en, rf_rd_addr}) bench_fail("rf_rd_* changed inside a cycle");
       if (early_writes != {rf_wr_en, rf_wr_addr, rf_wr_mask, rf_wr_data}) bench_fail("rf_wr_* changed inside a cycle");
       if (early_request != {smp_req_valid, smp_req_data, smp_req_tag, smp_req_pos, smp_req_last, smp_req_lanes,
@@ -196,6 +274,24 @@ module tsr_scoreboard
   // ==========================================================================
   // Fabric clock ports
   // ==========================================================================
+
+  int  fabric_edge_count = 0;
+  bit  fabric_pin_low = 0;
+  int  fabric_reset_cycles = 0;
+  int  fabric_edges = 0;
+
+  // edges F and 0 of a fabric reset, counted like fabric_cycle
+  always @(posedge fab_clk) begin
+    fabric_edge_count++;
+    if (!fab_rst_n && !fabric_pin_low) begin
+      fabric_pin_low = 1;
+      fabric_assert_edge = fabric_edge_count;
+      fabric_release_edge = -1;
+    end else if (fab_rst_n && fabric_pin_low) begin
+      fabric_pin_low = 0;
+      fabric_release_edge = fabric_edge_count;
+    end
+  end
 
   always @(negedge fab_clk) begin
     fabric_edges++;

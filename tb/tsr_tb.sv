@@ -19,16 +19,19 @@ module tsr_tb;
   real   fab_period_ns  = 2.0;
   int    cycle_limit    = 150000;
 
-  logic  core_clk = 0;
-  logic  fab_clk  = 0;
-  logic  core_rst_n = 1'b1;
-  logic  fab_rst_n  = 1'b1;
-  logic  env_rst_n  = 1'b1;
+  logic  core_clk        = 0;
+  logic  fab_clk         = 0;
+  logic  core_rst_n      = 1'b1;
+  logic  fab_rst_n       = 1'b1;
+  logic  env_rst_n       = 1'b1;
+  logic  sequencer_rst_n = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("fab_period_ns=%f", fab_period_ns));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    core_period = core_period_ns;
+    fabric_period = fab_period_ns;
   end
 
   initial begin
@@ -93,6 +96,15 @@ module tsr_tb;
   logic                              ahb_hresp;
   logic [TOP_SCAN_PORTS-1:0]         scan_out;
 
+  logic                              sampler_req_credit;
+  logic                              sampler_rsp_valid;
+  logic [TAG_BITS-1:0]               sampler_rsp_tag;
+  logic [1:0]                        sampler_rsp_pos;
+  logic                              stray_valid = 1'b0;
+  logic [TAG_BITS-1:0]               stray_tag = '0;
+  logic [1:0]                        stray_pos = '0;
+  logic                              stray_credit = 1'b0;
+
   tsr_top dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -144,7 +156,7 @@ module tsr_tb;
 
   tsr_sequencer u_sequencer (
     .clk   (core_clk),
-    .rst_n (env_rst_n),
+    .rst_n (sequencer_rst_n),
     .ready (seq_ready),
     .valid (seq_valid),
     .instr (seq_instr)
@@ -158,13 +170,19 @@ module tsr_tb;
     .req_tag    (smp_req_tag),
     .req_pos    (smp_req_pos),
     .req_last   (smp_req_last),
-    .req_credit (smp_req_credit),
-    .rsp_valid  (smp_rsp_valid),
+    .req_credit (sampler_req_credit),
+    .rsp_valid  (sampler_rsp_valid),
     .rsp_data   (smp_rsp_data),
-    .rsp_tag    (smp_rsp_tag),
-    .rsp_pos    (smp_rsp_pos),
+    .rsp_tag    (sampler_rsp_tag),
+    .rsp_pos    (sampler_rsp_pos),
     .rsp_credit (smp_rsp_credit)
   );
+
+  // stray beats and credits join the sampler's own while it is in reset
+  assign smp_req_credit = sampler_req_credit | stray_credit;
+  assign smp_rsp_valid  = sampler_rsp_valid | stray_valid;
+  assign smp_rsp_tag    = stray_valid ? stray_tag : sampler_rsp_tag;
+  assign smp_rsp_pos    = stray_valid ? stray_pos : sampler_rsp_pos;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_bank
     tsr_rf_bank #(.SLICE(s)) u_bank (
@@ -223,10 +241,19 @@ module tsr_tb;
   // The program's pins are copied with nonblocking assignments, because
   // logic that a class writes directly through a continuous assignment is
   // not always evaluated again in the simulator.
-  always @(core_rst_drive, fab_rst_drive, env_rst_drive) begin
-    core_rst_n <= core_rst_drive;
-    fab_rst_n  <= fab_rst_drive;
-    env_rst_n  <= env_rst_drive;
+  always @(core_rst_drive, fab_rst_drive, env_rst_drive, sequencer_rst_drive) begin
+    core_rst_n      <= core_rst_drive;
+    fab_rst_n       <= fab_rst_drive;
+    env_rst_n       <= env_rst_drive;
+    sequencer_rst_n <= sequencer_rst_drive;
+  end
+
+  always @(tsr_tb_pkg::stray_rsp_valid, tsr_tb_pkg::stray_rsp_tag, tsr_tb_pkg::stray_rsp_pos,
+           tsr_tb_pkg::stray_req_credit) begin
+    stray_valid  <= tsr_tb_pkg::stray_rsp_valid;
+    stray_tag    <= tsr_tb_pkg::stray_rsp_tag;
+    stray_pos    <= tsr_tb_pkg::stray_rsp_pos;
+    stray_credit <= tsr_tb_pkg::stray_req_credit;
   end
 
   // The resets start high and fall just after time 0, so that the reset
@@ -234,9 +261,10 @@ module tsr_tb;
   // state the flops start in.
   initial begin
     #1ps;
-    core_rst_n <= core_rst_drive;
-    fab_rst_n  <= fab_rst_drive;
-    env_rst_n  <= env_rst_drive;
+    core_rst_n      <= core_rst_drive;
+    fab_rst_n       <= fab_rst_drive;
+    env_rst_n       <= env_rst_drive;
+    sequencer_rst_n <= sequencer_rst_drive;
   end
 
   always @(tsr_tb_pkg::ahb_hsel, tsr_tb_pkg::ahb_haddr, tsr_tb_pkg::ahb_htrans, tsr_tb_pkg::ahb_hwrite,

@@ -31,6 +31,7 @@ package tsr_tb_pkg;
   logic          core_rst_drive = '0;
   logic          fab_rst_drive = '0;
   logic          env_rst_drive = '0;
+  logic          sequencer_rst_drive = '0;
   logic          ahb_hsel = '0;
   logic [11:0]   ahb_haddr = '0;
   logic [1:0]    ahb_htrans = '0;
@@ -39,6 +40,54 @@ package tsr_tb_pkg;
   logic [31:0]   ahb_hwdata = '0;
   logic [31:0]   ahb_read_data = '0;
   logic          ahb_hready = 1'b1;
+
+  // Beats and credits that the sampler side sends while the block is in
+  // reset, which the block must ignore
+  logic                stray_rsp_valid = '0;
+  logic [TAG_BITS-1:0] stray_rsp_tag = '0;
+  logic [1:0]          stray_rsp_pos = '0;
+  logic                stray_req_credit = '0;
+
+  // ==========================================================================
+  // Reset edges seen by the scoreboard
+  // ==========================================================================
+
+  // Edges count like cycle, so cycle c begins at edge c. A release edge
+  // of -1 means that the pin is still low.
+  real  core_period = 0.7407;
+  real  fabric_period = 2.0;
+  int   core_assert_edge = -1;
+  int   core_release_edge = -1;
+  int   first_accept_edge = -1;
+  int   first_return_edge = -1;
+  int   fabric_assert_edge = -1;
+  int   fabric_release_edge = -1;
+
+  typedef struct packed {
+    logic ready;
+    logic accept;
+    logic request;
+    logic return_beat;
+    logic return_credit;
+    logic read;
+    logic write;
+    logic pulse;
+  } activity_t;
+
+  activity_t core_activity = '0;
+
+  function automatic string activity_text(activity_t active);
+    string text = "";
+    if (active.ready) text = {text, " seq_ready"};
+    if (active.accept) text = {text, " accept"};
+    if (active.request) text = {text, " smp_req_valid"};
+    if (active.return_beat) text = {text, " smp_rsp_valid"};
+    if (active.return_credit) text = {text, " smp_rsp_credit"};
+    if (active.read) text = {text, " rf_rd_en"};
+    if (active.write) text = {text, " rf_wr_en"};
+    if (active.pulse) text = {text, " seq_*_valid"};
+    return text == "" ? " none" : text;
+  endfunction
 
   function automatic void bench_fail(string message);
     bench_errors++;

@@ -223,8 +223,9 @@ class tsr_test;
   endtask
 
   // ------------------------------------------------------------ resets
-  // The sampler, sequencer and banks share the core reset. Their release
-  // is offset from the block's, which leaves reset two edges after the pin.
+  // The sampler, sequencer and banks share the core reset. They take the
+  // pin at edge A like the block, and their release is offset from the
+  // pin's by partner_delay edges.
   //
   // With first_beat set, the sampler sends an unknown tag in cycle 1, so
   // that the block takes it at edge 2, the first edge out of reset.
@@ -232,16 +233,20 @@ class tsr_test;
     @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 0;
-    env_rst_drive = 0;
     $display("core reset asserted in cycle %0d at %0.3f ns, partners released %0d edges after the pin", cycle,
              $realtime, partner_delay);
-    repeat (hold) @(posedge core_clock);
+    @(posedge core_clock);
+    #(skew_ns);
+    env_rst_drive = 0;
+    sequencer_rst_drive = 0;
+    repeat (hold - 1) @(posedge core_clock);
     #(skew_ns);
     core_rst_drive = 1;
     if (first_beat) inject_unknown = 1;
     repeat (partner_delay) @(posedge core_clock);
     #(skew_ns);
     env_rst_drive = 1;
+    sequencer_rst_drive = 1;
   endtask
 
   // asserts at any phase, releases a skew after a fabric edge
@@ -897,6 +902,7 @@ class tsr_test;
     random_seed(seed);
     core_rst_drive = 0;
     env_rst_drive = 0;
+    sequencer_rst_drive = 0;
     fab_rst_drive = 0;
 
     repeat (4) @(posedge fabric_clock);
@@ -908,20 +914,21 @@ class tsr_test;
     repeat (2) @(posedge core_clock);
     #(skew_ns);
     env_rst_drive = 1;
+    sequencer_rst_drive = 1;
     wait_cycles(4);
 
     $display("test %s, seed %0d, lanes per slice %0d", test_name, seed, LANES_PER_SLICE);
     case (test_name)
-      "workload":    test_workload();
-      "random":      test_random();
-      "reverse":     test_order(ORDER_REVERSE, "reverse");
-      "even_first":  test_order(ORDER_EVEN_FIRST, "even_first");
-      "directed":    test_directed();
-      "errors":      test_errors();
-      "core_reset":  test_core_reset();
-      "fab_reset":   test_fabric_reset();
-      "registers":   test_registers();
-      default:       bench_fail($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "random":            test_random();
+      "reverse":           test_order(ORDER_REVERSE, "reverse");
+      "even_first":        test_order(ORDER_EVEN_FIRST, "even_first");
+      "directed":          test_directed();
+      "errors":            test_errors();
+      "core_reset":        test_core_reset();
+      "fab_reset":         test_fabric_reset();
+      "registers":         test_registers();
+      default:             bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
   endtask
