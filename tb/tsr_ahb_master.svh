@@ -68,6 +68,28 @@ class tsr_ahb_master;
     read_now(address, data, size);
   endtask
 
+  // Two transfers back to back, the first address phase driven at once.
+  // address_edge is the edge that took it.
+  int address_edge = -1;
+
+  task pair_now(bit first_write, logic [11:0] first_address, logic [31:0] first_data,
+                bit second_write, logic [11:0] second_address, logic [31:0] second_data,
+                output logic [31:0] first_read, output logic [31:0] second_read);
+    address_phase(1, first_write, first_address, WORD, NONSEQ);
+    next_edge();
+    address_edge = fabric_cycle;
+    address_phase(1, second_write, second_address, WORD, NONSEQ);
+    if (first_write) ahb_hwdata = first_data;
+    @(negedge fabric_clock);
+    first_read = ahb_read_data;
+    next_edge();
+    bus_idle();
+    if (second_write) ahb_hwdata = second_data;
+    @(negedge fabric_clock);
+    second_read = ahb_read_data;
+    next_edge();
+  endtask
+
   // A write offered while another slave holds HREADY low is not taken.
   task write_not_ready(logic [11:0] address, logic [31:0] data);
     next_edge();

@@ -789,6 +789,263 @@ class tsr_test;
     check_link_idle("fabric reset");
   endtask
 
+  // ------------------------------------------------------------ core reset phases
+  // Four quads in four slices with every channel, so that with the sampler
+  // answering at once both links and both register-file ports are busy in
+  // most cycles.
+  function instr_t dense_instr(int index);
+    logic [WAVE_LANES-1:0] mask = '0;
+    for (int k = 0; k < 4; k++) mask |= quad_mask(k * QUADS / 4);
+    return make_instr(index % 64, mask, 96, ALL_CHANNELS, 8, index % 64);
+  endfunction
+
+  // one quad only, so that intake is seldom blocked and seq_ready stays mostly high
+  function instr_t short_instr();
+    return make_instr(random_below(64), quad_mask(random_below(QUADS)), 8 * random_below(32),
+                      CHANNELS'(random_range(1, 15)), 4 + 8 * random_below(31), random_below(64));
+  endfunction
+
+  task wait_activity(activity_t wanted, string what);
+    int start = cycle;
+    do begin
+      @(posedge core_clock);
+      #(skew_ns);
+      if (cycle - start > 400) begin
+        bench_fail($sformatf("%s: ports never active together:%s", what, activity_text(wanted)));
+        return;
+      end
+    end while ((core_activity & wanted) != wanted);
+  endtask
+
+  task stray_return();
+    stray_rsp_valid = 1;
+    stray_rsp_tag = TAG_BITS'(random_below(TAGS));
+    stray_rsp_pos = 2'(random_below(4));
+  endtask
+
+  // The sampler and the banks take the pin at edge A like the block and
+  // leave reset a skew after edge 0. The sequencer stays out of reset and
+  // offers instructions all through. The sampler side sends a stray return
+  // beat in every cycle from A to 0 and a stray request credit from A+1 to
+  // 0, and its own first beat, an unknown tag, in cycle 1.
+  task partners_through_core_reset(string what);
+    @(posedge core_clock);
+    #(skew_ns);
+    if (core_assert_edge != cycle) begin
+      bench_fail($sformatf("%s: core_rst_n first sampled low at edge %0d, expected %0d", what, core_assert_edge,
+                           cycle));
+    end
+    env_rst_drive = 0;
+    stray_return();
+
+    do begin
+      @(posedge core_clock);
+      #(skew_ns);
+      stray_return();
+      stray_req_credit = 1;
+    end while (core_release_edge < 0);
+
+    env_rst_drive = 1;
+    inject_unknown = 1;
+    @(posedge core_clock);
+    #(skew_ns);
+    stray_rsp_valid = 0;
+    stray_req_credit = 0;
+  endtask
+
+  task core_reset_round(real phase, real width, bit dense);
+    string what = $sformatf("core reset %0.2f of a cycle after an edge, %0.1f cycles long, %s traffic", phase,
+                            width, dense ? "dense" : "light");
+    activity_t wanted = '0;
+
+    // traffic in full flow
+    sequencer_gap_max = 0;
+    if (dense) begin
+      sampler_order = ORDER_IN_ORDER;
+      sampler_latency_min = 2;
+      sampler_latency_max = 4;
+      for (int i = 0; i < 48; i++) issue(dense_instr(i));
+      wait_cycles(40);
+      wanted.request = 1;
+      wanted.return_credit = 1;
+      wanted.read = 1;
+      wanted.write = 1;
+    end else begin
+      sampler_order = ORDER_RANDOM;
+      sampler_latency_min = 12;
+      sampler_latency_max = 30;
+      for (int i = 0; i < 10; i++) begin
+        issue(short_instr());
+        wait_cycles(random_range(3, 6));
+      end
+      wanted.ready = 1;
+      wanted.return_beat = 1;
+    end
+    wait_activity(wanted, what);
+
+    // the pin, its partners, and a register read that the core reset must not disturb
+    @(posedge core_clock);
+    #(phase * core_period);
+    core_rst_drive = 0;
+    if (!dense) for (int i = 0; i < 3; i++) issue(short_instr());
+    fork
+      begin
+        #(width * core_period);
+        core_rst_drive = 1;
+      end
+      partners_through_core_reset(what);
+      register_check(REQ_CREDITS, model.register_req_credits, $sformatf("%s, read during the reset", what));
+    join
+
+    // first transfers after release
+    wait_cycles(8);
+    $display("%s: edge A %0d, edge 0 %0d, first instruction taken at edge %0d, first return beat at edge %0d",
+             what, core_assert_edge, core_release_edge, first_accept_edge, first_return_edge);
+    if (first_return_edge != 2) begin
+      bench_fail($sformatf("%s: the sampler's first beat was taken at edge %0d, expected 2", what, first_return_edge));
+    end
+    if (first_accept_edge < 0) begin
+      bench_fail($sformatf("%s: no instruction taken in the first 8 cycles after release", what));
+    end
+
+    // everything accepted after the reset completes, and only the beat at edge 2 was counted
+    drain(3000);
+    check_link_idle(what);
+    if (model.errors_tag != 1) begin
+      bench_fail($sformatf("%s: the model counted %0d unknown tags, expected 1", what, model.errors_tag));
+    end
+    register_check_all(what);
+  endtask
+
+  task test_core_reset_phases();
+    real phases [4] = '{0.03, 0.4, 0.6, 0.97};
+    register_write(REQ_CREDITS, 7);
+    register_write(TAG_LIMIT, 40);
+    wait_cycles(100);
+    for (int round = 0; round < 8; round++) begin
+      core_reset_round(phases[round % 4], round < 4 ? 2.0 : 7.4, (round + round / 4) % 2 == 0);
+    end
+    probe_request_limit(7, "request limit after the core resets");
+    drain();
+    check_link_idle("core reset phases");
+  endtask
+
+  // ------------------------------------------------------------ fabric reset phases
+  // The master drives a transfer at the moment fab_rst_n rises, which the
+  // slave takes at edge 0. Each round cuts the data phase of a write (or of
+  // a read) and ends with a different pair of transfers back to back.
+  task fabric_reset_round(int round, real phase, real hold);
+    string       what = $sformatf("fabric reset %0.2f of a cycle after an edge, %0.1f cycles long", phase, hold);
+    int          kind = round % 4;
+    bit          cut_read = round == 3;
+    int          tag_limit = 20 + round;
+    int          request_limit;
+    realtime     fall;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] value;
+
+    register_write(REQ_CREDITS, 6);
+    register_write(TAG_LIMIT, tag_limit);
+    for (int i = 0; i < 24; i++) issue(random_instr(64));
+    wait_cycles(30);
+
+    // a transfer, the next address phase offered, and the pin falling in the data phase
+    ahb.next_edge();
+    if (cut_read) begin
+      ahb.address_phase(1, 0, TAG_LIMIT, tsr_ahb_master::WORD, tsr_ahb_master::NONSEQ);
+    end else begin
+      model.register_write(cycle, REQ_CREDITS, 3);
+      ahb.address_phase(1, 1, REQ_CREDITS, tsr_ahb_master::WORD, tsr_ahb_master::NONSEQ);
+    end
+    @(posedge fabric_clock);
+    #(fabric_period / 200);
+    ahb.address_phase(1, 0, STATUS, tsr_ahb_master::WORD, tsr_ahb_master::NONSEQ);
+    ahb_hwdata = 3;
+    #(phase * fabric_period - fabric_period / 200);
+    fab_rst_drive = 0;
+    fall = $realtime;
+    ahb.bus_idle();
+    if (cut_read) begin
+      #((1.0 - phase) * fabric_period - 0.02);
+      if (ahb_read_data !== 32'(tag_limit)) begin
+        bench_fail($sformatf("%s: read cut by the reset gives 0x%08h, expected %0d", what, ahb_read_data, tag_limit));
+      end
+    end
+
+    // release, with the first transfer driven at once
+    #(fall + hold * fabric_period - $realtime);
+    fab_rst_drive = 1;
+    case (kind)
+      0: begin
+        ahb.pair_now(0, REQ_CREDITS, 0, 0, TAG_LIMIT, 0, first, second);
+        if (first !== 32'(REQ_CREDITS_MAX) || second !== 32'(TAGS)) begin
+          bench_fail($sformatf("%s: REQ_CREDITS and TAG_LIMIT read 0x%08h and 0x%08h at edges 0 and 1, expected %0d and %0d",
+                               what, first, second, REQ_CREDITS_MAX, TAGS));
+        end
+      end
+      1: begin
+        model.register_write(cycle, REQ_CREDITS, 9);
+        ahb.pair_now(1, REQ_CREDITS, 9, 0, REQ_CREDITS, 0, first, second);
+        if (second !== 32'd9) begin
+          bench_fail($sformatf("%s: REQ_CREDITS written at edge 0 reads 0x%08h at edge 1, expected 9", what, second));
+        end
+      end
+      2: begin
+        ahb.pair_now(0, ERR_TAG, 0, 0, STATUS, 0, first, second);
+        if (first !== 0 || second !== 0) begin
+          bench_fail($sformatf("%s: ERR_TAG and STATUS read 0x%08h and 0x%08h at edges 0 and 1, expected 0", what,
+                               first, second));
+        end
+      end
+      default: begin
+        model.register_write(cycle, TAG_LIMIT, 11);
+        ahb.pair_now(1, TAG_LIMIT, 11, 0, REQ_CREDITS, 0, first, second);
+        if (second !== 32'(REQ_CREDITS_MAX)) begin
+          bench_fail($sformatf("%s: REQ_CREDITS reads 0x%08h at edge 1, expected %0d", what, second,
+                               REQ_CREDITS_MAX));
+        end
+        register_check(TAG_LIMIT, 11, $sformatf("%s, written at edge 0", what));
+      end
+    endcase
+    if (ahb.address_edge != fabric_release_edge) begin
+      bench_fail($sformatf("%s: first transfer taken at fabric edge %0d, edge 0 is %0d", what, ahb.address_edge,
+                           fabric_release_edge));
+    end
+    $display("%s: edge F %0d, edge 0 %0d, reads 0x%08h and 0x%08h", what, fabric_assert_edge, fabric_release_edge,
+             first, second);
+
+    // the core's counts come back with the next snapshot, and the limits in force reach the core
+    repeat (34) @(posedge fabric_clock);
+    for (int a = 0; a <= 'h14; a += 4) begin
+      if (a != 'h8) register_check(12'(a), model.idle_register(12'(a)), $sformatf("%s, after the snapshot", what));
+    end
+    status_check(what);
+    request_limit = model.current_req_limit();
+    if (round >= 3) probe_request_limit(request_limit, $sformatf("request limit after %s", what));
+  endtask
+
+  task test_fabric_reset_phases();
+    real phases [6] = '{0.03, 0.3, 0.45, 0.7, 0.97, 0.6};
+
+    // error counts live in the core and survive a fabric reset
+    inject_unknown = 3;
+    wait_cycles(40);
+
+    sampler_order = ORDER_RANDOM;
+    sampler_latency_min = 1;
+    sampler_latency_max = 12;
+    sampler_credit_delay_max = 3;
+    sequencer_gap_max = 2;
+    for (int round = 0; round < 6; round++) begin
+      fabric_reset_round(round, phases[round], round % 2 == 1 ? 4.6 : 2.0);
+    end
+    drain();
+    check_link_idle("fabric reset phases");
+    if (model.errors_tag != 3) bench_fail($sformatf("the model counted %0d unknown tags, expected 3", model.errors_tag));
+    register_check_all("fabric reset phases");
+  endtask
+
   // ------------------------------------------------------------ registers
   task test_registers();
     logic [31:0] value;
@@ -927,6 +1184,8 @@ class tsr_test;
       "errors":            test_errors();
       "core_reset":        test_core_reset();
       "fab_reset":         test_fabric_reset();
+      "core_reset_phases": test_core_reset_phases();
+      "fab_reset_phases":  test_fabric_reset_phases();
       "registers":         test_registers();
       default:             bench_fail($sformatf("unknown test %s", test_name));
     endcase
