@@ -90,8 +90,8 @@
       "+test=core_reset +seed=4",
       "+test=fab_reset +seed=5",
       "+test=registers +seed=6",
-      "+test=random +seed=7",
-      "+test=core_reset +seed=8"
+      "+test=core_reset_phases +seed=9",
+      "+test=fab_reset_phases +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

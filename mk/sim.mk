@@ -43,7 +43,9 @@ SIM_RUNS := \
   test=fab_reset,seed=5 \
   test=registers,seed=6 \
   test=random,seed=7 \
-  test=core_reset,seed=8
+  test=core_reset,seed=8 \
+  test=core_reset_phases,seed=9 \
+  test=fab_reset_phases,seed=10
 
 SIM_PERIOD_NS := 0.7407
 
@@ -58,10 +60,10 @@ define sim_build
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(1)/obj $(2) $(SIM_CELLS) > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; false)
 endef
 
-# $(call sim_run,FOLDER): every run, its log and a one-line result each
+# $(call sim_run,FOLDER[,RUNS]): every run, its log and a one-line result each
 define sim_run
 	@fail=0; total=0; \
-	for run in $(SIM_RUNS); do \
+	for run in $(or $(2),$(SIM_RUNS)); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS)"; \
 	  start=$$(date +%s.%N); \
 	  $(1)/obj/Vtsr_tb $$args > $(1)/$$run.log 2>&1; \
@@ -69,9 +71,9 @@ define sim_run
 	  seconds=$$(echo "$$end - $$start" | bc); \
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  if [ "$$(grep -v '^- ' $(1)/$$run.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)/$$run.log; then \
-	    printf "%-24s pass  %6.2f s\n" $$run $$seconds; \
+	    printf "%-30s pass  %6.2f s\n" $$run $$seconds; \
 	  else \
-	    printf "%-24s FAIL  %6.2f s\n" $$run $$seconds; grep -m 5 ERROR $(1)/$$run.log; fail=1; \
+	    printf "%-30s FAIL  %6.2f s\n" $$run $$seconds; grep -m 5 "ERROR\|%Error" $(1)/$$run.log; fail=1; \
 	  fi; \
 	  grep -h "^FIGURE" $(1)/$$run.log || true; \
 	done; \
@@ -79,11 +81,18 @@ define sim_run
 	exit $$fail
 endef
 
-.PHONY: sim sim-l4 latency xcheck
+.PHONY: sim sim-l4 sim-reset latency xcheck
 
 sim: $(SIM_SL_CELLS)
 	$(call sim_build,$(BUILD)/sim,$(SIM_RTL) $(SIM_BENCH))
 	$(call sim_run,$(BUILD)/sim)
+
+# ---------------------------------------------------------------- reset runs alone
+SIM_RESET_RUNS := $(filter test=core_reset% test=fab_reset%,$(SIM_RUNS))
+
+sim-reset: $(SIM_SL_CELLS)
+	$(call sim_build,$(BUILD)/sim,$(SIM_RTL) $(SIM_BENCH))
+	$(call sim_run,$(BUILD)/sim,$(SIM_RESET_RUNS))
 
 # ---------------------------------------------------------------- four lanes per slice
 SIM_L4_PKG := $(BUILD)/sim-l4/tsr_pkg.sv

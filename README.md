@@ -72,7 +72,8 @@ a folder outside the checkout if the checkout is small.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI run and the test command: sign-off's lock, design, bench and mutant checks, both levels to routed GDS, the flow gate against `signoff/pending`, the floorplan and scan check, the early sign-off check, equivalence, and the self-tests of the project's own scripts |
-| `make sim`, `make sim-l4` | The twelve testbench runs at 8 and 4 lanes per slice |
+| `make sim`, `make sim-l4` | The fourteen testbench runs at 8 and 4 lanes per slice, twelve of which sign-off repeats |
+| `make sim-reset` | The core and fabric reset runs alone |
 | `make latency`, `make xcheck` | Cycle-exact latency bench, four-state reset check |
 | `make model` | The two protocol models (outside CI) |
 | `make tsr_slice-final`, `make tsr_top-final` | One level from RTL to GDS, one checkpoint per stage |
