@@ -138,9 +138,10 @@ module tsr_scoreboard
 
     // gated outputs, 0 from cycle A+1 up to and including cycle 1
     if (since_assert >= 1 && closed) begin
-      if (seq_ready) begin
-        bench_fail($sformatf("seq_ready 1 in %s, expected 0%s", when,
-                             seq_valid ? ", and an instruction is taken" : ""));
+      if (seq_ready && seq_valid) begin
+        bench_fail($sformatf("seq_ready 1 in %s, expected 0, and an instruction is taken", when));
+      end else if (seq_ready) begin
+        bench_fail($sformatf("seq_ready 1 in %s, expected 0", when));
       end
       if (smp_req_valid) bench_fail($sformatf("smp_req_valid 1 in %s, expected 0", when));
       if (smp_rsp_credit) bench_fail($sformatf("smp_rsp_credit 1 in %s, expected 0", when));

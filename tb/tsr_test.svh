@@ -943,7 +943,6 @@ class tsr_test;
     realtime     fall;
     logic [31:0] first;
     logic [31:0] second;
-    logic [31:0] value;
 
     register_write(REQ_CREDITS, 6);
     register_write(TAG_LIMIT, tag_limit);
