@@ -77,22 +77,10 @@ modes  = ["func"]
 reason = "the shader core's reset, asserted and released at any time and taken through its own two-stage synchronizer on core_clk"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["shift"]
-reason = "test mode takes the reset straight from its port, bypassing the synchronizer, so that scan tests control it"
-
-[[crossing]]
 scheme = "reset"
 from   = ["fab_rst_n"]
 modes  = ["func"]
 reason = "HRESETn, asserted and released at any time and taken through its own two-stage synchronizer on fab_clk"
-
-[[crossing]]
-scheme = "other"
-from   = ["fab_rst_n"]
-modes  = ["shift"]
-reason = "test mode takes the fabric reset straight from its port, bypassing its synchronizer, so that scan tests control it"
 
 [[crossing]]
 scheme = "synchroniser"
