@@ -150,4 +150,18 @@ C2   Repair split each bus crossing into two     medium    The bus cells are ins
      bus, two buffers on the return bus), so               BUFx12f per return, control and reset bit)
      crossings took 109 and 116 ps against 65              and kept by the layout flow.
      and 50.
+C4   ``core_rst_n`` falls just before a          high      Both resets enter a two-stage synchronizer  Sign-off crossings on the routed top,       crossings pass (7 of 7
+     ``core_clk`` edge. The synchronizer's                 with no clear, which takes the assertion    ``test=core_reset`` and ``test=fab_reset``  items); bench and
+     asynchronous clear drops the core reset at            and the release at clock edges. The slice   (TSR Block Interface Specification,         four-state check pending
+     once, so it reaches the D input of every              reset register has no clear. The            section 8), ``make xcheck``
+     synchronous-reset flop, and through the               synchronized reset gates ``seq_ready``,
+     cleared slice reset register every slice              ``smp_req_valid`` and ``smp_rsp_credit``
+     flop, inside the setup window. A flop can             one edge before the registers behind them
+     go metastable and neighbours enter reset              are reset. The register port takes the
+     on different edges. The crossing check                address phase without reset. ``fab_rst_n``
+     named ``core_rst_n`` to                               is bounded as an asynchronous input.
+     ``completed_valid`` as stage 1 of 2.
+     ``fab_rst_n`` was asynchronous in the
+     interface but timed as a ``fab_clk``
+     input.
 ===  ==========================================  ========  ==========================================  ==========================================  ========================
