@@ -53,7 +53,7 @@ check-floorplan-selftest: $(BUILD)/tsr_slice/5_place.def
 # The last stage that each level reaches in CI
 GATE_STAGE_tsr_slice ?= final
 GATE_STAGE_tsr_top   ?= final
-ASYNC_tsr_top        := core_rst_n
+ASYNC_tsr_top        := core_rst_n fab_rst_n
 
 # Each corner is timed in a session of its own, the slow one first.
 flow-gate-%: FORCE
