@@ -60,10 +60,17 @@ def main():
         print("FAIL missing %s" % unread_path)
         return 1
     unread = {line.strip() for line in open(unread_path) if line.strip()}
+    # An endpoint that a maximum delay bounds counts as constrained, such as
+    # the first stage of a reset synchronizer.
+    bounded_path = os.path.join(args.reports, "gate_%s_bounded.txt" % args.stage)
+    if not os.path.isfile(bounded_path):
+        print("FAIL missing %s" % bounded_path)
+        return 1
+    bounded = {line.strip() for line in open(bounded_path) if line.strip()}
     # Only the indented endpoint names count; an input that drives nothing has
     # no check to constrain.
     unconstrained = [line.strip() for line in open(unconstrained_path)
-                     if line.startswith("  ") and line.strip() not in unread]
+                     if line.startswith("  ") and line.strip() not in unread | bounded]
     if unconstrained:
         misses["unconstrained"] = "%d lines of unconstrained endpoints" % len(unconstrained)
     setup_warnings = [line for line in open(setup_path) if line.strip()]

@@ -63,6 +63,26 @@ set handle [open $level_dir/reports/gate_${stage}_unread.txt w]
 puts $handle [join $unread "\n"]
 close $handle
 
+# The first stage of a reset synchronizer is reached only from an input with
+# no input delay, so check_setup lists it as unconstrained although a maximum
+# delay bounds it. Endpoints with such a bound are listed for the gate.
+set bounded {}
+set handle [open $level_dir/reports/gate_${stage}_unconstrained.txt]
+foreach line [split [read $handle] "\n"] {
+  set name [string trim $line]
+  if {![string match "  *" $line]} {
+    continue
+  }
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pins] > 0 && [llength [find_timing_paths -to $pins -path_delay max]] > 0} {
+    lappend bounded $name
+  }
+}
+close $handle
+set handle [open $level_dir/reports/gate_${stage}_bounded.txt w]
+puts $handle [join $bounded "\n"]
+close $handle
+
 # ---------------------------------------------------------------- timing
 lappend lines "setup_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
 lappend lines "hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
