@@ -462,20 +462,33 @@ module tsr_core
   assign bus_write_pair  = quad_pair(ret_out.wr_quad);
   assign bus_write_slice = quad_slice(ret_out.wr_quad);
 
+  // Edges since the core left reset. A check that looks back over several
+  // edges starts only once all of them are out of reset, since a beat or a
+  // select taken before a reset is lost.
+  logic [3:0] edges_out_of_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edges_out_of_reset <= '0;
+    end else if (edges_out_of_reset != '1) begin
+      edges_out_of_reset <= edges_out_of_reset + 1'b1;
+    end
+  end
+
   // A good beat reaches the return bus two edges after the return input
   return_input_to_bus: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    ret_out.wr_valid == $past(beat_valid && early_write, 2)
+    edges_out_of_reset >= 2 |-> ret_out.wr_valid == $past(beat_valid && early_write, 2)
   );
 
   return_credit_delay: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    smp_rsp_credit == $past(smp_rsp_valid, 2)
+    edges_out_of_reset >= 2 |-> smp_rsp_credit == $past(smp_rsp_valid, 2)
   );
 
   select_to_port: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    smp_req_valid == $past(ctl_out.sel_valid, 4 + REQ_STATIONS)
+    edges_out_of_reset >= 4 + REQ_STATIONS |-> smp_req_valid == $past(ctl_out.sel_valid, 4 + REQ_STATIONS)
   );
 
   // Hold register filled by a read of its pair, or refilled by a second
