@@ -134,9 +134,10 @@ module tsr_xcheck_tb;
     if (!fab_rst_n && fabric_edges_in_reset < 100) fabric_edges_in_reset++;
   end
 
-  // the slices follow the top's reset by two edges
+  // The top is reset at edge A+2 and the slices at A+4, edge A being the
+  // first that samples core_rst_n low (interface, section 8.1)
   always @(negedge core_clk) begin
-    if (core_edges_in_reset >= 4) begin
+    if (core_edges_in_reset >= 5) begin
       checked_cycles++;
       if ($isunknown({seq_ready, seq_src_valid, seq_done_valid, smp_req_valid, smp_rsp_credit, rf_rd_en, rf_wr_en})) begin
         unknown_count++;
@@ -147,7 +148,7 @@ module tsr_xcheck_tb;
   end
 
   always @(negedge fab_clk) begin
-    if (fabric_edges_in_reset >= 2 && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+    if (fabric_edges_in_reset >= 3 && $isunknown({ahb_hreadyout, ahb_hresp})) begin
       unknown_count++;
       if (unknown_count <= 10) $error("unknown AHB-Lite control output at %0t: hreadyout %b hresp %b", $time, ahb_hreadyout, ahb_hresp);
     end
