@@ -176,7 +176,20 @@ module tsr_regs_fabric (
   // request cut short by a fabric reset, the core's synchronizer can still
   // hold it high for up to two core cycles, and its capture must not meet a
   // changing word.
+  // A written value goes into no image until two edges after it lands. A
+  // write whose data phase a fabric reset cuts is then blocked by the
+  // synchronized reset, which is low by that edge, so the cut value never
+  // reaches the core.
+  logic [1:0] write_recent;
+
+  always_ff @(posedge clk) begin
+    write_recent <= {write_recent[0], write_req_credits || write_tag_limit};
+  end
+
   assign image_start = rst_n
+                    && !write_req_credits
+                    && !write_tag_limit
+                    && write_recent == 2'b00
                     && !image_request
                     && image_quiet
                     && !image_ack_sync
