@@ -526,8 +526,8 @@ directions cross by handshake, so the following bounds apply.
 Each clock domain has its own reset pin, and a reset of one domain leaves the
 other running. Both pins are asynchronous. Each enters a two-stage
 synchronizer on the clock of its own domain, which takes the assertion as well
-as the release at a clock edge, and every flip-flop behind it has a
-synchronous reset. A pin that changes inside the setup window of an edge can
+as the release at a clock edge, and every flip-flop behind it that is reset
+has a synchronous reset. A pin that changes inside the setup window of an edge can
 be taken at that edge or at the next one. In test mode both synchronizers are
 bypassed and the pins act directly as synchronous resets, so that scan
 controls them.
@@ -536,13 +536,21 @@ No port accepts a transfer at an edge at which the logic behind it is reset.
 Sections 8.1 and 8.2 give, for each domain, the edges at which its logic is
 reset and the cycles in which its ports are closed.
 
+At power-up ``fab_rst_n`` must be held low for at least 2 ``fab_clk`` cycles
+with ``fab_clk`` running before ``core_rst_n`` is released. Otherwise the core
+can apply a register image taken from the fabric side's power-up state until
+the fabric side sends its first image.
+
 8.1 Core reset alone
 --------------------
 
 ``core_rst_n`` is the shader core's reset, which the sequencer, the sampler's
 side of the link and the register-file banks share. It must be held low for
-at least 2 ``core_clk`` cycles while ``core_clk`` runs. A shorter pulse can be
-missed.
+at least 5 ``core_clk`` cycles while ``core_clk`` runs. The slices' last
+register-file access after the assertion is made in cycle A+3, so with 5
+cycles it falls before edge 0, while the banks are still in reset. A pulse
+shorter than 2 cycles can be missed, and one of 2 to 4 cycles leaves
+register-file writes of a lost instruction after edge 0.
 
 Let edge A be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 sampled low, and edge 0 the first rising edge after it at which
@@ -615,8 +623,10 @@ values. A transfer driven in the first cycle after the release is taken at
 edge 0 and completes as at any other time, so the port never accepts a
 transfer that the reset then discards. While ``fab_rst_n`` is low the master
 keeps HTRANS at IDLE, as AHB-Lite requires of every master in reset. A write
-whose data phase is cut by the assertion is lost, because the defaults are
-loaded after it.
+whose data phase is cut by the assertion is lost: a written value goes into
+a register image only two edges after it lands, and by then the synchronized
+reset is low, so the core never applies a value whose write was cut, and the
+defaults are loaded after it.
 
 A fabric reset returns REQ_CREDITS and TAG_LIMIT to their defaults, and the
 copies of STATUS and the error counters read 0 until the next snapshot
