@@ -23,12 +23,64 @@ read_spef -corner fast $level_dir/reports/eco.spef
 # so no wire moves. The faster twin launches earlier and has other hold
 # times, so it is taken only where hold into the register, at any of its
 # inputs, and out of it keeps the hold margin.
-set swaps {}
+set eco_output_offset 10
+set eco_output_sizes  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+set swaps   {}
+set resizes {}
 set seen  {}
 set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
              -slack_max [expr {$eco_setup_margin * 1e-12}]]
 foreach path $paths {
   set pin  [$path pin]
+  # At an output port the port buffer, or else the register that launches
+  # the path, takes the faster twin. This session checks an output budget
+  # against the early arrival of its reference register and sign-off
+  # against the late one: on rf_wr_data[243] of run 031 it read -10.5 ps
+  # where sign-off read -0.1 ps, so 10 ps are given back there.
+  if {[$pin is_top_level_port]} {
+    if {[$path slack] + $eco_output_offset * 1e-12 >= $eco_setup_margin * 1e-12} {
+      continue
+    }
+    # The port's own buffer goes first, one threshold faster, if it has one.
+    set driver ""
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver [sta::sta_to_db_inst [$candidate instance]]
+      }
+    }
+    if {$driver ne "" && ![$driver isDoNotTouch] && ![dict exists $seen [$driver getName]] &&
+        [regexp {^(BUF\w*)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> size flavor]} {
+      dict set seen [$driver getName] 1
+      set hold_out [find_timing_paths -to $pin -path_delay min]
+      if {[llength $hold_out] > 0 && [$hold_out slack] < $eco_hold_margin * 1e-12 + 5e-12} {
+        continue
+      }
+      if {$flavor ne "SL"} {
+        lappend swaps [list [$driver getName] ${size}_ASAP7_75t_[expr {$flavor eq "R" ? "L" : "SL"}] [$path slack]]
+        continue
+      }
+      # An SLVT port buffer takes the next size instead, which moves cells
+      # and wires, so the final stage routes those nets again.
+      set next [lsearch $eco_output_sizes $size]
+      if {$next >= 0 && $next + 1 < [llength $eco_output_sizes]} {
+        lappend resizes [list [$driver getName] [lindex $eco_output_sizes [expr {$next + 1}]]_ASAP7_75t_SL [$path slack]]
+        continue
+      }
+    }
+    set start [[$path startpoint] instance]
+    if {$start eq "NULL" || $start eq ""} {
+      continue
+    }
+    set pin ""
+    foreach candidate [get_pins -of_objects $start] {
+      if {[$candidate port_name] eq "D"} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      continue
+    }
+  }
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
     continue
@@ -95,6 +147,11 @@ foreach swap $swaps {
   lassign $swap name master slack
   puts $handle [format "eco_swap {%s} %s ;# %.1f ps" $name $master [expr {$slack * 1e12}]]
 }
+foreach resize $resizes {
+  lassign $resize name master slack
+  puts $handle [format "eco_resize {%s} %s ;# %.1f ps" $name $master [expr {$slack * 1e12}]]
+}
 close $handle
+puts [format "eco: %d port buffers resized" [llength $resizes]]
 puts [format "eco: %d registers swapped, from %d setup ends below %.1f ps and %d hold ends below %.1f ps" \
   [llength $swaps] [llength $paths] $eco_setup_margin [llength $hold_paths] $eco_hold_margin]
