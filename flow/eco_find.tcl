@@ -24,7 +24,9 @@ read_spef -corner fast $level_dir/reports/eco.spef
 # times, so it is taken only where hold into the register, at any of its
 # inputs, and out of it keeps the hold margin.
 set eco_output_offset 10
-set eco_output_sizes  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+# Each port buffer steps to a faster size: the plain BUFx4 is slower than
+# BUFx3 on these loads.
+set eco_output_next   {BUFx2 BUFx3 BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx6f BUFx10 BUFx8 BUFx10 BUFx10 BUFx12f}
 set swaps   {}
 set resizes {}
 set seen  {}
@@ -61,9 +63,8 @@ foreach path $paths {
       }
       # An SLVT port buffer takes the next size instead, which moves cells
       # and wires, so the final stage routes those nets again.
-      set next [lsearch $eco_output_sizes $size]
-      if {$next >= 0 && $next + 1 < [llength $eco_output_sizes]} {
-        lappend resizes [list [$driver getName] [lindex $eco_output_sizes [expr {$next + 1}]]_ASAP7_75t_SL [$path slack]]
+      if {[dict exists $eco_output_next $size]} {
+        lappend resizes [list [$driver getName] [dict get $eco_output_next $size]_ASAP7_75t_SL [$path slack]]
         continue
       }
     }
