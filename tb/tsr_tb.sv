@@ -52,6 +52,41 @@ module tsr_tb;
   always @(core_clk) core_clock = core_clk;
   always @(fab_clk) fabric_clock = fab_clk;
 
+  // power-up order
+  int  fabric_low_edges = 0;
+  bit  core_released = 0;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n && !core_released) fabric_low_edges++;
+  end
+
+  always @(posedge core_rst_n) begin
+    if (!core_released && fabric_low_edges < 2) begin
+      bench_fail($sformatf("core_rst_n released after %0d fab_clk edges of fab_rst_n low, at least 2 are needed",
+                           fabric_low_edges));
+    end
+    core_released = 1;
+  end
+
+  // assertions at power-up
+  int  core_reset_edges = -1;
+  int  fabric_reset_edges = -1;
+
+  always @(posedge core_clk) begin
+    if (core_reset_edges >= 0 || !core_rst_n) core_reset_edges++;
+  end
+
+  always @(posedge fab_clk) begin
+    if (fabric_reset_edges >= 0 || !fab_rst_n) fabric_reset_edges++;
+  end
+
+  // The synchronized resets start at their power-up value, so assertions wait until edges A+4 and F+2 have passed.
+  initial begin
+    $assertoff;
+    wait (core_reset_edges > 4 && fabric_reset_edges > 2);
+    $asserton;
+  end
+
   // ==========================================================================
   // Block and its partners
   // ==========================================================================
