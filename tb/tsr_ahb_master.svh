@@ -9,6 +9,9 @@ class tsr_ahb_master;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [2:0] WORD   = 3'b010;
 
+  // HWDATA is free during a reset, so the master drives a word that no test writes
+  localparam logic [31:0] RESET_DATA = 32'hA5A5_A501;
+
   function new();
     bus_idle();
     ahb_hsize = WORD;
@@ -30,6 +33,12 @@ class tsr_ahb_master;
     ahb_htrans = IDLE;
     ahb_hwrite = 0;
     ahb_haddr = '0;
+  endfunction
+
+  // from the fall of fab_rst_n
+  function void reset_bus();
+    bus_idle();
+    ahb_hwdata = RESET_DATA;
   endfunction
 
   task next_edge();

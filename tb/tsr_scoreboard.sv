@@ -77,6 +77,7 @@ module tsr_scoreboard
       core_release_edge = -1;
       first_accept_edge = -1;
       first_return_edge = -1;
+      last_lost_access = -1;
     end else if (core_rst_n && pin_low) begin
       pin_low = 0;
       released = 1;
@@ -98,6 +99,7 @@ module tsr_scoreboard
     end
     if (episode) begin
       check_core_reset();
+      if (!accepted_since_release && (rf_rd_en != '0 || rf_wr_en != '0)) last_lost_access = cycle;
     end
     if (!episode) begin
       monitor_cycle(1, 1);

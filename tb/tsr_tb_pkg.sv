@@ -53,13 +53,16 @@ package tsr_tb_pkg;
   // ==========================================================================
 
   // Edges count like cycle, so cycle c begins at edge c. A release edge
-  // of -1 means that the pin is still low.
+  // of -1 means that the pin is still low. last_lost_access is the last
+  // cycle from A on with a register-file access, before the first
+  // instruction taken after the release.
   real  core_period = 0.7407;
   real  fabric_period = 2.0;
   int   core_assert_edge = -1;
   int   core_release_edge = -1;
   int   first_accept_edge = -1;
   int   first_return_edge = -1;
+  int   last_lost_access = -1;
   int   fabric_assert_edge = -1;
   int   fabric_release_edge = -1;
 

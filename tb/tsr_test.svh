@@ -13,6 +13,8 @@ class tsr_test;
   localparam logic [11:0] ERR_REPEAT  = 12'h014;
   localparam logic [CHANNELS-1:0] ALL_CHANNELS = '1;
   localparam logic [WAVE_LANES-1:0] FULL = '1;
+  localparam int CORE_RESET_MIN_CYCLES = 5;
+  localparam int STREAM_BEATS = 192;
 
   string test_name = "workload";
   int    seed = 1;
@@ -253,6 +255,7 @@ class tsr_test;
   task fabric_reset(real offset_ns, int hold);
     #(offset_ns);
     fab_rst_drive = 0;
+    ahb.reset_bus();
     repeat (hold) @(posedge fabric_clock);
     #(skew_ns);
     fab_rst_drive = 1;
@@ -908,6 +911,16 @@ class tsr_test;
       bench_fail($sformatf("%s: no instruction taken in the first 8 cycles after release", what));
     end
 
+    // with the minimum width the banks, which leave reset at edge 0, see no access of the lost work
+    if (last_lost_access >= 0) begin
+      $display("%s: last register-file access of the lost work in cycle A+%0d", what,
+               last_lost_access - core_assert_edge);
+    end
+    if (width >= CORE_RESET_MIN_CYCLES && last_lost_access >= core_release_edge) begin
+      bench_fail($sformatf("%s: register-file access in cycle A+%0d, at or after edge 0 (A+%0d)", what,
+                           last_lost_access - core_assert_edge, core_release_edge - core_assert_edge));
+    end
+
     // everything accepted after the reset completes, and only the beat at edge 2 was counted
     drain(3000);
     check_link_idle(what);
@@ -923,7 +936,8 @@ class tsr_test;
     register_write(TAG_LIMIT, 40);
     wait_cycles(100);
     for (int round = 0; round < 8; round++) begin
-      core_reset_round(phases[round % 4], round < 4 ? 2.0 : 7.4, (round + round / 4) % 2 == 0);
+      real width = round < 4 ? real'(CORE_RESET_MIN_CYCLES) : 7.4;
+      core_reset_round(phases[round % 4], width, (round + round / 4) % 2 == 0);
     end
     probe_request_limit(7, "request limit after the core resets");
     drain();
@@ -934,19 +948,32 @@ class tsr_test;
   // The master drives a transfer at the moment fab_rst_n rises, which the
   // slave takes at edge 0. Each round cuts the data phase of a write (or of
   // a read) and ends with a different pair of transfers back to back.
+  //
+  // The slave takes the master's reset data as the cut write's data. Full
+  // waves run from before the pin falls until the limits have settled, and
+  // the request link must carry a beat in every cycle of them. A request
+  // limit of 8 already leaves gaps, so the values written here are 12 and
+  // 13 beats and at least 11 tags, and a cut value of 1 stalls the link.
   task fabric_reset_round(int round, real phase, real hold);
     string       what = $sformatf("fabric reset %0.2f of a cycle after an edge, %0.1f cycles long", phase, hold);
     int          kind = round % 4;
     bit          cut_read = round == 3;
+    logic [11:0] cut_address = round % 3 == 2 ? TAG_LIMIT : REQ_CREDITS;
     int          tag_limit = 20 + round;
+    int          waves = STREAM_BEATS / QUADS;
+    int          first_start;
+    int          first_span;
+    int          link_cycles;
     int          request_limit;
     realtime     fall;
     logic [31:0] first;
     logic [31:0] second;
 
-    register_write(REQ_CREDITS, 6);
+    register_write(REQ_CREDITS, 12);
     register_write(TAG_LIMIT, tag_limit);
-    for (int i = 0; i < 24; i++) issue(random_instr(64));
+    first_start = model.request_starts.size();
+    first_span = model.request_spans.size();
+    for (int i = 0; i < waves; i++) issue(full_wave(i));
     wait_cycles(30);
 
     // a transfer, the next address phase offered, and the pin falling in the data phase
@@ -954,8 +981,7 @@ class tsr_test;
     if (cut_read) begin
       ahb.address_phase(1, 0, TAG_LIMIT, tsr_ahb_master::WORD, tsr_ahb_master::NONSEQ);
     end else begin
-      model.register_write(cycle, REQ_CREDITS, 3);
-      ahb.address_phase(1, 1, REQ_CREDITS, tsr_ahb_master::WORD, tsr_ahb_master::NONSEQ);
+      ahb.address_phase(1, 1, cut_address, tsr_ahb_master::WORD, tsr_ahb_master::NONSEQ);
     end
     @(posedge fabric_clock);
     #(fabric_period / 200);
@@ -964,7 +990,10 @@ class tsr_test;
     #(phase * fabric_period - fabric_period / 200);
     fab_rst_drive = 0;
     fall = $realtime;
-    ahb.bus_idle();
+    ahb.reset_bus();
+    if (model.request_starts.size() == first_start) begin
+      bench_fail($sformatf("%s: no wave on the request link when the pin fell", what));
+    end
     if (cut_read) begin
       #((1.0 - phase) * fabric_period - 0.02);
       if (ahb_read_data !== 32'(tag_limit)) begin
@@ -984,10 +1013,10 @@ class tsr_test;
         end
       end
       1: begin
-        model.register_write(cycle, REQ_CREDITS, 9);
-        ahb.pair_now(1, REQ_CREDITS, 9, 0, REQ_CREDITS, 0, first, second);
-        if (second !== 32'd9) begin
-          bench_fail($sformatf("%s: REQ_CREDITS written at edge 0 reads 0x%08h at edge 1, expected 9", what, second));
+        model.register_write(cycle, REQ_CREDITS, 13);
+        ahb.pair_now(1, REQ_CREDITS, 13, 0, REQ_CREDITS, 0, first, second);
+        if (second !== 32'd13) begin
+          bench_fail($sformatf("%s: REQ_CREDITS written at edge 0 reads 0x%08h at edge 1, expected 13", what, second));
         end
       end
       2: begin
@@ -1016,12 +1045,30 @@ class tsr_test;
 
     // the core's counts come back with the next snapshot, and the limits in force reach the core
     repeat (34) @(posedge fabric_clock);
+    if (instruction_queue.size() == 0 && model.requests.size() == 0) begin
+      bench_fail($sformatf("%s: the waves ended before the limits settled", what));
+    end
     for (int a = 0; a <= 'h14; a += 4) begin
       if (a != 'h8) register_check(12'(a), model.idle_register(12'(a)), $sformatf("%s, after the snapshot", what));
     end
     status_check(what);
+
+    // no limit below the credit round trip, during the reset or after it
+    drain();
+    if (model.request_starts.size() - first_start != waves || model.request_spans.size() - first_span != waves) begin
+      bench_fail($sformatf("%s: %0d full waves sent, expected %0d", what, model.request_spans.size() - first_span,
+                           waves));
+    end else begin
+      link_cycles = model.request_starts[first_start + waves - 1] + model.request_spans[first_span + waves - 1] -
+                    model.request_starts[first_start];
+      if (link_cycles != waves * QUADS) begin
+        bench_fail($sformatf("%s: %0d request beats took %0d cycles on the request link, expected one in every cycle",
+                             what, waves * QUADS, link_cycles));
+      end
+    end
     request_limit = model.current_req_limit();
-    if (round >= 3) probe_request_limit(request_limit, $sformatf("request limit after %s", what));
+    probe_request_limit(request_limit, $sformatf("request limit after %s", what));
+    drain();
   endtask
 
   task test_fabric_reset_phases();
@@ -1034,7 +1081,7 @@ class tsr_test;
     sampler_order = ORDER_RANDOM;
     sampler_latency_min = 1;
     sampler_latency_max = 12;
-    sampler_credit_delay_max = 3;
+    sampler_credit_delay_max = 0;
     sequencer_gap_max = 2;
     for (int round = 0; round < 6; round++) begin
       fabric_reset_round(round, phases[round], round % 2 == 1 ? 4.6 : 2.0);
