@@ -110,6 +110,40 @@ proc balance_slices {} {
   puts "repair: slice clock offsets and buffers taken (+) or given up (-): [join $moves_made {; }]"
 }
 
+# ---------------------------------------------------------------- return bus drivers
+# The slice's view gives each return, control and reset input the whole
+# wire up to its repeater as one pin capacitance, 9.4 fF. A small buffer
+# driving that is timed 8 ps slower at the top than on the real wire, and
+# its slower edge costs the first slice's repeater another 9 ps, so the
+# top's return traverse read 23 ps worse on the views than flat. The
+# buffers that repair left in front of the first slice take a strong size.
+set bus_driver_buffer BUFx6f_ASAP7_75t_SL
+
+proc strengthen_bus_drivers {} {
+  set slice [lindex [lsort -dictionary [lmap inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_master} continue
+    $inst getName
+  }]] 0]
+  set resized 0
+  foreach iterm [[$::block findInst $slice] getITerms] {
+    if {![regexp {^(ret_in|ctl_in|rst_in_n)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_\w+$} [[$inst getMaster] getName]] &&
+          [[$inst getMaster] getName] ne $::bus_driver_buffer} {
+        $inst swapMaster [[ord::get_db] findMaster $::bus_driver_buffer]
+        incr resized
+      }
+    }
+  }
+  puts "repair: $resized buffers in front of $slice set to $::bus_driver_buffer"
+}
+
 # ---------------------------------------------------------------- register-file inputs
 # Hold on the register-file read inputs was repaired to 3 ps on global
 # routes and read -5 ps once extracted, so it is repaired again here.
@@ -159,6 +193,7 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     balance_slices
+    strengthen_bus_drivers
   }
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin
