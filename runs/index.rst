@@ -53,6 +53,10 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 027   0e44ed9+  top   7_groute        -53.5         4.6
 028   1c4f2a9   top   9_final         -37.5         1.5             8
 029   fd9eb21   top   9_final         -17.9         0.4             8
+030   931da6f   top   9_final         -14.9         0.4             8
+031   0b07dcf   slice 9_final         -31.3         4.4             0
+031   0b07dcf   top   9_final         -17.7         0.4             8
+032   0bc5227   top   9_final         -20.7         0.6             8
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
