@@ -206,6 +206,71 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1
 }
 
+# ---------------------------------------------------------------- read input trim
+# A hold buffer is too coarse a step for the read inputs' window: repair
+# left a few of them up to 4 ps short of setup at SS with 5 to 16 ps of
+# hold at FF to spare. On extracted wires, each such input gives up a hold
+# buffer where its hold at FF keeps the margin without it, or else takes a
+# stronger one, and the changed nets are routed again.
+set trim_setup_margin 2.0
+set trim_hold_margin  2.0
+# Fast-corner delay that an SLVT BUFx2 takes off when removed, and that one
+# resized to BUFx3 takes off, with some allowance
+set trim_removed_fast 12.0
+set trim_resized_fast 3.0
+
+proc path_hold_buffers {path} {
+  set found {}
+  foreach point [$path points] {
+    set pin [$point pin]
+    set inst [$pin instance]
+    if {$inst eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[string match hold* [$db_inst getName]] && [string match BUF* [[$db_inst getMaster] getName]]} {
+      lappend found $db_inst
+    }
+  }
+  return [lreverse $found]
+}
+
+read_extraction
+set trimmed {}
+set setup_paths [find_timing_paths -corner slow -from [get_ports rf_rd_data*] -path_delay max -group_path_count 5000 \
+  -endpoint_path_count 1 -slack_max [expr {$trim_setup_margin * 1e-12}]]
+foreach path $setup_paths {
+  set port [[$path startpoint] port_name]
+  set hold_path [find_timing_paths -corner fast -from [get_ports $port] -to [$path pin] -path_delay min]
+  if {[llength $hold_path] == 0} {
+    continue
+  }
+  set hold [expr {[$hold_path slack] * 1e12}]
+  foreach buffer [path_hold_buffers $path] {
+    if {$hold - $trim_removed_fast >= $trim_hold_margin} {
+      lappend trimmed "[$buffer getName] removed ($port)"
+      remove_buffers [get_cells [$buffer getName]]
+      break
+    }
+    if {[[$buffer getMaster] getName] eq "BUFx2_ASAP7_75t_SL" && $hold - $trim_resized_fast >= $trim_hold_margin} {
+      lappend trimmed "[$buffer getName] to BUFx3 ($port)"
+      $buffer swapMaster [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
+      break
+    }
+  }
+}
+puts "repair: read inputs trimmed: [llength $trimmed] ([join $trimmed {, }])"
+if {[llength $trimmed] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  filler_placement [concat $decap_masters $filler_masters]
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1
+}
+
 set violations 0
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
