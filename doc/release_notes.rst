@@ -43,8 +43,13 @@ cause is the request-bus station of section 3. The port list, the bus
 formats and the register map are unchanged.
 
 What each reset does at the ports is specified in the TSR Block Interface
-Specification, section 8 (Resets). The slices now see a core reset from its
-assertion, which section 3 lists.
+Specification, section 8 (Resets). Both resets are now taken at clock edges
+on assertion as well as release: ``seq_ready``, ``smp_req_valid`` and
+``smp_rsp_credit`` are 0 from the cycle after the first edge that samples
+``core_rst_n`` low, ``core_rst_n`` must be held low for at least 5
+``core_clk`` cycles, and ``fab_rst_n`` for 2 ``fab_clk`` cycles, before
+``core_rst_n`` at power-up. A write whose data phase a fabric reset cuts
+never reaches the core.
 
 ==============
 3 RTL changes
@@ -70,6 +75,21 @@ Commit                                 Change                                   
 ``515be93``                            The slice captures the return beat        The capture taps loaded the long return
                                        behind its repeater.                      wire, and 96 return crossings missed
                                                                                  sign-off by up to 11.7 ps (run 021).
+``a605a02``, ``6f4a716``               Both resets pass two-stage synchronizers  The core reset's assertion reached the D
+                                       with no asynchronous clear; the slice     input of every synchronous-reset flop at a
+                                       reset register has no clear; fab_rst_n    time unrelated to the clock (design review
+                                       has its own synchronizer. The top's       C4; sign-off's crossing check).
+                                       assertions are off while the
+                                       synchronized reset is unknown.
+``deb4704``                            The AHB-Lite address phase is taken       A transfer in the first cycle after
+                                       without reset, and a write in its data    fab_rst_n rises must complete while the
+                                       phase wins over the reset.                synchronized reset is still low.
+``931da6f``                            Three core assertions that look back      The reset phase test stopped on them after
+                                       over several edges wait until the core    short resets, whose lost beats they still
+                                       has been out of reset for all of them.    expected.
+``92a5349``                            A written register value goes into a      A write cut by a fabric reset reached the
+                                       register image only two fabric edges      core (design review C14).
+                                       after it lands.
 =====================================  ========================================  ============================================
 
 ====================
@@ -104,6 +124,13 @@ Commit                    Change                                          Reason
 ``c6d9975``, ``9f52583``  ``slice_id`` keeps a bound of one period with   Sign-off wants every input bound, and timed
                           no input delay, and is listed as a static       the bound from the input delay (run 021).
                           crossing.
+``1d6ecd2``               fab_rst_n is bounded by one fabric period as    The interface lets it assert at any time
+                          an asynchronous input into its synchronizer,    (design review C4).
+                          with no hold check, in place of input delays
+                          on fab_clk.
+``0e44ed9``               req_in keeps a minimum input delay of 25 ps,    With 0, hold repair padded the station
+                          from the earliest req_out of the slice above    register, which lost 60 ps of its 150 ps
+                          at the fast corner.                             budget.
 ========================  ==============================================  ==============================================
 
 ======================
@@ -151,6 +178,28 @@ Run         Commit                      Change                                  
 after 022   ``7b26538``                 The slice's timing models bound every        The model gave ``ret_in`` a setup of about
                                         output at 24 fF.                             +63 ps where the slice times the capture
                                                                                      at about -110 ps.
+023         ``a1a2447``, ``20b34d4``,   The final stage times each corner in a       The flow's timer and sign-off differed by
+            ``c75734a``                 session of its own on sign-off's extractor,  20 to 27 ps.
+                                        with the SDC read after the parasitics.
+025         ``5a470b0``                 The slice's write data port buffers join     Their wire showed in the view as 25 fF of
+                                        its west band.                               pin capacitance, and the top chained three
+                                                                                     repeaters across the west column.
+025         ``56101e3``                 The top's M7 and M8 straps at half pitch.    The top dropped 2.02% on VDD against its 2%
+                                                                                     share.
+026         ``75c7ca8``                 The top's repair times on sign-off's         Its own extraction moved the port budgets'
+                                        extractor.                                   reference by 18 ps.
+028         ``1c4f2a9``                 The slices' clock spine at 0.160 um on M7.   Its wire did not scale with the corner, and
+                                                                                     slices 6 and 7 lost their register-file
+                                                                                     window.
+029         ``fd9eb21``                 Each slice's clock balanced on extracted     The tree stage estimated the wide spine at
+                                        wires after routing.                         the least M5 width.
+031         ``9d4f7a7``, ``0b07dcf``    The slice's ECO speeds up the port buffers   One register-file output missed sign-off by
+                                        of late outputs and routes them again.       0.08 ps.
+032         ``0bc5227``                 Strong buffers in front of the first         The views read the return traverse 23 ps
+                                        slice's bus inputs.                          worse than flat timing.
+033         ``f6b48da``                 The read inputs' hold buffers are trimmed    Two read inputs missed setup by up to 3.9
+                                        where setup is short and hold keeps its      ps at sign-off.
+                                        margin.
 ==========  ==========================  ===========================================  ===========================================
 
 Run 018 tried bus pins kept further from the SRAM pin edges, and that
