@@ -128,8 +128,14 @@ S4   After a reset of one domain, the error      medium    Settled. A core reset
 =============================
 
 The changes below were made after the reviews, on evidence from a run. Each
-was checked by recomputing the affected budget against the requirements. None
-has had a separate review yet.
+was checked by recomputing the affected budget against the requirements. The
+reset change of C4 changed the architecture, so it was reviewed once more by
+a reviewer who had no part in it and who was given the requirements and the
+changed sections of the interface, the plan, the constraints and the
+sign-off configuration. That review reported the faults C14 to C18 with
+their failing cases, and it worked through and found correct the reset
+phases, widths, overlaps, power-up, test mode, the handshakes across both
+resets and the constraints. The other rows have had no separate review.
 
 ===  ==========================================  ========  ==========================================  ==========================================  ========================
 ID   Failing case                                Severity  Change                                      Covered by                                  Result
@@ -151,9 +157,9 @@ C2   Repair split each bus crossing into two     medium    The bus cells are ins
      crossings took 109 and 116 ps against 65              and kept by the layout flow.
      and 50.
 C4   ``core_rst_n`` falls just before a          high      Both resets enter a two-stage synchronizer  Sign-off crossings on the routed top,       crossings pass (7 of 7
-     ``core_clk`` edge. The synchronizer's                 with no clear, which takes the assertion    ``test=core_reset`` and ``test=fab_reset``  items); bench and
-     asynchronous clear drops the core reset at            and the release at clock edges. The slice   (TSR Block Interface Specification,         four-state check pending
-     once, so it reaches the D input of every              reset register has no clear. The            section 8), ``make xcheck``
+     ``core_clk`` edge. The synchronizer's                 with no clear, which takes the assertion    ``test=core_reset`` and ``test=fab_reset``  items); bench 16 of
+     asynchronous clear drops the core reset at            and the release at clock edges. The slice   (TSR Block Interface Specification,         16 and xcheck pass (run
+     once, so it reaches the D input of every              reset register has no clear. The            section 8), ``make xcheck``                 033)
      synchronous-reset flop, and through the               synchronized reset gates ``seq_ready``,
      cleared slice reset register every slice              ``smp_req_valid`` and ``smp_rsp_credit``
      flop, inside the setup window. A flop can             one edge before the registers behind them
@@ -164,4 +170,65 @@ C4   ``core_rst_n`` falls just before a          high      Both resets enter a t
      ``fab_rst_n`` was asynchronous in the
      interface but timed as a ``fab_clk``
      input.
+C5   The slice's timing view gave ret_in a       high      The view is written with the design's       Run 024 (ten sessions, one change each).    request, station and
+     setup time of +65 ps at the lowest slews              capacitance limit at 24 fF. The writer      Flat timing compares the view-based         control within 3.5 ps,
+     where the slice times the same capture at             times each input check with every output    traverses with flat ones and fails beyond   hold within 1.3 ps;
+     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps.                                      return setup 14.7 ps
+     124 ps into slice 7 (run 022).                        and the return capture taps the repeater's                                              below flat, open (run
+                                                           output net.                                                                             033)
+C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023: the 20 worst endpoints of each     hold within 0.5 ps;
+     20 to 27 ps on slice return crossings, so             session of its own on sign-off's            level in both timers on one layout.         output budgets read 29.5
+     repair worked on another picture than                 extractor, with the SDC read after the                                                  ps (slice) and 47 to 52
+     sign-off's.                                           parasitics; the top's repair times on the                                               ps (top) below sign-off,
+                                                           same extraction.                                                                        open
+C7   Flat timing read -43.8 ps in the tag        medium    Repair on the corrected views. The slice's  Flat timing of both levels, runs 024 to     no top logic path among
+     allocator, -40.9 ps in the packetizer and             write data port buffers join its west       030.                                        flat timing's worst (run
+     -26.6 ps on a register-file output (run               band, so the view's pin capacitance stays                                               033); top sign-off setup
+     022), after repair steered by the false               under 13 fF and the top's west column                                                   passes
+     return paths of C5.                                   takes one buffer, not three.
+C8   Register-file read inputs missed hold at    medium    Repair on sign-off's extraction; the slice  Window per slice (setup slack plus twice    sign-off setup +0.08 ps,
+     FF by 1.0 ps with 1 to 7 ps between their             clock spine at 0.160 um on M7, so the far   hold slack), runs 025 to 030, and the       hold +0.42 ps (run 033)
+     setup and hold checks (run 022).                      slices' clocks scale with the corner as     top's sign-off.
+                                                           the top's do; each slice balanced on the
+                                                           extracted wires after routing.
+C9   The top's static drop on VDD was 2.02% at   medium    M7 and M8 straps at half pitch, 5.4 and     The own drop analysis on the same layout    sign-off passes (run
+     the slices' supply pins against its 2%                10.8 um.                                    with the grid rebuilt, the IR sum, and the  032); IR sum 1.54% on
+     share (run 022).                                                                                  top's sign-off.                             VDD
+C10  The router left 16 markers on M4 at two     low       None aimed at them yet. With the wide       The flow gate of the top.                   8 markers, open; DRC and
+     west pins of every slice, against the                 spine (run 028) they fell to 8.                                                         routing pass
+     abstract's edge obstruction.
+C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice.      station 115.1 ps, pass;
+     100 on two bits, and the station budget               ps, from the earliest req_out of the slice                                              request crossing 100.8
+     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open
+     padded the station registers.                         the station register. Placing the output
+                                                           buffers first overflowed the band and was
+                                                           not kept.
+C12  The top's whole sign-off had never run to   medium    A whole run on the final layout, with its   runs/signoff.csv and the top's run record.  C12_RESULT
+     its end.                                              verdict recorded.
+C13  The README's layout pictures showed mostly  low       Routed pictures without wiring, macros      doc/images, by make pictures.               pass
+     routing colours.                                      filled and labelled, regions shaded.
+C14  Review of C4: a write whose data phase a    medium    A written value goes into a register image  test=fab_reset_phases: the master drives    pass; fails with the
+     fabric reset cuts still reached the core.             only two fabric edges after it lands, when  an unwritten word from the pin fall, and    two-edge wait removed
+     The image started while the synchronized              the synchronized reset is low. The          the request link must carry a beat in
+     reset was high and carried the cut value              interface says that the cut value never     every cycle while the limits settle.
+     (REQ_CREDITS 0 from the master's reset                reaches the core.
+     data), so requests stopped for the whole
+     fabric reset.
+C15  Review of C4: after a core reset of 2 to 4  medium    The interface asks for a core reset of at   test=core_reset_phases: rounds of exactly   pass; fails with the
+     cycles the slices' last register-file                 least 5 cycles, so the last access falls    5 cycles check that no register-file        slice reset two edges
+     writes, made up to cycle A+3, fell after              before edge 0.                              access falls at or after edge 0.            later
+     edge 0, into banks already out of reset.
+C16  Review of C4: the order of the resets at    low       At power-up fab_rst_n is held for 2         The bench's start-up sequence, which fails  pass
+     power-up was not given. With fab_clk still            fab_clk cycles with the clock running       when fab_rst_n is held for one edge.
+     stopped, the core could apply a limit from            before core_rst_n is released (interface,
+     the fabric side's power-up state.                     section 8).
+C17  Review of C4: section 8 said that every     low       Every flip-flop that is reset has a         Document.                                   fixed
+     flip-flop behind a reset has a synchronous            synchronous reset.
+     reset, while the address-phase registers
+     have none.
+C18  Review of C4: three core assertions         low       The assertions wait until the core has      make sim-reset, make xcheck.                pass
+     compared with beats and selects from                  been out of reset for the edges they look
+     before a short reset, and the four-state              back over; the four-state check starts at
+     check started one edge early for the new              edge A+5.
+     timing.
 ===  ==========================================  ========  ==========================================  ==========================================  ========================
