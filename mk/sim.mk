@@ -42,6 +42,7 @@ SIM_RUNS := \
   test=core_reset,seed=4 \
   test=fab_reset,seed=5 \
   test=registers,seed=6 \
+  test=slot_counts \
   test=random,seed=7 \
   test=core_reset,seed=8 \
   test=core_reset_phases,seed=9 \

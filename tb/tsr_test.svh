@@ -1092,6 +1092,81 @@ class tsr_test;
     register_check_all("fabric reset phases");
   endtask
 
+  // ------------------------------------------------------------ slot counts
+  // One instruction waits for a return parked in the last quad while every
+  // other slot completes and is filled again by instructions with other
+  // quad counts. Its own count must decide its completion, so a count
+  // loaded by another slot's write makes it complete early or never.
+  function instr_t count_instr(int index, int quads, bit parked, int dest);
+    logic [WAVE_LANES-1:0] mask = '0;
+    int first = index % (QUADS - 1);
+    for (int k = 0; k < quads; k++) begin
+      int quad = (parked && k == quads - 1) ? QUADS - 1 : (first + k) % (QUADS - 1);
+      mask[4*quad +: 4] = 4'(1 + (index + k) % 15);
+    end
+    return make_instr(index % 64, mask, dest + 8 * (index / 64), ALL_CHANNELS, 24 + 4 * (index / 64), index % 64);
+  endfunction
+
+  task slot_count_round(int waiting_quads, int other_quads [$], int dest, string what);
+    int stable = 0;
+    int last = -1;
+    int start = cycle;
+
+    // fill every slot, the last one with the parked quad
+    sampler_park_quad = QUADS - 1;
+    sampler_hold_returns = 1;
+    for (int i = 0; i < SLOTS + 8; i++) begin
+      if (i == SLOTS - 1) begin
+        issue(count_instr(i, waiting_quads, 1, dest));
+      end else begin
+        issue(count_instr(i, other_quads[i % other_quads.size()], 0, dest));
+      end
+    end
+    while (stable < 40 && cycle - start < 4000) begin
+      @(posedge core_clock);
+      stable = (model.slots_in_use() == last) ? stable + 1 : 0;
+      last = model.slots_in_use();
+    end
+    if (model.slots_in_use() != SLOTS) begin
+      bench_fail($sformatf("%s: %0d instructions in flight with returns held, expected %0d", what,
+                           model.slots_in_use(), SLOTS));
+    end
+
+    // the rest complete and later instructions take their slots
+    sampler_hold_returns = 0;
+    start = cycle;
+    while (model.pending() > 1 && cycle - start < 4000) @(posedge core_clock);
+    wait_cycles(20);
+    if (model.pending() != 1) begin
+      bench_fail($sformatf("%s: %0d instructions pending with one quad parked, expected 1", what, model.pending()));
+    end
+
+    // parked return last
+    sampler_park_quad = -1;
+    drain(2000);
+    $display("%s: waiting instruction of %0d quads completed", what, waiting_quads);
+  endtask
+
+  task slot_counts();
+    return_order_t order = sampler_order;
+    int latency_min = sampler_latency_min;
+    int latency_max = sampler_latency_max;
+
+    sampler_order = ORDER_IN_ORDER;
+    sampler_latency_min = 2;
+    sampler_latency_max = 2;
+    slot_count_round(1, '{2, 3, 4}, 160, "slot counts, one quad among more");
+    slot_count_round(4, '{1}, 176, "slot counts, four quads among one");
+    sampler_order = order;
+    sampler_latency_min = latency_min;
+    sampler_latency_max = latency_max;
+  endtask
+
+  task test_slot_counts();
+    slot_counts();
+    check_link_idle("slot counts");
+  endtask
+
   // ------------------------------------------------------------ registers
   task test_registers();
     logic [31:0] value;
@@ -1176,6 +1251,7 @@ class tsr_test;
     wait_cycles(100);
     probe_slots("all slots");
     drain();
+    slot_counts();
 
     // Limits that end inside a bank of 32 tags. When returns resume, the
     // first freed tag gives room while every tag below the limit is in use.
@@ -1233,6 +1309,7 @@ class tsr_test;
       "core_reset_phases": test_core_reset_phases();
       "fab_reset_phases":  test_fabric_reset_phases();
       "registers":         test_registers();
+      "slot_counts":       test_slot_counts();
       default:             bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
