@@ -262,8 +262,8 @@ The release that the views belong to is named below.
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
-Commit              **to be set at release**
-Sign-off run        **to be set at release**
+Commit              ``f6b48da``, the layouts of runs 031 (slice) and 033 (top)
+Sign-off run        run 027 of the run records, one whole run per level
 ==================  ==========================================================
 
 =====================
