@@ -57,6 +57,7 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 031   0b07dcf   slice 9_final         -31.3         4.4             0
 031   0b07dcf   top   9_final         -17.7         0.4             8
 032   0bc5227   top   9_final         -20.7         0.6             8
+033   f6b48da   top   9_final         -20.7         0.5             8
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on

@@ -1,15 +1,15 @@
 name,figure,value
 tsr_slice,bench_wave_cycles,16
-tsr_slice,cell_area_um2,4411.49
+tsr_slice,cell_area_um2,4433.25
 tsr_slice,core_area_um2,14925
 tsr_slice,die_area_um2,15030.8
 tsr_slice,excepted_endpoints,3136
 tsr_slice,exceptions,4
-tsr_slice,hold_slack_ns,0.002459
+tsr_slice,hold_slack_ns,0.004387
 tsr_slice,max_delays_ns,10.7407
 tsr_slice,period_ns,0.7407
-tsr_slice,power_mw,34.4695
-tsr_slice,setup_slack_ns,0.004396
+tsr_slice,power_mw,34.5736
+tsr_slice,setup_slack_ns,0.002294
 tsr_slice,synth_cells,15726
 tsr_slice,timed_endpoints,30142
-tsr_slice,wire_length_um,399049
+tsr_slice,wire_length_um,407525
