@@ -267,8 +267,8 @@ M1     horizontal  0.018       0.540        rows         rails of every row
 M2     horizontal  0.018       0.540        rows         rails of every row
 M5     vertical    0.120       5.400        3.108        top region, column, strip, stops at slices
 M6     horizontal  0.288       5.400        0.513        top region, column, channels, strip
-M7     vertical    0.544       10.800       1.000        whole die, onto the slice M6 pins
-M8     horizontal  1.600       21.600       2.000        whole die
+M7     vertical    0.544       5.400        1.000        whole die, onto the slice M6 pins
+M8     horizontal  1.600       10.800       2.000        whole die
 M9     vertical    1.600       21.600       2.000        whole die
 =====  ==========  ==========  ===========  ===========  ========================================
 
