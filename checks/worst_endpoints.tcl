@@ -4,15 +4,16 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/def_session.tcl
 
 set mode   $env(TIMING_MODE)
 set corner $env(CORNER)
 set count  20
 set report $level_dir/reports/worst_endpoints_${mode}_$corner.txt
 
-# Loaded as the final stage times it, with the mode's SDC in place of the
-# flow's own
-open_corner final $corner constraints/$level.$mode.sdc
+# Loaded as sign-off times it, from the final DEF, with the mode's SDC in
+# place of the flow's own
+open_corner_def final $corner constraints/$level.$mode.sdc
 
 # ---------------------------------------------------------------- endpoints
 set lines {}
@@ -23,7 +24,7 @@ foreach {check side} {setup max hold min} {
   }
   foreach path [lrange $paths 0 [expr {$count - 1}]] {
     lappend lines [format "%-5s  %-4s  %8.1f  %-50s  %s" $check $corner [expr {[$path slack] * 1e12}] \
-                     [get_full_name [$path pin]] [get_full_name [$path startpoint]]]
+                     [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
   }
 }
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/def_session.tcl
 
 set stage  $env(GATE_STAGE)
 set corner $env(GATE_CORNER)
@@ -22,9 +23,8 @@ if {$tree_built} {
   set ::clock_tree_built 1
 }
 
-# One corner a session, as sign-off times it
-read_db $level_dir/$stage.odb
-read_timing_views $corner
+# One corner a session, as sign-off times it, on the stage's DEF
+read_stage_def $stage $corner
 read_sdc $sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]

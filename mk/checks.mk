@@ -59,9 +59,9 @@ ASYNC_tsr_top        := core_rst_n fab_rst_n
 flow-gate-%: FORCE
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
 	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) GATE_CORNER=slow SLICE_VIEWS=$(BUILD)/tsr_slice/views \
-	  $(RUN_LAYOUT) flow/gate_report.tcl > $(BUILD)/$*/logs/gate.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate.log; false)
+	  $(RUN_TIMING) flow/gate_report.tcl > $(BUILD)/$*/logs/gate.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate.log; false)
 	LEVEL=$* LEVEL_DIR=$(BUILD)/$* GATE_STAGE=$(GATE_STAGE_$*) GATE_CORNER=fast SLICE_VIEWS=$(BUILD)/tsr_slice/views \
-	  $(RUN_LAYOUT) flow/gate_report.tcl > $(BUILD)/$*/logs/gate_fast.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate_fast.log; false)
+	  $(RUN_TIMING) flow/gate_report.tcl > $(BUILD)/$*/logs/gate_fast.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gate_fast.log; false)
 	python3 checks/flow_gate.py --level $* --reports $(BUILD)/$*/reports --stage $(GATE_STAGE_$*) \
 	  --log $(BUILD)/$*/logs/gate.log $(addprefix --asynchronous ,$(ASYNC_$*))
 
@@ -71,7 +71,7 @@ flow-gate-selftest: FORCE
 	grep -v "req_out" constraints/tsr_slice.sdc > $(BUILD)/selftest/gate/partial.sdc
 	for corner in slow fast; do \
 	  LEVEL=tsr_slice LEVEL_DIR=$(BUILD)/tsr_slice GATE_STAGE=$(GATE_STAGE_tsr_slice) GATE_CORNER=$$corner \
-	    GATE_SDC=$(BUILD)/selftest/gate/partial.sdc $(RUN_LAYOUT) flow/gate_report.tcl \
+	    GATE_SDC=$(BUILD)/selftest/gate/partial.sdc $(RUN_TIMING) flow/gate_report.tcl \
 	    > $(BUILD)/selftest/gate/gate_$$corner.log 2>&1 || true; \
 	done
 	mv $(BUILD)/tsr_slice/reports/gate_$(GATE_STAGE_tsr_slice)*.txt $(BUILD)/selftest/gate/reports/
@@ -87,7 +87,7 @@ worst-endpoints-%: FORCE
 	@test -f $(BUILD)/$*/final.odb || { echo "FAIL missing $(BUILD)/$*/final.odb"; exit 1; }
 	@for corner in $(FINAL_CORNERS); do \
 	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* TIMING_MODE=func CORNER=$$corner SLICE_VIEWS=$(BUILD)/tsr_slice/views \
-	    $(RUN_LAYOUT) checks/worst_endpoints.tcl > $(BUILD)/$*/logs/worst_endpoints_$$corner.log 2>&1 \
+	    $(RUN_TIMING) checks/worst_endpoints.tcl > $(BUILD)/$*/logs/worst_endpoints_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/logs/worst_endpoints_$$corner.log; exit 1; }; \
 	  cat $(BUILD)/$*/reports/worst_endpoints_func_$$corner.txt; \
 	done

@@ -106,6 +106,11 @@ $(BUILD)/%/8_route.def: $(BUILD)/%/8_route.odb
 FINAL_CORNERS := slow fast
 RUN_EXTRACT    = openroad -exit -no_init -no_splash -threads $(THREADS)
 
+# The timing reports that are held against sign-off (the flow gate, the 20
+# worst endpoints and flat timing) run in OpenROAD's timer, in which the
+# SDC's port-budget helper takes the mean clock arrival as sign-off does.
+RUN_TIMING     = openroad -exit -no_init -no_splash -threads $(THREADS)
+
 $(BUILD)/%/final.odb: $(BUILD)/%/9_final.stamp
 	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/eco_find.tcl 2>&1 | tee $(@D)/logs/9_eco.log; test $${PIPESTATUS[0]} -eq 0
 	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/logs/9_final.log; test $${PIPESTATUS[0]} -eq 0
