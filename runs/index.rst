@@ -118,3 +118,13 @@ The records are as follows.
   pins and repair on extracted wires, and flat timing.
 - ``023_timer_agreement.rst``: the flow's timer set beside sign-off's on both
   levels, and the final timing and flow gate on sign-off's setup.
+- ``024_view_output_load.rst``: the slice timing view with a bounded
+  output load.
+- ``025_register_file_window.rst``: the top's register-file ports, its
+  supply grid and the slices' clocks.
+- ``026_reset_and_final_layouts.rst``: the synchronized resets and the
+  layouts taken to sign-off.
+- ``027_signoff.rst``: the whole sign-off of both levels on runs 031 and
+  033.
+- ``028_timers_and_views.rst``: the flow gate in OpenROAD's timer, and the
+  causes of the flat-timing misses (no layout built).
