@@ -78,8 +78,22 @@ background function-top   signoff_step signoff/tsr_top.toml   "$BUILD/ci/functio
 background function-slice signoff_step signoff/tsr_slice.toml "$BUILD/ci/function-slice" --only lock,design,bench,mutants,coverage
 
 # ---------------------------------------------------------------- slice layout
+# The flow gate only reads a level's final DEF and SPEF, so it runs beside
+# the next steps; its self-test rewrites the slice's gate reports, so it
+# waits for the slice's gate.
+gate_after_slice() {
+  while [ ! -f "$LOGS/gate-slice.status" ]; do
+    sleep 5
+  done
+  make -s flow-gate-selftest
+}
+
+slice_built=0
+top_built=0
 if step flow-slice make -s THREADS="$THREADS" tsr_slice-final; then
-  step gate-slice      make -s flow-gate-tsr_slice
+  slice_built=1
+  background gate-slice    make -s flow-gate-tsr_slice
+  background gate-selftest gate_after_slice
   step floorplan-slice make -s check-floorplan-tsr_slice
   step early-slice     signoff_step signoff/tsr_slice.toml "$BUILD/ci/early-slice" --early "$BUILD/tsr_slice/5_place.def"
   step equiv-slice     make -s equiv-tsr_slice
@@ -87,19 +101,26 @@ fi
 
 # ---------------------------------------------------------------- top layout
 if step flow-top make -s THREADS="$THREADS" slice-views tsr_top-final; then
-  step gate-top      make -s flow-gate-tsr_top
+  top_built=1
+  background gate-top make -s flow-gate-tsr_top
   step floorplan-top make -s check-floorplan-tsr_top
   step early-top     signoff_step signoff/tsr_top.toml "$BUILD/ci/early-top" --early "$BUILD/tsr_top/5_place.def"
   step equiv-top     make -s equiv-tsr_top
 fi
 
-# ---------------------------------------------------------------- function results
+# ---------------------------------------------------------------- results of the steps beside
+if [ "$slice_built" = 1 ]; then
+  collect gate-slice
+  collect gate-selftest
+fi
+if [ "$top_built" = 1 ]; then
+  collect gate-top
+fi
 collect function-top
 collect function-slice
 
 # ---------------------------------------------------------------- own checks
 step floorplan-selftest make -s check-floorplan-selftest
-step gate-selftest      make -s flow-gate-selftest
 step own-selftests      make -s own-checks-selftest
 
 echo
