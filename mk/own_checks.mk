@@ -193,7 +193,9 @@ flat-timing: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 # for the top, the top's parasitics without the bus net into one slice pin,
 # the slice's wires a hundred times as resistive, which must make a request
 # traverse miss setup, and a slice view that asks 50 ps more setup of every
-# ret_in bit, which must part the view-based return traverse from flat.
+# ret_in bit, which must part the view-based return traverse from flat by
+# more than 40 ps (the layouts of runs 031 and 033 part it by 14.7 ps, so the
+# failure line alone would not show the fault).
 FLAT_FAULTS := $(OWN_SELFTEST)/flat
 
 flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
@@ -220,6 +222,8 @@ flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	  FLAT_DIR=$(FLAT_FAULTS)/late_view $(FLAT_SESSION) > $(FLAT_FAULTS)/late_view/run.log 2>&1
 	grep -q "^FAIL the views give return setup at slow" $(FLAT_FAULTS)/late_view/flat_timing_func.txt
+	awk '$$1 == "func" && $$2 == "slow" && $$3 == "return" && $$4 == "setup" { found = 1; late = ($$7 < -40) } \
+	  END { exit !(found && late) }' $(FLAT_FAULTS)/late_view/flat_timing_func.txt
 	@echo "flat timing fails without the top's parasitics, on a dropped net, on slow slice wires and on a slice view"
 	@echo "that asks 50 ps more setup of ret_in, as it must"
 
