@@ -212,6 +212,11 @@ position registers to its merge gates' enable pins), because it reads only
 the top's constraints, and it counts the paths timed through slice 3's feed
 arc, which must be none.
 
+The same traverses are then timed as the top's sign-off times them, on the
+slices' timing views with the top's own parasitics
+(``checks/view_timing.tcl``), and each view-based slack is set beside the
+flat one. A difference of more than 10 ps either way fails the run.
+
 Note that the slice instances are renamed without brackets in copies of the
 top's netlist, parasitics and constraints, because the parasitic reader
 finds no bracketed hierarchical instance. The run fails when any driver of
@@ -264,7 +269,11 @@ Target                     Planted fault                                       E
                            from its cells, and every clock-tree buffer         those classes, and the
                            swapped for its RVT twin                            clock insertion
 ``ir-sum-selftest``        every slice VDD pin 21 mV lower                     slice VDD over its share
-``flat-timing-selftest``   every slice net a hundred times as resistive        request traverse setup
+``flat-timing-selftest``   no top parasitics; the top's parasitics without     drivers without parasitics;
+                           the net into one slice pin; every slice net a       a missing top net; request
+                           hundred times as resistive; a slice view that       traverse setup; the return
+                           asks 50 ps more setup of every ``ret_in`` bit       traverse parted from flat by
+                                                                               more than 40 ps
 ``scan-shift-selftest``    one chain cut, and one flop's scan enable tied low  trace, and then simulation
 =========================  ==================================================  ===========================
 
@@ -272,50 +281,50 @@ Target                     Planted fault                                       E
 9 Results
 =========
 
-The last results are given below. They were run with the separate make
-targets on the signed-off slice of run 021 and the top of run 022, both at
-commit ``d42c393``.
+The last results are given below. They were run with ``make own-checks``
+on the slice of run 031 and the top of run 033 (layouts of commit
+``f6b48da``), the layouts that were signed off (record 027).
 
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
 ``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
                           return, control and reset bit captured 1 cycle after the top
-``vt-share``      pass    SLVT 21.9% in the slice, 14.5% in the top, 20.4% flat
-``port-budgets``  fail    request crossing 100.7 ps against 100 on two bits, every other
-                          class within its limit, clock insertion 205.2 ps
-``ir-sum``        pass    slice 0.35% and 0.37%, top 1.83% and 1.56%, sums 2.18% and 1.93%
-``flat-timing``   fail    func slow setup -43.8 ps (top paths), fast hold +2.1 ps
-``scan-shift``    pass    8 slice chains, 80 top chains, no error
+``vt-share``      pass    SLVT 24.0% in the slice, 11.4% in the top, 21.5% flat
+``port-budgets``  fail    request crossing 100.8 ps against 100 on ``req_in[395]`` and
+                          100.4 ps on ``req_in[394]``, every other class within its limit,
+                          clock insertion 206.0 ps against 210
+``ir-sum``        pass    slice 0.35% and 0.36%, top 1.19% and 1.20%, sums 1.54% and
+                          1.57% (VDD, VSS)
+``flat-timing``   fail    functional mode: setup -14.0 ps at SS on register-file outputs
+                          of slice 6, hold +22.0 ps at SS and +1.0 ps at FF; the return
+                          traverse reads 85.0 ps on the views and 99.7 ps flat
+``scan-shift``    pass    8 slice chains and 80 top chains traced and shifted, no error
 ================  ======  ==============================================================
 
-The bus register count was run again on the same layouts once it walked
-every return, control and reset bit. It found 609 of the 614 return bits,
-all 27 control bits and the reset captured one cycle after the top in every
-slice, and the five return bits of section 2 passed on without a register.
-The port budgets were run again on the same slice once they held the test,
-strap and clock classes and counted register paths from the clock edge.
-Those classes read 372.2 ps (``scan_en``), 115.3 ps (``scan_out``),
-423.3 ps (``test_mode`` to the SRAM enables), 418.7 ps (``slice_id``) and
-205.2 ps of mean insertion. The launch class reads 147.0 ps and the
-register-file outputs 172.8 ps, where the earlier count from the register's
-output read 93.5 ps and 114.5 ps.
-
-The IR figures rest on the abstract SRAM model and the layout tool's own
-analysis. The sign-off command puts the slice at 0.37%.
-
 Flat timing reads every strip traverse with margin at the slow corner:
-request +103.0 ps, request station +183.9 ps, return +120.1 ps and control
-+73.6 ps, and their hold at the fast corner +170.9 ps or more. Its worst
-setup paths are top paths in the tag allocator and packetizer (-43.8 ps and
--40.9 ps) and a register-file output of slice 2 (-26.6 ps).
+request +114.7 ps, request station +201.1 ps, return +99.7 ps and control
++55.1 ps, and their hold at the fast corner +155.2 ps or more. The views
+agree with flat timing within 3.5 ps on every traverse but the return's
+setup. Record 028 finds the causes of both misses. The register-file
+outputs read the top's budgets through the layout tool's variant of
+sign-off's SDC helper, which an OpenROAD session set up as sign-off's does
+not share (+28.8 ps on the worst of them through the slice view). The
+return traverse ends at slice 7, whose ``ret_out`` the top leaves open,
+while the view times the ``ret_in`` setup with ``ret_out`` at its 24 fF
+bound; the capture register takes the beat behind the repeater, so its
+setup moves with that load (13.5 ps at slice 7).
 
-The flat session also writes the clock's insertion and skew over both
-levels. At the slow corner the core clock reaches its sinks between 447.3 ps
-(a top lockup latch) and 578.5 ps (an SRAM clock pin of slice 4), a spread of
-131.2 ps that includes the SRAM pins and latches.
+The IR figures rest on the abstract SRAM model. The slice's come from its
+sign-off run, the top's from the layout tool's own analysis.
 
-All six self-tests failed as they must, in the CI run of commit ``5461dbf``.
+All six self-tests failed as they must, in the CI run of commit ``5461dbf``,
+and again in the CI run of ``8bb5d7c``. The flat-timing self-test's condition
+on the late view was tightened after it (``65f6910``), because the real
+layouts already part the return traverse from flat by 14.7 ps; on the
+outputs of the earlier run it holds for the fault (-64.6 ps) and not for
+the real design.
+
 The bus register count and port budget self-tests with the faults of
 section 8 were run again on the layouts of runs 021 and 022 and failed as
 they must.

@@ -229,18 +229,24 @@ The final slack is timed as sign-off times it: each corner in a session of
 its own, with the SPEF read before the SDC. The SDC hangs every port budget
 on the register nearest the mean clock arrival, and that register is found
 when the SDC is read. With both corners loaded, or on unextracted wires, it
-is another register than sign-off's. The flow gate times its stage in the
-same way. The repair stages keep both corners in one session, since hold is
-repaired at both.
+is another register than sign-off's. The repair stages keep both corners
+in one session, since hold is repaired at both.
 
-The two timers still differ at output ports. Sign-off's timer checks an
-output budget against the late clock arrival of its reference register,
-as at the launch, while the flow's timer takes the early arrival. Every
+The layout tool's timer still differs from sign-off's at output ports. The
+SDC takes every budget from sign-off's helper, whose variant for the
+layout tool hangs it on a reference register as a reference pin; that
+timer checks an output budget against the early clock arrival of the
+register, where sign-off's takes the late one, as at the launch. Every
 setup check at a slice output therefore reads about 30 ps worse in the
-flow at SS, and about 50 ps worse at the top, where the tree is longer.
-Register-to-output paths get back part of it as clock reconvergence credit
-in the flow's timer. Elsewhere the 20 worst ends of each level agree within
-1.2 ps (run 023).
+layout stages at SS, and about 50 ps worse at the top, where the tree is
+longer, which leaves repair on the safe side. Elsewhere the 20 worst ends
+of each level agree within 1.2 ps (record 023).
+
+The flow gate and ``make worst-endpoints-LEVEL`` therefore time in
+OpenROAD's timer, in which the helper takes the mean arrival as in
+sign-off's sessions. They read the stage's DEF, one corner a session, with
+the SPEF before the SDC, and agree with sign-off to 0.1 ps on both levels
+(record 028).
 
 For the equivalence check the netlist of the last stage reached is written
 without the scan outputs and is proved against the RTL with ``scan_en``
