@@ -13,3 +13,17 @@ tsr_slice,setup_slack_ns,0.002294
 tsr_slice,synth_cells,15726
 tsr_slice,timed_endpoints,30142
 tsr_slice,wire_length_um,407525
+tsr_top,bench_wave_cycles,16
+tsr_top,cell_area_um2,8592.43
+tsr_top,core_area_um2,154176
+tsr_top,die_area_um2,154176
+tsr_top,excepted_endpoints,3770
+tsr_top,exceptions,12
+tsr_top,hold_slack_ns,0.000421
+tsr_top,max_delays_ns,12.7407
+tsr_top,period_ns,0.7407
+tsr_top,power_mw,301.219
+tsr_top,setup_slack_ns,7.6e-05
+tsr_top,synth_cells,35523
+tsr_top,timed_endpoints,83091
+tsr_top,wire_length_um,479280
