@@ -173,14 +173,22 @@ C4   ``core_rst_n`` falls just before a          high      Both resets enter a t
 C5   The slice's timing view gave ret_in a       high      The view is written with the design's       Run 024 (ten sessions, one change each).    request, station and
      setup time of +65 ps at the lowest slews              capacitance limit at 24 fF. The writer      Flat timing compares the view-based         control within 3.5 ps,
      where the slice times the same capture at             times each input check with every output    traverses with flat ones and fails beyond   hold within 1.3 ps;
-     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps.                                      return setup 14.7 ps
-     124 ps into slice 7 (run 022).                        and the return capture taps the repeater's                                              below flat, open (run
-                                                           output net.                                                                             033)
-C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023: the 20 worst endpoints of each     hold within 0.5 ps;
-     20 to 27 ps on slice return crossings, so             session of its own on sign-off's            level in both timers on one layout.         output budgets read 29.5
-     repair worked on another picture than                 extractor, with the SDC read after the                                                  ps (slice) and 47 to 52
-     sign-off's.                                           parasitics; the top's repair times on the                                               ps (top) below sign-off,
-                                                           same extraction.                                                                        open
+     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    return setup 14.7 ps
+     124 ps into slice 7 (run 022).                        and the return capture taps the repeater's  late and asks for a 40 ps difference.       below flat
+                                                           output net. Record 028 found the 14.7 ps                                                (pessimistic), open (run
+                                                           that stay at slice 7, whose ret_out the                                                 033)
+                                                           top leaves open while the view times its
+                                                           ret_in setup at the 24 fF bound (13.5 ps
+                                                           in a probe); a bound of 17.7 fF left 11.4
+                                                           ps.
+C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023 and record 028: the 20 worst        gate: setup +2.3 ps
+     20 to 27 ps on slice return crossings, so             session of its own on sign-off's            endpoints of each level in both timers on   (slice) and +0.1 ps
+     repair worked on another picture than                 extractor, with the SDC read after the      one layout, and the flow gate.              (top), hold +4.4 and
+     sign-off's.                                           parasitics; the top's repair times on the                                               +0.4 ps, sign-off's
+                                                           same extraction. The flow gate and the                                                  figures to 0.1 ps; the
+                                                           worst-endpoint table time in OpenROAD's                                                 layout stages still read
+                                                           timer, where the SDC helper takes the mean                                              output budgets 29.5 to
+                                                           clock arrival as in sign-off (record 028).                                              52 ps low (safe side)
 C7   Flat timing read -43.8 ps in the tag        medium    Repair on the corrected views. The slice's  Flat timing of both levels, runs 024 to     no top logic path among
      allocator, -40.9 ps in the packetizer and             write data port buffers join its west       030.                                        flat timing's worst (run
      -26.6 ps on a register-file output (run               band, so the view's pin capacitance stays                                               033); top sign-off setup
@@ -194,17 +202,24 @@ C8   Register-file read inputs missed hold at    medium    Repair on sign-off's 
 C9   The top's static drop on VDD was 2.02% at   medium    M7 and M8 straps at half pitch, 5.4 and     The own drop analysis on the same layout    sign-off passes (run
      the slices' supply pins against its 2%                10.8 um.                                    with the grid rebuilt, the IR sum, and the  032); IR sum 1.54% on
      share (run 022).                                                                                  top's sign-off.                             VDD
-C10  The router left 16 markers on M4 at two     low       None aimed at them yet. With the wide       The flow gate of the top.                   8 markers, open; DRC and
-     west pins of every slice, against the                 spine (run 028) they fell to 8.                                                         routing pass
-     abstract's edge obstruction.
+C10  The router left 16 markers on M4 at two     low       With the wide spine (run 028) they fell to  The flow gate of the top.                   8 markers, open; DRC and
+     west pins of every slice, against the                 8. Run 034 wrote the abstract with exact                                                routing pass (run 033)
+     abstract's edge obstruction.                          edge shapes and each pin's own wire in the
+                                                           pin: no markers, but the top then missed
+                                                           setup by 11.2 ps and hold by 6.1 ps on
+                                                           register-file reads of slices 6 and 7, and
+                                                           was not taken.
 C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice.      station 115.1 ps, pass;
      100 on two bits, and the station budget               ps, from the earliest req_out of the slice                                              request crossing 100.8
      read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open
      padded the station registers.                         the station register. Placing the output
                                                            buffers first overflowed the band and was
                                                            not kept.
-C12  The top's whole sign-off had never run to   medium    A whole run on the final layout, with its   runs/signoff.csv and the top's run record.  C12_RESULT
-     its end.                                              verdict recorded.
+C12  The top's whole sign-off had never run to   medium    A whole run on the final layout, with its   runs/signoff.csv and record 029.            SIGNOFF PASS, 29 checks
+     its end.                                              verdict recorded. The run on run 033 took                                               (record 029)
+                                                           1 hour 44 minutes, most of it in the audit
+                                                           of clocks, SDC, constrained endpoints and
+                                                           exceptions.
 C13  The README's layout pictures showed mostly  low       Routed pictures without wiring, macros      doc/images, by make pictures.               pass
      routing colours.                                      filled and labelled, regions shaded.
 C14  Review of C4: a write whose data phase a    medium    A written value goes into a register image  test=fab_reset_phases: the master drives    pass; fails with the

@@ -58,6 +58,7 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 031   0b07dcf   top   9_final         -17.7         0.4             8
 032   0bc5227   top   9_final         -20.7         0.6             8
 033   f6b48da   top   9_final         -20.7         0.5             8
+034   1ec1f80+  top   9_final         -11.4         -6.0            0
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -78,6 +79,9 @@ same final DEF, and the top built from ``7b26538``, with the final timing
 of ``20b34d4``. That timing reads each corner in a session of its own, on
 the extraction that sign-off runs, so its figures are not comparable with
 the earlier rows.
+
+Run 034 rebuilt the top from ``1ec1f80`` in a scratch copy with an
+uncommitted abstract of the slice (record 029). It was not taken.
 
 2. Records
 ==========
@@ -128,3 +132,5 @@ The records are as follows.
   033.
 - ``028_timers_and_views.rst``: the flow gate in OpenROAD's timer, and the
   causes of the flat-timing misses (no layout built).
+- ``029_top_signoff.rst``: the top's whole sign-off (SIGNOFF PASS), the
+  release runs, and run 034 (the abstract's pin wires, not taken).
