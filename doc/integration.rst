@@ -286,6 +286,15 @@ Sign-off run        run 027 of the run records, one whole run per level
   worse than the view does (an estimate, record 028), so the chip should
   take the block's register-file input budget as exact, with no margin
   left in it.
+* The stand-alone SDC files of the hand-off hang every port budget on the
+  clock pin of one register as a reference pin, as sign-off's SDC helper
+  does in the layout tool. A timer that checks an output budget against
+  that pin's early clock arrival, as the layout tool's does, reads the
+  block's output budgets 29.5 ps (slice) and 47 to 52 ps (top) worse than
+  sign-off, which takes the same arrival at both ends of the check: the
+  top's worst setup then reads -20.7 ps where sign-off gives +0.08 ps
+  (records 023 and 028). OpenROAD's timer, with sign-off's helper and the
+  project's constraints, reads sign-off's figures.
 * The slice view times the ``ret_in`` setup with ``ret_out`` at 24 fF. At
   slice 7, whose ``ret_out`` is open, the view is 14.7 ps pessimistic
   against flat timing; at slices 0 to 6 it is within about 4 ps.

@@ -204,14 +204,25 @@ after 022   ``7b26538``                 The slice's timing models bound every   
 
 Run 018 tried bus pins kept further from the SRAM pin edges, and that
 change was not taken. ``make handoff`` was added to write the hand-off
-views, and it changes nothing in the layout.
+views, and it changes nothing in the layout. After run 033 the flow gate
+and the worst-endpoint table moved to OpenROAD's timer, which reads the
+port budgets as sign-off does (record 028); this changes no layout either.
+Run 034 tried an abstract of the slice that keeps each pin's own wire in
+the pin, and was not taken (record 029).
 
 =================
 6 Open items
 =================
 
-The misses that are still open stand in the sign-off configuration's
-pending list (``signoff/pending``) with their figures and causes, and the
-TSR Integration Notes, section 10, give the limits of the hand-off views.
-The block is signed off only when one sign-off run passes at both levels,
-and the README states its status.
+Both levels pass the whole sign-off command on the layouts of this
+release: the slice with 28 checks (record 027) and the top with 29
+(record 029). The misses that are still open stand in the sign-off
+configuration's pending list (``signoff/pending``) with their figures,
+causes and attempts: flat timing (register-file outputs read through the
+layout tool's variant of the SDC helper, and the view's return setup at
+slice 7), the top router's 8 markers beside ``rf_wr_data[159]``, and the
+request crossing of two bits in the project's port-budget script. None
+of them is a check of the sign-off command, and its release run
+(``signoff run --release``) is recorded in record 029. The TSR
+Integration Notes, section 10, give the limits of the hand-off views, and
+the README states the status.

@@ -117,6 +117,13 @@ Both misses are on register-file reads of slices 6 and 7. The slices'
 clock arrivals came out of routing spread from -18 to +32 ps about their
 balance point, against -7 to +10 ps in run 033, and the balancing step,
 which moves a slice by buffers of about 17 ps, left slices 6 and 7 off.
-The cause of the wider spread was not found. Run 034 was not taken, and
-nothing of it was committed; the markers' row stays open with it as the
-third attempt.
+The clock tree itself came out different: in run 033 slice 7 hangs on a
+94 um leaf net that runs up the M7 spine, in run 034 on a leaf buffer
+beside it, and slices 1 to 3 carry other delay buffers. Why the new
+abstract changed the tree was not found. Slice 7 misses both setup (up to
+11.2 ps) and hold (up to 6.1 ps) on its read inputs, on different bits, so
+moving that slice's clock alone cannot mend it: the read paths' spread
+exceeds the window of 1 to 7 ps between their checks (design review C8),
+and the repair trimmed 104 read-input hold buffers where run 033 trimmed
+21. Run 034 was not taken, and nothing of it was committed; the markers'
+row stays open with it as the third attempt.
