@@ -211,10 +211,13 @@ C10  The router left 16 markers on M4 at two     low       With the wide spine (
                                                            was not taken.
 C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice.      station 115.1 ps, pass;
      100 on two bits, and the station budget               ps, from the earliest req_out of the slice                                              request crossing 100.8
-     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open
+     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open (run 031)
      padded the station registers.                         the station register. Placing the output
                                                            buffers first overflowed the band and was
-                                                           not kept.
+                                                           not kept. A request band of eight rows
+                                                           (run 035) met the crossing at 99.0 ps but
+                                                           raised the clock insertion to 225.1 ps and
+                                                           lost setup, and was not kept.
 C12  The top's whole sign-off had never run to   medium    A whole run on the final layout, with its   runs/signoff.csv and record 029.            SIGNOFF PASS, 29 checks
      its end.                                              verdict recorded. The run on run 033 took                                               (record 029)
                                                            1 hour 44 minutes, most of it in the audit

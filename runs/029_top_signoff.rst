@@ -127,3 +127,31 @@ exceeds the window of 1 to 7 ps between their checks (design review C8),
 and the repair trimmed 104 read-input hold buffers where run 033 trimmed
 21. Run 034 was not taken, and nothing of it was committed; the markers'
 row stays open with it as the third attempt.
+
+5. Run 035: a request band of eight rows
+========================================
+
+The port-budget script reads the request crossing 100.8 ps on
+``req_in[395]`` against its 100 ps budget, where the bus cells stand up to
+3.19 um from their pins in the crowded middle of the request band. The
+slice was rebuilt from the floorplan in a scratch copy at commit
+``2ee9cc7`` with ``request_band_rows`` at 8 in place of 7 (2.6 minutes at
+``THREADS=8``). The farthest bus cell then stood 2.05 um from its pin.
+
+==========================  ============  ============
+Figure                      Run 031       Run 035
+==========================  ============  ============
+request crossing, worst     100.8 ps      99.0 ps
+station                     115.1 ps      85.8 ps
+mean clock insertion        206.0 ps      225.1 ps
+``slice_id`` ports pathed   3 of 3        2 of 3
+setup at SS (flow gate)     +2.3 ps       -2.6 ps
+hold at FF (flow gate)      +4.4 ps       +5.2 ps
+==========================  ============  ============
+
+The crossing met its budget, but the clock insertion broke its 210 ps
+budget, ``slice_id[1]`` was left without a timed path, and setup missed,
+and each of those would move the top as well. Why the band's eighth row
+moved the clock tree was not looked into. Run 035 was not taken, and
+nothing of it was committed; it is the port-budget row's third attempt.
+

@@ -59,6 +59,7 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 032   0bc5227   top   9_final         -20.7         0.6             8
 033   f6b48da   top   9_final         -20.7         0.5             8
 034   1ec1f80+  top   9_final         -11.4         -6.0            0
+035   2ee9cc7+  slice 9_final         -29.1         5.8             0
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -81,7 +82,8 @@ the extraction that sign-off runs, so its figures are not comparable with
 the earlier rows.
 
 Run 034 rebuilt the top from ``1ec1f80`` in a scratch copy with an
-uncommitted abstract of the slice (record 029). It was not taken.
+uncommitted abstract of the slice, and run 035 the slice from ``2ee9cc7``
+with a request band of eight rows (record 029). Neither was taken.
 
 2. Records
 ==========
@@ -133,4 +135,5 @@ The records are as follows.
 - ``028_timers_and_views.rst``: the flow gate in OpenROAD's timer, and the
   causes of the flat-timing misses (no layout built).
 - ``029_top_signoff.rst``: the top's whole sign-off (SIGNOFF PASS), the
-  release runs, and run 034 (the abstract's pin wires, not taken).
+  release runs, run 034 (the abstract's pin wires) and run 035 (a request
+  band of eight rows), neither taken.
