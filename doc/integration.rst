@@ -262,8 +262,10 @@ The release that the views belong to is named below.
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
-Commit              ``f6b48da``, the layouts of runs 031 (slice) and 033 (top)
-Sign-off run        run 027 of the run records, one whole run per level
+Release             1.0, the commit tagged ``v1.0``
+Layouts             runs 031 (slice) and 033 (top), built by the flow of ``f6b48da``
+Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
+                    levels, and with the release bars applied
 ==================  ==========================================================
 
 =====================

@@ -20,7 +20,10 @@ is identified below.
 ==================  ======================================================
 Item                Value
 ==================  ======================================================
-Release commit      **to be set at release**
+Release commit      the commit tagged ``v1.0``
+Layouts             runs 031 (slice) and 033 (top), flow of ``f6b48da``
+Sign-off            SIGNOFF PASS at both levels, and with the release bars
+                    applied (records 027 and 029)
 RTL freeze          ``0800107``
 Slice outline       196.020 x 76.680 um
 Die outline         204.228 x 754.920 um
@@ -222,7 +225,7 @@ causes and attempts: flat timing (register-file outputs read through the
 layout tool's variant of the SDC helper, and the view's return setup at
 slice 7), the top router's 8 markers beside ``rf_wr_data[159]``, and the
 request crossing of two bits in the project's port-budget script. None
-of them is a check of the sign-off command, and its release run
-(``signoff run --release``) is recorded in record 029. The TSR
+of them is a check of the sign-off command, whose release runs
+(``signoff run --release``) pass at both levels (record 029). The TSR
 Integration Notes, section 10, give the limits of the hand-off views, and
 the README states the status.

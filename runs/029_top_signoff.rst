@@ -155,3 +155,25 @@ and each of those would move the top as well. Why the band's eighth row
 moved the clock tree was not looked into. Run 035 was not taken, and
 nothing of it was committed; it is the port-budget row's third attempt.
 
+6. Release runs
+===============
+
+With both levels signed off, ``signoff run --release`` (the release bars,
+under which an open item of the command fails) ran on each level on the
+same layouts, one after the other, each with its own output folder, from
+the checkouts at ``3cbcf14`` (slice) and ``7d10f88`` (top). The project's
+own rows in ``signoff/pending`` (flat timing, the router markers, the port
+budgets) are not items of the command.
+
+=========  =====================================================  ============
+Level      Verdict                                                Time
+=========  =====================================================  ============
+tsr_slice  SIGNOFF PASS, 29 passed (record among them)            13.5 minutes
+tsr_top    SIGNOFF PASS, 30 passed (record among them)            1 hour 52
+                                                                  minutes
+=========  =====================================================  ============
+
+Both compared their figures with ``runs/signoff.csv`` (16 of 16 within 2%
+at each level). The top's run shared the machine with one CI run and
+the slice of run 035 for part of its time.
+

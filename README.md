@@ -11,13 +11,17 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 
 <img src="doc/images/tsr_top.png" alt="Routed top level with its eight slices" height="420">
 
-**Status: the slice is signed off; the top's whole sign-off had not ended at landing.** The figures below come from commit `f6b48da`
-(layouts of run 031 for the slice and run 033 for the top, the top's repair and final stages at `THREADS=6`, all else at `THREADS=8`), recorded in
-`runs/027_signoff.rst` and `runs/signoff.csv`. The slice (`tsr_slice`) passes the whole sign-off command, SIGNOFF PASS with 28 checks passed, on its layout of run 031 (the checkout at `f273631`).
-The top (`tsr_top`) on that slice (run 033) passed every check of its whole sign-off run that had ended when this was written, setup and hold at every corner and mode, DRC, LVS, static drop, crossings, the bench, gate-level simulation, coverage, mutants and equivalence among them; its audit of clocks, SDC, constrained endpoints and exceptions was still running after an hour, and the run was started without `--record`, so the top has no SIGNOFF PASS yet. Release 1.0 is not made: it needs a passing whole run of the top. The project's own scripts pass the bus register count,
-the SLVT share, the IR sum and the scan shift simulation; its flat timing
-and port-budget scripts still list misses (see below), each in
-`signoff/pending` with its figure and cause.
+**Status: release 1.0. Both levels are signed off: the sign-off command gives SIGNOFF PASS for `tsr_slice` (28 checks) and for `tsr_top` (29 checks).**
+Release 1.0 is the commit tagged `v1.0`. Its layouts are those of runs 031 (slice) and 033 (top), built by the flow of commit `f6b48da`,
+which the later commits leave unchanged; fresh clones' CI runs at `1df0bb7` and `1d2fa70` rebuilt both final DEFs bit for bit at `THREADS=4`.
+The figures below come from the two whole sign-off runs, recorded in `runs/027_signoff.rst` (slice) and `runs/029_top_signoff.rst` (top) and in
+`runs/signoff.csv`, and from the project's own scripts on the same layouts (`make own-checks`, `doc/checks.rst`).
+The release runs of the sign-off command (`signoff run --release`, its release bars applied) pass too: SIGNOFF PASS for the slice (29 checks) and the top (30 checks), record 029.
+The project's own scripts pass the bus register count, the SLVT share, the IR sum and the scan shift simulation;
+flat timing and the port budgets still list misses, and the top's router leaves 8 markers against the slice abstract, where the GDS passes DRC.
+Each stands in `signoff/pending` with its figure, cause and attempts, and in the list below.
+The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode);
+what the chip needs from the block is in the [integration notes](doc/integration.rst).
 
 ## Targets and results
 
@@ -27,8 +31,8 @@ SRAM model (typical timing only, no layout) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +2.3 ps; top +0.08 ps; flat -14.0 ps on register-file outputs (read against the reference's early arrival, see below), every strip traverse +55.1 ps or more | sign-off of runs 031 and 033; `make flat-timing` |
-| Hold at SS and FF | 0 ps or more | slice +4.4 ps; top +0.42 ps; flat +1.0 ps | sign-off of runs 031 and 033; `make flat-timing` |
+| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +2.3 ps; top +0.08 ps (slices timed by their views); flat -14.0 ps on register-file outputs of slice 6 (see below), every strip traverse +55.1 ps or more | sign-off, records 027 and 029; `make flat-timing` |
+| Hold at SS and FF | 0 ps or more | slice +4.4 ps; top +0.42 ps; flat +1.0 ps | sign-off, records 027 and 029; `make flat-timing` |
 | Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
 | Request latency | at most 5 cycles | 4 on every bit from every slice | `make latency`, `make bus-depth` |
 | Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
@@ -37,12 +41,13 @@ SRAM model (typical timing only, no layout) are estimates.
 | Die outline, frozen | 204.228 x 754.920 um | 204.228 x 754.920 um (154,176 um2) | sign-off goal `die_area_um2`, run 033 |
 | Channels between slices | at most 12 um | 9.72 um | floorplan check |
 | SLVT share of cells | at most 35% | slice 24.0%, top 11.4%, flat 21.5% | `make vt-share`, run 033 |
-| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.36%; top 0.92% on VDD and 1.00% on VSS; slice and top 1.57% (estimate) | sign-off; `make ir-sum` |
-| Cells | about 270,000 flat | 15,726 per slice synthesized, 266,611 flat placed | sign-off, run 031; `make vt-share` |
+| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.35% and 0.36%; top 0.92% on VDD and 1.00% on VSS; slice and top 1.54% and 1.57% (estimate) | sign-off; `make ir-sum` |
+| Cells | about 270,000 flat | 15,726 per slice and 35,523 in the top synthesized; 266,609 flat, fill, decap and tap cells set aside | sign-off; `make vt-share` |
 | SRAM macros | 32 | 32 (`fakeram7_64x256`) | |
-| DRC and LVS | clean | slice clean; clean | sign-off |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; slice 30 of 30 and 19 of 20, top passes, with two control mutants of the slot table's return count surviving | sign-off |
+| DRC and LVS | clean | both levels clean in sign-off (LVS by tracing metal and vias to the cell pins, since the kit has no LVS deck) | sign-off |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | slice 100% and 100%, top 100% and 99.2%; slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | sign-off |
 | Clock-domain crossings | every crossing synchronized or qualified | slice and top pass, both resets synchronized on assertion and release | sign-off `crossings` |
+| Power, workload at TT (no target; an estimate, since it rests on the SRAM model) | none | slice 34.57 mW, top 301.2 mW with its eight slices | sign-off `power` |
 
 The sizing parameter `LANES_PER_SLICE` stays at 8, the largest value that
 the specification accepts: the first synthesis gave about 13,000 cells per
@@ -67,6 +72,7 @@ a folder outside the checkout if the checkout is small.
 | `make model` | The two protocol models (outside CI) |
 | `make tsr_slice-final`, `make tsr_top-final` | One level from RTL to GDS, one checkpoint per stage |
 | `make own-checks` | The project's own sign-off scripts on the routed levels |
+| `make flow-gate-LEVEL`, `make worst-endpoints-LEVEL` | The flow gate against `signoff/pending`, and the 20 worst setup and hold ends at each corner, of a routed level, timed in OpenROAD as sign-off times them |
 | `make bus-tables SLICE_RUN=031 TOP_RUN=033` | The bus plan's tables of pin positions, wire layers and bus cells, generated from the routed slice and top of the named runs |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own scripts |
 | `make handoff` | The hand-off views of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) in `build/handoff/` |
@@ -92,43 +98,55 @@ The changes made after the freeze, and their reasons, are listed below.
 | `931da6f` | Three core assertions that look back over several edges wait until the core has been out of reset for all of them | The reset phase test stopped on them after short resets |
 | `92a5349` | A written register value enters a register image only two fabric edges after it lands | A write cut by a fabric reset reached the core (design review C14) |
 
-## What is open
+## What is closed and what is open
 
-The top's whole sign-off (run 027) had not ended when this was written:
-its audit of clocks, SDC, constrained endpoints and exceptions runs long at
-the top, and every other check had passed. Every miss below stands in
-`signoff/pending` with its figure and cause.
+Closed in this release: SIGNOFF PASS of both levels in both modes at every
+corner, inside the frozen outlines; the reset scheme (both resets
+synchronized on assertion and release, design review C4 and its second
+review); the slice view's output load (C5); the top's logic paths (C7), its
+register-file window (C8) and static drop (C9); the flow gate, which now
+times in OpenROAD's timer and reads sign-off's slack to 0.1 ps on both
+levels (C6, record 028); the bus register count, the SLVT share, the IR sum
+and the scan shift simulation. CI passes in a fresh clone: 16 steps in
+29 minutes at `1df0bb7` and in 31 minutes at `1d2fa70`, each with a
+sign-off run sharing the machine.
 
-- The flow's own timer checks an output budget against the early clock
-  arrival of the budget's reference register, where sign-off takes the
-  late one, so it reads every output crossing of the slice about 29.5 ps,
-  and the top's register-file outputs 47 to 52 ps, worse than sign-off
-  does. The flow gate's setup rows of both levels stand for that
-  (run 023). The project's flat timing is timed the same way and reads
-  -14.0 ps on register-file outputs of slice 6, which sign-off passes
-  through the slice's view.
-- Flat timing times the strip traverses on the slices' views as the top's
-  sign-off does and compares them with flat timing: request, station and
-  control agree within 3.5 ps, but the return traverse reads 14.7 ps lower
-  on the views, past the 10 ps allowed, because the view times the first
-  slice's return arc 9 ps slower at the input slew of the top's driver.
-- The router leaves 8 markers at west pins of the slices on M4, against the
-  slice abstract's obstruction, which covers the pin column. The GDS passes
-  sign-off's DRC and routing checks.
-- The project's port-budget script reads the request crossing 0.8 ps over
-  its 100 ps budget on two bits, where the bus cells drift from their pins
-  in the crowded middle of the request band; sign-off passes the same
-  crossings.
-- Two control mutants of the top's slot table survived the top's run (the
-  mutant check passes with them). The run `test=slot_counts`, added after
-  it (`f273631`) and carried by the sign-off run `test=registers`, kills
-  the one that loads every other slot's return count. The other loads the
-  count of the slot reserved as the next free one, which the take reloads
-  before any use; no port-level test was found that tells it apart, and
-  the bench runs showed no use of a wrong count.
-- CI took 38 minutes in a fresh clone, over the 30 minutes aimed at, while
-  a sign-off run shared the machine; its function checks now run beside
-  the layout steps.
+Open, each in `signoff/pending` with its figure, cause and attempts:
+
+- **Flat timing** fails on two counts. It reads -14.0 ps of setup on the
+  register-file outputs of slice 6, because it runs in the layout tool,
+  whose variant of sign-off's SDC helper reads the top's output budgets
+  against the early clock arrival of a reference register; an OpenROAD
+  session set up as sign-off's gives the worst of them +28.8 ps. A partial
+  flat run in OpenSTA read -5.95 ps on register-file reads of slice 6
+  instead, 4.9 ps of it because the budget's reference register moves when
+  the slices' registers join the mean clock arrival, so the flat read
+  margin there is about -1 ps against the top's own reference (an
+  estimate, record 028). And the view-based return traverse reads 14.7 ps
+  below flat, past the 10 ps allowed: the view times the `ret_in` setup
+  with `ret_out` at its 24 fF bound, while the top leaves slice 7's
+  `ret_out` open, and the capture taps the repeater's output. The view is
+  pessimistic there. Every traverse passes flat (return +99.7 ps), and hold
+  passes (+1.0 ps at FF).
+- **Router markers**: the top's router leaves 8 markers on M4 beside
+  `rf_wr_data[159]` of each slice, against the slice abstract's obstruction
+  over the pin's own wire. The GDS passes sign-off's DRC and routing
+  checks. Run 034 cleared them with an abstract that keeps each pin's wire
+  in the pin, but the top then missed setup and hold on register-file
+  reads by 11.2 and 6.1 ps, and was not taken (record 029).
+- **Port budgets**: the project's script reads the request crossing
+  0.8 ps over its 100 ps budget on `req_in[395]` and 0.4 ps on
+  `req_in[394]`, where the bus cells drift from their pins in the crowded
+  middle of the request band; the cells are already the largest SLVT of
+  their kind, and sign-off passes the same crossings. Of three attempts,
+  a request band of eight rows met the crossing (99.0 ps) but moved the
+  slice's clock tree past its insertion budget and lost setup (run 035,
+  record 029).
+- One control mutant of the top's slot table survives (the mutant check
+  passes with it): `write_valid` stuck at 1 in the return count of the slot
+  reserved as the next free one, which the take reloads before any use. No
+  port-level test was found that tells it apart. The run
+  `test=slot_counts` kills the other one that survived before.
 
 ## Documents
 
