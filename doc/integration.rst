@@ -262,7 +262,7 @@ The release that the views belong to is named below.
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
-Release             1.0, the commit tagged ``v1.0``
+Release             1.0, commit ``0d12ba9`` (tag ``v1.0``)
 Layouts             runs 031 (slice) and 033 (top), built by the flow of ``f6b48da``
 Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
                     levels, and with the release bars applied
@@ -294,8 +294,9 @@ Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
   that pin's early clock arrival, as the layout tool's does, reads the
   block's output budgets 29.5 ps (slice) and 47 to 52 ps (top) worse than
   sign-off, which takes the same arrival at both ends of the check: the
-  top's worst setup then reads -20.7 ps where sign-off gives +0.08 ps
-  (records 023 and 028). OpenROAD's timer, with sign-off's helper and the
+  top's worst setup then reads about -20 ps (-20.3 ps when ``make
+  handoff`` reads its files back) where sign-off gives +0.08 ps (records
+  023 and 028). OpenROAD's timer, with sign-off's helper and the
   project's constraints, reads sign-off's figures.
 * The slice view times the ``ret_in`` setup with ``ret_out`` at 24 fF. At
   slice 7, whose ``ret_out`` is open, the view is 14.7 ps pessimistic

@@ -20,7 +20,7 @@ is identified below.
 ==================  ======================================================
 Item                Value
 ==================  ======================================================
-Release commit      the commit tagged ``v1.0``
+Release commit      ``0d12ba9`` (tag ``v1.0``)
 Layouts             runs 031 (slice) and 033 (top), flow of ``f6b48da``
 Sign-off            SIGNOFF PASS at both levels, and with the release bars
                     applied (records 027 and 029)

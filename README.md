@@ -12,7 +12,7 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 <img src="doc/images/tsr_top.png" alt="Routed top level with its eight slices" height="420">
 
 **Status: release 1.0. Both levels are signed off: the sign-off command gives SIGNOFF PASS for `tsr_slice` (28 checks) and for `tsr_top` (29 checks).**
-Release 1.0 is the commit tagged `v1.0`. Its layouts are those of runs 031 (slice) and 033 (top), built by the flow of commit `f6b48da`,
+Release 1.0 is commit `0d12ba9` (tag `v1.0`); the commits after it change documents only. Its layouts are those of runs 031 (slice) and 033 (top), built by the flow of commit `f6b48da`,
 which the later commits leave unchanged; fresh clones' CI runs at `1df0bb7` and `1d2fa70` rebuilt both final DEFs bit for bit at `THREADS=4`.
 The figures below come from the two whole sign-off runs, recorded in `runs/027_signoff.rst` (slice) and `runs/029_top_signoff.rst` (top) and in
 `runs/signoff.csv`, and from the project's own scripts on the same layouts (`make own-checks`, `doc/checks.rst`).
@@ -20,7 +20,7 @@ The release runs of the sign-off command (`signoff run --release`, its release b
 The project's own scripts pass the bus register count, the SLVT share, the IR sum and the scan shift simulation;
 flat timing and the port budgets still list misses, and the top's router leaves 8 markers against the slice abstract, where the GDS passes DRC.
 Each stands in `signoff/pending` with its figure, cause and attempts, and in the list below.
-The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode);
+The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode; last built at `v1.0`);
 what the chip needs from the block is in the [integration notes](doc/integration.rst).
 
 ## Targets and results
