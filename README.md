@@ -103,13 +103,18 @@ The changes made after the freeze, and their reasons, are listed below.
 Closed in this release: SIGNOFF PASS of both levels in both modes at every
 corner, inside the frozen outlines; the reset scheme (both resets
 synchronized on assertion and release, design review C4 and its second
-review); the slice view's output load (C5); the top's logic paths (C7), its
+review); the slice view's output load (C5, but for the return comparison
+below); the top's logic paths (C7), its
 register-file window (C8) and static drop (C9); the flow gate, which now
 times in OpenROAD's timer and reads sign-off's slack to 0.1 ps on both
 levels (C6, record 028); the bus register count, the SLVT share, the IR sum
-and the scan shift simulation. CI passes in a fresh clone: 16 steps in
-29 minutes at `1df0bb7` and in 31 minutes at `1d2fa70`, each with a
-sign-off run sharing the machine.
+and the scan shift simulation; the flat-timing self-test, whose late-view
+fault now has to part the return traverse by more than 40 ps. CI passes in
+a fresh clone: 16 steps in 29 minutes at `1df0bb7` and in 31 minutes at
+`1d2fa70`, each with a sign-off run sharing the machine. `make signoff`
+was not run as one command from a clean checkout for this release: the
+whole sign-off runs ran on the layouts in `build/`, which the clean builds
+of those CI runs reproduce bit for bit.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
