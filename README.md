@@ -110,8 +110,10 @@ times in OpenROAD's timer and reads sign-off's slack to 0.1 ps on both
 levels (C6, record 028); the bus register count, the SLVT share, the IR sum
 and the scan shift simulation; the flat-timing self-test, whose late-view
 fault now has to part the return traverse by more than 40 ps. CI passes in
-a fresh clone: 16 steps in 29 minutes at `1df0bb7` and in 31 minutes at
-`1d2fa70`, each with a sign-off run sharing the machine. `make signoff`
+a fresh clone: 16 steps in 29 minutes at `1df0bb7` and 31 minutes at
+`1d2fa70`, each with a sign-off run sharing the machine, and 33 minutes at
+`87e5adb` alone on it, so the aim of 30 minutes is met only at times.
+`make signoff`
 was not run as one command from a clean checkout for this release: the
 whole sign-off runs ran on the layouts in `build/`, which the clean builds
 of those CI runs reproduce bit for bit.
