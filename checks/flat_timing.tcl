@@ -1,12 +1,21 @@
 # ============================================================================
 # flat_timing.tcl
-# Flat timing of the top and eight slices
+# Flat timing of the top and eight slices, one corner a session
 # ============================================================================
+
+# This runs in the layout tool, whose hierarchical link joins the top's wire
+# of a bus net to the slice's wire behind the pin. OpenSTA and OpenROAD keep
+# the two apart: 33,127 drivers of the run of 2026-12-22 were only partly
+# annotated in OpenSTA, and the strip traverses lost about 29 ps of wire at
+# each slice pin. The layout tool builds the top's port budgets by its own
+# variant of the SDC helper (see the tools' README), so it reads the
+# constraints as the view-based session, in OpenROAD, resolved them.
 
 set env(LEVEL) tsr_top
 source flow/common.tcl
 
 set mode          $env(FLAT_MODE)
+set corner        $env(FLAT_CORNER)
 set top_netlist   $env(FLAT_TOP_NETLIST)
 set top_spef      $env(FLAT_TOP_SPEF)
 set slice_netlist $env(FLAT_SLICE_NETLIST)
@@ -14,25 +23,14 @@ set slice_spef    $env(FLAT_SLICE_SPEF)
 set out_dir       $env(FLAT_DIR)
 file mkdir $out_dir
 
-# ---------------------------------------------------------------- corners
-# ASAP7 has one set of extraction rules, so both corners read the same
-# parasitics. The SRAM has a typical view only and serves both, so the fast
-# corner reads a copy under another library name, which the timer would
-# otherwise take as the one already read.
-define_corners slow fast
+# ---------------------------------------------------------------- corner
+# One corner a session, as sign-off times each level. ASAP7 has one set of
+# extraction rules, so both corners read the same parasitics. The SRAM has a
+# typical view only and serves both.
 foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-  set fast_lib [string map {_SS_ _FF_} $lib]
-  if {$fast_lib eq $lib} {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set fast_lib $out_dir/[file rootname [file tail $lib]]_fast.lib
-    set handle [open $fast_lib w]
-    puts -nonewline $handle [regsub {library\s*\(\s*(\w+)\s*\)} $text {library (\1_fast)}]
-    close $handle
+  if {![string match *${slice_master}_* [file tail $lib]]} {
+    read_liberty [corner_view $lib $corner]
   }
-  read_liberty -corner fast $fast_lib
 }
 
 # ---------------------------------------------------------------- slice names
@@ -79,13 +77,17 @@ if {$top_annotated} {
 }
 
 # ---------------------------------------------------------------- constraints
-# The mode's file sources the common one beside it, so both are renamed into
-# the run folder.
-foreach name [list tsr_top.sdc tsr_top.$mode.sdc] {
-  rename_slices constraints/$name $out_dir/$name
+# The top's constraints as the view-based session resolved them, with the
+# port budgets hung on the register that sign-off takes for the top's mean
+# clock arrival. Re-derived here, the mean would take in the slices' own
+# registers and move every budget of the top.
+set resolved_sdc $env(FLAT_SDC)
+if {![file exists $resolved_sdc]} {
+  puts "FAIL the view session's constraints $resolved_sdc are missing"
+  exit 1
 }
-set clock_tree_built 1
-read_sdc $out_dir/tsr_top.$mode.sdc
+rename_slices $resolved_sdc $out_dir/tsr_top_${mode}_${corner}_renamed.sdc
+read_sdc $out_dir/tsr_top_${mode}_${corner}_renamed.sdc
 set_propagated_clock [all_clocks]
 
 # Each slice's own constraints cut the paths from its three position
@@ -220,19 +222,20 @@ if {$top_annotated} {
 }
 
 # ---------------------------------------------------------------- slack
-proc worst_path {corner delay args} {
-  set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 \
+proc worst_path {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 \
     -endpoint_path_count 1 -sort_by_slack {*}$args]
   return [lindex $paths 0]
 }
 
-set report [open $out_dir/flat_timing_$mode.txt w]
+set report [open $out_dir/flat_timing_${mode}_$corner.txt w]
 set failed [expr {!$top_annotated}]
 set faults {}
 puts $report [format "%-8s %-6s %-32s %10s" mode corner check "slack ps"]
 
-foreach {corner delay check} {slow max setup slow min hold fast min hold} {
-  set path [worst_path $corner $delay]
+set checks [expr {$corner eq "slow" ? {max setup min hold} : {min hold}}]
+foreach {delay check} $checks {
+  set path [worst_path $delay]
   if {$path eq ""} {
     puts $report [format "%-8s %-6s %-32s %10s" $mode $corner $check none]
     set failed 1
@@ -243,7 +246,7 @@ foreach {corner delay check} {slow max setup slow min hold fast min hold} {
   if {$slack < 0} {
     set failed 1
   }
-  report_checks -corner $corner -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded > $out_dir/worst_${check}_${corner}_$mode.txt
 }
 
@@ -266,10 +269,10 @@ set traverses [list \
 
 foreach {name from to} $traverses {
   set label [string map {_ " "} $name]
-  foreach {corner delay check} {slow max setup fast min hold} {
+  foreach {delay check} $checks {
     set path ""
     if {[llength $from] > 0 && [llength $to] > 0} {
-      set path [worst_path $corner $delay -from $from -to $to]
+      set path [worst_path $delay -from $from -to $to]
     }
     if {$path eq ""} {
       puts $report [format "%-8s %-6s %-32s %10s" $mode $corner "$label traverse $check" none]
@@ -282,8 +285,8 @@ foreach {name from to} $traverses {
       set failed 1
     }
   }
-  if {[llength $from] > 0 && [llength $to] > 0} {
-    report_checks -corner slow -path_delay max -from $from -to $to -format full_clock_expanded \
+  if {$corner eq "slow" && [llength $from] > 0 && [llength $to] > 0} {
+    report_checks -path_delay max -from $from -to $to -format full_clock_expanded \
       -digits 1 > $out_dir/traverse_${name}_$mode.txt
   }
 }
@@ -294,7 +297,7 @@ foreach {name from to} $traverses {
 # session's figures within view_tolerance.
 set view_tolerance 10.0
 set view_figures [dict create]
-set view_file $out_dir/view_traverse_$mode.txt
+set view_file $out_dir/view_traverse_${mode}_$corner.txt
 if {![file exists $view_file]} {
   lappend faults "the view-based traverse report $view_file is missing"
 } else {
@@ -303,8 +306,8 @@ if {![file exists $view_file]} {
     if {[string trim $line] eq ""} {
       continue
     }
-    if {[regexp {^(\S+)\s+(slow|fast)\s+(setup|hold)\s+(-?[0-9.]+|none)$} [string trim $line] -> name corner check value]} {
-      dict set view_figures $name,$corner,$check $value
+    if {[regexp {^(\S+)\s+(slow|fast)\s+(setup|hold)\s+(-?[0-9.]+|none)$} [string trim $line] -> name view_corner check value]} {
+      dict set view_figures $name,$view_corner,$check $value
     } else {
       lappend faults "unparsed line in $view_file: $line"
     }
@@ -323,9 +326,9 @@ set compared [list \
 puts $report ""
 puts $report [format "%-8s %-6s %-32s %10s %10s %10s" mode corner "traverse on views" "view ps" "flat ps" "diff ps"]
 foreach {name selection} $compared {
-  foreach {corner delay check} {slow max setup fast min hold} {
+  foreach {delay check} $checks {
     set label "$name $check"
-    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 \
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 \
       -endpoint_path_count 1 -sort_by_slack {*}$selection]
     set key $name,$corner,$check
     if {[llength $paths] == 0 || ![dict exists $view_figures $key] || [dict get $view_figures $key] eq "none"} {
@@ -349,7 +352,7 @@ foreach {name selection} $compared {
 # In the functional mode no path may be timed from the station slice's
 # req_in to its req_out. A path found here means that the constraint did not
 # match the flat design's names.
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "slow"} {
   set through_in  [get_pins -quiet $station/req_in*]
   set through_out [get_pins -quiet $station/req_out*]
   set timed 0
@@ -367,11 +370,9 @@ if {$mode eq "func"} {
 
 # ---------------------------------------------------------------- clock
 # Insertion and skew of the flat design, slice registers and top registers
-# together, at both corners
-foreach corner {slow fast} {
-  report_clock_skew -corner $corner -digits 1 > $out_dir/clock_skew_${mode}_$corner.txt
-  report_clock_latency -corner $corner -digits 1 > $out_dir/clock_latency_${mode}_$corner.txt
-}
+# together
+report_clock_skew -digits 1 > $out_dir/clock_skew_${mode}_$corner.txt
+report_clock_latency -digits 1 > $out_dir/clock_latency_${mode}_$corner.txt
 
 # ---------------------------------------------------------------- verdict
 puts $report ""
@@ -417,7 +418,7 @@ if {$failed} {
 }
 close $report
 
-set handle [open $out_dir/flat_timing_$mode.txt]
+set handle [open $out_dir/flat_timing_${mode}_$corner.txt]
 puts [read $handle]
 close $handle
 if {$failed} {

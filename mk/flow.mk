@@ -107,8 +107,10 @@ FINAL_CORNERS := slow fast
 RUN_EXTRACT    = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # The timing reports that are held against sign-off (the flow gate, the 20
-# worst endpoints and flat timing) run in OpenROAD's timer, in which the
-# SDC's port-budget helper takes the mean clock arrival as sign-off does.
+# worst endpoints and the view-based session of flat timing) run in
+# OpenROAD's timer, in which the SDC's port-budget helper takes the mean
+# clock arrival as sign-off does. The flat session reads the constraints as
+# the view-based session resolved them.
 RUN_TIMING     = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/9_final.stamp

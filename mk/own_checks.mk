@@ -165,29 +165,34 @@ ir-sum-selftest: ir-drop-top
 	@echo "IR sum fails on a slice that drops 3% alone, as it must"
 
 # ---------------------------------------------------------------- flat timing
-# Both modes of the top, each in its own session at both corners. Until the
-# top is routed, FLAT_TOP_SPEF=none times its own nets without wires, and
-# the check fails.
+# Both modes of the top, each corner in a session of its own: first the
+# view-based session, which times the traverses on the slice views and
+# writes the top's constraints as it resolved them, then the flat session on
+# those constraints. Until the top is routed, FLAT_TOP_SPEF=none times its
+# own nets without wires, and the check fails.
 FLAT_DIR        := $(OWN_DIR)/flat
 FLAT_TOP_SPEF   ?= $(BUILD)/tsr_top/final.spef
 FLAT_SLICE_SPEF ?= $(BUILD)/tsr_slice/final.spef
 FLAT_MODES      := func shift
+FLAT_CORNERS    := slow fast
 FLAT_NETLISTS    = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST)
 FLAT_SESSION     = LEVEL_DIR=$(BUILD)/tsr_top timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/flat_timing.tcl
-VIEW_SESSION     = LEVEL_DIR=$(BUILD)/tsr_top SLICE_VIEWS=$(SLICE_VIEWS) timeout $(OWN_TIMEOUT) $(RUN_LAYOUT) checks/view_timing.tcl
+VIEW_SESSION     = LEVEL_DIR=$(BUILD)/tsr_top timeout $(OWN_TIMEOUT) $(RUN_TIMING) checks/view_timing.tcl
 
 flat-timing: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(filter-out none,$(FLAT_TOP_SPEF)))
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for mode in $(FLAT_MODES); do \
-	  rm -f $(FLAT_DIR)/view_traverse_$$mode.txt; \
-	  FLAT_MODE=$$mode $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_DIR=$(FLAT_DIR) $(VIEW_SESSION) > $(FLAT_DIR)/view_$$mode.log 2>&1 || status=1; \
-	  FLAT_MODE=$$mode $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-	  FLAT_DIR=$(FLAT_DIR) $(FLAT_SESSION) > $(FLAT_DIR)/run_$$mode.log 2>&1 || status=1; \
-	  cat $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || { tail -20 $(FLAT_DIR)/run_$$mode.log; status=1; }; \
-	  grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/flat_timing_$$mode.txt 2>/dev/null || status=1; \
-	done; exit $$status
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  run=$${mode}_$$corner; \
+	  rm -f $(FLAT_DIR)/view_traverse_$$run.txt $(FLAT_DIR)/tsr_top_$$run.sdc $(FLAT_DIR)/flat_timing_$$run.txt; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_DIR=$(FLAT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) $(VIEW_SESSION) > $(FLAT_DIR)/view_$$run.log 2>&1 || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_DIR)/tsr_top_$$run.sdc \
+	  FLAT_DIR=$(FLAT_DIR) $(FLAT_SESSION) > $(FLAT_DIR)/run_$$run.log 2>&1 || status=1; \
+	  cat $(FLAT_DIR)/flat_timing_$$run.txt 2>/dev/null || { tail -20 $(FLAT_DIR)/run_$$run.log; status=1; }; \
+	  grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/flat_timing_$$run.txt 2>/dev/null || status=1; \
+	done; done; exit $$status
 
 # Four faults, each of which must fail the functional run: no parasitics
 # for the top, the top's parasitics without the bus net into one slice pin,
@@ -200,30 +205,33 @@ FLAT_FAULTS := $(OWN_SELFTEST)/flat
 
 flat-timing-selftest: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 	$(call own_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))
-	@mkdir -p $(FLAT_FAULTS)/no_top_spef $(FLAT_FAULTS)/dropped_net $(FLAT_FAULTS)/slow_wires
-	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	@mkdir -p $(FLAT_FAULTS)/views $(FLAT_FAULTS)/no_top_spef $(FLAT_FAULTS)/dropped_net $(FLAT_FAULTS)/slow_wires
+	FLAT_MODE=func FLAT_CORNER=slow $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_DIR=$(FLAT_FAULTS)/views \
+	  SLICE_VIEWS=$(SLICE_VIEWS) $(VIEW_SESSION) > $(FLAT_FAULTS)/views/view.log 2>&1
+	! FLAT_MODE=func FLAT_CORNER=slow $(FLAT_NETLISTS) FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  FLAT_SDC=$(FLAT_FAULTS)/views/tsr_top_func_slow.sdc \
 	  FLAT_DIR=$(FLAT_FAULTS)/no_top_spef $(FLAT_SESSION) > $(FLAT_FAULTS)/no_top_spef/run.log 2>&1
-	grep -qE "^FAIL [0-9]+ drivers lack parasitics" $(FLAT_FAULTS)/no_top_spef/flat_timing_func.txt
+	grep -qE "^FAIL [0-9]+ drivers lack parasitics" $(FLAT_FAULTS)/no_top_spef/flat_timing_func_slow.txt
 	python3 checks/plant_fault.py drop-net $(FLAT_TOP_SPEF) $(FLAT_FAULTS)/dropped_net/tsr_top.spef \
 	  --port 'g_slice[5].u_slice/req_in[5]'
-	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_FAULTS)/dropped_net/tsr_top.spef \
-	  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_DIR=$(FLAT_FAULTS)/dropped_net $(FLAT_SESSION) \
-	  > $(FLAT_FAULTS)/dropped_net/run.log 2>&1
-	grep -q "^FAIL 1 top nets or pins are missing" $(FLAT_FAULTS)/dropped_net/flat_timing_func.txt
+	! FLAT_MODE=func FLAT_CORNER=slow $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_FAULTS)/dropped_net/tsr_top.spef \
+	  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_FAULTS)/views/tsr_top_func_slow.sdc \
+	  FLAT_DIR=$(FLAT_FAULTS)/dropped_net $(FLAT_SESSION) > $(FLAT_FAULTS)/dropped_net/run.log 2>&1
+	grep -q "^FAIL 1 top nets or pins are missing" $(FLAT_FAULTS)/dropped_net/flat_timing_func_slow.txt
 	python3 checks/plant_fault.py slow-wires $(FLAT_SLICE_SPEF) $(FLAT_FAULTS)/slow_wires/tsr_slice.spef
-	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_SLICE_SPEF=$(FLAT_FAULTS)/slow_wires/tsr_slice.spef FLAT_DIR=$(FLAT_FAULTS)/slow_wires $(FLAT_SESSION) \
-	  > $(FLAT_FAULTS)/slow_wires/run.log 2>&1
-	grep -qE "^func +slow +request traverse setup +-[0-9]" $(FLAT_FAULTS)/slow_wires/flat_timing_func.txt
+	! FLAT_MODE=func FLAT_CORNER=slow $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_SPEF=$(FLAT_FAULTS)/slow_wires/tsr_slice.spef FLAT_SDC=$(FLAT_FAULTS)/views/tsr_top_func_slow.sdc \
+	  FLAT_DIR=$(FLAT_FAULTS)/slow_wires $(FLAT_SESSION) > $(FLAT_FAULTS)/slow_wires/run.log 2>&1
+	grep -qE "^func +slow +request traverse setup +-[0-9]" $(FLAT_FAULTS)/slow_wires/flat_timing_func_slow.txt
 	python3 checks/plant_fault.py late-setup $(SLICE_VIEWS) $(FLAT_FAULTS)/late_view/views --port ret_in
-	FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_DIR=$(FLAT_FAULTS)/late_view \
-	  LEVEL_DIR=$(BUILD)/tsr_top SLICE_VIEWS=$(FLAT_FAULTS)/late_view/views timeout $(OWN_TIMEOUT) \
-	  $(RUN_LAYOUT) checks/view_timing.tcl > $(FLAT_FAULTS)/late_view/view.log 2>&1
-	! FLAT_MODE=func $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	FLAT_MODE=func FLAT_CORNER=slow $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_DIR=$(FLAT_FAULTS)/late_view \
+	  SLICE_VIEWS=$(FLAT_FAULTS)/late_view/views $(VIEW_SESSION) > $(FLAT_FAULTS)/late_view/view.log 2>&1
+	! FLAT_MODE=func FLAT_CORNER=slow $(FLAT_NETLISTS) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  FLAT_SDC=$(FLAT_FAULTS)/late_view/tsr_top_func_slow.sdc \
 	  FLAT_DIR=$(FLAT_FAULTS)/late_view $(FLAT_SESSION) > $(FLAT_FAULTS)/late_view/run.log 2>&1
-	grep -q "^FAIL the views give return setup at slow" $(FLAT_FAULTS)/late_view/flat_timing_func.txt
+	grep -q "^FAIL the views give return setup at slow" $(FLAT_FAULTS)/late_view/flat_timing_func_slow.txt
 	awk '$$1 == "func" && $$2 == "slow" && $$3 == "return" && $$4 == "setup" { found = 1; late = ($$7 < -40) } \
-	  END { exit !(found && late) }' $(FLAT_FAULTS)/late_view/flat_timing_func.txt
+	  END { exit !(found && late) }' $(FLAT_FAULTS)/late_view/flat_timing_func_slow.txt
 	@echo "flat timing fails without the top's parasitics, on a dropped net, on slow slice wires and on a slice view"
 	@echo "that asks 50 ps more setup of ret_in, as it must"
 
