@@ -187,12 +187,22 @@ is an estimate.
 6 Flat timing
 =============
 
-The top's netlist and the slice netlist are linked with the hierarchy kept.
-Each slice instance reads the slice's parasitics by its path, and the top
-reads its own. Both corners are loaded in one session for each mode (the
-top's ``func`` and ``shift`` constraints): slow for setup and hold, fast for
-hold. ASAP7 has one set of extraction rules, so both corners read the same
-parasitics. The SRAM has a typical view only, which serves both corners.
+Each mode (the top's ``func`` and ``shift`` constraints) and each corner
+runs in sessions of its own: slow for setup and hold, fast for hold. First
+the top is timed on the slices' views, as its sign-off times it
+(``checks/view_timing.tcl``, in OpenROAD), and that session writes the
+top's constraints as it resolved them, with the register on which each
+port budget hangs. The flat session reads that file, so both sessions hold
+the top's ports to the same budgets on the same reference register.
+
+In the flat session the top's netlist and the slice netlist are linked with
+the hierarchy kept. Each slice instance reads the slice's parasitics by its
+path, and the top reads its own. ASAP7 has one set of extraction rules, so
+both corners read the same parasitics. The SRAM has a typical view only,
+which serves both corners. The flat session runs in the layout tool, which
+joins the top's wire of a bus net to the slice's wire behind the pin;
+OpenSTA left them apart and lost about 29 ps of wire at each slice crossing
+(record 030).
 
 The report gives the worst slack of each mode and corner, with the worst
 paths in the run folder, and the strip traverses to and from slice 7, the
@@ -212,10 +222,10 @@ position registers to its merge gates' enable pins), because it reads only
 the top's constraints, and it counts the paths timed through slice 3's feed
 arc, which must be none.
 
-The same traverses are then timed as the top's sign-off times them, on the
-slices' timing views with the top's own parasitics
-(``checks/view_timing.tcl``), and each view-based slack is set beside the
-flat one. A difference of more than 10 ps either way fails the run.
+The same traverses, timed in the view-based session of the same mode and
+corner, are set beside the flat ones. A difference of more than 10 ps
+either way fails the run, and so does a traverse that one session times and
+the other does not.
 
 Note that the slice instances are renamed without brackets in copies of the
 top's netlist, parasitics and constraints, because the parasitic reader
@@ -296,24 +306,31 @@ Target            Result  Figures
                           clock insertion 206.0 ps against 210
 ``ir-sum``        pass    slice 0.35% and 0.36%, top 1.19% and 1.20%, sums 1.54% and
                           1.57% (VDD, VSS)
-``flat-timing``   fail    functional mode: setup -14.0 ps at SS on register-file outputs
-                          of slice 6, hold +22.0 ps at SS and +1.0 ps at FF; the return
-                          traverse reads 85.0 ps on the views and 99.7 ps flat
+``flat-timing``   fail    functional mode: setup -15.5 ps at SS on register-file outputs
+                          of slice 6, hold +22.0 ps at SS and +0.2 ps at FF; the return
+                          traverse reads 85.2 ps on the views and 99.7 ps flat; shift
+                          mode: view-based return hold and station traverse part from
+                          flat (record 030)
 ``scan-shift``    pass    8 slice chains and 80 top chains traced and shifted, no error
 ================  ======  ==============================================================
 
-Flat timing reads every strip traverse with margin at the slow corner:
-request +114.7 ps, request station +201.1 ps, return +99.7 ps and control
-+55.1 ps, and their hold at the fast corner +155.2 ps or more. The views
+The flat-timing figures come from record 030, on the same layouts rebuilt
+bit for bit at ``8f29e68``, with one corner a session. Flat timing reads
+every strip traverse with margin at the slow corner: request +118.5 ps,
+request station +209.4 ps, return +99.7 ps and control +55.1 ps, and their
+hold at the fast corner +155.2 ps or more. In the functional mode the views
 agree with flat timing within 3.5 ps on every traverse but the return's
-setup. Record 028 finds the causes of both misses. The register-file
-outputs read the top's budgets through the layout tool's variant of
-sign-off's SDC helper, which an OpenROAD session set up as sign-off's does
-not share (+28.8 ps on the worst of them through the slice view). The
-return traverse ends at slice 7, whose ``ret_out`` the top leaves open,
-while the view times the ``ret_in`` setup with ``ret_out`` at its 24 fF
-bound; the capture register takes the beat behind the repeater, so its
-setup moves with that load (13.5 ps at slice 7).
+setup. The register-file outputs of slice 6 miss because the layout tool
+times the capture side of an output budget on the reference register's
+early, derated clock arrival, where OpenROAD, like sign-off, takes its
+late arrival: 44.3 ps apart on the same constraints, the data arrival
+within 0.5 ps (+28.8 ps in OpenROAD). The return traverse ends at slice 7,
+whose ``ret_out`` the top leaves open, while the view times the ``ret_in``
+setup with ``ret_out`` at its 24 fF bound; the capture register takes the
+beat behind the repeater, so its setup moves with that load (13.5 ps at
+slice 7, record 028). In the shift mode the one-corner view sessions find
+no station traverse and read the return hold 37.9 to 46.9 ps above flat;
+the cause was not found.
 
 The IR figures rest on the abstract SRAM model. The slice's come from its
 sign-off run, the top's from the layout tool's own analysis.

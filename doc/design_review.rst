@@ -173,14 +173,16 @@ C4   ``core_rst_n`` falls just before a          high      Both resets enter a t
 C5   The slice's timing view gave ret_in a       high      The view is written with the design's       Run 024 (ten sessions, one change each).    request, station and
      setup time of +65 ps at the lowest slews              capacitance limit at 24 fF. The writer      Flat timing compares the view-based         control within 3.5 ps,
      where the slice times the same capture at             times each input check with every output    traverses with flat ones and fails beyond   hold within 1.3 ps;
-     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    return setup 14.7 ps
+     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    return setup 14.5 ps
      124 ps into slice 7 (run 022).                        and the return capture taps the repeater's  late and asks for a 40 ps difference.       below flat
-                                                           output net. Record 028 found the 14.7 ps                                                (pessimistic), open (run
-                                                           that stay at slice 7, whose ret_out the                                                 033)
-                                                           top leaves open while the view times its
-                                                           ret_in setup at the 24 fF bound (13.5 ps
+                                                           output net. Record 028 found the 14.7 ps                                                (pessimistic), open;
+                                                           that stay at slice 7, whose ret_out the                                                 the shift mode's
+                                                           top leaves open while the view times its                                                comparison open (record
+                                                           ret_in setup at the 24 fF bound (13.5 ps                                                030)
                                                            in a probe); a bound of 17.7 fF left 11.4
-                                                           ps.
+                                                           ps. One corner a session (record 030)
+                                                           parts the shift mode's return hold by up
+                                                           to 46.9 ps, cause not found.
 C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023 and record 028: the 20 worst        gate: setup +2.3 ps
      20 to 27 ps on slice return crossings, so             session of its own on sign-off's            endpoints of each level in both timers on   (slice) and +0.1 ps
      repair worked on another picture than                 extractor, with the SDC read after the      one layout, and the flow gate.              (top), hold +4.4 and

@@ -285,9 +285,10 @@ Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
 * The top's worst setup and hold checks are on the register-file read
   inputs of slice 6 (+0.08 ps and +0.42 ps in sign-off, which times each
   slice by its view). A partial flat run read these inputs about 2 ps
-  worse than the view does (an estimate, record 028), so the chip should
-  take the block's register-file input budget as exact, with no margin
-  left in it.
+  worse than the view does (an estimate, record 028), and flat timing reads
+  the hold of ``rf_rd_data`` into slice 6 at +0.2 ps at FF (record 030), so
+  the chip should take the block's register-file input budget as exact,
+  with no margin left in it.
 * The stand-alone SDC files of the hand-off hang every port budget on the
   clock pin of one register as a reference pin, as sign-off's SDC helper
   does in the layout tool. A timer that checks an output budget against
@@ -297,9 +298,12 @@ Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
   top's worst setup then reads about -20 ps (-20.3 ps when ``make
   handoff`` reads its files back) where sign-off gives +0.08 ps (records
   023 and 028). OpenROAD's timer, with sign-off's helper and the
-  project's constraints, reads sign-off's figures.
+  project's constraints, reads sign-off's figures. Flat timing in the
+  layout tool, on the constraints that OpenROAD resolved, reads the write
+  data outputs of slice 6 at -15.5 ps where OpenROAD reads +28.8 ps
+  (record 030).
 * The slice view times the ``ret_in`` setup with ``ret_out`` at 24 fF. At
-  slice 7, whose ``ret_out`` is open, the view is 14.7 ps pessimistic
+  slice 7, whose ``ret_out`` is open, the view is 14.5 ps pessimistic
   against flat timing; at slices 0 to 6 it is within about 4 ps.
 * The top's router leaves 8 markers on M4 beside ``rf_wr_data[159]`` of
   each slice, against the slice abstract's obstruction over the pin's own

@@ -229,3 +229,18 @@ of them is a check of the sign-off command, whose release runs
 (``signoff run --release``) pass at both levels (record 029). The TSR
 Integration Notes, section 10, give the limits of the hand-off views, and
 the README states the status.
+
+=================
+7 After release 1
+=================
+
+No design, constraint or layout file has changed since release 1.0. Flat
+timing now runs each mode and corner in sessions of its own and reads the
+top's constraints as the view-based session resolved them (record 030). On
+the release layouts it reads -15.5 ps of setup on the register-file write
+data outputs of slice 6, where the layout tool, which runs the flat
+session, times an output budget's capture side on the reference register's
+early, derated clock arrival and OpenROAD, like sign-off, on its late
+arrival (+28.8 ps); the two agree on the data arrival within 0.5 ps. In the
+shift mode the one-corner view sessions part from flat on the return hold
+and do not find the station traverse; the cause was not found.

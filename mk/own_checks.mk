@@ -199,7 +199,7 @@ flat-timing: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
 # the slice's wires a hundred times as resistive, which must make a request
 # traverse miss setup, and a slice view that asks 50 ps more setup of every
 # ret_in bit, which must part the view-based return traverse from flat by
-# more than 40 ps (the layouts of runs 031 and 033 part it by 14.7 ps, so the
+# more than 40 ps (the layouts of runs 031 and 033 part it by 14.5 ps, so the
 # failure line alone would not show the fault).
 FLAT_FAULTS := $(OWN_SELFTEST)/flat
 

@@ -137,3 +137,5 @@ The records are as follows.
 - ``029_top_signoff.rst``: the top's whole sign-off (SIGNOFF PASS), the
   release runs, run 034 (the abstract's pin wires) and run 035 (a request
   band of eight rows), neither taken.
+- ``030_flat_timing_sessions.rst``: flat timing in one-corner sessions on
+  the constraints that the view-based session resolved (no layout built).

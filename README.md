@@ -15,7 +15,9 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 Release 1.0 is commit `0d12ba9` (tag `v1.0`); the commits after it change documents only. Its layouts are those of runs 031 (slice) and 033 (top), built by the flow of commit `f6b48da`,
 which the later commits leave unchanged; fresh clones' CI runs at `1df0bb7` and `1d2fa70` rebuilt both final DEFs bit for bit at `THREADS=4`.
 The figures below come from the two whole sign-off runs, recorded in `runs/027_signoff.rst` (slice) and `runs/029_top_signoff.rst` (top) and in
-`runs/signoff.csv`, and from the project's own scripts on the same layouts (`make own-checks`, `doc/checks.rst`).
+`runs/signoff.csv`, and from the project's own scripts on the same layouts (`make own-checks`, `doc/checks.rst`);
+the flat-timing figures come from `runs/030_flat_timing_sessions.rst`, run with the scripts of commit `a3b4890` on those layouts rebuilt bit for bit.
+The slice's timing views are written one corner a session, without the constraints' driving cells (`flow/abstract.tcl`), as they were for the signed-off top.
 The release runs of the sign-off command (`signoff run --release`, its release bars applied) pass too: SIGNOFF PASS for the slice (29 checks) and the top (30 checks), record 029.
 The project's own scripts pass the bus register count, the SLVT share, the IR sum and the scan shift simulation;
 flat timing and the port budgets still list misses, and the top's router leaves 8 markers against the slice abstract, where the GDS passes DRC.
@@ -31,8 +33,8 @@ SRAM model (typical timing only, no layout) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +2.3 ps; top +0.08 ps (slices timed by their views); flat -14.0 ps on register-file outputs of slice 6 (see below), every strip traverse +55.1 ps or more | sign-off, records 027 and 029; `make flat-timing` |
-| Hold at SS and FF | 0 ps or more | slice +4.4 ps; top +0.42 ps; flat +1.0 ps | sign-off, records 027 and 029; `make flat-timing` |
+| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +2.3 ps; top +0.08 ps (slices timed by their views); flat -15.5 ps on register-file outputs of slice 6 (see below), every strip traverse +55.1 ps or more | sign-off, records 027 and 029; `make flat-timing`, record 030 |
+| Hold at SS and FF | 0 ps or more | slice +4.4 ps; top +0.42 ps; flat +0.2 ps at FF | sign-off, records 027 and 029; `make flat-timing`, record 030 |
 | Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
 | Request latency | at most 5 cycles | 4 on every bit from every slice | `make latency`, `make bus-depth` |
 | Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
@@ -120,21 +122,21 @@ of those CI runs reproduce bit for bit.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- **Flat timing** fails on two counts. It reads -14.0 ps of setup on the
-  register-file outputs of slice 6, because it runs in the layout tool,
-  whose variant of sign-off's SDC helper reads the top's output budgets
-  against the early clock arrival of a reference register; an OpenROAD
-  session set up as sign-off's gives the worst of them +28.8 ps. A partial
-  flat run in OpenSTA read -5.95 ps on register-file reads of slice 6
-  instead, 4.9 ps of it because the budget's reference register moves when
-  the slices' registers join the mean clock arrival, so the flat read
-  margin there is about -1 ps against the top's own reference (an
-  estimate, record 028). And the view-based return traverse reads 14.7 ps
+- **Flat timing** fails (record 030, one corner a session, on the same
+  layouts rebuilt bit for bit). It reads -15.5 ps of setup on the
+  register-file write data outputs of slice 6. Both sessions now hang the
+  top's output budgets on the same reference register and agree on the
+  data arrival within 0.5 ps, but the layout tool, which runs the flat
+  session, times the budget's capture side on that register's early,
+  derated clock arrival, where OpenROAD, like sign-off, takes its late
+  arrival and reads +28.8 ps. The view-based return traverse reads 14.5 ps
   below flat, past the 10 ps allowed: the view times the `ret_in` setup
   with `ret_out` at its 24 fF bound, while the top leaves slice 7's
   `ret_out` open, and the capture taps the repeater's output. The view is
-  pessimistic there. Every traverse passes flat (return +99.7 ps), and hold
-  passes (+1.0 ps at FF).
+  pessimistic there. In the shift mode the one-corner view sessions find
+  no station traverse and read the return hold 37.9 to 46.9 ps above flat;
+  the cause was not found. Every traverse passes flat (return +99.7 ps),
+  and hold passes (+0.2 ps at FF).
 - **Router markers**: the top's router leaves 8 markers on M4 beside
   `rf_wr_data[159]` of each slice, against the slice abstract's obstruction
   over the pin's own wire. The GDS passes sign-off's DRC and routing
