@@ -114,7 +114,8 @@ and the scan shift simulation; the flat-timing self-test, whose late-view
 fault now has to part the return traverse by more than 40 ps. CI passes in
 a fresh clone: 16 steps in 29 minutes at `1df0bb7` and 31 minutes at
 `1d2fa70`, each with a sign-off run sharing the machine, and 33 minutes at
-`87e5adb` alone on it, so the aim of 30 minutes is met only at times.
+`87e5adb` alone on it, and 19 minutes at `fa0d4c6` alone on the machine,
+with the flat-timing self-test of one-corner sessions.
 `make signoff`
 was not run as one command from a clean checkout for this release: the
 whole sign-off runs ran on the layouts in `build/`, which the clean builds
