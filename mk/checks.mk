@@ -94,12 +94,26 @@ worst-endpoints-%: FORCE
 
 # ---------------------------------------------------------------- whole sign-off
 # Every level from a clean checkout to GDS, the sign-off command on each, the
-# slice first, then the project's own scripts. It runs outside CI.
+# slice first, then the project's own scripts. It runs outside CI. Every step
+# runs even when an earlier one fails; each step's verdict is written to
+# $(BUILD)/signoff_summary.txt, and the target fails unless the sign-off
+# command ends in SIGNOFF PASS at both levels and every own script passes.
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 signoff:
 	$(MAKE) THREADS=$(THREADS) tsr_slice-final
 	$(MAKE) THREADS=$(THREADS) slice-views SLICE_VIEW_STAGE=final
 	$(MAKE) THREADS=$(THREADS) tsr_top-final
-	signoff run signoff/tsr_slice.toml
-	signoff run signoff/tsr_top.toml
-	$(MAKE) -k own-checks
-	$(MAKE) check-floorplan-tsr_slice check-floorplan-tsr_top
+	@mkdir -p $(BUILD); : > $(SIGNOFF_SUMMARY); status=0; \
+	echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')" >> $(SIGNOFF_SUMMARY); \
+	for level in tsr_slice tsr_top; do \
+	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff_$$level.log; \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff_$$level.log | tail -1); \
+	  echo "$$level: $${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	done; \
+	for check in $(OWN_CHECKS) check-floorplan-tsr_slice check-floorplan-tsr_top; do \
+	  if $(MAKE) THREADS=$(THREADS) $$check > $(BUILD)/signoff_$$check.log 2>&1; \
+	  then echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
+	  else echo "$$check: FAIL (see $(BUILD)/signoff_$$check.log)" >> $(SIGNOFF_SUMMARY); status=1; fi; \
+	done; \
+	cat $(SIGNOFF_SUMMARY); exit $$status
