@@ -53,7 +53,7 @@ write_sdc -no_timestamp -digits 4 $out_dir/tsr_top_${mode}_$corner.sdc
 # clock arc, because the condition of one of its conditional falling arcs
 # holds, so only the falling edge passes and every register behind a gate
 # loses its clock: 11,402 of 13,827 register clock pins in the shift mode
-# (the record of the clean sign-off run). Here the constant is moved from
+# (record 031). Here the constant is moved from
 # the port to every pin that the scan enable's buffer tree reaches but the
 # gates' SE pins, which are left free: a gate passes the clock with SE at
 # either value. The flat session reads the constraints as written above;

@@ -195,6 +195,17 @@ top's constraints as it resolved them, with the register on which each
 port budget hangs. The flat session reads that file, so both sessions hold
 the top's ports to the same budgets on the same reference register.
 
+In the shift mode the constraints hold ``scan_en`` at 1. With that constant
+on an ASAP7 clock gate's ``SE`` pin, OpenROAD's timer disables the gate's
+clock arc that has no condition, since the condition of one of its falling
+arcs holds, and only the falling edge passes: 11,402 of 13,827 register
+clock pins lost their rising clock (record 031). The view session therefore
+moves the constant, after writing the constraints for the flat session,
+from the port to every pin that the scan enable's buffer tree reaches but
+the gates' ``SE`` pins, which it leaves free, and it fails when any
+register clock pin has no rising clock. The layout tool's timer, in the
+flat session, keeps the gates' clock with the constant on the port.
+
 In the flat session the top's netlist and the slice netlist are linked with
 the hierarchy kept. Each slice instance reads the slice's parasitics by its
 path, and the top reads its own. ASAP7 has one set of extraction rules, so
@@ -291,9 +302,11 @@ Target                     Planted fault                                       E
 9 Results
 =========
 
-The last results are given below. They were run with ``make own-checks``
-on the slice of run 031 and the top of run 033 (layouts of commit
-``f6b48da``), the layouts that were signed off (record 027).
+The last results are given below. They were run by ``make signoff`` from a
+clean checkout of ``883585d`` (record 031), which rebuilt the slice of run
+031 and the top of run 033 (layouts of commit ``f6b48da``) bit for bit, the
+layouts that were signed off (records 027 and 029); flat timing's shift
+mode was run again at ``4c08894``.
 
 ================  ======  ==============================================================
 Target            Result  Figures
@@ -304,13 +317,13 @@ Target            Result  Figures
 ``port-budgets``  fail    request crossing 100.8 ps against 100 on ``req_in[395]`` and
                           100.4 ps on ``req_in[394]``, every other class within its limit,
                           clock insertion 206.0 ps against 210
-``ir-sum``        pass    slice 0.35% and 0.36%, top 1.19% and 1.20%, sums 1.54% and
-                          1.57% (VDD, VSS)
+``ir-sum``        pass    slice 0.35% and 0.36%, top 0.92% and 1.00%, sums 1.27% and
+                          1.36% (VDD, VSS), both levels from their sign-off runs
+                          (``make signoff``, record 031)
 ``flat-timing``   fail    functional mode: setup -15.5 ps at SS on register-file outputs
                           of slice 6, hold +22.0 ps at SS and +0.2 ps at FF; the return
-                          traverse reads 85.2 ps on the views and 99.7 ps flat; shift
-                          mode: view-based return hold and station traverse part from
-                          flat (record 030)
+                          traverse reads 85.2 ps on the views and 99.7 ps flat, in both
+                          modes (records 030 and 031)
 ``scan-shift``    pass    8 slice chains and 80 top chains traced and shifted, no error
 ================  ======  ==============================================================
 
@@ -328,12 +341,17 @@ within 0.5 ps (+28.8 ps in OpenROAD). The return traverse ends at slice 7,
 whose ``ret_out`` the top leaves open, while the view times the ``ret_in``
 setup with ``ret_out`` at its 24 fF bound; the capture register takes the
 beat behind the repeater, so its setup moves with that load (13.5 ps at
-slice 7, record 028). In the shift mode the one-corner view sessions find
-no station traverse and read the return hold 37.9 to 46.9 ps above flat;
-the cause was not found.
+slice 7, record 028). In the shift mode the view sessions of record 030
+found no station traverse and read the return hold 37.9 to 46.9 ps above
+flat, because OpenROAD's timer took the clock off every register behind a
+clock gate; with the scan enable held off the gates (``4c08894``) the shift
+mode gives the functional mode's differences, within 4.2 ps but for the
+return setup (record 031).
 
-The IR figures rest on the abstract SRAM model. The slice's come from its
-sign-off run, the top's from the layout tool's own analysis.
+The IR figures rest on the abstract SRAM model. Both levels' come from
+their sign-off runs of ``make signoff`` (record 031); before the top's run
+existed the script read the top from the layout tool's own analysis (1.19%
+and 1.20%).
 
 All six self-tests failed as they must, in the CI run of commit ``5461dbf``,
 and again in the CI run of ``8bb5d7c``. The flat-timing self-test's condition

@@ -176,13 +176,14 @@ C5   The slice's timing view gave ret_in a       high      The view is written w
      about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    return setup 14.5 ps
      124 ps into slice 7 (run 022).                        and the return capture taps the repeater's  late and asks for a 40 ps difference.       below flat
                                                            output net. Record 028 found the 14.7 ps                                                (pessimistic), open;
-                                                           that stay at slice 7, whose ret_out the                                                 the shift mode's
-                                                           top leaves open while the view times its                                                comparison open (record
-                                                           ret_in setup at the 24 fF bound (13.5 ps                                                030)
+                                                           that stay at slice 7, whose ret_out the                                                 shift mode: views
+                                                           top leaves open while the view times its                                                agree within 4.2 ps
+                                                           ret_in setup at the 24 fF bound (13.5 ps                                                (record 031)
                                                            in a probe); a bound of 17.7 fF left 11.4
                                                            ps. One corner a session (record 030)
-                                                           parts the shift mode's return hold by up
-                                                           to 46.9 ps, cause not found.
+                                                           parted the shift mode's return hold, as
+                                                           OpenROAD dropped the clock gates' clock
+                                                           arc with scan_en at 1 (record 031).
 C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023 and record 028: the 20 worst        gate: setup +2.3 ps
      20 to 27 ps on slice return crossings, so             session of its own on sign-off's            endpoints of each level in both timers on   (slice) and +0.1 ps
      repair worked on another picture than                 extractor, with the SDC read after the      one layout, and the flow gate.              (top), hold +4.4 and

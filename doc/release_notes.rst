@@ -241,6 +241,16 @@ the release layouts it reads -15.5 ps of setup on the register-file write
 data outputs of slice 6, where the layout tool, which runs the flat
 session, times an output budget's capture side on the reference register's
 early, derated clock arrival and OpenROAD, like sign-off, on its late
-arrival (+28.8 ps); the two agree on the data arrival within 0.5 ps. In the
-shift mode the one-corner view sessions part from flat on the return hold
-and do not find the station traverse; the cause was not found.
+arrival (+28.8 ps); the two agree on the data arrival within 0.5 ps.
+
+``make signoff`` now runs every step when an earlier one fails and writes
+each verdict to a summary (``883585d``); run as one command from a clean
+checkout it rebuilt both layouts bit for bit and gave SIGNOFF PASS at both
+levels (record 031). In the shift mode the view-based session of flat
+timing holds the scan enable off the clock gates' ``SE`` pins, since
+OpenROAD's timer otherwise drops each gate's rising clock arc and 11,402
+register clock pins lost their clock; it also fails on any register left
+without a rising clock (``4c08894``). The shift mode's view figures now
+agree with flat within 4.2 ps but for the return setup. A larger outside
+delay on the slice's register-file outputs (run 036) was tried against the
+flat setup miss and not taken.

@@ -60,6 +60,9 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 033   f6b48da   top   9_final         -20.7         0.5             8
 034   1ec1f80+  top   9_final         -11.4         -6.0            0
 035   2ee9cc7+  slice 9_final         -29.1         5.8             0
+036   883585d+  slice 9_final         -31.0         5.6             0
+036   883585d+  top   9_final         -11.3         -5.6            16
+037   883585d+  top   9_final         -11.3         -5.6            16
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -84,6 +87,11 @@ the earlier rows.
 Run 034 rebuilt the top from ``1ec1f80`` in a scratch copy with an
 uncommitted abstract of the slice, and run 035 the slice from ``2ee9cc7``
 with a request band of eight rows (record 029). Neither was taken.
+
+Runs 036 and 037 built both levels from ``883585d`` in scratch copies, with
+a larger outside delay on the slice's register-file outputs and, in run 037,
+a heavier weight on timing in the top's repair (record 031). Neither was
+taken.
 
 2. Records
 ==========
@@ -139,3 +147,6 @@ The records are as follows.
   band of eight rows), neither taken.
 - ``030_flat_timing_sessions.rst``: flat timing in one-corner sessions on
   the constraints that the view-based session resolved (no layout built).
+- ``031_clean_signoff.rst``: ``make signoff`` from a clean checkout (both
+  levels SIGNOFF PASS), the cause of the shift-mode view figures, and runs
+  036 and 037 (the register-file write outputs), neither taken.

@@ -16,7 +16,8 @@ Release 1.0 is commit `0d12ba9` (tag `v1.0`); the commits after it change docume
 which the later commits leave unchanged; fresh clones' CI runs at `1df0bb7` and `1d2fa70` rebuilt both final DEFs bit for bit at `THREADS=4`.
 The figures below come from the two whole sign-off runs, recorded in `runs/027_signoff.rst` (slice) and `runs/029_top_signoff.rst` (top) and in
 `runs/signoff.csv`, and from the project's own scripts on the same layouts (`make own-checks`, `doc/checks.rst`);
-the flat-timing figures come from `runs/030_flat_timing_sessions.rst`, run with the scripts of commit `a3b4890` on those layouts rebuilt bit for bit.
+the flat-timing figures come from `runs/030_flat_timing_sessions.rst` (scripts of commit `a3b4890`) and, for the shift mode's view-based session, from `runs/031_clean_signoff.rst` (commit `4c08894`), on those layouts rebuilt bit for bit.
+`make signoff` ran as one command in a fresh clone of commit `883585d` on an empty build folder (record 031, 64 minutes): it rebuilt both layouts bit for bit, and both levels gave SIGNOFF PASS (slice 29 checks, top 30 with its record check against `runs/signoff.csv`); of the project's own scripts, flat timing and the port budgets failed as listed below, and every other passed.
 The slice's timing views are written one corner a session, without the constraints' driving cells (`flow/abstract.tcl`), as they were for the signed-off top.
 The release runs of the sign-off command (`signoff run --release`, its release bars applied) pass too: SIGNOFF PASS for the slice (29 checks) and the top (30 checks), record 029.
 The project's own scripts pass the bus register count, the SLVT share, the IR sum and the scan shift simulation;
@@ -33,8 +34,8 @@ SRAM model (typical timing only, no layout) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +2.3 ps; top +0.08 ps (slices timed by their views); flat -15.5 ps on register-file outputs of slice 6 (see below), every strip traverse +55.1 ps or more | sign-off, records 027 and 029; `make flat-timing`, record 030 |
-| Hold at SS and FF | 0 ps or more | slice +4.4 ps; top +0.42 ps; flat +0.2 ps at FF | sign-off, records 027 and 029; `make flat-timing`, record 030 |
+| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +2.3 ps; top +0.08 ps (slices timed by their views); flat -15.5 ps on register-file outputs of slice 6 (see below), every strip traverse +55.1 ps or more | sign-off, records 027, 029 and 031; `make flat-timing`, records 030 and 031 |
+| Hold at SS and FF | 0 ps or more | slice +4.4 ps; top +0.42 ps; flat +0.2 ps at FF | sign-off, records 027, 029 and 031; `make flat-timing`, records 030 and 031 |
 | Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
 | Request latency | at most 5 cycles | 4 on every bit from every slice | `make latency`, `make bus-depth` |
 | Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
@@ -43,7 +44,7 @@ SRAM model (typical timing only, no layout) are estimates.
 | Die outline, frozen | 204.228 x 754.920 um | 204.228 x 754.920 um (154,176 um2) | sign-off goal `die_area_um2`, run 033 |
 | Channels between slices | at most 12 um | 9.72 um | floorplan check |
 | SLVT share of cells | at most 35% | slice 24.0%, top 11.4%, flat 21.5% | `make vt-share`, run 033 |
-| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.35% and 0.36%; top 0.92% on VDD and 1.00% on VSS; slice and top 1.54% and 1.57% (estimate) | sign-off; `make ir-sum` |
+| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.35% and 0.36%; top 0.92% on VDD and 1.00% on VSS; slice and top 1.27% and 1.36% (estimate) | sign-off; `make ir-sum`, record 031 |
 | Cells | about 270,000 flat | 15,726 per slice and 35,523 in the top synthesized; 266,609 flat, fill, decap and tap cells set aside | sign-off; `make vt-share` |
 | SRAM macros | 32 | 32 (`fakeram7_64x256`) | |
 | DRC and LVS | clean | both levels clean in sign-off (LVS by tracing metal and vias to the cell pins, since the kit has no LVS deck) | sign-off |
@@ -116,10 +117,13 @@ a fresh clone: 16 steps in 29 minutes at `1df0bb7` and 31 minutes at
 `1d2fa70`, each with a sign-off run sharing the machine, and 33 minutes at
 `87e5adb` alone on it, and 19 minutes at `fa0d4c6` alone on the machine,
 with the flat-timing self-test of one-corner sessions.
-`make signoff`
-was not run as one command from a clean checkout for this release: the
-whole sign-off runs ran on the layouts in `build/`, which the clean builds
-of those CI runs reproduce bit for bit.
+`make signoff` ran as one command from a clean checkout at `883585d`
+(record 031): SIGNOFF PASS at both levels, with the own scripts' verdicts
+below. In the shift mode the view-based session of flat timing now keeps
+the clocks behind the top's clock gates, which OpenROAD's timer dropped with
+`scan_en` held at 1 (record 031, `4c08894`); the views now find every
+traverse in that mode and agree with flat within 4.2 ps but for the return
+setup.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
@@ -134,10 +138,12 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   below flat, past the 10 ps allowed: the view times the `ret_in` setup
   with `ret_out` at its 24 fF bound, while the top leaves slice 7's
   `ret_out` open, and the capture taps the repeater's output. The view is
-  pessimistic there. In the shift mode the one-corner view sessions find
-  no station traverse and read the return hold 37.9 to 46.9 ps above flat;
-  the cause was not found. Every traverse passes flat (return +99.7 ps),
-  and hold passes (+0.2 ps at FF).
+  pessimistic there, in both modes. Every traverse passes flat (return +99.7 ps),
+  and hold passes (+0.2 ps at FF). A fourth attempt gave the slice's
+  register-file outputs 24 ps more outside: the write outputs gained
+  13.6 ps at the top, but the slice's clock tree came out with its mean
+  9.2 ps later and the read inputs then missed by 11.0 ps, so it was not
+  taken (run 036, record 031).
 - **Router markers**: the top's router leaves 8 markers on M4 beside
   `rf_wr_data[159]` of each slice, against the slice abstract's obstruction
   over the pin's own wire. The GDS passes sign-off's DRC and routing
