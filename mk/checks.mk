@@ -21,7 +21,7 @@ ci:
 
 # ---------------------------------------------------------------- documents
 docs:
-	@for file in doc/*.rst; do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done
+	@for file in doc/*.rst runs/*.rst; do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done
 
 # The bus plan's tables of pins, wires and cells, from the routed slice and
 # top. The runs that built them are named for the file's header, as in

@@ -3,9 +3,9 @@
 .. South bus capture paths kept from hold repair on routes
 .. ==========================================================================
 
-=====================================================
+======================================================
 Run 015: capture paths kept from hold repair on routes
-=====================================================
+======================================================
 
 1. Cause
 ========

@@ -3,9 +3,9 @@
 .. SLVT capture taps where setup is short
 .. ==========================================================================
 
-========================================
+=========================================
 Run 016: SLVT capture taps short of setup
-========================================
+=========================================
 
 1. Cause
 ========

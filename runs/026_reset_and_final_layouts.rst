@@ -3,9 +3,9 @@
 .. Synchronized resets and the layouts taken to sign-off
 .. ==========================================================================
 
-==================================================
+===================================================
 Runs 030 to 032: synchronized resets, final layouts
-==================================================
+===================================================
 
 1. Cause
 ========

@@ -1,12 +1,11 @@
 .. ==========================================================================
 .. 031_clean_signoff.rst
-.. make signoff from a clean checkout, the shift-mode views, runs 036 and 037
+.. make signoff from a clean checkout, the shift-mode views, runs 036 to 038
 .. ==========================================================================
 
-==========================================================================
-Record 031: ``make signoff`` from a clean checkout; the shift-mode views;
-runs 036 and 037
-==========================================================================
+=================================================================================================
+Record 031: ``make signoff`` from a clean checkout; the shift-mode views; runs 036 to 038
+=================================================================================================
 
 1. ``make signoff`` from a clean checkout
 =========================================
@@ -125,8 +124,8 @@ shift-mode timing keeps the clocks behind the gates was not examined,
 since the command's checks are not audited here; the flat session times
 them in the shift mode (setup +3337.3 ps at SS, hold +2.3 ps at FF).
 
-3. Runs 036 and 037: the register-file write outputs
-====================================================
+3. Runs 036 to 038: the register-file write outputs
+===================================================
 
 The flat setup miss is on slice 6's write data outputs, where the layout
 tool reads an output budget's reference register on its early arrival and
@@ -172,10 +171,24 @@ top's figures, since what it missed lies inside the slice. Neither run
 was taken; nothing of them was committed. This is the fourth attempt on
 the flat-timing row.
 
+Run 038 (scratch clone of ``94cccb3``, ``THREADS=6``, 11 minutes for both
+levels and their flow gates) gave the 24 ps only once the clock tree is
+built, so that synthesis, placement and the tree itself ran on 534 ps as
+before; the slice's placement came out bit for bit as in run 031. The
+repair after the tree then took the outputs in hand, and the mean clock
+arrival rose only 3.3 ps (198.9 ps at SS). But one write output,
+``rf_wr_data[189]``, came out at -22.0 ps in the slice, behind an INVx4 and
+a BUFx10 of 38 and 49 ps, with every other end at +1.8 ps or more; at the
+top that bit of slice 2 made the worst write output +23.7 ps in OpenROAD,
+below run 033's +28.8 ps, and the read inputs of slices 4, 6 and 7 missed
+setup by up to 4.9 ps and hold at FF by 1.2 ps (flow gate). Not taken;
+the runs were stopped there, since each change of the slice moved the
+top's read inputs, whose window is the narrow one of design review C8.
+
 4. Not run
 ==========
 
-No layout was taken and no sign-off run was made on runs 036 or 037. The
+No layout was taken and no sign-off run was made on runs 036 to 038. The
 release runs (``--release``) were not repeated: the layouts are those of
 record 029, bit for bit. The return traverse's -14.5 ps between views and
 flat keeps the cause of record 028.

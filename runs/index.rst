@@ -63,6 +63,8 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 036   883585d+  slice 9_final         -31.0         5.6             0
 036   883585d+  top   9_final         -11.3         -5.6            16
 037   883585d+  top   9_final         -11.3         -5.6            16
+038   94cccb3+  slice 9_final         -43.8         4.1             0
+038   94cccb3+  top   9_final         -16.9         0.7             8
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -90,8 +92,9 @@ with a request band of eight rows (record 029). Neither was taken.
 
 Runs 036 and 037 built both levels from ``883585d`` in scratch copies, with
 a larger outside delay on the slice's register-file outputs and, in run 037,
-a heavier weight on timing in the top's repair (record 031). Neither was
-taken.
+a heavier weight on timing in the top's repair; run 038 built both from
+``94cccb3`` with the larger outside delay counted only after the slice's
+clock tree (record 031). None was taken.
 
 2. Records
 ==========
@@ -149,4 +152,4 @@ The records are as follows.
   the constraints that the view-based session resolved (no layout built).
 - ``031_clean_signoff.rst``: ``make signoff`` from a clean checkout (both
   levels SIGNOFF PASS), the cause of the shift-mode view figures, and runs
-  036 and 037 (the register-file write outputs), neither taken.
+  036 to 038 (the register-file write outputs), none taken.

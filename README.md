@@ -23,7 +23,7 @@ The release runs of the sign-off command (`signoff run --release`, its release b
 The project's own scripts pass the bus register count, the SLVT share, the IR sum and the scan shift simulation;
 flat timing and the port budgets still list misses, and the top's router leaves 8 markers against the slice abstract, where the GDS passes DRC.
 Each stands in `signoff/pending` with its figure, cause and attempts, and in the list below.
-The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode; last built at `v1.0`);
+The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode; last built at `94cccb3`, on the release layouts);
 what the chip needs from the block is in the [integration notes](doc/integration.rst).
 
 ## Targets and results
@@ -115,8 +115,9 @@ and the scan shift simulation; the flat-timing self-test, whose late-view
 fault now has to part the return traverse by more than 40 ps. CI passes in
 a fresh clone: 16 steps in 29 minutes at `1df0bb7` and 31 minutes at
 `1d2fa70`, each with a sign-off run sharing the machine, and 33 minutes at
-`87e5adb` alone on it, and 19 minutes at `fa0d4c6` alone on the machine,
-with the flat-timing self-test of one-corner sessions.
+`87e5adb` alone on it, 19 minutes at `fa0d4c6` alone on the machine,
+with the flat-timing self-test of one-corner sessions, and 16 minutes at
+`94cccb3` beside layout runs on a faster machine.
 `make signoff` ran as one command from a clean checkout at `883585d`
 (record 031): SIGNOFF PASS at both levels, with the own scripts' verdicts
 below. In the shift mode the view-based session of flat timing now keeps
@@ -142,8 +143,10 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   and hold passes (+0.2 ps at FF). A fourth attempt gave the slice's
   register-file outputs 24 ps more outside: the write outputs gained
   13.6 ps at the top, but the slice's clock tree came out with its mean
-  9.2 ps later and the read inputs then missed by 11.0 ps, so it was not
-  taken (run 036, record 031).
+  9.2 ps later and the read inputs then missed by 11.0 ps; counted only
+  after the slice's clock tree, one write output came out 22.0 ps short
+  and the top's read inputs missed by 4.9 ps. Neither was taken (runs 036
+  and 038, record 031).
 - **Router markers**: the top's router leaves 8 markers on M4 beside
   `rf_wr_data[159]` of each slice, against the slice abstract's obstruction
   over the pin's own wire. The GDS passes sign-off's DRC and routing
