@@ -11,8 +11,8 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 
 <img src="doc/images/tsr_top.png" alt="Routed top level with its eight slices" height="420">
 
-**Status: release 1.0. Both levels are signed off: the sign-off command gives SIGNOFF PASS for `tsr_slice` (28 checks) and for `tsr_top` (29 checks).**
-Release 1.0 is commit `0d12ba9` (tag `v1.0`); the commits after it change documents only. Its layouts are those of runs 031 (slice) and 033 (top), built by the flow of commit `f6b48da`,
+**Status: release 1.0. Both levels are signed off: the sign-off command gives SIGNOFF PASS for `tsr_slice` and for `tsr_top`, last in `make signoff` from a clean checkout at `883585d` (29 and 30 checks, record 031).**
+Release 1.0 is commit `0d12ba9` (tag `v1.0`); the commits after it change documents and the project's own scripts (flat timing, `make signoff`, `make docs`), not the design, constraints or flow. Its layouts are those of runs 031 (slice) and 033 (top), built by the flow of commit `f6b48da`,
 which the later commits leave unchanged; fresh clones' CI runs at `1df0bb7` and `1d2fa70` rebuilt both final DEFs bit for bit at `THREADS=4`.
 The figures below come from the two whole sign-off runs, recorded in `runs/027_signoff.rst` (slice) and `runs/029_top_signoff.rst` (top) and in
 `runs/signoff.csv`, and from the project's own scripts on the same layouts (`make own-checks`, `doc/checks.rst`);
