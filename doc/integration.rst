@@ -305,6 +305,15 @@ Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
 * The slice view times the ``ret_in`` setup with ``ret_out`` at 24 fF. At
   slice 7, whose ``ret_out`` is open, the view is 14.5 ps pessimistic
   against flat timing; at slices 0 to 6 it is within about 4 ps.
+* In the shift mode (``scan_en`` held at 1 by ``tsr_top.shift.sdc``),
+  OpenROAD's timer disables the ASAP7 clock gates' clock arc that has no
+  condition, because the condition of one of their falling arcs holds, so
+  the rising clock stops at every gate: 11,402 of the 13,827 register
+  clock pins of the top on its slice views lost it (record 031). A chip
+  timed in that timer in the shift mode should hold ``scan_en`` at 1 on
+  the scan flops and leave the gates' ``SE`` pins free, as the project's
+  view session does. The layout tool's timer keeps the gates' clock; in it
+  the flat shift mode reads setup +3337.3 ps and hold +2.3 ps at FF.
 * The top's router leaves 8 markers on M4 beside ``rf_wr_data[159]`` of
   each slice, against the slice abstract's obstruction over the pin's own
   wire. The streamed GDS passes sign-off's DRC and routing checks there.
