@@ -116,8 +116,9 @@ fault now has to part the return traverse by more than 40 ps. CI passes in
 a fresh clone: 16 steps in 29 minutes at `1df0bb7` and 31 minutes at
 `1d2fa70`, each with a sign-off run sharing the machine, and 33 minutes at
 `87e5adb` alone on it, 19 minutes at `fa0d4c6` alone on the machine,
-with the flat-timing self-test of one-corner sessions, and 16 minutes at
-`94cccb3` beside layout runs on a faster machine.
+with the flat-timing self-test of one-corner sessions, 16 minutes at
+`94cccb3` beside layout runs on a faster machine, and 15 minutes at
+`7f53ce3` alone on it, with the run records parsed among the documents.
 `make signoff` ran as one command from a clean checkout at `883585d`
 (record 031): SIGNOFF PASS at both levels, with the own scripts' verdicts
 below. In the shift mode the view-based session of flat timing now keeps
