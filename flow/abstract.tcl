@@ -75,5 +75,6 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 # at the slice edges. The abstract keeps the real shapes within 1 um of the
 # edges, the strap ends past the outline among them, and closes the rest.
 if {$corner eq "SS"} {
-  write_abstract_lef -edge_detail 1.0 $view_dir/$level.lef
+  source $::env(LAYOUT_HOOKS)
+  write_block_abstract 1.0 $view_dir/$level.lef
 }

@@ -75,7 +75,8 @@ if {$step eq "model"} {
   # As in the slice abstract, the real shapes within 1 um of the edges are
   # kept, where the chip's wires meet the pins, and the rest is closed.
   if {$corner eq "SS"} {
-    write_abstract_lef -edge_detail 1.0 $handoff_dir/$level.lef
+    source $::env(LAYOUT_HOOKS)
+    write_block_abstract 1.0 $handoff_dir/$level.lef
   }
 }
 

@@ -98,7 +98,8 @@ foreach inst $band_cells {
 puts "place: [llength $band_cells] register-file port cells in the west band"
 
 # ---------------------------------------------------------------- global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+source $::env(LAYOUT_HOOKS)
+place_cells_global $place_density $place_seed
 
 # ---------------------------------------------------------------- scan chains
 source flow/scan_stitch.tcl

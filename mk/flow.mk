@@ -28,7 +28,7 @@ endef
 FORCE:
 
 # ---------------------------------------------------------------- stage inputs
-FLOW_COMMON = flow/common.tcl flow/settings/$*.tcl constraints/$*.sdc constraints/$*.*.sdc
+FLOW_COMMON = flow/common.tcl flow/settings/$*.tcl constraints/$*.sdc constraints/$*.*.sdc tools/layout_hooks.tcl
 
 $(BUILD)/%/1_synth.stamp: FORCE
 	$(call update_stamp,$(RTL_$*) tools/synth.tcl constraints/$*.sdc)

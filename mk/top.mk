@@ -14,7 +14,7 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/tsr_slice.lef $(foreach c,$(VIEW_CORNERS),$(S
 
 $(SLICE_VIEWS)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb FORCE
 	$(call update_stamp,$< $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef) flow/abstract.tcl flow/common.tcl \
-	  flow/settings/tsr_slice.tcl constraints/tsr_slice.sdc)
+	  flow/settings/tsr_slice.tcl constraints/tsr_slice.sdc tools/layout_hooks.tcl)
 
 # One session for each corner, so that each model keeps its own clock-to-output
 $(SLICE_VIEWS)/tsr_slice_%.lib: $(SLICE_VIEWS)/views.stamp
@@ -35,7 +35,7 @@ slice-views: $(SLICE_VIEW_FILES)
 # Synthesis and the scan swap use the common rules.
 TOP_DIR    := $(BUILD)/tsr_top
 TOP_VIEWS  := $(SLICE_VIEWS)/tsr_slice.lef $(SLICE_VIEWS)/tsr_slice_SS.lib
-TOP_COMMON := flow/common.tcl flow/settings/tsr_top.tcl $(wildcard constraints/tsr_top*.sdc) $(TOP_VIEWS)
+TOP_COMMON := flow/common.tcl flow/settings/tsr_top.tcl $(wildcard constraints/tsr_top*.sdc) $(TOP_VIEWS) tools/layout_hooks.tcl
 TOP_FAST   := $(SLICE_VIEWS)/tsr_slice_FF.lib
 TOP_LAYOUT  = LEVEL=tsr_top LEVEL_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) $(RUN_LAYOUT)
 

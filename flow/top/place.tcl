@@ -58,7 +58,8 @@ set top_height [expr {[[lindex [[$block findRegion bus_band] getBoundaries] 0] y
 set strip_base [expr {[$die dy] / double($dbu) - $north_strip}]
 set column_blockage [create_blockage -region [list 0 $top_height $west_column $strip_base]]
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+source $::env(LAYOUT_HOOKS)
+place_cells_global $place_density $place_seed
 
 odb::dbBlockage_destroy $column_blockage
 foreach buffer $column_buffers {
