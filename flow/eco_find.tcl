@@ -10,12 +10,23 @@ set fast_corner      1
 open_stage 8_route
 
 # ---------------------------------------------------------------- parasitics
-# This session only reads the routed database. Extraction drops the router's
-# patches, so the swaps are applied by the final stage to a fresh copy.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $level_dir/reports/eco.spef
+# This session only reads the routed database, and the swaps are applied by
+# the final stage to a fresh copy. Its parasitics come from the extractor
+# that the final stage and sign-off run, on the routed DEF, so that it
+# chooses on the figures that are then timed.
+set env(EXTRACT_DEF)  $level_dir/8_route.def
+set env(EXTRACT_SPEF) $level_dir/reports/eco.spef
+exec {*}$env(EXTRACT_COMMAND) flow/final_parasitics.tcl > $level_dir/logs/9_eco_parasitics.log 2>@1
 read_spef -corner slow $level_dir/reports/eco.spef
 read_spef -corner fast $level_dir/reports/eco.spef
+
+# The constraints hang each port budget on the register nearest the mean
+# clock arrival, so they are read again on the extracted wires. Chosen on
+# the database's own estimate, that register sat 4 ps later than the final
+# stage's, and rf_wr_data[248] of run 039 read +0.4 ps here and -4.5 ps there.
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+
 
 # ---------------------------------------------------------------- candidates
 # A register whose data pin keeps less than the ECO margin of setup slack at

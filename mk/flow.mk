@@ -114,7 +114,7 @@ RUN_EXTRACT    = openroad -exit -no_init -no_splash -threads $(THREADS)
 RUN_TIMING     = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/9_final.stamp
-	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/eco_find.tcl 2>&1 | tee $(@D)/logs/9_eco.log; test $${PIPESTATUS[0]} -eq 0
+	LEVEL=$* LEVEL_DIR=$(@D) EXTRACT_COMMAND="$(RUN_EXTRACT)" $(RUN_LAYOUT) flow/eco_find.tcl 2>&1 | tee $(@D)/logs/9_eco.log; test $${PIPESTATUS[0]} -eq 0
 	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(@D)/logs/9_final.log; test $${PIPESTATUS[0]} -eq 0
 	LEVEL=$* LEVEL_DIR=$(@D) $(RUN_EXTRACT) flow/final_parasitics.tcl > $(@D)/logs/9_parasitics.log 2>&1 \
 	  || { tail -20 $(@D)/logs/9_parasitics.log; exit 1; }
