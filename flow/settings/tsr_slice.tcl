@@ -81,6 +81,8 @@ set setup_margin       5
 set eco_setup_margin   5
 set eco_hold_margin    5
 set eco_port_offset    5
+# Read inputs whose port and hold buffers take their SLVT twins
+set eco_slvt_input_ports rf_rd_data*
 
 # ---------------------------------------------------------------- global route
 set hold_kept_ports    {rf_rd_data* ret_in* ctl_in* rst_in_n}
