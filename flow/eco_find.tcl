@@ -27,7 +27,6 @@ read_spef -corner fast $level_dir/reports/eco.spef
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
-
 # ---------------------------------------------------------------- register-file read inputs
 # A read input meets setup at SS and hold at FF through the same cells, and
 # at the top its window between the two checks was 1 to 10 ps. The port
@@ -93,26 +92,103 @@ if {[info exists eco_slvt_input_ports]} {
 # so no wire moves. The faster twin launches earlier and has other hold
 # times, so it is taken only where hold into the register, at any of its
 # inputs, and out of it keeps the hold margin.
-set eco_output_offset 10
 # Each port buffer steps to a faster size: the plain BUFx4 is slower than
 # BUFx3 on these loads.
 set eco_output_next   {BUFx2 BUFx3 BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx6f BUFx10 BUFx8 BUFx10 BUFx10 BUFx12f}
+# The register's drive strengths, each larger one tried in its own
+# threshold: on rf_wr_data[243] of run 039, SDFHx3 read 3 ps worse than
+# SDFHx2 and SDFHx4 27 ps better.
+set eco_register_sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+
+# Setup slack of the path to an output pin, and the worst setup and hold
+# of the paths into and out of a register, in ps.
+proc eco_slack_to {pin} {
+  set path [find_timing_paths -to $pin -path_delay max]
+  return [expr {[llength $path] ? [$path slack] * 1e12 : 1e6}]
+}
+
+proc eco_register_slacks {cell} {
+  set worst {}
+  foreach {delay dir} {max -from max -to min -from min -to} {
+    set path [find_timing_paths $dir $cell -path_delay $delay]
+    lappend worst [expr {[llength $path] ? [$path slack] * 1e12 : 1e6}]
+  }
+  return $worst
+}
+
+# Tries the port buffer's next size and each larger size of the launching
+# register, and returns {inst master} of the best, or "" if none gains.
+# A register is taken only if its other paths keep the ECO margins, or
+# their slack where it was below them.
+proc eco_best_resize {pin driver size start} {
+  set base [eco_slack_to $pin]
+  set candidates {}
+  if {[dict exists $::eco_output_next $size]} {
+    lappend candidates [list $driver [dict get $::eco_output_next $size]_ASAP7_75t_SL]
+  }
+  if {$start ne "NULL" && $start ne ""} {
+    set cell [$start instance]
+    set reg  [sta::sta_to_db_inst $cell]
+    if {$reg ne "NULL" && ![$reg isDoNotTouch] &&
+        [regexp {^(SDFHx[0-9])_ASAP7_75t_(SL|L|R)$} [[$reg getMaster] getName] -> rsize flavor]} {
+      set index [lsearch -exact $::eco_register_sizes $rsize]
+      if {$index >= 0} {
+        foreach larger [lrange $::eco_register_sizes [expr {$index + 1}] end] {
+          lappend candidates [list $reg ${larger}_ASAP7_75t_$flavor $cell]
+        }
+      }
+    }
+  }
+  set best ""
+  set best_gain 0.0
+  foreach candidate $candidates {
+    lassign $candidate inst master cell
+    set old  [[$inst getMaster] getName]
+    set is_register [expr {$cell ne ""}]
+    if {$is_register} {
+      set before [eco_register_slacks $cell]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set gain [expr {[eco_slack_to $pin] - $base}]
+    set kept 1
+    if {$is_register} {
+      set margins [list $::eco_setup_margin $::eco_setup_margin $::eco_hold_margin $::eco_hold_margin]
+      foreach was $before now [eco_register_slacks $cell] margin $margins {
+        if {$now < $margin && $now < $was} {
+          set kept 0
+        }
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    if {$kept && $gain > $best_gain} {
+      set best [lrange $candidate 0 1]
+      set best_gain $gain
+    }
+  }
+  return $best
+}
+
 set swaps   {}
 set resizes {}
 set seen  {}
+# An output port is held to a wider margin: after the resized cells are
+# legalized and their nets routed again, the final stage read the outputs
+# of run 039 up to 5.5 ps worse than this session.
+set eco_output_margin [expr {max($eco_setup_margin, $eco_output_margin)}]
 set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-             -slack_max [expr {$eco_setup_margin * 1e-12}]]
+             -slack_max [expr {$eco_output_margin * 1e-12}]]
 foreach path $paths {
   set pin  [$path pin]
+  if {![$pin is_top_level_port] && [$path slack] >= $eco_setup_margin * 1e-12} {
+    continue
+  }
   # At an output port the port buffer, or else the register that launches
   # the path, takes the faster twin. This session checks an output budget
-  # against the early arrival of its reference register and sign-off
-  # against the late one: on rf_wr_data[243] of run 031 it read -10.5 ps
-  # where sign-off read -0.1 ps, so 10 ps are given back there.
+  # against the early arrival of its reference register, sign-off against
+  # the late one, and flat timing as this session does: the outputs are
+  # closed on the early arrival, the stricter reading (on rf_wr_data[243]
+  # of run 031 it read -15.1 ps where sign-off passed).
   if {[$pin is_top_level_port]} {
-    if {[$path slack] + $eco_output_offset * 1e-12 >= $eco_setup_margin * 1e-12} {
-      continue
-    }
     # The port's own buffer goes first, one threshold faster, if it has one.
     set driver ""
     foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
@@ -131,10 +207,29 @@ foreach path $paths {
         lappend swaps [list [$driver getName] ${size}_ASAP7_75t_[expr {$flavor eq "R" ? "L" : "SL"}] [$path slack]]
         continue
       }
-      # An SLVT port buffer takes the next size instead, which moves cells
-      # and wires, so the final stage routes those nets again.
-      if {[dict exists $eco_output_next $size]} {
-        lappend resizes [list [$driver getName] [dict get $eco_output_next $size]_ASAP7_75t_SL [$path slack]]
+      # Behind an SLVT port buffer, either that buffer takes the next size
+      # or the launching register a larger one; each is tried in this
+      # session on the routed wires, and the one that gains most is taken
+      # if it gains at all. A stronger register took rf_wr_data[243] of run 031 from
+      # -15.1 to +12.4 ps, where a larger port buffer lost 3 ps, since the
+      # register drove the long wire to the port band through a small
+      # inverter. Either moves cells and wires, so the final stage routes
+      # those nets again.
+      # Up to three steps are taken, while the port stays below the margin.
+      set stepped 0
+      for {set step 0} {$step < 3 && [eco_slack_to $pin] < $eco_output_margin} {incr step} {
+        regexp {^(BUF\w*)_ASAP7_75t_} [[$driver getMaster] getName] -> size
+        set choice [eco_best_resize $pin $driver $size [$path startpoint]]
+        if {$choice eq ""} {
+          break
+        }
+        lassign $choice inst master
+        dict set seen [$inst getName] 1
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend resizes [list [$inst getName] $master [$path slack]]
+        set stepped 1
+      }
+      if {$stepped} {
         continue
       }
     }
@@ -229,6 +324,6 @@ foreach resize $resizes {
 close $handle
 puts [format "eco: %d read input buffers swapped to SLVT; %d read inputs kept some of their cells (%s)" \
   [llength $read_swaps] [llength $read_kept] [join $read_kept { }]]
-puts [format "eco: %d port buffers resized" [llength $resizes]]
+puts [format "eco: %d port buffers or launching registers resized" [llength $resizes]]
 puts [format "eco: %d registers swapped, from %d setup ends below %.1f ps and %d hold ends below %.1f ps" \
   [llength $swaps] [llength $paths] $eco_setup_margin [llength $hold_paths] $eco_hold_margin]

@@ -81,6 +81,7 @@ set setup_margin       5
 set eco_setup_margin   5
 set eco_hold_margin    5
 set eco_port_offset    5
+set eco_output_margin  10
 # Read inputs whose port and hold buffers take their SLVT twins
 set eco_slvt_input_ports rf_rd_data*
 
