@@ -73,8 +73,9 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 # A blanket obstruction per layer reached 23 nm past the outline, where the
 # top's channel wires meet the bus pins, and left 66,557 router violations
 # at the slice edges. The abstract keeps the real shapes within 1 um of the
-# edges, the strap ends past the outline among them, and closes the rest.
+# edges, the strap ends past the outline among them, and closes the rest;
+# on the pin layers the shapes in that band are exact, and each pin carries
+# its own wire there (flow/abstract_pins.py).
 if {$corner eq "SS"} {
-  source $::env(LAYOUT_HOOKS)
-  write_block_abstract 1.0 $view_dir/$level.lef
+  write_edge_abstract $view_dir/$level.lef
 }

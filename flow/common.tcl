@@ -106,6 +106,20 @@ proc save_stage {name} {
   write_db $::level_dir/$name.odb
 }
 
+# ---------------------------------------------------------------- abstract
+# Writes the block's abstract: the layout tool's closed abstract with the
+# real shapes within 1 um of the edges, and on the pin layers the exact
+# shapes there, each pin's own wire in its pin (flow/abstract_pins.py).
+proc write_edge_abstract {lef} {
+  source $::env(LAYOUT_HOOKS)
+  set closed $lef.closed
+  set exact  $lef.exact
+  write_block_abstract 1.0 $closed
+  write_abstract_lef -bloat_factor 0 $exact
+  puts [exec python3 flow/abstract_pins.py $closed $exact 1.0 $lef]
+  file delete $closed $exact
+}
+
 # ---------------------------------------------------------------- threshold share
 proc report_vt_share {} {
   set cells 0

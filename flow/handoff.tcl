@@ -73,10 +73,10 @@ if {$step eq "model"} {
   write_timing_model -library_name ${level}_$corner -cell_name $level $handoff_dir/${level}_$corner.lib
 
   # As in the slice abstract, the real shapes within 1 um of the edges are
-  # kept, where the chip's wires meet the pins, and the rest is closed.
+  # kept, where the chip's wires meet the pins, exact on the pin layers and
+  # with each pin's own wire in the pin, and the rest is closed.
   if {$corner eq "SS"} {
-    source $::env(LAYOUT_HOOKS)
-    write_block_abstract 1.0 $handoff_dir/$level.lef
+    write_edge_abstract $handoff_dir/$level.lef
   }
 }
 

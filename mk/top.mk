@@ -13,7 +13,7 @@ VIEW_CORNERS     := SS TT FF
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/tsr_slice.lef $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/tsr_slice_$(c).lib)
 
 $(SLICE_VIEWS)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb FORCE
-	$(call update_stamp,$< $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef) flow/abstract.tcl flow/common.tcl \
+	$(call update_stamp,$< $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef) flow/abstract.tcl flow/abstract_pins.py flow/common.tcl \
 	  flow/settings/tsr_slice.tcl constraints/tsr_slice.sdc tools/layout_hooks.tcl)
 
 # One session for each corner, so that each model keeps its own clock-to-output
