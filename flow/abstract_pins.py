@@ -15,8 +15,9 @@
 # same database. On every layer that carries signal pins, the obstructions
 # within the edge band are replaced by the exact shapes there, and each exact
 # shape that overlaps one signal pin, which can only be that pin's own net,
-# becomes part of that pin. Everything else stays as the closed abstract
-# wrote it.
+# becomes part of that pin. The cut layer between two such layers is closed
+# over the band, since the exact abstract has no cuts. Everything else stays
+# as the closed abstract wrote it.
 #
 # Usage: abstract_pins.py CLOSED.lef EXACT.lef BAND_UM OUT.lef
 
@@ -195,6 +196,20 @@ def main():
             pieces = subtract(rect, inside)
         exact.extend((layer, p) for p in pieces)
 
+    # The exact abstract carries no cuts. Between two pin layers, exact on
+    # both, the top's router could put a via in a gap of the band beside one
+    # of the block's own, which the rules' cut spacing then fails (11 V4
+    # markers near slice 7's north edge in sign-off's DRC of run 040), so
+    # the cut layer between them is closed over the band.
+    cut_layers = []
+    for layer in pin_layers:
+        level = int(layer[1:])
+        if f"M{level + 1}" in pin_layers:
+            cut_layers.append(f"V{level}")
+    band_boxes = [(0, 0, band, height), (width - band, 0, width, height),
+                  (0, 0, width, band), (0, height - band, width, height)]
+    kept.extend((layer, box) for layer in cut_layers for box in band_boxes)
+
     # Each exact shape that overlaps exactly one signal pin joins that pin.
     by_layer = {}
     for p in signal:
@@ -235,7 +250,8 @@ def main():
         handle.write("\n".join(out) + "\n")
 
     moved = sum(len(v) for v in added.values())
-    print(f"abstract_pins: layers {' '.join(pin_layers)}; {cut} obstructions cut at a band of {band} um; "
+    print(f"abstract_pins: layers {' '.join(pin_layers)}, cut layers {' '.join(cut_layers) or 'none'} closed over the band; "
+          f"{cut} obstructions cut at a band of {band} um; "
           f"{len(exact)} exact shapes in the band, {moved} of them into {len(added)} pins")
     unreached = [p[0] for p in signal if p[0] not in added]
     if unreached:
