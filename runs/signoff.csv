@@ -1,6 +1,6 @@
 name,figure,value
 tsr_slice,bench_wave_cycles,16
-tsr_slice,cell_area_um2,4433.25
+tsr_slice,cell_area_um2,4434.35
 tsr_slice,core_area_um2,14925
 tsr_slice,die_area_um2,15030.8
 tsr_slice,excepted_endpoints,3136
@@ -8,22 +8,22 @@ tsr_slice,exceptions,4
 tsr_slice,hold_slack_ns,0.004387
 tsr_slice,max_delays_ns,10.7407
 tsr_slice,period_ns,0.7407
-tsr_slice,power_mw,34.5736
-tsr_slice,setup_slack_ns,0.002294
+tsr_slice,power_mw,34.7452
+tsr_slice,setup_slack_ns,0.001508
 tsr_slice,synth_cells,15726
 tsr_slice,timed_endpoints,30142
-tsr_slice,wire_length_um,407525
+tsr_slice,wire_length_um,407538
 tsr_top,bench_wave_cycles,16
-tsr_top,cell_area_um2,8592.43
+tsr_top,cell_area_um2,8889.63
 tsr_top,core_area_um2,154176
 tsr_top,die_area_um2,154176
 tsr_top,excepted_endpoints,3770
 tsr_top,exceptions,12
-tsr_top,hold_slack_ns,0.000421
+tsr_top,hold_slack_ns,0.004512
 tsr_top,max_delays_ns,12.7407
 tsr_top,period_ns,0.7407
-tsr_top,power_mw,301.219
-tsr_top,setup_slack_ns,7.6e-05
+tsr_top,power_mw,305.161
+tsr_top,setup_slack_ns,0.003247
 tsr_top,synth_cells,35523
 tsr_top,timed_endpoints,83091
-tsr_top,wire_length_um,479280
+tsr_top,wire_length_um,484054
