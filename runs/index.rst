@@ -65,6 +65,11 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 037   883585d+  top   9_final         -11.3         -5.6            16
 038   94cccb3+  slice 9_final         -43.8         4.1             0
 038   94cccb3+  top   9_final         -16.9         0.7             8
+039   f7756da   slice 9_final         -27.7  -21.0  4.4             0
+039   f7756da   top   9_final         3.1    0.0    2.9             8
+040   ce896b8   top   9_final         2.9    0.0    5.4             0
+041   ce896b8+  top   9_final         -2.8   -0.0   2.3             0
+042   87614a3   top   9_final         2.3    0.0    3.9             0
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -95,6 +100,15 @@ a larger outside delay on the slice's register-file outputs and, in run 037,
 a heavier weight on timing in the top's repair; run 038 built both from
 ``94cccb3`` with the larger outside delay counted only after the slice's
 clock tree (record 031). None was taken.
+
+Runs 039 to 042 built both levels at ``THREADS=8`` in the project's build
+tree (record 032). Run 039 ran the slice's ECO changes before they were
+committed, with the flow that ``f7756da`` holds; its slice is also that of
+runs 040 and 042. Run 041 added an uncommitted request input buffer ECO to
+``ce896b8`` and was not taken; its slice row was not timed. The layout
+tool's final timing reads the slice's output budgets on the reference
+register's early clock arrival, so its slice WNS is that of an output
+(record 028); the flow gate and sign-off read +1.5 ps.
 
 2. Records
 ==========
@@ -153,3 +167,8 @@ The records are as follows.
 - ``031_clean_signoff.rst``: ``make signoff`` from a clean checkout (both
   levels SIGNOFF PASS), the cause of the shift-mode view figures, and runs
   036 to 038 (the register-file write outputs), none taken.
+- ``032_read_window_and_abstract.rst``: the cause of the narrow read-input
+  window and the slice's SLVT read buffers (run 039), the write outputs
+  closed on the stricter reading, the abstract with exact edge shapes and
+  pin wires (runs 040 and 042), and the request input buffer ECO (run 041,
+  not taken).
