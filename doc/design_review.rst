@@ -170,57 +170,75 @@ C4   ``core_rst_n`` falls just before a          high      Both resets enter a t
      ``fab_rst_n`` was asynchronous in the
      interface but timed as a ``fab_clk``
      input.
-C5   The slice's timing view gave ret_in a       high      The view is written with the design's       Run 024 (ten sessions, one change each).    request, station and
-     setup time of +65 ps at the lowest slews              capacitance limit at 24 fF. The writer      Flat timing compares the view-based         control within 3.5 ps,
-     where the slice times the same capture at             times each input check with every output    traverses with flat ones and fails beyond   hold within 1.3 ps;
-     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    return setup 14.5 ps
-     124 ps into slice 7 (run 022).                        and the return capture taps the repeater's  late and asks for a 40 ps difference.       below flat
-                                                           output net. Record 028 found the 14.7 ps                                                (pessimistic), open;
-                                                           that stay at slice 7, whose ret_out the                                                 shift mode: views
-                                                           top leaves open while the view times its                                                agree within 4.2 ps
-                                                           ret_in setup at the 24 fF bound (13.5 ps                                                (record 031)
+C5   The slice's timing view gave ret_in a       high      The view is written with the design's       Run 024 (ten sessions, one change each).    other traverses within
+     setup time of +65 ps at the lowest slews              capacitance limit at 24 fF. The writer      Flat timing compares the view-based         4.0 ps in both modes;
+     where the slice times the same capture at             times each input check with every output    traverses with flat ones and fails beyond   return setup 18.2 ps
+     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    below flat (pessimistic)
+     124 ps into slice 7 (run 022).                        and the return capture taps the repeater's  late and asks for a 40 ps difference.       in both modes, open (run
+                                                           output net. Record 028 found the 14.7 ps                                                042, record 032)
+                                                           that stay at slice 7, whose ret_out the
+                                                           top leaves open while the view times its
+                                                           ret_in setup at the 24 fF bound (13.5 ps
                                                            in a probe); a bound of 17.7 fF left 11.4
                                                            ps. One corner a session (record 030)
                                                            parted the shift mode's return hold, as
                                                            OpenROAD dropped the clock gates' clock
                                                            arc with scan_en at 1 (record 031).
-C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023 and record 028: the 20 worst        gate: setup +2.3 ps
-     20 to 27 ps on slice return crossings, so             session of its own on sign-off's            endpoints of each level in both timers on   (slice) and +0.1 ps
+C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023 and record 028: the 20 worst        gate: setup +1.5 ps
+     20 to 27 ps on slice return crossings, so             session of its own on sign-off's            endpoints of each level in both timers on   (slice) and +4.0 ps
      repair worked on another picture than                 extractor, with the SDC read after the      one layout, and the flow gate.              (top), hold +4.4 and
-     sign-off's.                                           parasitics; the top's repair times on the                                               +0.4 ps, sign-off's
-                                                           same extraction. The flow gate and the                                                  figures to 0.1 ps; the
-                                                           worst-endpoint table time in OpenROAD's                                                 layout stages still read
-                                                           timer, where the SDC helper takes the mean                                              output budgets 29.5 to
-                                                           clock arrival as in sign-off (record 028).                                              52 ps low (safe side)
-C7   Flat timing read -43.8 ps in the tag        medium    Repair on the corrected views. The slice's  Flat timing of both levels, runs 024 to     no top logic path among
-     allocator, -40.9 ps in the packetizer and             write data port buffers join its west       030.                                        flat timing's worst (run
-     -26.6 ps on a register-file output (run               band, so the view's pin capacitance stays                                               033); top sign-off setup
-     022), after repair steered by the false               under 13 fF and the top's west column                                                   passes
-     return paths of C5.                                   takes one buffer, not three.
-C8   Register-file read inputs missed hold at    medium    Repair on sign-off's extraction; the slice  Window per slice (setup slack plus twice    sign-off setup +0.08 ps,
-     FF by 1.0 ps with 1 to 7 ps between their             clock spine at 0.160 um on M7, so the far   hold slack), runs 025 to 030, and the       hold +0.42 ps (run 033)
-     setup and hold checks (run 022).                      slices' clocks scale with the corner as     top's sign-off.
-                                                           the top's do; each slice balanced on the
-                                                           extracted wires after routing.
+     sign-off's.                                           parasitics; the top's repair times on the                                               +3.8 ps at FF (run 042);
+                                                           same extraction. The flow gate and the                                                  sign-off +1.51 and +4.01
+                                                           worst-endpoint table time in OpenROAD's                                                 ps, +4.39 and +3.80 ps;
+                                                           timer, where the SDC helper takes the mean                                              the layout stages still
+                                                           clock arrival as in sign-off (record 028).                                              read output budgets low
+                                                                                                                                                   (safe side)
+C7   Flat timing read -43.8 ps in the tag        medium    Repair on the corrected views. The slice's  Flat timing of both levels, runs 024 to     flat setup +2.4 ps at SS
+     allocator, -40.9 ps in the packetizer and             write data port buffers join its west       030 and 040.                                (run 040): the slice's
+     -26.6 ps on a register-file output (run               band, so the view's pin capacitance stays                                               write outputs are closed
+     022), after repair steered by the false               under 13 fF and the top's west column                                                   on the early reading of
+     return paths of C5.                                   takes one buffer, not three. The slice's                                                their budget (record
+                                                           ECO closes its outputs on the early                                                     032); top sign-off setup
+                                                           reading of the budget, which flat timing                                                passes
+                                                           takes, by a larger launching register or
+                                                           port buffer (f7756da).
+C8   Register-file read inputs missed hold at    medium    Repair on sign-off's extraction; the slice  Window per slice (setup slack plus twice    window 20.1 to 28.7 ps
+     FF by 1.0 ps with 1 to 7 ps between their             clock spine at 0.160 um on M7, so the far   hold slack), runs 025 to 041, and the       per slice (run 042);
+     setup and hold checks (run 022).                      slices' clocks scale with the corner as     top's sign-off.                             sign-off setup +4.01 ps,
+                                                           the top's do; each slice balanced on the                                                hold +3.80 ps (record
+                                                           extracted wires after routing. The window                                               032)
+                                                           was still 1 to 10 ps: the 5% derate on
+                                                           both clock paths costs about 120 ps of it,
+                                                           and the slice's RVT port and hold buffers
+                                                           cost 2.5 ps of setup at SS for each ps of
+                                                           hold at FF. They take their SLVT twins
+                                                           after routing (f5e2e24, record 032).
 C9   The top's static drop on VDD was 2.02% at   medium    M7 and M8 straps at half pitch, 5.4 and     The own drop analysis on the same layout    sign-off passes (run
      the slices' supply pins against its 2%                10.8 um.                                    with the grid rebuilt, the IR sum, and the  032); IR sum 1.54% on
      share (run 022).                                                                                  top's sign-off.                             VDD
-C10  The router left 16 markers on M4 at two     low       With the wide spine (run 028) they fell to  The flow gate of the top.                   8 markers, open; DRC and
-     west pins of every slice, against the                 8. Run 034 wrote the abstract with exact                                                routing pass (run 033)
-     abstract's edge obstruction.                          edge shapes and each pin's own wire in the
-                                                           pin: no markers, but the top then missed
-                                                           setup by 11.2 ps and hold by 6.1 ps on
+C10  The router left 16 markers on M4 at two     low       With the wide spine (run 028) they fell to  The flow gate of the top.                   0 markers, flow gate
+     west pins of every slice, against the                 8. Run 034 wrote the abstract with exact                                                passes (runs 040 and
+     abstract's edge obstruction.                          edge shapes and each pin's own wire in the                                              042); DRC and routing
+                                                           pin: no markers, but the top then missed                                                pass in sign-off (run
+                                                           setup by 11.2 ps and hold by 6.1 ps on                                                  042, record 032)
                                                            register-file reads of slices 6 and 7, and
-                                                           was not taken.
+                                                           was not taken. With the wider read window
+                                                           of C8 the same abstract (ce896b8, exact
+                                                           shapes on the pin layers within 1 um of
+                                                           the edges) was taken in run 040.
 C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice.      station 115.1 ps, pass;
      100 on two bits, and the station budget               ps, from the earliest req_out of the slice                                              request crossing 100.8
-     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open (run 031)
+     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open (run 042)
      padded the station registers.                         the station register. Placing the output
                                                            buffers first overflowed the band and was
                                                            not kept. A request band of eight rows
                                                            (run 035) met the crossing at 99.0 ps but
                                                            raised the clock insertion to 225.1 ps and
-                                                           lost setup, and was not kept.
+                                                           lost setup, and was not kept. An ECO that
+                                                           gives the slowest bits' input buffer the
+                                                           next size found no room beside those cells
+                                                           in the packed band (run 041), and was not
+                                                           kept.
 C12  The top's whole sign-off had never run to   medium    A whole run on the final layout, with its   runs/signoff.csv and record 029.            SIGNOFF PASS, 29 checks
      its end.                                              verdict recorded. The run on run 033 took                                               (record 029)
                                                            1 hour 44 minutes, most of it in the audit
