@@ -26,8 +26,9 @@ The other buses pass one buffer each. A control or reset bit is captured
 from the pin side of its buffer, and a return bit from the far side, so that
 the long wire from the south pin carries one load.
 
-The figures of sections 3 to 5 are read from the routed slice of run 021 and
-the routed top of run 022 by ``flow/bus_tables.py`` (``make bus-tables``).
+The figures of sections 3 to 5 are read from the routed slice of run 039
+and the routed top of run 042 (record 032) by ``flow/bus_tables.py``
+(``make bus-tables``).
 
 ==========
 2 Stations
@@ -87,8 +88,9 @@ bench run.
 The registers on every bus bit are counted in the routed netlists by
 ``make bus-depth``, with the slice netlist flattened under each of the top's
 eight instances, and the latencies are measured cycle-exact by the latency
-bench (``make latency``) in its workload run. The count was run on the
-netlists of runs 021 and 022 and the bench on the RTL from which they were
+bench (``make latency``) in its workload run. The count was last run on the
+netlists of the slice of run 039 and the top of run 042, in ``make
+signoff`` (record 032), and the bench on the RTL from which they were
 built. The counts from each slice are given below.
 
 ===========  ======================  =========================  ==========  ==========  =====  ==================
