@@ -303,53 +303,40 @@ Target                     Planted fault                                       E
 =========
 
 The last results are given below. They were run by ``make signoff`` from a
-clean checkout of ``883585d`` (record 031), which rebuilt the slice of run
-031 and the top of run 033 (layouts of commit ``f6b48da``) bit for bit, the
-layouts that were signed off (records 027 and 029); flat timing's shift
-mode was run again at ``4c08894``.
+clean checkout of ``865928c`` (record 032), which rebuilt the slice of runs
+039 to 042 and the top of run 042 (layouts of commit ``87614a3``).
 
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
 ``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
                           return, control and reset bit captured 1 cycle after the top
-``vt-share``      pass    SLVT 24.0% in the slice, 11.4% in the top, 21.5% flat
+``vt-share``      pass    SLVT 26.5% in the slice, 19.2% in the top, 25.0% flat
 ``port-budgets``  fail    request crossing 100.8 ps against 100 on ``req_in[395]`` and
                           100.4 ps on ``req_in[394]``, every other class within its limit,
                           clock insertion 206.0 ps against 210
-``ir-sum``        pass    slice 0.35% and 0.36%, top 0.92% and 1.00%, sums 1.27% and
-                          1.36% (VDD, VSS), both levels from their sign-off runs
-                          (``make signoff``, record 031)
-``flat-timing``   fail    functional mode: setup -15.5 ps at SS on register-file outputs
-                          of slice 6, hold +22.0 ps at SS and +0.2 ps at FF; the return
-                          traverse reads 85.2 ps on the views and 99.7 ps flat, in both
-                          modes (records 030 and 031)
+``ir-sum``        pass    slice 0.35% and 0.36%, top 0.92% and 1.00%, sums 1.27% and 1.37% (VDD, VSS), both levels from their sign-off runs (``make signoff``, record 032)
+``flat-timing``   fail    the views give the return traverse's setup 18.2 ps below flat
+                          timing in both modes; setup +1.2 ps and hold +15.7 ps at SS,
+                          hold +3.7 ps at FF
 ``scan-shift``    pass    8 slice chains and 80 top chains traced and shifted, no error
 ================  ======  ==============================================================
 
-The flat-timing figures come from record 030, on the same layouts rebuilt
-bit for bit at ``8f29e68``, with one corner a session. Flat timing reads
-every strip traverse with margin at the slow corner: request +118.5 ps,
-request station +209.4 ps, return +99.7 ps and control +55.1 ps, and their
-hold at the fast corner +155.2 ps or more. In the functional mode the views
-agree with flat timing within 3.5 ps on every traverse but the return's
-setup. The register-file outputs of slice 6 miss because the layout tool
-times the capture side of an output budget on the reference register's
-early, derated clock arrival, where OpenROAD, like sign-off, takes its
-late arrival: 44.3 ps apart on the same constraints, the data arrival
-within 0.5 ps (+28.8 ps in OpenROAD). The return traverse ends at slice 7,
-whose ``ret_out`` the top leaves open, while the view times the ``ret_in``
-setup with ``ret_out`` at its 24 fF bound; the capture register takes the
-beat behind the repeater, so its setup moves with that load (13.5 ps at
-slice 7, record 028). In the shift mode the view sessions of record 030
-found no station traverse and read the return hold 37.9 to 46.9 ps above
-flat, because OpenROAD's timer took the clock off every register behind a
-clock gate; with the scan enable held off the gates (``4c08894``) the shift
-mode gives the functional mode's differences, within 4.2 ps but for the
-return setup (record 031).
+Flat timing reads every strip traverse with margin at the slow corner:
+request +118.4 ps, request station +188.2 ps, return +116.8 ps and control +96.9 ps. The views agree with flat timing within 4.0 ps on every
+traverse but the return's setup. The return traverse ends at slice 7, whose
+``ret_out`` the top leaves open, while the view times the ``ret_in`` setup
+with ``ret_out`` at its 24 fF bound; the capture register takes the beat
+behind the repeater, so its setup moves with that load (13.5 ps at slice 7,
+record 028). The register-file write outputs, which flat timing read at
+-15.5 ps on release 1.0 because the layout tool times an output budget's
+capture side on the reference register's early clock arrival, are now
+closed by the slice's ECO on that reading (record 032). In the shift mode
+the view session holds the scan enable off the clock gates (``4c08894``,
+record 031).
 
 The IR figures rest on the abstract SRAM model. Both levels' come from
-their sign-off runs of ``make signoff`` (record 031); before the top's run
+their sign-off runs of ``make signoff`` (record 032); before the top's run
 existed the script read the top from the layout tool's own analysis (1.19%
 and 1.20%).
 

@@ -102,9 +102,20 @@ the floorplan, 66% placed and 70% at the end.
 
 A strip of 0.24 um along the west edge is kept free of cells and of the
 slice's own wires on M2, M3, M5 and M6, and the abstract carries it as
-obstructions. The top's wires then reach the west pins on M4 without
-meeting the slice's wires, and the top keeps its own cells and M2 and M3
+obstructions on M2, M3 and M6. The top's wires then reach the west pins on
+M4 without meeting the slice's wires, and the top keeps its own cells and M2 and M3
 wires 0.108 um west of each slice.
+
+The slice's abstract (``flow/abstract.tcl``) closes each layer in use and
+keeps the real shapes only within 1 um of the edges. The layout tool grows
+those shapes by its default bloat, which merged them into one obstruction
+over every pin column and the wire that leaves each pin, and the top's
+router then left markers beside one west pin of each slice. On the layers
+that carry signal pins, M4 and M5, ``flow/abstract_pins.py`` therefore puts
+the exact shapes of that band in place of the grown ones, from a second,
+exact abstract of the same database, and each exact shape that overlaps a
+signal pin, which can only be that pin's own metal, joins the pin (record
+032).
 
 The south and north rows are left out, so that the rows fill 0.270 um to
 76.410 um. A rail on a die edge lies half outside the die, and the via
@@ -215,10 +226,29 @@ alone first, with every other net held as special, because the global
 router had given their M5 tracks over SRAMs 2 and 3 to SRAM pin nets and
 detoured 232 of them.
 
-The final stage starts with a setup ECO. A session on the routed database
-extracts it and lists every register below 5 ps of setup slack whose hold
-into and out of it keeps the hold margin. The final stage swaps each to
-its LVT twin, which has the same footprint and pins, so no wire changes. The final stage writes the
+The final stage starts with an ECO. A session on the routed database reads
+the parasitics of sign-off's extractor on the routed DEF, reads the
+constraints again on them, so that the port budgets hang on the register
+that the final stage also takes, and writes a list of changes in three
+steps:
+
+- Each register-file read input's port and hold buffers take their SLVT
+  twins, from the port on, while the input's hold in the slice keeps the
+  5 ps margin. An RVT buffer's delay at SS is about 2.5 times that at FF,
+  an SLVT one's about 2.0, so each ps of hold costs less setup, and the
+  top's window between setup and hold on those inputs widened from 1 to
+  10 ps to 22 to 34 ps (record 032).
+- Every register below 5 ps of setup slack whose hold into and out of it
+  keeps the hold margin takes its LVT twin.
+- Every output port below 10 ps of setup slack, on the layout tool's
+  reading of the output budget (the reference register's early clock
+  arrival, which flat timing takes too), gets a faster port buffer: the
+  next threshold if it is not SLVT; else the buffer's next size and each
+  larger size of the launching register are tried on the routed wires and
+  the best is taken, up to three steps.
+
+A swap keeps the footprint and pins, so no wire changes; a resized cell is
+legalized and its nets routed again. The final stage writes the
 database, the DEF and the netlist. The SPEF is extracted from the DEF by
 OpenROAD's extractor with the platform's rules and via resistances, which
 gives the file that sign-off extracts. The GDS is the DEF merged with the

@@ -161,7 +161,10 @@ estimates. They are given in the README's table of targets and results.
 
 The hand-off abstract closes every layer from M1 to M9 over the whole
 outline and keeps the real shapes only within 1 um of the edges, where the
-chip's wires meet the pins. The chip routes nothing across the block, and
+chip's wires meet the pins. On the pin layers (M4 and M5 of the slice)
+those shapes are exact, each pin carries its own wire within the band, and
+the cut layer between them (V4) is closed over the band, so that a pin is
+reached in its own layer. The chip routes nothing across the block, and
 M8 and M9 above it belong to its power grid alone. The east edge faces the
 shader's local memory and has no pins, and the north edge has none either.
 
@@ -262,10 +265,13 @@ The release that the views belong to is named below.
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
-Release             1.0, commit ``0d12ba9`` (tag ``v1.0``)
-Layouts             runs 031 (slice) and 033 (top), built by the flow of ``f6b48da``
-Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
-                    levels, and with the release bars applied
+Release             1.1, tag ``v1.1``
+Layouts             slice of runs 039 to 042 and top of run 042, built by the
+                    flow of ``87614a3``
+Sign-off runs       record 032: ``make signoff`` from a clean checkout of
+                    ``865928c``, SIGNOFF PASS at both levels
+Superseded          release 1.0, commit ``0d12ba9`` (tag ``v1.0``), layouts of
+                    runs 031 and 033, records 027 and 029
 ==================  ==========================================================
 
 =====================
@@ -282,13 +288,12 @@ Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
   for.
 * The top's timing models bound every output at 10 fF, and the slice's at
   24 fF, the largest load on a slice pin inside the top.
-* The top's worst setup and hold checks are on the register-file read
-  inputs of slice 6 (+0.08 ps and +0.42 ps in sign-off, which times each
-  slice by its view). A partial flat run read these inputs about 2 ps
-  worse than the view does (an estimate, record 028), and flat timing reads
-  the hold of ``rf_rd_data`` into slice 6 at +0.2 ps at FF (record 030), so
-  the chip should take the block's register-file input budget as exact,
-  with no margin left in it.
+* The top's worst setup and hold slack in sign-off, which times each slice
+  by its view, is +4.01 ps and +3.80 ps (record 032). The register-file
+  read inputs keep 20 to 29 ps between their setup and hold checks (setup
+  slack plus twice hold slack, per slice), where release 1.0 kept 1 to 10
+  ps, but the chip should still take the block's register-file input
+  budget as exact, with no margin left in it.
 * The stand-alone SDC files of the hand-off hang every port budget on the
   clock pin of one register as a reference pin, as sign-off's SDC helper
   does in the layout tool. A timer that checks an output budget against
@@ -298,13 +303,14 @@ Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
   top's worst setup then reads about -20 ps (-20.3 ps when ``make
   handoff`` reads its files back) where sign-off gives +0.08 ps (records
   023 and 028). OpenROAD's timer, with sign-off's helper and the
-  project's constraints, reads sign-off's figures. Flat timing in the
-  layout tool, on the constraints that OpenROAD resolved, reads the write
-  data outputs of slice 6 at -15.5 ps where OpenROAD reads +28.8 ps
-  (record 030).
+  project's constraints, reads sign-off's figures. The slice closes its
+  outputs on the stricter, early reading (record 032), and flat timing in
+  the layout tool, on the constraints that OpenROAD resolved, reads setup
+  +2.4 ps at SS.
 * The slice view times the ``ret_in`` setup with ``ret_out`` at 24 fF. At
-  slice 7, whose ``ret_out`` is open, the view is 14.5 ps pessimistic
-  against flat timing; at slices 0 to 6 it is within about 4 ps.
+  slice 7, whose ``ret_out`` is open, the view is 18.2 ps pessimistic
+  against flat timing (record 032); at slices 0 to 6 it is within about
+  4 ps.
 * In the shift mode (``scan_en`` held at 1 by ``tsr_top.shift.sdc``),
   OpenROAD's timer disables the ASAP7 clock gates' clock arc that has no
   condition, because the condition of one of their falling arcs holds, so
@@ -313,10 +319,7 @@ Sign-off runs       records 027 (slice) and 029 (top): SIGNOFF PASS at both
   timed in that timer in the shift mode should hold ``scan_en`` at 1 on
   the scan flops and leave the gates' ``SE`` pins free, as the project's
   view session does. The layout tool's timer keeps the gates' clock; in it
-  the flat shift mode reads setup +3337.3 ps and hold +2.3 ps at FF.
-* The top's router leaves 8 markers on M4 beside ``rf_wr_data[159]`` of
-  each slice, against the slice abstract's obstruction over the pin's own
-  wire. The streamed GDS passes sign-off's DRC and routing checks there.
+  the flat shift mode reads setup +3335.7 ps and hold +4.4 ps at FF (record 032).
 * The slice's request crossing reads 100.8 ps on ``req_in[395]`` and
   100.4 ps on ``req_in[394]`` against its 100 ps budget in the project's
   port-budget script; sign-off passes the same paths.

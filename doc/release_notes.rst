@@ -20,10 +20,13 @@ is identified below.
 ==================  ======================================================
 Item                Value
 ==================  ======================================================
-Release commit      ``0d12ba9`` (tag ``v1.0``)
-Layouts             runs 031 (slice) and 033 (top), flow of ``f6b48da``
-Sign-off            SIGNOFF PASS at both levels, and with the release bars
-                    applied (records 027 and 029)
+Release             1.1, tag ``v1.1`` (section 8)
+Layouts             slice of runs 039 to 042 and top of run 042, flow of
+                    ``87614a3``
+Sign-off            SIGNOFF PASS at both levels in ``make signoff`` from a
+                    clean checkout of ``865928c`` (record 032)
+Superseded          1.0, commit ``0d12ba9`` (tag ``v1.0``), layouts of runs
+                    031 and 033, flow of ``f6b48da`` (records 027 and 029)
 RTL freeze          ``0800107``
 Slice outline       196.020 x 76.680 um
 Die outline         204.228 x 754.920 um
@@ -217,8 +220,9 @@ the pin, and was not taken (record 029).
 6 Open items
 =================
 
-Both levels pass the whole sign-off command on the layouts of this
-release: the slice with 28 checks (record 027) and the top with 29
+This section and the next describe release 1.0; section 8 gives the open
+items of release 1.1. Both levels passed the whole sign-off command on the
+layouts of release 1.0: the slice with 28 checks (record 027) and the top with 29
 (record 029). The misses that are still open stand in the sign-off
 configuration's pending list (``signoff/pending``) with their figures,
 causes and attempts: flat timing (register-file outputs read through the
@@ -254,3 +258,47 @@ without a rising clock (``4c08894``). The shift mode's view figures now
 agree with flat within 4.2 ps but for the return setup. A larger outside
 delay on the slice's register-file outputs (run 036) was tried against the
 flat setup miss and not taken.
+
+=================
+8 Release 1.1
+=================
+
+Release 1.1 changes the layout flow of the slice and its abstract, not the
+RTL or the constraints; the top's flow is unchanged and was run again on
+the new slice views. Record 032 holds the figures before and after.
+
+==========  ==========================  ===========================================  ===========================================
+Run         Commit                      Change                                       Reason
+==========  ==========================  ===========================================  ===========================================
+039         ``f3afc2d``                 The slice's ECO session reads sign-off's     On its own estimate it hung the port
+                                        extraction of the routed DEF and reads the   budgets on another register than the final
+                                        constraints again on it.                     stage, and read an output 4.9 ps better.
+039         ``f5e2e24``                 The port and hold buffers of every           The top's read-input window between setup
+                                        register-file read input take their SLVT     and hold was 1 to 10 ps; RVT buffers cost
+                                        twins after routing, while the slice's own   2.5 ps of setup at SS for each ps of hold
+                                        hold keeps 5 ps.                             at FF. The window is now 22.9 to 31.2 ps.
+039         ``f7756da``                 The slice's outputs are closed on the early  Flat timing read -15.5 ps of setup on the
+                                        reading of their budgets: a larger           write data outputs of slice 6; it now reads
+                                        launching register or port buffer, chosen    +2.4 ps.
+                                        on the routed wires.
+040         ``ce896b8``                 The abstract keeps the exact shapes of the   The top's router left 8 markers beside
+                                        pin layers within 1 um of the edges, each    ``rf_wr_data[159]`` of every slice against
+                                        pin's own wire in its pin.                   an obstruction merged over the pin column;
+                                                                                     it now leaves none.
+==========  ==========================  ===========================================  ===========================================
+
+The layout scripts also call the layout tool's placement and abstract
+options through hooks in ``tools/`` (``f7c9cbf``, ``065060b``), which
+changes no layout. Run 041 tried a larger input buffer on the slowest
+request bits and was not taken (record 032).
+
+Both levels pass the whole sign-off command on the layouts of release 1.1
+(record 032): the slice with 29 checks and the top with 30, in both modes
+at every corner, inside the frozen outlines. The release runs (``signoff run --release``) are recorded in record 032. Two misses
+of the project's own scripts stay open in the sign-off configuration's
+pending list (``signoff/pending``), with their figures, causes and
+attempts: flat timing, where the views give the return traverse's setup
+18.2 ps below flat timing (the pessimistic side; slice 7's ``ret_out`` is
+open at the top), and the request crossing of two bits (100.8 and 100.4 ps
+against 100) in the port-budget script. The top router's markers and the
+flat setup miss on the write outputs of release 1.0 are closed.
