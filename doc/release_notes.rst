@@ -294,7 +294,7 @@ request bits and was not taken (record 032).
 
 Both levels pass the whole sign-off command on the layouts of release 1.1
 (record 032): the slice with 29 checks and the top with 30, in both modes
-at every corner, inside the frozen outlines. The release runs (``signoff run --release``) are recorded in record 032. Two misses
+at every corner, inside the frozen outlines. The release runs (``signoff run --release``) pass at both levels too (record 032). Two misses
 of the project's own scripts stay open in the sign-off configuration's
 pending list (``signoff/pending``), with their figures, causes and
 attempts: flat timing, where the views give the return traverse's setup

@@ -248,7 +248,16 @@ views of both levels in the same clone (``865928c``).
 The release runs of the sign-off command (``signoff run --release``) ran on
 the same build after it; their verdicts are given below.
 
-The release runs had not finished when this record was first written.
+============================================  ===============================================
+Run                                           Verdict
+============================================  ===============================================
+``signoff run`` ``tsr_slice`` ``--release``   SIGNOFF PASS, 29 passed (01:44 to 01:50)
+``signoff run`` ``tsr_top`` ``--release``     SIGNOFF PASS, 30 passed, record 16 of 16 (01:50
+                                              to 02:36)
+============================================  ===============================================
+
+CI then ran in a fresh clone of ``199c3c5`` with an empty home: 16 of 16
+steps passed in 16 minutes 28 seconds, beside the top's release run.
 
 8. Not run
 ==========

@@ -15,7 +15,7 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 Release 1.1 is tag `v1.1`; its layouts are the slice of runs 039 to 042 and the top of run 042 (record 032), built by the flow of commit `87614a3`, which the later commits leave unchanged. Release 1.0 (tag `v1.0`, commit `0d12ba9`, layouts of runs 031 and 033) is superseded: release 1.1 changes the slice's ECO and abstract, not the RTL or the constraints (release notes, section 8).
 The figures below come from that `make signoff` run, in a fresh clone of `865928c` on an empty build folder (62 minutes), which rebuilt both layouts (final DEFs `808b9a15...` and `7ad597c6...`, as in the build tree of runs 040 and 042), ran the whole sign-off command on each level and then the project's own scripts; `runs/signoff.csv` holds the recorded sign-off figures of the run on run 040 (`5929a2c`), against which this run's record check passed at both levels (16 of 16).
 The project's own scripts pass the bus register count, the SLVT share, the IR sum, the scan shift simulation and both floorplan checks; flat timing and the port budgets each still list one miss, which stands in `signoff/pending` with its figure, cause and attempts, and in the list below.
-The release runs of the sign-off command (`signoff run --release`, its release bars applied) on these layouts are recorded in record 032.
+The release runs of the sign-off command (`signoff run --release`, its release bars applied) pass on the same build: SIGNOFF PASS for the slice (29 checks) and the top (30 checks), record 032.
 The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode); last built at `865928c` on the release 1.1 layouts;
 what the chip needs from the block is in the [integration notes](doc/integration.rst).
 
@@ -110,7 +110,7 @@ slices' west pins (C10), which an abstract with exact shapes and pin wires
 at the edges cleared; the flow gate, which times in OpenROAD's timer and
 reads sign-off's slack (C6, record 028); the bus register count, the SLVT
 share, the IR sum and the scan shift simulation.
-CI passes in a fresh clone: 16 steps in 15 minutes at `7f53ce3` (release 1.0 layouts); its run on release 1.1 is named below when it has finished.
+CI passes in a fresh clone with an empty home: 16 of 16 steps in 16.5 minutes at `199c3c5`, on the release 1.1 flow, beside a release run of the sign-off command.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
