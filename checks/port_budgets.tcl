@@ -91,18 +91,9 @@ proc launch_edge {cell before} {
   return $found
 }
 
-proc measure_class {name limit from to ports} {
-  upvar report report failed failed violator_lines violator_lines
-  if {$to eq ""} {
-    set paths [find_timing_paths -from $from -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-  } else {
-    set paths [find_timing_paths -from $from -to $to -path_delay max \
-      -group_path_count 100000 -endpoint_path_count 1]
-  }
-  set worst -1.0
-  set violators 0
-  set ends {}
-  set counted 0
+# Each path's delay is counted into the class that the caller measures.
+proc take_paths {paths name limit} {
+  upvar worst worst violators violators ends ends counted counted violator_lines violator_lines
   foreach path $paths {
     set points [$path points]
     set first [lindex $points 0]
@@ -132,6 +123,40 @@ proc measure_class {name limit from to ports} {
       lappend violator_lines [format "%-15s %8.1f  %s -> %s" $name $delay \
         [get_full_name [$first pin]] [get_full_name [$last pin]]]
     }
+  }
+}
+
+proc measure_class {name limit from to ports} {
+  upvar report report failed failed violator_lines violator_lines
+  if {$to eq ""} {
+    set paths [find_timing_paths -from $from -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -from $from -to $to -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1]
+  }
+  set worst -1.0
+  set violators 0
+  set ends {}
+  set counted 0
+  take_paths $paths $name $limit
+
+  # The search keeps one path an end, from its worst start, so a port that
+  # is never the worst start at any end is searched again on its own
+  # (slice_id[1], whose paths all end where slice_id[0] or [2] is later).
+  foreach port $ports {
+    if {[dict exists $ends [get_full_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set own [list -from $port]
+      if {$to ne ""} {
+        lappend own -to $to
+      }
+    } else {
+      set own [list -from $from -to $port]
+    }
+    take_paths [find_timing_paths {*}$own -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] $name $limit
   }
 
   # A port that starts or ends no path is not held to its budget at all.
