@@ -52,8 +52,8 @@ proc expect_master {inst pattern what} {
 # ---------------------------------------------------------------- bus cells
 # Each output pin of a bus is driven by its own gate or repeater, found
 # from the pin and centred on the pin's x, which the input pin on the other
-# edge shares. A request bit has two more cells behind its output buffer,
-# the merge gate and the input buffer, which take the same x.
+# edge shares. A request bit has its merge gate behind its output buffer,
+# which takes the same x.
 set bus_cells {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -74,9 +74,10 @@ foreach bterm [$block getBTerms] {
     set merge  [net_driver $merged]
     expect_master $merge AO221* "the gate behind $name"
     set upstream [[$merge findITerm A1] getNet]
-    set input    [net_driver $upstream]
-    expect_master $input BUF* "the input buffer behind $name"
-    lappend cells $merge $input
+    if {[llength [$upstream getBTerms]] == 0} {
+      error "bus cells: the merge gate behind $name does not take its input pin"
+    }
+    lappend cells $merge
     lappend kept_nets $merged $upstream
   }
 

@@ -50,11 +50,12 @@ set m6_strap_offset   0.513
 # ---------------------------------------------------------------- placement
 set place_density     0.70
 set place_seed        1
-# A request bit takes 2.0 um of cells (BUFx4f, AO221x2, BUFx12f), 1023 um
-# for 512 bits, or 5.3 rows of 195 um once taps and endcaps are out. The
-# pins keep off the SRAM channel mouths and the straps, so a bit has only
-# about 0.28 um of width where the pins lie, which needs 7 rows.
-set request_band_rows 7
+# A request bit takes 1.57 um of cells (AO221x2, BUFx12f), 802 um for 512
+# bits, or 4.1 rows of 195 um once taps and endcaps are out. The pins keep
+# off the SRAM channel mouths and the straps, so the cells spread where the
+# pins lie: the band gets 6 rows, about 70% full, as the band of 7 rows was
+# at 2.0 um a bit (BUFx4f, AO221x2, BUFx12f).
+set request_band_rows 6
 set return_band_rows  5
 set launch_flop_master     SDFHx4_ASAP7_75t_SL
 set launch_inverter_master INVx3_ASAP7_75t_SL
