@@ -53,7 +53,8 @@ proc expect_master {inst pattern what} {
 # Each output pin of a bus is driven by its own gate or repeater, found
 # from the pin and centred on the pin's x, which the input pin on the other
 # edge shares. A request bit has its merge gate behind its output buffer,
-# which takes the same x.
+# and a return bit the capture tap beside its repeater, on the repeater's
+# input; both take the same x.
 set bus_cells {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -79,6 +80,17 @@ foreach bterm [$block getBTerms] {
     }
     lappend cells $merge
     lappend kept_nets $merged $upstream
+  }
+  # The five return bits that no register takes have no tap.
+  if {[string match {ret_out*} $name]} {
+    set upstream [[$driver findITerm A] getNet]
+    foreach iterm [$upstream getITerms] {
+      set tap [$iterm getInst]
+      if {$tap ne $driver && [$iterm isInputSignal] && [string match *u_return_tap* [$tap getName]]} {
+        expect_master $tap BUF* "the capture tap beside $name"
+        lappend cells $tap
+      }
+    }
   }
 
   set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
