@@ -79,6 +79,16 @@ scheme = "static"
 from   = ["slice_id"]
 reason = "the slice's position strap, which the top ties to a constant; the constraints keep only a bound of one period on it, and the assertion slice_id_static holds it stable in every bench run"
 
+# ---------------------------------------------------------------- benches
+# The top-level bench tests the slice where it stands, as slice 7, whose
+# bus outputs to the north drive nothing in the top. This bench holds the
+# slice alone in reset and checks that the return, control and reset buses
+# leave it as they came, in every cycle, at three positions.
+[[extra_bench]]
+top      = "tsr_slice_feed_tb"
+files    = ["tb/tsr_slice_feed_tb.sv"]
+plusargs = ["+slice=7", "+slice=3 +cycles=200", "+slice=0 +cycles=200"]
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
