@@ -52,9 +52,9 @@ proc expect_master {inst pattern what} {
 # ---------------------------------------------------------------- bus cells
 # Each output pin of a bus is driven by its own gate or repeater, found
 # from the pin and centred on the pin's x, which the input pin on the other
-# edge shares. A request bit has its merge gate behind its output buffer,
-# and a return bit the capture tap beside its repeater, on the repeater's
-# input; both take the same x.
+# edge shares. A request bit has two more cells behind its output buffer,
+# the merge gate and the input buffer, and a return bit the capture tap
+# beside its repeater, on the repeater's input; all take the same x.
 set bus_cells {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -75,10 +75,9 @@ foreach bterm [$block getBTerms] {
     set merge  [net_driver $merged]
     expect_master $merge AO221* "the gate behind $name"
     set upstream [[$merge findITerm A1] getNet]
-    if {[llength [$upstream getBTerms]] == 0} {
-      error "bus cells: the merge gate behind $name does not take its input pin"
-    }
-    lappend cells $merge
+    set input    [net_driver $upstream]
+    expect_master $input BUF* "the input buffer behind $name"
+    lappend cells $merge $input
     lappend kept_nets $merged $upstream
   }
   # The five return bits that no register takes have no tap.
@@ -142,7 +141,7 @@ foreach pair [launch_pairs] {
 puts "bus cells: $launch_swapped launch and station registers set to $launch_flop_master"
 
 # ---------------------------------------------------------------- legalize
-# About 2200 cells do not fit in one row at their pins' x, so each band
+# About 2800 cells do not fit in one row at their pins' x, so each band
 # is a few rows deep. Cells are taken from west to east, and each goes to
 # the row of its band where it lands nearest its pin, clear of the taps.
 # The placer cannot do this yet, as it would move the unplaced logic too.

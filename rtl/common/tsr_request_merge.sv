@@ -1,6 +1,6 @@
 // ============================================================================
 // tsr_request_merge.sv
-// Request bus merge gate and output buffer, per bit
+// Request bus port buffers and merge gate, per bit
 // ============================================================================
 
 module tsr_request_merge #(
@@ -11,20 +11,23 @@ module tsr_request_merge #(
   input  logic [WIDTH-1:0] upstream,
   input  logic [WIDTH-1:0] launch_data,
   input  logic [WIDTH-1:0] station_data,
+  output logic [WIDTH-1:0] upstream_buffered,
   output logic [WIDTH-1:0] downstream
 );
 
-  // Each bit passes one complex gate and an output buffer, both SLVT, and
-  // the gate takes the bit straight from the input pin. An input buffer in
-  // front of the gate cost 22 ps of the 100 ps crossing, where the gate
-  // itself loses about 5 ps to the slower edge at the end of the wire. The
-  // layout flow keeps these cells as they are and fixes them in the request
-  // band, so every slice position has the same crossing.
+  // Each bit passes an input buffer, one complex gate and an output buffer,
+  // all SLVT. The layout flow keeps these cells as they are and fixes them in
+  // the request band, so every slice position has the same crossing.
   logic [WIDTH-1:0] merged;
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    BUFx4f_ASAP7_75t_SL u_input (
+      .A(upstream[bit_index]),
+      .Y(upstream_buffered[bit_index])
+    );
+
     AO221x2_ASAP7_75t_SL u_merge (
-      .A1(upstream[bit_index]),
+      .A1(upstream_buffered[bit_index]),
       .A2(feed_enable),
       .B1(launch_data[bit_index]),
       .B2(launch_enable),

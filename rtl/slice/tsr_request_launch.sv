@@ -107,8 +107,6 @@ module tsr_request_launch
   logic [QUAD_DATA_BITS-1:0] station_q;
   logic [QUAD_DATA_BITS-1:0] upstream;
 
-  assign upstream = req_in;
-
   assign station_enable = station || (delayed && (launch_valid || station_valid)) || !rst_n;
 
   tsr_clock_gate u_station_gate (
@@ -136,6 +134,7 @@ module tsr_request_launch
     .upstream         (req_in),
     .launch_data      (launch_q),
     .station_data     (station_q),
+    .upstream_buffered(upstream),
     .downstream       (req_out)
   );
 
