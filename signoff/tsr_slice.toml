@@ -81,7 +81,7 @@ reason = "the slice's position strap, which the top ties to a constant; the cons
 
 # ---------------------------------------------------------------- benches
 # The top-level bench tests the slice where it stands, as slice 7, whose
-# bus outputs to the north drive nothing in the top. This bench holds the
+# bus outputs to the north drive no other slice. This bench holds the
 # slice alone in reset and checks that the return, control and reset buses
 # leave it as they came, in every cycle, at three positions.
 [[extra_bench]]
