@@ -185,16 +185,27 @@ puts "repair: $swapped register-file input buffers swapped to SLVT"
 # west pins of each slice by detouring their nets, which cost one of them
 # 30 ps, so a second round repairs what the first route left.
 set drc_report $level_dir/reports/8_route_drc.rpt
+
+# The slices' clocks are balanced, and their changed clock nets routed and
+# extracted, before any repair. Repaired on the estimate of a clock net
+# whose delay buffer had just gone, slice 6's read inputs read -59.7 ps of
+# hold at FF and took six or seven hold buffers each, and after routing
+# they kept +54 ps of hold and missed setup by 83.8 ps (run 046).
+remove_fillers
+global_route -start_incremental
+balance_slices
+strengthen_bus_drivers
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+filler_placement [concat $decap_masters $filler_masters]
+global_connect
+detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1
+
 for {set round 1} {$round <= $routed_rounds} {incr round} {
-  if {$round > 1} {
-    read_extraction
-  }
+  read_extraction
   remove_fillers
   global_route -start_incremental
-  if {$round == 1} {
-    balance_slices
-    strengthen_bus_drivers
-  }
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin
   detailed_placement
