@@ -282,6 +282,41 @@ if {[llength $trimmed] > 0} {
   detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1
 }
 
+# ---------------------------------------------------------------- markers
+# A marker that the router's own iterations leave stays: slice 6's clock
+# net kept a spacing marker on M7 beside the slice's west edge through every
+# round of run 048. The wires of each net that a marker names are taken out
+# and routed again along their global routes, up to twice.
+proc marker_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {srcs:(.*)$} $line -> sources]} {
+        foreach {whole name} [regexp -all -inline {net:(\S+)} $sources] {
+          dict set nets $name 1
+        }
+      }
+    }
+    close $handle
+  }
+  return [dict keys $nets]
+}
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set nets [marker_nets $drc_report]
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "repair: wires of [llength $nets] nets with markers routed again ([join $nets {, }])"
+  detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1
+}
+
 set violations 0
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
