@@ -6,6 +6,7 @@
     "rtl/common/tsr_sram.sv",
     "rtl/common/tsr_request_merge.sv",
     "rtl/common/tsr_bus_repeater.sv",
+    "rtl/common/tsr_bus_tap.sv",
     "rtl/slice/tsr_request_launch.sv",
     "rtl/slice/tsr_return_capture.sv",
     "rtl/slice/tsr_rf_reader.sv",

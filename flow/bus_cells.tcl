@@ -53,7 +53,8 @@ proc expect_master {inst pattern what} {
 # Each output pin of a bus is driven by its own gate or repeater, found
 # from the pin and centred on the pin's x, which the input pin on the other
 # edge shares. A request bit has two more cells behind its output buffer,
-# the merge gate and the input buffer, which take the same x.
+# the merge gate and the input buffer, and a return bit the capture tap
+# beside its repeater, on the repeater's input; all take the same x.
 set bus_cells {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -78,6 +79,17 @@ foreach bterm [$block getBTerms] {
     expect_master $input BUF* "the input buffer behind $name"
     lappend cells $merge $input
     lappend kept_nets $merged $upstream
+  }
+  # The five return bits that no register takes have no tap.
+  if {[string match {ret_out*} $name]} {
+    set upstream [[$driver findITerm A] getNet]
+    foreach iterm [$upstream getITerms] {
+      set tap [$iterm getInst]
+      if {$tap ne $driver && [$iterm isInputSignal] && [string match *u_return_tap* [$tap getName]]} {
+        expect_master $tap BUF* "the capture tap beside $name"
+        lappend cells $tap
+      }
+    }
   }
 
   set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
@@ -129,7 +141,7 @@ foreach pair [launch_pairs] {
 puts "bus cells: $launch_swapped launch and station registers set to $launch_flop_master"
 
 # ---------------------------------------------------------------- legalize
-# About 2200 cells do not fit in one row at their pins' x, so each band
+# About 2800 cells do not fit in one row at their pins' x, so each band
 # is a few rows deep. Cells are taken from west to east, and each goes to
 # the row of its band where it lands nearest its pin, clear of the taps.
 # The placer cannot do this yet, as it would move the unplaced logic too.

@@ -142,6 +142,22 @@ proc report_vt_share {} {
 # launch register on B1 and the station register on C, each from its flop's
 # QN through one inverter. Returns {flop inverter} pairs, and fails unless
 # every bit gives both.
+# Setup repair removes buffers from the paths it works on, the capture taps
+# among them, since the layout tool's timer sees the port budgets as misses
+# (run 043 lost 507 of 637 taps at the tree and more at global route), and
+# hold repair then finds no net behind the tap that it may pad. The taps are
+# kept through setup repair and freed for hold repair.
+proc keep_capture_taps {keep} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match capture_tap* [$inst getName]]} {
+      $inst setDoNotTouch $keep
+      incr count
+    }
+  }
+  return $count
+}
+
 proc launch_pairs {} {
   set driver {{net} {
     if {$net ne "NULL"} {

@@ -115,10 +115,21 @@ foreach pair [launch_pairs] {
 # The bus nets are kept from repair, so the capture registers that tap them
 # could get no hold buffer. Each register tap gets a buffer of its own,
 # whose net repair may then pad. The pass-through keeps its one cell. The
-# return beat is taken behind the repeater, on the ret_out net.
-set taps 0
+# return beat has a kept tap cell of its own from the RTL, fixed beside the
+# repeater. Hold repair left the nets behind those kept cells unpadded
+# (run 043: -4.5 ps at the fast corner on write_data captures), so their
+# registers get a capture tap behind them as well.
+set tapped_nets {}
 foreach port [get_ports {ret_in* ctl_in* rst_in_n ret_out*}] {
-  set net   [get_nets -of_objects $port]
+  lappend tapped_nets [get_nets -of_objects $port]
+}
+set return_taps [get_pins -quiet u_return_tap.*/Y]
+foreach pin $return_taps {
+  lappend tapped_nets [get_nets -of_objects $pin]
+}
+puts "cts: [llength $return_taps] return tap cells"
+set taps 0
+foreach net $tapped_nets {
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {![[sta::sta_to_db_inst [$pin instance]] isDoNotTouch]} {
@@ -129,17 +140,20 @@ foreach port [get_ports {ret_in* ctl_in* rst_in_n ret_out*}] {
     continue
   }
   set db_net [sta::sta_to_db_net $net]
+  set kept   [$db_net isDoNotTouch]
   $db_net setDoNotTouch 0
   insert_buffer -buffer_cell $capture_tap_buffer -load_pins $loads \
     -buffer_name capture_tap -net_name capture_tap
-  $db_net setDoNotTouch 1
+  $db_net setDoNotTouch $kept
   incr taps
 }
 puts "cts: $taps capture taps buffered"
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
+keep_capture_taps 1
 repair_timing -setup -setup_margin $setup_margin
+puts "cts: [keep_capture_taps 0] capture taps after setup repair"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -267,6 +267,58 @@ foreach path $paths {
   lappend swaps [list [$inst getName] [regsub {_R$} $master _L] [$path slack]]
 }
 
+# ---------------------------------------------------------------- hold buffers on setup misses
+# Hold repair pads a path on the estimates before routing. On the extracted
+# wires some of those paths keep far more hold than the margin at the fast
+# corner and miss setup at the slow one: u_capture.write_data[459] of run
+# 043 read -0.2 ps of setup at SS and +20.5 ps of hold at FF through an RVT
+# hold buffer of 24 ps at SS and 12 ps at FF. Such a buffer, where a setup
+# path through it keeps less than the output margin, takes its SLVT twin,
+# which has the same footprint and pins, if the end gains and every hold
+# path through the buffer keeps the ECO margin. Each hold buffer is asked
+# on its own: the search for the worst ends above missed write_data[459]
+# at +0.3 ps in this session. The wider margin is taken because this
+# session, with both corners loaded, read that end 0.5 ps better than the
+# final stage's one-corner timing. The swaps stay applied in this session.
+# A search through a pin can give one path a corner; the worst counts.
+proc eco_worst {paths} {
+  set worst {}
+  foreach path $paths {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+set hold_buffer_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]] || [$inst isDoNotTouch] ||
+      [dict exists $seen [$inst getName]] ||
+      ![regexp {^(\w+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+    continue
+  }
+  set pin  [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set late [eco_worst [find_timing_paths -through $pin -path_delay max]]
+  if {$late eq "" || [$late slack] >= $eco_output_margin * 1e-12 ||
+      [[$late pin] is_top_level_port]} {
+    continue
+  }
+  set end    [$late pin]
+  set old    [[$inst getMaster] getName]
+  set before [eco_slack_to $end]
+  $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+  set hold [eco_worst [find_timing_paths -through $pin -path_delay min]]
+  set gain [expr {[eco_slack_to $end] - $before}]
+  if {$hold eq "" || [$hold slack] < $eco_hold_margin * 1e-12 || $gain <= 0} {
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    continue
+  }
+  dict set seen [$inst getName] 1
+  lappend swaps [list [$inst getName] ${stem}_ASAP7_75t_SL [$late slack]]
+  incr hold_buffer_swaps
+}
+puts "eco: $hold_buffer_swaps hold buffers on setup ends swapped to SLVT"
+
 # ---------------------------------------------------------------- hold on scan hops
 # A scan hop from a fast register's output straight into the next one's
 # scan input can end below the hold margin at the fast corner once the
@@ -326,4 +378,4 @@ puts [format "eco: %d read input buffers swapped to SLVT; %d read inputs kept so
   [llength $read_swaps] [llength $read_kept] [join $read_kept { }]]
 puts [format "eco: %d port buffers or launching registers resized" [llength $resizes]]
 puts [format "eco: %d registers swapped, from %d setup ends below %.1f ps and %d hold ends below %.1f ps" \
-  [llength $swaps] [llength $paths] $eco_setup_margin [llength $hold_paths] $eco_hold_margin]
+  [expr {[llength $swaps] - $hold_buffer_swaps}] [llength $paths] $eco_setup_margin [llength $hold_paths] $eco_hold_margin]

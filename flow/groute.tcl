@@ -30,7 +30,9 @@ report_tns -digits 1
 # Repaired cells are legalized and their nets routed again in one
 # incremental pass.
 global_route -start_incremental
+keep_capture_taps 1
 repair_timing -setup -setup_margin $setup_margin
+puts "groute: [keep_capture_taps 0] capture taps after setup repair"
 
 # Hold repair on global routes gave the register-file read inputs and the
 # south bus capture taps a further buffer where they already met hold at

@@ -62,9 +62,16 @@ module tsr_slice
   logic      rst_q_n;
 
   assign ctl_bus  = ctl_in;
-  // The return beat is taken behind the repeater, so that the long wire from
-  // the south pin carries the repeater's input alone.
-  assign ret_beat = ret_out;
+
+  // The return beat is taken in front of the repeater through a tap buffer
+  // of its own beside it. Taken behind the repeater, the capture's input
+  // check depended on the load on ret_out, which the last slice leaves
+  // open, so no single timing view of the slice was exact at every slice.
+  // Taken straight from the long wire, the capture registers loaded it.
+  tsr_bus_tap #(.WIDTH(RET_BITS)) u_return_tap (
+    .upstream(ret_in),
+    .tapped  (ret_beat)
+  );
 
   tsr_slice_control u_control (
     .core_clk(core_clk),
