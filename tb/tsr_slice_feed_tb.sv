@@ -4,11 +4,11 @@
 // ============================================================================
 
 // In the top, the last slice's ret_out, ctl_out and rst_out_n drive no other
-// slice, so the top-level bench sees its control and reset repeaters not at
-// all, and its return repeater only through the slice's own capture. This
-// bench holds the slice alone in reset, where its checks are off, drives
-// random beats on the buses that run north and checks that each leaves on
-// the other edge as it came, in every cycle. The reset input rises for single cycles only, so the
+// slice, and the slice captures each bus in front of its repeater, so the
+// top-level bench cannot see the last slice's repeaters. This bench holds
+// the slice alone in reset, where its checks are off, drives random beats on
+// the buses that run north and checks that each leaves on the other edge as
+// it came, in every cycle. The reset input rises for single cycles only, so the
 // slice's synchronized reset never releases the checks that need a legal
 // beat.
 
