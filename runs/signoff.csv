@@ -14,16 +14,16 @@ tsr_slice,synth_cells,16374
 tsr_slice,timed_endpoints,30142
 tsr_slice,wire_length_um,404637
 tsr_top,bench_wave_cycles,16
-tsr_top,cell_area_um2,8889.63
+tsr_top,cell_area_um2,9098.02
 tsr_top,core_area_um2,154176
 tsr_top,die_area_um2,154176
 tsr_top,excepted_endpoints,3770
 tsr_top,exceptions,12
-tsr_top,hold_slack_ns,0.004512
+tsr_top,hold_slack_ns,0.002905
 tsr_top,max_delays_ns,12.7407
 tsr_top,period_ns,0.7407
-tsr_top,power_mw,305.161
-tsr_top,setup_slack_ns,0.003247
+tsr_top,power_mw,306.259
+tsr_top,setup_slack_ns,0.006022
 tsr_top,synth_cells,35523
 tsr_top,timed_endpoints,83091
-tsr_top,wire_length_um,484054
+tsr_top,wire_length_um,488891
