@@ -23,11 +23,13 @@ at that edge and are captured in every slice with no register between.
 Inside a slice a request bit passes an input buffer, one AO221 gate, which
 merges the slice's own launch or station register, and an output buffer.
 The other buses pass one buffer each. A control or reset bit is captured
-from the pin side of its buffer, and a return bit from the far side, so that
-the long wire from the south pin carries one load.
+from the pin side of its buffer. A return bit is captured through a tap
+cell of its own beside its buffer, on the buffer's input, so that the long
+wire from the south pin carries two small inputs and no input check of the
+slice depends on the load on ``ret_out`` (record 033).
 
-The figures of sections 3 to 5 are read from the routed slice of run 039
-and the routed top of run 042 (record 032) by ``flow/bus_tables.py``
+The figures of sections 3 to 5 are read from the routed slice of run 045
+and the routed top of run 049 (record 033) by ``flow/bus_tables.py``
 (``make bus-tables``).
 
 ==========
@@ -89,8 +91,8 @@ The registers on every bus bit are counted in the routed netlists by
 ``make bus-depth``, with the slice netlist flattened under each of the top's
 eight instances, and the latencies are measured cycle-exact by the latency
 bench (``make latency``) in its workload run. The count was last run on the
-netlists of the slice of run 039 and the top of run 042, in ``make
-signoff`` (record 032), and the bench on the RTL from which they were
+netlists of the slice of run 045 and the top of run 049, in ``make
+signoff`` (record 033), and the bench on the RTL from which they were
 built. The counts from each slice are given below.
 
 ===========  ======================  =========================  ==========  ==========  =====  ==================
@@ -130,9 +132,10 @@ M5 with the bus and its horizontal straps take M6.
    :start-after: .. wires-start
    :end-before: .. wires-end
 
-The top's router took 1,121 of the 4,298 return channel wires, and a few
-request and control wires, up over M6 to M7 across the 9.72 um channel and
-back to M5 at the next slice's pin. The others run straight on M5.
+The top's router took 157 of the 4,298 return channel wires, 43 request
+wires and one control wire up over M6 to M7 across the 9.72 um channel and
+back to M5 at the next slice's pin (run 049). The others run straight on
+M5.
 
 =====================
 4 Feedthrough pins
@@ -148,7 +151,7 @@ north edge and one on the south edge.
 Pins                             L = 8     L = 4     Cells between
 ===============================  ========  ========  =====================
 ``req_in``, ``req_out``          512       512       buffer, AO221, buffer
-``ret_in``, ``ret_out``          614       581       buffer
+``ret_in``, ``ret_out``          614       581       buffer (and a tap)
 ``ctl_in``, ``ctl_out``          27        26        buffer
 ``rst_in_n``, ``rst_out_n``      1         1         buffer
 Total per edge                   1,154     1,120
@@ -186,18 +189,19 @@ stands at x = 8.208 um, so a pin's die position is 8.208 um more.
 =======================
 
 Every cell on a crossing is SLVT, as the first request budgets failed in
-LVT, and the RTL instantiates them so that the flow keeps them as they are.
-The capture taps and capture registers are placed and sized by the flow, and
-its repair steps and the setup ECO give them mixed thresholds.
+LVT, and the RTL instantiates them so that the flow keeps them as they are;
+so are the return tap cells. The flow's capture taps behind them and the
+capture registers are placed and sized by the flow, and its repair steps
+and the setup ECO give them mixed thresholds.
 
 .. include:: bus_tables.rst
    :start-after: .. cells-start
    :end-before: .. cells-end
 
 On its capture branch a request bit passes the AO21 gate in front of its
-station register and one or two buffers that the flow's hold repair added,
-except the 35 bits that need none. The five return bits without cells are
-those of section 2.3.
+station register; no hold buffer was needed there on the slice of run 045.
+A return bit passes its tap cell and the flow's capture tap. The five
+return bits without cells are those of section 2.3.
 
 ===============
 6 Port budgets

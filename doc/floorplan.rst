@@ -332,6 +332,15 @@ At the tree stage, on placement wires, the request traverse read -16.7 ps
 and the hold from slice 0 read 12.1 ps, so the request capture gate got no
 delay in the current build.
 
+After routing, the repair stage balances each slice again on the extracted
+wires: it takes or gives up whole delay buffers at the slice's clock pin,
+by the mean of its two corners' offsets, and routes and extracts the
+changed clock nets before any repair. Repaired at once on the estimate of
+such a net, the read inputs of slice 6 once took six or seven hold buffers
+each and then missed setup by 83.8 ps (record 033). Any net that keeps a
+router marker after the repair rounds has its wires taken out and routed
+again.
+
 The strip traverses between slice 7 and the top region, after routing,
 are as follows.
 

@@ -60,7 +60,7 @@ floorplan       tap distance               24 um
 pdn             M5 straps                  0.120 um, pitch 5.400 um
 pdn             M6 straps (supply pins)    0.288 um, pitch 5.400 um
 place           density, seed              0.70, 1
-place           request, return band rows  3, 5
+place           request, return band rows  7, 6
 place           launch flop, inverter      SDFHx4 SLVT, INVx3 SLVT
 place           port buffer                BUFx4 RVT
 place           register-file band         12.0 um at the west edge
@@ -128,19 +128,21 @@ past the south edge. Every supply shape now lies inside the die.
 
 Every request bit passes a ``BUFx4f`` input buffer, an ``AO221x2`` gate and
 a ``BUFx12f`` output buffer, and every return, control and reset bit one
-``BUFx12f`` buffer, all SLVT and instantiated in the RTL. Before
-global placement each cell is found from the output pin that it drives,
-kept from repair with its port nets, and placed at the x of that pin,
-which its input pin on the other edge shares. All cells of a bus share one
-starting height, and a short legalizer in ``flow/bus_cells.tcl`` spreads
-them over the rows of their band, west to east, clear of the taps. The
-cells are then fixed.
+``BUFx12f`` buffer, all SLVT and instantiated in the RTL. Each return bit
+that a register takes also has a ``BUFx2`` tap cell on its repeater's
+input, from the RTL. Before global placement each cell is found from the
+output pin that it drives (a tap from its repeater's input net), kept from
+repair with its port nets, and placed at the x of that pin, which its input
+pin on the other edge shares. All cells of a bus share one starting height,
+and a short legalizer in ``flow/bus_cells.tcl`` spreads them over the rows
+of their band, west to east, clear of the taps. The cells are then fixed.
 
 The request band starts on the first row above the SRAM row and its halo
 (48.87 um) and takes seven rows, and the return band starts above it
-(50.76 um). Nothing can sit lower over the SRAMs. At that height a return
-bit runs about 50 um to its buffer and 26 um on to the north pin, and the
-capture registers take the buffer's output. A request bit's output buffer
+(50.76 um) and takes six. Nothing can sit lower over the SRAMs. At that
+height a return bit runs about 50 um to its buffer and 26 um on to the
+north pin, and the capture registers take the tap's output, so that no
+input check of the slice depends on the load on an output (record 033). A request bit's output buffer
 drives its long wire south, and its launch and station registers, which
 get the fast ``SDFHx4`` flop and ``INVx3`` inverter, are placed just above
 the bands. Every bus cell lies within 3.19 um of its pin's x.
@@ -179,11 +181,15 @@ still reach the registers, so they cannot be kept from repair earlier.
 
 The south bus nets (``ret_in``, ``ctl_in``, ``rst_in_n``) are kept from
 repair, so that each crossing keeps its one bus cell. Each capture register
-that taps one of them gets a ``BUFx2`` of its own after the tree, and hold
-repair pads that buffer's net. Every other port that switches has a
+that taps one of them, or a return tap cell, gets a ``BUFx2`` capture tap
+after the tree, and hold repair pads that buffer's net. Setup repair, which
+in the layout tool's timer sees the port budgets as misses, removed most
+capture taps, so they are kept through every setup repair and freed for
+hold repair (record 033). Every other port that switches has a
 ``BUFx4`` port buffer, the scan ports from the moment the chains are
-stitched. The request inputs meet their ``OR2x6`` gate directly, as the bus
-plan requires (section 9).
+stitched. The request inputs' ``BUFx4f`` input buffer serves as their port
+buffer: without it sign-off's electrical check failed on the 512
+``req_in`` ports (record 033).
 
 The register-file port registers sit in a band 12 um wide along the west
 edge, beside their pins, with their port buffers. Before global placement
@@ -229,7 +235,7 @@ detoured 232 of them.
 The final stage starts with an ECO. A session on the routed database reads
 the parasitics of sign-off's extractor on the routed DEF, reads the
 constraints again on them, so that the port budgets hang on the register
-that the final stage also takes, and writes a list of changes in three
+that the final stage also takes, and writes a list of changes in four
 steps:
 
 - Each register-file read input's port and hold buffers take their SLVT
@@ -240,6 +246,11 @@ steps:
   10 ps to 22 to 34 ps (record 032).
 - Every register below 5 ps of setup slack whose hold into and out of it
   keeps the hold margin takes its LVT twin.
+- Every hold buffer whose setup path keeps less than 10 ps takes its SLVT
+  twin, if its end gains and every hold path through it keeps the 5 ps
+  margin. Hold repair pads on estimated wires, and on the extracted ones
+  such a buffer cost a capture register its setup while the path kept
+  20 ps of hold (record 033).
 - Every output port below 10 ps of setup slack, on the layout tool's
   reading of the output budget (the reference register's early clock
   arrival, which flat timing takes too), gets a faster port buffer: the
