@@ -150,7 +150,10 @@ the functional period. The shift mode gives the same paths 10 ns.
 
 Each endpoint is measured on its worst path. Every port of a class must
 also start or end one of its paths, because a port that none reaches is
-held to nothing. The capture class is the exception, since five return
+held to nothing. A port that is the worst start of no endpoint is searched
+again on its own, and its paths are held to the same limit: every path of
+``slice_id[1]`` ends where ``slice_id[0]`` or ``[2]`` arrives later, and
+it was listed without a path on runs 035 and 043 (record 033). The capture class is the exception, since five return
 bits reach no register of the slice (section 2). The report gives the worst
 delay and the ports without a path of each class, and every violator. The
 input ports are driven by the constraints' ``BUFx4``, not by the neighbor
@@ -303,45 +306,48 @@ Target                     Planted fault                                       E
 =========
 
 The last results are given below. They were run by ``make signoff`` from a
-clean checkout of ``865928c`` (record 032), which rebuilt the slice of runs
-039 to 042 and the top of run 042 (layouts of commit ``87614a3``).
+clean checkout of ``c4651e0`` (record 033), which built the slice of run
+045 and the top of run 049. The IR sum read the slice's figures from the
+slice's sign-off run at ``c49be4a`` on the same build.
 
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
 ``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
                           return, control and reset bit captured 1 cycle after the top
-``vt-share``      pass    SLVT 26.5% in the slice, 19.2% in the top, 25.0% flat
-``port-budgets``  fail    request crossing 100.8 ps against 100 on ``req_in[395]`` and
-                          100.4 ps on ``req_in[394]``, every other class within its limit,
-                          clock insertion 206.0 ps against 210
-``ir-sum``        pass    slice 0.35% and 0.36%, top 0.92% and 1.00%, sums 1.27% and 1.37% (VDD, VSS), both levels from their sign-off runs (``make signoff``, record 032)
-``flat-timing``   fail    the views give the return traverse's setup 18.2 ps below flat
-                          timing in both modes; setup +1.2 ps and hold +15.7 ps at SS,
-                          hold +3.7 ps at FF
+``vt-share``      pass    SLVT 29.5% in the slice, 18.9% in the top, 27.2% flat
+``port-budgets``  fail    request crossing 101.2 ps against 100 on ``req_in[400]`` and
+                          ``req_in[379]``, 100.1 to 100.3 ps on three more bits, every
+                          other class within its limit, clock insertion 204.0 ps
+                          against 210
+``ir-sum``        pass    slice 0.36% and 0.43%, top 0.93% and 1.01%, sums 1.29% and
+                          1.44% (VDD, VSS), both levels from their sign-off runs
+``flat-timing``   pass    setup +6.5 ps and hold +24.1 ps at SS, hold +2.7 ps at FF in
+                          the functional mode and +5.8 ps in the shift mode
 ``scan-shift``    pass    8 slice chains and 80 top chains traced and shifted, no error
 ================  ======  ==============================================================
 
 Flat timing reads every strip traverse with margin at the slow corner:
-request +118.4 ps, request station +188.2 ps, return +116.8 ps and control +96.9 ps. The views agree with flat timing within 4.0 ps on every
-traverse but the return's setup. The return traverse ends at slice 7, whose
-``ret_out`` the top leaves open, while the view times the ``ret_in`` setup
-with ``ret_out`` at its 24 fF bound; the capture register takes the beat
-behind the repeater, so its setup moves with that load (13.5 ps at slice 7,
-record 028). The register-file write outputs, which flat timing read at
+request +138.0 ps, request station +199.0 ps, return +69.2 ps and control
++94.8 ps. The views agree with flat timing within 4.5 ps on every traverse,
+in both modes and at both corners; the return traverse's setup, which the
+views gave 18.2 ps low in release 1.1, now agrees within 1.4 ps, since the
+slice takes the return beat through a tap cell on the repeater's input
+(record 033). The register-file write outputs, which flat timing read at
 -15.5 ps on release 1.0 because the layout tool times an output budget's
-capture side on the reference register's early clock arrival, are now
-closed by the slice's ECO on that reading (record 032). In the shift mode
-the view session holds the scan enable off the clock gates (``4c08894``,
+capture side on the reference register's early clock arrival, are closed
+by the slice's ECO on that reading (record 032). In the shift mode the
+view session holds the scan enable off the clock gates (``4c08894``,
 record 031).
 
 The IR figures rest on the abstract SRAM model. Both levels' come from
-their sign-off runs of ``make signoff`` (record 032); before the top's run
+their sign-off runs (record 033); before the top's run
 existed the script read the top from the layout tool's own analysis (1.19%
 and 1.20%).
 
 All six self-tests failed as they must, in the CI run of commit ``5461dbf``,
-and again in the CI run of ``8bb5d7c``. The flat-timing self-test's condition
+again in the CI run of ``8bb5d7c``, and in that of ``c49be4a``, with the
+port budget script's search of section 4. The flat-timing self-test's condition
 on the late view was tightened after it (``65f6910``), because the real
 layouts already part the return traverse from flat by 14.7 ps; on the
 outputs of the earlier run it holds for the fault (-64.6 ps) and not for

@@ -170,12 +170,12 @@ C4   ``core_rst_n`` falls just before a          high      Both resets enter a t
      ``fab_rst_n`` was asynchronous in the
      interface but timed as a ``fab_clk``
      input.
-C5   The slice's timing view gave ret_in a       high      The view is written with the design's       Run 024 (ten sessions, one change each).    other traverses within
-     setup time of +65 ps at the lowest slews              capacitance limit at 24 fF. The writer      Flat timing compares the view-based         4.0 ps in both modes;
-     where the slice times the same capture at             times each input check with every output    traverses with flat ones and fails beyond   return setup 18.2 ps
-     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    below flat (pessimistic)
-     124 ps into slice 7 (run 022).                        and the return capture taps the repeater's  late and asks for a 40 ps difference.       in both modes, open (run
-                                                           output net. Record 028 found the 14.7 ps                                                042, record 032)
+C5   The slice's timing view gave ret_in a       high      The view is written with the design's       Run 024 (ten sessions, one change each).    every traverse within
+     setup time of +65 ps at the lowest slews              capacitance limit at 24 fF. The writer      Flat timing compares the view-based         1.4 ps of flat in both
+     where the slice times the same capture at             times each input check with every output    traverses with flat ones and fails beyond   modes, pass (runs 045
+     about -110 ps, so the top missed setup by             at that limit, 369 fF from the repeaters,   10 ps; its self-test plants a view 50 ps    and 049, record 033)
+     124 ps into slice 7 (run 022).                        and the return capture taps the repeater's  late and asks for a 40 ps difference.
+                                                           output net. Record 028 found the 14.7 ps
                                                            that stay at slice 7, whose ret_out the
                                                            top leaves open while the view times its
                                                            ret_in setup at the 24 fF bound (13.5 ps
@@ -183,7 +183,17 @@ C5   The slice's timing view gave ret_in a       high      The view is written w
                                                            ps. One corner a session (record 030)
                                                            parted the shift mode's return hold, as
                                                            OpenROAD dropped the clock gates' clock
-                                                           arc with scan_en at 1 (record 031).
+                                                           arc with scan_en at 1 (record 031). Each
+                                                           return bit now has a tap cell of its own
+                                                           from the RTL on the repeater's input,
+                                                           which the capture registers take, so no
+                                                           input check depends on an output's load
+                                                           (0045812). The top on it first missed
+                                                           setup on slice 6's read inputs, because
+                                                           its repair padded them on the estimate of
+                                                           a rebalanced clock net; the slices' clocks
+                                                           are now balanced and routed before repair
+                                                           (ccbee58, record 033).
 C6   The flow's timer and sign-off differed by   medium    The final stage times each corner in a      Run 023 and record 028: the 20 worst        gate: setup +1.5 ps
      20 to 27 ps on slice return crossings, so             session of its own on sign-off's            endpoints of each level in both timers on   (slice) and +4.0 ps
      repair worked on another picture than                 extractor, with the SDC read after the      one layout, and the flow gate.              (top), hold +4.4 and
@@ -226,10 +236,10 @@ C10  The router left 16 markers on M4 at two     low       With the wide spine (
                                                            of C8 the same abstract (ce896b8, exact
                                                            shapes on the pin layers within 1 um of
                                                            the edges) was taken in run 040.
-C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice.      station 115.1 ps, pass;
-     100 on two bits, and the station budget               ps, from the earliest req_out of the slice                                              request crossing 100.8
-     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open (run 042)
-     padded the station registers.                         the station register. Placing the output
+C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice.      station 92.0 ps, pass;
+     100 on two bits, and the station budget               ps, from the earliest req_out of the slice                                              request crossing 101.2
+     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open (run 045,
+     padded the station registers.                         the station register. Placing the output                                                record 033)
                                                            buffers first overflowed the band and was
                                                            not kept. A request band of eight rows
                                                            (run 035) met the crossing at 99.0 ps but
@@ -238,7 +248,11 @@ C11  The request crossing read 100.7 ps against  low       req_in keeps a minimu
                                                            gives the slowest bits' input buffer the
                                                            next size found no room beside those cells
                                                            in the packed band (run 041), and was not
-                                                           kept.
+                                                           kept. The gate fed straight from the pin
+                                                           met the crossing at 81.0 ps but failed
+                                                           sign-off's port buffer check (run 043),
+                                                           and a BUFx6f input buffer found no room in
+                                                           the band (record 033); neither was kept.
 C12  The top's whole sign-off had never run to   medium    A whole run on the final layout, with its   runs/signoff.csv and record 029.            SIGNOFF PASS, 29 checks
      its end.                                              verdict recorded. The run on run 033 took                                               (record 029)
                                                            1 hour 44 minutes, most of it in the audit

@@ -307,10 +307,13 @@ Superseded          release 1.0, commit ``0d12ba9`` (tag ``v1.0``), layouts of
   outputs on the stricter, early reading (record 032), and flat timing in
   the layout tool, on the constraints that OpenROAD resolved, reads setup
   +2.4 ps at SS.
-* The slice view times the ``ret_in`` setup with ``ret_out`` at 24 fF. At
-  slice 7, whose ``ret_out`` is open, the view is 18.2 ps pessimistic
-  against flat timing (record 032); at slices 0 to 6 it is within about
-  4 ps.
+* In release 1.1 the slice view times the ``ret_in`` setup with
+  ``ret_out`` at 24 fF. At slice 7, whose ``ret_out`` is open, the view is
+  18.2 ps pessimistic against flat timing (record 032); at slices 0 to 6
+  it is within about 4 ps. From ``0045812`` on, the slice captures the
+  return beat through a tap cell on the repeater's input, and the views
+  agree with flat timing within 1.4 ps on every traverse (runs 045 and
+  049, record 033); no release has been cut from those layouts yet.
 * In the shift mode (``scan_en`` held at 1 by ``tsr_top.shift.sdc``),
   OpenROAD's timer disables the ASAP7 clock gates' clock arc that has no
   condition, because the condition of one of their falling arcs holds, so
@@ -322,6 +325,7 @@ Superseded          release 1.0, commit ``0d12ba9`` (tag ``v1.0``), layouts of
   the flat shift mode reads setup +3335.7 ps and hold +4.4 ps at FF (record 032).
 * The slice's request crossing reads 100.8 ps on ``req_in[395]`` and
   100.4 ps on ``req_in[394]`` against its 100 ps budget in the project's
-  port-budget script; sign-off passes the same paths.
+  port-budget script (101.2 ps on the slice of run 045); sign-off passes
+  the same paths.
 * Every miss that is still open stands in the sign-off configuration's
   pending list (``signoff/pending``), with its figure and cause.

@@ -96,6 +96,10 @@ Commit                                 Change                                   
 ``92a5349``                            A written register value goes into a      A write cut by a fabric reset reached the
                                        register image only two fabric edges      core (design review C14).
                                        after it lands.
+``0045812``, ``8dec9d4``               The slice takes the return beat through   The views gave the return traverse 18.2 ps
+                                       a tap cell of its own on the repeater's   less setup than flat timing, since the
+                                       input (``tsr_bus_tap``).                  capture's check moved with the load on
+                                                                                 ``ret_out`` (record 033).
 =====================================  ========================================  ============================================
 
 ====================
@@ -302,3 +306,50 @@ attempts: flat timing, where the views give the return traverse's setup
 open at the top), and the request crossing of two bits (100.8 and 100.4 ps
 against 100) in the port-budget script. The top router's markers and the
 flat setup miss on the write outputs of release 1.0 are closed.
+
+=====================
+9 After release 1.1
+=====================
+
+The commits after tag ``v1.1`` change the slice's RTL and layout and the
+top's repair, and the project's checks. ``make signoff`` from a clean
+checkout of ``c4651e0`` builds the slice of run 045 and the top of run 049
+(record 033). No release has been cut from them yet.
+
+==================  ===========================================  ===========================================
+Commit              Change                                       Reason
+==================  ===========================================  ===========================================
+``0045812``,        Each return bit has a tap cell of its own    Taken behind the repeater, the capture's
+``8dec9d4``         from the RTL on the repeater's input,        input check depended on the load on
+                    fixed beside the repeater; the capture       ``ret_out``, which slice 7 leaves open, and
+                    registers take the tap. The return band      the views gave the return traverse 18.2 ps
+                    takes 6 rows.                                less setup than flat timing; now 1.4 ps.
+``0045812``         The flow's capture taps also stand behind    Setup repair removed 507 of 637 capture
+                    the tap cells, and are kept through setup    taps, and hold repair left the nets behind
+                    repair.                                      the kept tap cells unpadded (-4.5 ps of
+                                                                 hold at FF).
+``f5644ec``         The slice's ECO gives a hold buffer on a     A capture register missed setup by 0.2 ps
+                    setup path below 10 ps its SLVT twin where   at SS through an RVT hold buffer, with
+                    hold keeps the 5 ps margin.                  20.5 ps of hold at FF.
+``ccbee58``         The top balances the slices' clocks and      Repaired on the estimate of a rebalanced
+                    routes the changed clock nets before any     clock net, slice 6's read inputs took six
+                    repair.                                      or seven hold buffers each and missed setup
+                                                                 by 83.8 ps.
+``e0b6b2d``         The wires of a net that keeps a router       Slice 6's clock net kept one M7 spacing
+                    marker are routed again.                     marker through every repair round.
+``85772b9``         The port budget script searches a port       It listed ``slice_id[1]`` without a path,
+                    that is the worst start of no endpoint on    since every path of that bit ends where
+                    its own.                                     another bit of the strap arrives later.
+``40090e8``         A bench of the slice alone checks, in        The top-level bench cannot see slice 7's
+                    every cycle, that the return, control and    repeaters, whose outputs drive no other
+                    reset buses leave it as they came; it is     slice; a mutant of one survived.
+                    an extra bench of the slice's sign-off
+                    configuration.
+==================  ===========================================  ===========================================
+
+The request merge gate fed straight from its pin met the request crossing
+budget (81.0 ps) but failed sign-off's port buffer check on the 512
+``req_in`` ports, and was taken back (``c91354a``, ``f12c92c``); the
+request crossing stays open at 101.2 ps. ``5f1260c`` had set the slice back
+to release 1.1 while the top's miss on slice 6 was unexplained, and
+``8dec9d4`` took that back once ``ccbee58`` had found its cause.
