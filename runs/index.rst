@@ -70,6 +70,13 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 040   ce896b8   top   9_final         2.9    0.0    5.4             0
 041   ce896b8+  top   9_final         -2.8   -0.0   2.3             0
 042   87614a3   top   9_final         2.3    0.0    3.9             0
+043   40090e8   slice 9_final         -27.4  -12.1  3.6             0     10659 (71%)
+044   40090e8   top   9_final         3.4    0.0    0.8             0     129498 (84%)
+045   f12c92c   slice 9_final         -32.3  -22.8  5.3             0     10658 (71%)
+046   f12c92c   top   9_final         -83.8         5.7             1
+047   f12c92c+  top   9_final         -21.1         0.7             1
+048   ccbee58   top   9_final         5.9           2.9             1
+049   e0b6b2d   top   9_final         3.6    0.0    3.9             0     129535 (84%)
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -109,6 +116,17 @@ runs 040 and 042. Run 041 added an uncommitted request input buffer ECO to
 tool's final timing reads the slice's output budgets on the reference
 register's early clock arrival, so its slice WNS is that of an output
 (record 028); the flow gate and sign-off read +1.5 ps.
+
+Runs 043 to 047 built both levels at ``THREADS=8`` in the project's build
+tree; runs 045 and 046 were built again at ``THREADS=4``, and runs 048 and
+049 at ``THREADS=6``, in a second build tree, with the flows of the commits
+named (record 033). For runs 046 to 048, WNS and hold are the flow
+gate's (OpenROAD's timer, one corner a session), since the layout tool's
+final logs of those runs were written over. Run 047 ran an uncommitted
+change of the top's read-input trim, not taken; runs 048 and 049 ran the
+top's repair changes before they were committed. The slice of run 045 and
+the top of run 049 are the layouts that ``make signoff`` builds at
+``c4651e0``.
 
 2. Records
 ==========
@@ -172,3 +190,7 @@ The records are as follows.
   closed on the stricter reading, the abstract with exact edge shapes and
   pin wires (runs 040 and 042), and the request input buffer ECO (run 041,
   not taken).
+- ``033_bus_cells_and_taps.rst``: the request gate without its input buffer
+  (run 043, not taken), the return capture tap (runs 043 to 049), the top's
+  slice clock balance before repair, the slice feed bench, the port budget
+  search, and ``make signoff`` on the new layouts.

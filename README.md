@@ -11,12 +11,11 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 
 <img src="doc/images/tsr_top.png" alt="Routed top level with its eight slices" height="420">
 
-**Status: release 1.1. Both levels are signed off: the sign-off command gives SIGNOFF PASS for `tsr_slice` and for `tsr_top`, in `make signoff` from a clean checkout at `865928c` (29 and 30 checks, record 032).**
-Release 1.1 is tag `v1.1`; its layouts are the slice of runs 039 to 042 and the top of run 042 (record 032), built by the flow of commit `87614a3`, which the later commits leave unchanged. Release 1.0 (tag `v1.0`, commit `0d12ba9`, layouts of runs 031 and 033) is superseded: release 1.1 changes the slice's ECO and abstract, not the RTL or the constraints (release notes, section 8).
-The figures below come from that `make signoff` run, in a fresh clone of `865928c` on an empty build folder (62 minutes), which rebuilt both layouts (final DEFs `808b9a15...` and `7ad597c6...`, as in the build tree of runs 040 and 042), ran the whole sign-off command on each level and then the project's own scripts; `runs/signoff.csv` holds the recorded sign-off figures of the run on run 040 (`5929a2c`), against which this run's record check passed at both levels (16 of 16).
-The project's own scripts pass the bus register count, the SLVT share, the IR sum, the scan shift simulation and both floorplan checks; flat timing and the port budgets each still list one miss, which stands in `signoff/pending` with its figure, cause and attempts, and in the list below.
-The release runs of the sign-off command (`signoff run --release`, its release bars applied) pass on the same build: SIGNOFF PASS for the slice (29 checks) and the top (30 checks), record 032.
-The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode); last built at `865928c` on the release 1.1 layouts;
+**Status: both levels are signed off at `3c3a2ef`: `make signoff` from a clean checkout gives SIGNOFF PASS for `tsr_slice` (29 checks) and `tsr_top` (30 checks) on the slice of run 045 and the top of run 049 (record 033). The last release is still 1.1 (tag `v1.1`); no release has been cut from these layouts.**
+Since release 1.1 the slice takes its return beat through a tap cell of its own on the repeater's input, so that its timing view no longer depends on the load on `ret_out`, and the top balances the slices' clocks on routed clock nets before repair (release notes, section 9). `make signoff` in a fresh clone of `3c3a2ef` on an empty build folder (63 minutes) rebuilt both layouts (final DEFs `528bdd46...` and `dd07deca...`), ran the whole sign-off command on each level, whose record check passed at both against `runs/signoff.csv`, and then the project's own scripts. The figures below come from that run.
+The project's own scripts pass the bus register count, the SLVT share, the IR sum, the scan shift simulation, flat timing and both floorplan checks; the port budgets still list one miss, the request crossing, which stands in `signoff/pending` with its figure, cause and attempts, and in the list below.
+The release runs of the sign-off command (`signoff run --release`) last passed on the release 1.1 layouts at `865928c` (record 032); they have not been run on these layouts.
+The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode); `make handoff` ran at `083ff51` on these layouts, and the views of release 1.1 are those of `865928c`;
 what the chip needs from the block is in the [integration notes](doc/integration.rst).
 
 ## Targets and results
@@ -27,23 +26,23 @@ SRAM model (typical timing only, no layout) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +1.51 ps; top +4.01 ps (slices timed by their views); flat +1.2 ps, every strip traverse +96.9 ps or more | sign-off and `make flat-timing`, record 032 |
-| Hold at SS and FF | 0 ps or more | slice +4.39 ps; top +3.80 ps; flat +3.7 ps at FF | sign-off and `make flat-timing`, record 032 |
+| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +0.96 ps; top +6.02 ps (slices timed by their views); flat +6.5 ps, every strip traverse +69.2 ps or more | sign-off and `make flat-timing`, record 033 |
+| Hold at SS and FF | 0 ps or more | slice +4.60 ps; top +2.91 ps; flat +2.7 ps at FF | sign-off and `make flat-timing`, record 033 |
 | Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
 | Request latency | at most 5 cycles | 4 on every bit from every slice | `make latency`, `make bus-depth` |
 | Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
 | Request-link cycles per full wave | at most 16.1 | 16.00 (8.00 at four lanes per slice) | bench run `test=workload` |
-| Slice outline, frozen | 196.02 x 76.68 um | 196.02 x 76.68 um (15,031 um2) | sign-off goal `die_area_um2`, record 032 |
-| Die outline, frozen | 204.228 x 754.920 um | 204.228 x 754.920 um (154,176 um2) | sign-off goal `die_area_um2`, record 032 |
+| Slice outline, frozen | 196.02 x 76.68 um | 196.02 x 76.68 um (15,031 um2) | sign-off goal `die_area_um2`, record 033 |
+| Die outline, frozen | 204.228 x 754.920 um | 204.228 x 754.920 um (154,176 um2) | sign-off goal `die_area_um2`, record 033 |
 | Channels between slices | at most 12 um | 9.72 um | floorplan check |
-| SLVT share of cells | at most 35% | slice 26.5%, top 19.2%, flat 25.0% | `make vt-share`, record 032 |
-| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.35% and 0.36%; top 0.92% on VDD and 1.00% on VSS; slice and top 1.27% and 1.37% (estimate) | sign-off; `make ir-sum`, record 032 |
-| Cells | about 270,000 flat | 15,726 per slice and 35,523 in the top synthesized; 270,551 flat, fill, decap and tap cells set aside | sign-off; `make vt-share` |
+| SLVT share of cells | at most 35% | slice 29.5%, top 18.9%, flat 27.2% | `make vt-share`, record 033 |
+| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.36% on VDD and 0.43% on VSS; top 0.93% and 1.01%; slice and top 1.29% and 1.44% (estimate) | sign-off; `make ir-sum`, record 033 |
+| Cells | about 270,000 flat | 16,374 per slice and 35,523 in the top synthesized; 267,348 flat, fill, decap and tap cells set aside | sign-off; `make vt-share` |
 | SRAM macros | 32 | 32 (`fakeram7_64x256`) | |
 | DRC and LVS | clean | both levels clean in sign-off (LVS by tracing metal and vias to the cell pins, since the kit has no LVS deck) | sign-off |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | slice 100% and 100%, top 100% and 99.2%; slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | sign-off |
 | Clock-domain crossings | every crossing synchronized or qualified | slice and top pass, both resets synchronized on assertion and release | sign-off `crossings` |
-| Power, workload at TT (no target; an estimate, since it rests on the SRAM model) | none | slice 34.75 mW, top 305.1 mW with its eight slices | sign-off `power` |
+| Power, workload at TT (no target; an estimate, since it rests on the SRAM model) | none | slice 34.87 mW, top 306.3 mW with its eight slices | sign-off `power` |
 
 The sizing parameter `LANES_PER_SLICE` stays at 8, the largest value that
 the specification accepts: the first synthesis gave about 13,000 cells per
@@ -69,7 +68,7 @@ a folder outside the checkout if the checkout is small.
 | `make tsr_slice-final`, `make tsr_top-final` | One level from RTL to GDS, one checkpoint per stage |
 | `make own-checks` | The project's own sign-off scripts on the routed levels |
 | `make flow-gate-LEVEL`, `make worst-endpoints-LEVEL` | The flow gate against `signoff/pending`, and the 20 worst setup and hold ends at each corner, of a routed level, timed in OpenROAD as sign-off times them |
-| `make bus-tables SLICE_RUN=039 TOP_RUN=042` | The bus plan's tables of pin positions, wire layers and bus cells, generated from the routed slice and top of the named runs |
+| `make bus-tables SLICE_RUN=045 TOP_RUN=049` | The bus plan's tables of pin positions, wire layers and bus cells, generated from the routed slice and top of the named runs |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own scripts |
 | `make handoff` | The hand-off views of both levels from their final databases (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) in `build/handoff/` |
 
@@ -93,47 +92,50 @@ The changes made after the freeze, and their reasons, are listed below.
 | `deb4704` | The AHB-Lite address phase is taken without reset, and a write in its data phase wins over the reset | A transfer in the first cycle after `fab_rst_n` rises must complete while the synchronized reset is still low |
 | `931da6f` | Three core assertions that look back over several edges wait until the core has been out of reset for all of them | The reset phase test stopped on them after short resets |
 | `92a5349` | A written register value enters a register image only two fabric edges after it lands | A write cut by a fabric reset reached the core (design review C14) |
+| `0045812`, `8dec9d4` | The slice takes the return beat through a tap cell of its own on the repeater's input | The views gave the return traverse 18.2 ps less setup than flat timing, since the capture's check moved with the load on `ret_out` (record 033) |
 
 ## What is closed and what is open
 
-Closed in release 1.1: SIGNOFF PASS of both levels in both modes at every
-corner, inside the frozen outlines (record 032); the reset scheme (both
-resets synchronized on assertion and release, design review C4 and its
-second review); the slice view's output load (C5, but for the return
-comparison below); the top's logic paths and the flat setup on the
-register-file write outputs (C7), which the slice's ECO now closes on the
-layout tool's stricter reading of an output budget; the top's
-register-file read window (C8), now 20 to 29 ps per slice where release
-1.0 had 1 to 10 ps, after the slice's read-input buffers took their SLVT
-twins; the top's static drop (C9); the top router's markers beside the
-slices' west pins (C10), which an abstract with exact shapes and pin wires
-at the edges cleared; the flow gate, which times in OpenROAD's timer and
-reads sign-off's slack (C6, record 028); the bus register count, the SLVT
-share, the IR sum and the scan shift simulation.
-CI passes in a fresh clone with an empty home: 16 of 16 steps in 16.5 minutes at `199c3c5`, on the release 1.1 flow, beside a release run of the sign-off command.
+Closed at `3c3a2ef`: SIGNOFF PASS of both levels in both modes at every
+corner, inside the frozen outlines (record 033); flat timing, whose view
+comparison of the return traverse now agrees within 1.4 ps (18.2 ps in
+release 1.1), after the slice took its return beat through a tap cell and
+the top's repair balanced the slices' clocks on routed clock nets (design
+review C5, record 033); the reset scheme (C4); the top's logic paths and
+the register-file write outputs (C7); the top's register-file read window
+(C8); the top's static drop (C9); the top router's markers (C10); the flow
+gate, which times in OpenROAD's timer and reads sign-off's slack (C6); the
+bus register count, the SLVT share, the IR sum and the scan shift
+simulation.
+CI passes in a fresh clone with an empty home: 16 of 16 steps in 18 minutes at `3c3a2ef`, beside the slice's and the top's sign-off runs of `make signoff`.
 
-Open, each in `signoff/pending` with its figure, cause and attempts:
+Open, in `signoff/pending` with its figure, cause and attempts:
 
-- **Flat timing** fails on one comparison: the views give the return
-  traverse's setup 18.2 ps below flat timing, in both modes, past the
-  10 ps allowed. The view times the `ret_in` setup with `ret_out` at its
-  24 fF bound, while the top leaves slice 7's `ret_out` open, and the
-  capture taps the repeater's output; the view is the pessimistic side.
-  Every other figure of flat timing passes (record 032): setup and hold at
-  SS and FF in both modes, every traverse, and the other view comparisons
-  within 4.0 ps.
 - **Port budgets**: the project's script reads the request crossing
-  0.8 ps over its 100 ps budget on `req_in[395]` and 0.4 ps on
-  `req_in[394]`, where the bus cells stand up to 3.2 um from their pins
-  in the crowded middle of the request band; sign-off passes the same
-  crossings. A request band of eight rows met the crossing but moved the
-  slice's clock tree past its insertion budget (run 035), and a larger
-  input buffer on the slowest bits found no room in the packed band (run
-  041, record 032).
+  101.2 ps against its 100 ps budget on `req_in[400]` and `req_in[379]`,
+  and 100.1 to 100.3 ps on three more bits (100.8 ps in release 1.1),
+  where the bus cells stand up to 3.2 um from their pins in the crowded
+  middle of the request band; sign-off passes the same crossings. A
+  request band of eight rows met the crossing but moved the slice's clock
+  tree past its insertion budget (run 035), a larger input buffer on the
+  slowest bits found no room in the packed band (run 041), the merge gate
+  fed straight from the pin met it at 81.0 ps but failed sign-off's port
+  buffer check on the 512 `req_in` ports (run 043), and a larger input
+  buffer on every bit found no room in the band (record 033).
+
+Weaknesses found and listed:
+
 - The top's timing is sensitive to any change of the slice: one resized
-  cell in the slice (run 041) moved the top's whole layout, and that top
-  missed setup by 3.1 ps in the flow gate. The layouts of release 1.1 pass,
-  but a later change of either level needs the whole sign-off of both.
+  cell in the slice (run 041) moved the top's whole layout, and two slices
+  that differed only in their request cells gave a top that passed and one
+  whose repair over-padded slice 6's read inputs (runs 044 and 046, before
+  the repair was corrected). A later change of either level needs the
+  whole sign-off of both.
+- The top's hold at FF is thin: +2.91 ps in sign-off, +2.7 ps in flat
+  timing (record 033).
+- The slice ECO session's list of worst ends left out an end that the same
+  session timed at +0.3 ps alone; the ECO's register swaps still take their
+  ends from that list (record 033).
 - One control mutant of the top's slot table survives (the mutant check
   passes with it): `write_valid` stuck at 1 in the return count of the slot
   reserved as the next free one, which the take reloads before any use. No
