@@ -284,23 +284,23 @@ def main():
         # ------------------------------------------------------------ request bus
         # Each slice's position comes from the slice_id straps that the top
         # ties, so the request walk runs on the constants of the functional
-        # mode. In the station slice the feed input of every merge gate is 0,
-        # and a slice below the station reaches the bus through its station
-        # register alone.
+        # mode. In the station slice the feed disable of every merge gate is
+        # 1, and a slice below the station reaches the bus through its station
+        # register alone, with the launch enable of every local gate at 0.
         logic = netlist.read_liberty(args.liberty)
         constants = netlist.Constants(design, logic, {port: value for port, value in FUNCTIONAL.items()
                                                       if port in design.ports})
-        lines.append("request merge gate of bit 0 by slice (feed enable A2, launch enable B2)")
-        lines.append(f"  {'slice':<7}{'feed':>6}{'launch':>8}")
+        lines.append("request gates of bit 0 by slice (feed disable: merge gate A2, launch enable: local gate A2)")
+        lines.append(f"  {'slice':<7}{'feed off':>9}{'launch':>8}")
         for slice_index in labels:
-            shown = {"A2": "-", "B2": "-"}
+            shown = {"u_merge": "-", "u_local": "-"}
             for index in cells_by_slice[slice_index]:
                 master, name, pins = design.cells[index]
-                if name.endswith("u_launch.u_merge.g_bit[0].u_merge"):
-                    for pin in shown:
-                        value = constants.value(pins.get(pin, ""))
-                        shown[pin] = "x" if value is None else str(value)
-            lines.append(f"  {slice_index:<7}{shown['A2']:>6}{shown['B2']:>8}")
+                for gate in shown:
+                    if name.endswith(f"u_launch.u_merge.g_bit[0].{gate}"):
+                        value = constants.value(pins.get("A2", ""))
+                        shown[gate] = "x" if value is None else str(value)
+            lines.append(f"  {slice_index:<7}{shown['u_merge']:>9}{shown['u_local']:>8}")
 
         sinks = [bit for bit in design.ports if bit.startswith("smp_req_data[")]
         sink_set = set(sinks)

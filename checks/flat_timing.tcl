@@ -91,13 +91,13 @@ read_sdc $out_dir/tsr_top_${mode}_${corner}_renamed.sdc
 set_propagated_clock [all_clocks]
 
 # Each slice's own constraints cut the paths from its three position
-# registers, which hold a decode of the tied slice_id, to its merge gates'
-# enable pins. The flat session reads the top's constraints only, so the
-# same exception is set here for every slice instance.
+# registers, which hold a decode of the tied slice_id, to the enable pins of
+# its merge and local gates. The flat session reads the top's constraints
+# only, so the same exception is set here for every slice instance.
 foreach slice [get_cells g_slice_*_u_slice] {
   set name [get_full_name $slice]
   set_false_path -from [get_cells [list $name/u_launch.station\$* $name/u_launch.delayed\$* $name/u_launch.passing\$*]] \
-    -through [get_pins [list $name/u_launch.u_merge.g_bit*.u_merge/A2 $name/u_launch.u_merge.g_bit*.u_merge/B2]]
+    -through [get_pins [list $name/u_launch.u_merge.g_bit*.u_merge/A2 $name/u_launch.u_merge.g_bit*.u_local/A2]]
 }
 
 # ---------------------------------------------------------------- annotation

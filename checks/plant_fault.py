@@ -62,14 +62,14 @@ def chain_cut(source, target):
 
 
 def feed_open(source, target, bit):
-    """The feed enable of one request merge gate tied high, so that the
+    """The feed disable of one request merge gate tied low, so that the
     station slice passes that bit straight through."""
     text = read(source)
     gate = re.escape(f"u_launch.u_merge.g_bit[{bit}].u_merge")
     match = re.search(r"\\?" + gate + r" *\((?:[^;]*?)\.A2\(([^)]+)\)", text, re.DOTALL)
     if not match:
         sys.exit(f"no merge gate of bit {bit} in {source}")
-    text = text[:match.start(1)] + "1'b1" + text[match.end(1):]
+    text = text[:match.start(1)] + "1'b0" + text[match.end(1):]
     write(target, text)
 
 
@@ -86,8 +86,10 @@ def all_slvt(source, target):
 
 
 def weak_gate(source, target, port):
-    """The bus cell that drives a port swapped for its slower RVT twin, which
-    has the same pins, so that the copy still extracts."""
+    """The bus cells of one bit, the cell that drives the port and every cell
+    of its group (for a request bit its port buffer, merge gate and local
+    gate), swapped for their slower RVT twins, which have the same pins, so
+    that the copy still extracts."""
     text = read(source)
     head, found, rest = text.partition("\nNETS ")
     net = re.search(r"^\s*- " + re.escape(port) + r" (.*?);", rest, re.MULTILINE | re.DOTALL)
@@ -96,10 +98,11 @@ def weak_gate(source, target, port):
     drivers = re.findall(r"\( (\S+) Y \)", net.group(1))
     if len(drivers) != 1:
         sys.exit(f"net {port} has {len(drivers)} cell outputs")
-    instance = re.escape(drivers[0])
-    text, count = re.subn(r"(^\s*- " + instance + r" \w+_ASAP7_75t_)SL\b", r"\1R", text, flags=re.MULTILINE)
-    if count != 1:
-        sys.exit(f"driver {drivers[0]} of {port} is no SLVT cell")
+    group = re.escape(drivers[0].rsplit(".", 1)[0] + ".")
+    text, count = re.subn(r"(^\s*- " + group + r"\S+ \w+_ASAP7_75t_)SL\b", r"\1R", text, flags=re.MULTILINE)
+    if count == 0:
+        sys.exit(f"driver {drivers[0]} of {port} has no SLVT cell in its group")
+    print(f"weak-gate: {count} cells of {drivers[0].rsplit('.', 1)[0]} set to RVT")
     write(target, text)
 
 

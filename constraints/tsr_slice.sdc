@@ -73,15 +73,16 @@ set request_in      [expr {$launch_budget - $request_cross}]
 # the top ties, so in the functional mode they hold one value from the first
 # edge on (assertion position_static). In the shift mode they shift with
 # their chain, but then every register that the request bus reaches is a
-# scan flop taking its scan input. Their paths to the 512 merge gates are
-# therefore not timed. Their scan hops and their loads in the station
-# register's enable and data stay timed.
+# scan flop taking its scan input. Their paths to the feed disable of the
+# 512 merge gates and the launch enable of the 512 local gates are therefore
+# not timed. Their scan hops and their loads in the station register's
+# enable and data stay timed.
 set_false_path -from [get_cells {u_launch.station$* u_launch.delayed$* u_launch.passing$*}] \
-  -through [get_pins {u_launch.u_merge.g_bit*.u_merge/A2 u_launch.u_merge.g_bit*.u_merge/B2}]
+  -through [get_pins {u_launch.u_merge.g_bit*.u_merge/A2 u_launch.u_merge.g_bit*.u_local/A2}]
 
 # The earliest request bit leaves the slice above 49 ps after its mean clock
-# arrival at the fast corner (its launch register, merge gate and output
-# buffer, from the slice's view). The slices' clock arrivals at the top
+# arrival at the fast corner (its launch register, local and merge gates and
+# output buffer, from the slice's view). The slices' clock arrivals at the top
 # spread by up to 20 ps, so 25 ps is taken. With 0, hold repair put three
 # buffers in front of the station register, and the station traverse lost
 # 60 ps at the slow corner.

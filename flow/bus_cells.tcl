@@ -52,9 +52,10 @@ proc expect_master {inst pattern what} {
 # ---------------------------------------------------------------- bus cells
 # Each output pin of a bus is driven by its own gate or repeater, found
 # from the pin and centred on the pin's x, which the input pin on the other
-# edge shares. A request bit has two more cells behind its output buffer,
-# the merge gate and the input buffer, and a return bit the capture tap
-# beside its repeater, on the repeater's input; all take the same x.
+# edge shares. A request bit has three more cells behind its output buffer,
+# the merge gate, its inverting port buffer and its local gate, and a return
+# bit the capture tap beside its repeater, on the repeater's input; all take
+# the same x.
 set bus_cells {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -73,12 +74,15 @@ foreach bterm [$block getBTerms] {
     expect_master $driver BUF* "the driver of $name"
     set merged [[$driver findITerm A] getNet]
     set merge  [net_driver $merged]
-    expect_master $merge AO221* "the gate behind $name"
+    expect_master $merge OAI21* "the gate behind $name"
     set upstream [[$merge findITerm A1] getNet]
     set input    [net_driver $upstream]
-    expect_master $input BUF* "the input buffer behind $name"
-    lappend cells $merge $input
-    lappend kept_nets $merged $upstream
+    expect_master $input INV* "the port buffer behind $name"
+    set local_net [[$merge findITerm B] getNet]
+    set local     [net_driver $local_net]
+    expect_master $local AOI21* "the local gate behind $name"
+    lappend cells $merge $input $local
+    lappend kept_nets $merged $upstream $local_net
   }
   # The five return bits that no register takes have no tap.
   if {[string match {ret_out*} $name]} {
@@ -141,7 +145,7 @@ foreach pair [launch_pairs] {
 puts "bus cells: $launch_swapped launch and station registers set to $launch_flop_master"
 
 # ---------------------------------------------------------------- legalize
-# About 2800 cells do not fit in one row at their pins' x, so each band
+# About 3300 cells do not fit in one row at their pins' x, so each band
 # is a few rows deep. Cells are taken from west to east, and each goes to
 # the row of its band where it lands nearest its pin, clear of the taps.
 # The placer cannot do this yet, as it would move the unplaced logic too.

@@ -137,11 +137,7 @@ proc report_vt_share {} {
   puts [format "vt: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 }
 
-# ---------------------------------------------------------------- launch registers
-# Behind the output buffer of each request bit, the merge gate takes the
-# launch register on B1 and the station register on C, each from its flop's
-# QN through one inverter. Returns {flop inverter} pairs, and fails unless
-# every bit gives both.
+# ---------------------------------------------------------------- capture taps
 # Setup repair removes buffers from the paths it works on, the capture taps
 # among them, since the layout tool's timer sees the port budgets as misses
 # (run 043 lost 507 of 637 taps at the tree and more at global route), and
@@ -158,6 +154,11 @@ proc keep_capture_taps {keep} {
   return $count
 }
 
+# ---------------------------------------------------------------- launch registers
+# Behind the output buffer of each request bit, the merge gate takes the
+# local gate on B, and the local gate takes the launch register on A1 and
+# the station register on B, each from its flop's QN through one inverter.
+# Returns {flop inverter} pairs, and fails unless every bit gives both.
 proc launch_pairs {} {
   set driver {{net} {
     if {$net ne "NULL"} {
@@ -182,11 +183,15 @@ proc launch_pairs {} {
       continue
     }
     set merge [apply $driver [[$output findITerm A] getNet]]
-    if {$merge eq "" || ![string match AO221* [[$merge getMaster] getName]]} {
+    if {$merge eq "" || ![string match OAI21* [[$merge getMaster] getName]]} {
       continue
     }
-    foreach pin {B1 C} {
-      set inverter [apply $driver [[$merge findITerm $pin] getNet]]
+    set local [apply $driver [[$merge findITerm B] getNet]]
+    if {$local eq "" || ![string match AOI21* [[$local getMaster] getName]]} {
+      continue
+    }
+    foreach pin {A1 B} {
+      set inverter [apply $driver [[$local findITerm $pin] getNet]]
       if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]]} {
         continue
       }

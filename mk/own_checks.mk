@@ -99,7 +99,7 @@ port-budgets:
 	  status=$$?; cat $(OWN_DIR)/port_budgets/port_budgets.txt 2>/dev/null || tail -20 $(OWN_DIR)/port_budgets/run.log; \
 	  test $$status -eq 0 && grep -q "^PORT BUDGETS PASS" $(OWN_DIR)/port_budgets/port_budgets.txt
 
-# The request gate of one bit swapped for its RVT twin, the launch and
+# The bus cells of one request bit swapped for their RVT twins, the launch and
 # station registers swapped for theirs, one port of each test and strap
 # class cut from its cells, and every clock-tree buffer swapped for its RVT
 # twin
@@ -127,7 +127,7 @@ port-budgets-selftest:
 	! BUDGET_LAYOUT=$(BUDGET_FAULTS)/slow_clock.def BUDGET_DIR=$(BUDGET_FAULTS)/slow_clock \
 	  $(PORT_BUDGETS) > $(BUDGET_FAULTS)/slow_clock/run.log 2>&1
 	grep -q "^violator clock .* mean insertion of core_clk" $(BUDGET_FAULTS)/slow_clock/port_budgets.txt
-	@echo "port budgets fail on a weak request gate, slow launch registers, open test and strap ports and a slow clock tree, as they must"
+	@echo "port budgets fail on a request bit of RVT cells, slow launch registers, open test and strap ports and a slow clock tree, as they must"
 
 # ---------------------------------------------------------------- IR drop sum
 # Each level's drop comes from its latest sign-off IR check where one has

@@ -18,7 +18,7 @@ SIM_SL_CELLS  := $(BUILD)/sim-cells/asap7sc7p5t_slvt.v
 SIM_CELLS     := -v $(SIM_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_SL_CELLS)
 
 $(SIM_SL_CELLS): $(SIM_KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(SIM_KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-                $(SIM_KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
+                $(SIM_KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(SIM_KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v
 	@mkdir -p $(dir $@)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
 

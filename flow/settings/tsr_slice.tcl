@@ -50,9 +50,9 @@ set m6_strap_offset   0.513
 # ---------------------------------------------------------------- placement
 set place_density     0.70
 set place_seed        1
-# A request bit takes 2.0 um of cells (BUFx4f, AO221x2, BUFx12f), 1023 um
-# for 512 bits, or 5.3 rows of 195 um once taps and endcaps are out. The
-# pins keep off the SRAM channel mouths and the straps, so a bit has only
+# A request bit takes 2.0 um of cells (INVx4, AOI21xp5, OAI21x1, BUFx12f),
+# 1023 um for 512 bits, or 5.3 rows of 195 um once taps and endcaps are out.
+# The pins keep off the SRAM channel mouths and the straps, so a bit has only
 # about 0.28 um of width where the pins lie, which needs 7 rows. A return
 # bit takes 1.24 um (BUFx12f repeater, BUFx2 capture tap) and a control bit
 # 0.97 um, 790 um in all, which 6 rows hold at about 70%.

@@ -106,6 +106,10 @@ module tsr_request_launch
   logic                      station_valid;
   logic [QUAD_DATA_BITS-1:0] station_q;
   logic [QUAD_DATA_BITS-1:0] upstream;
+  logic [QUAD_DATA_BITS-1:0] upstream_inverted;
+
+  // The port buffer of each request bit inverts.
+  assign upstream = ~upstream_inverted;
 
   assign station_enable = station || (delayed && (launch_valid || station_valid)) || !rst_n;
 
@@ -129,12 +133,12 @@ module tsr_request_launch
   end
 
   tsr_request_merge #(.WIDTH(QUAD_DATA_BITS)) u_merge (
-    .feed_enable      (!station),
+    .feed_disable     (station),
     .launch_enable    (passing),
     .upstream         (req_in),
     .launch_data      (launch_q),
     .station_data     (station_q),
-    .upstream_buffered(upstream),
+    .upstream_inverted(upstream_inverted),
     .downstream       (req_out)
   );
 
