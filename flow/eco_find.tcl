@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 # same path took 49 ps less at SS and 11 ps less at FF, and the top, which
 # repairs hold there with SLVT buffers alone, keeps the difference. The
 # buffers nearest the register keep their cells where the slice's own hold
-# would otherwise fall below the ECO margin.
+# would otherwise fall below the read margin.
 # The swaps stay applied in this session, so the checks below see them.
 set read_swaps {}
 set read_kept  {}
@@ -73,7 +73,7 @@ if {[info exists eco_slvt_input_ports]} {
       }
       $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
       set hold [find_timing_paths -from $port -path_delay min]
-      if {[llength $hold] == 0 || [$hold slack] < $eco_hold_margin * 1e-12} {
+      if {[llength $hold] == 0 || [$hold slack] < $eco_read_hold_margin * 1e-12} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         set whole 0
         break

@@ -84,8 +84,14 @@ set eco_setup_margin   5
 set eco_hold_margin    5
 set eco_port_offset    5
 set eco_output_margin  10
-# Read inputs whose port and hold buffers take their SLVT twins
+# Read inputs whose port and hold buffers take their SLVT twins, while the
+# input's own hold at the fast corner keeps the read margin. With the ECO
+# margin of 5 ps the slice of run 050 kept RVT cells on 165 read inputs,
+# and on the top of run 051 the window between setup at SS and hold at FF
+# on slice 7's read inputs fell to 0.2 ps (-5.4 ps of hold at FF); with
+# 2 ps, 49 read inputs keep some RVT cells (run 052).
 set eco_slvt_input_ports rf_rd_data*
+set eco_read_hold_margin 2
 
 # ---------------------------------------------------------------- global route
 set hold_kept_ports    {rf_rd_data* ret_in* ctl_in* rst_in_n}
