@@ -1,18 +1,18 @@
 name,figure,value
 tsr_slice,bench_wave_cycles,16
-tsr_slice,cell_area_um2,4383.54
+tsr_slice,cell_area_um2,4393.55
 tsr_slice,core_area_um2,14925
 tsr_slice,die_area_um2,15030.8
 tsr_slice,excepted_endpoints,3136
 tsr_slice,exceptions,4
-tsr_slice,hold_slack_ns,0.004596
+tsr_slice,hold_slack_ns,0.000849
 tsr_slice,max_delays_ns,10.7407
 tsr_slice,period_ns,0.7407
-tsr_slice,power_mw,34.8741
-tsr_slice,setup_slack_ns,0.000959
-tsr_slice,synth_cells,16374
+tsr_slice,power_mw,34.8469
+tsr_slice,setup_slack_ns,0.001972
+tsr_slice,synth_cells,17397
 tsr_slice,timed_endpoints,30142
-tsr_slice,wire_length_um,404637
+tsr_slice,wire_length_um,411035
 tsr_top,bench_wave_cycles,16
 tsr_top,cell_area_um2,9098.02
 tsr_top,core_area_um2,154176
