@@ -20,8 +20,10 @@ one station in slice 3, and is captured at the north edge of the top region.
 The return and control buses and the reset run north. They leave registers
 at that edge and are captured in every slice with no register between.
 
-Inside a slice a request bit passes an input buffer, one AO221 gate, which
-merges the slice's own launch or station register, and an output buffer.
+Inside a slice a request bit passes an inverting port buffer, one OAI21
+gate, which merges the slice's own launch or station register through an
+AOI21 gate of its own, and an output buffer: four inverting stages, where a
+buffer, an AO221 gate and a buffer had six (record 034).
 The other buses pass one buffer each. A control or reset bit is captured
 from the pin side of its buffer. A return bit is captured through a tap
 cell of its own beside its buffer, on the buffer's input, so that the long
@@ -150,7 +152,7 @@ north edge and one on the south edge.
 ===============================  ========  ========  =====================
 Pins                             L = 8     L = 4     Cells between
 ===============================  ========  ========  =====================
-``req_in``, ``req_out``          512       512       buffer, AO221, buffer
+``req_in``, ``req_out``          512       512       inverter, OAI21, buffer
 ``ret_in``, ``ret_out``          614       581       buffer (and a tap)
 ``ctl_in``, ``ctl_out``          27        26        buffer
 ``rst_in_n``, ``rst_out_n``      1         1         buffer

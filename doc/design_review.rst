@@ -236,10 +236,10 @@ C10  The router left 16 markers on M4 at two     low       With the wide spine (
                                                            of C8 the same abstract (ce896b8, exact
                                                            shapes on the pin layers within 1 um of
                                                            the edges) was taken in run 040.
-C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice.      station 92.0 ps, pass;
-     100 on two bits, and the station budget               ps, from the earliest req_out of the slice                                              request crossing 101.2
-     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                ps, open (run 045,
-     padded the station registers.                         the station register. Placing the output                                                record 033)
+C11  The request crossing read 100.7 ps against  low       req_in keeps a minimum input delay of 25    make port-budgets on the routed slice, and  request crossing 75.4
+     100 on two bits, and the station budget               ps, from the earliest req_out of the slice  make signoff.                               ps, station 91.8 ps,
+     read 168.4 ps against 150 once hold repair            above, so no hold buffers go in front of                                                pass (run 052, record
+     padded the station registers.                         the station register. Placing the output                                                034)
                                                            buffers first overflowed the band and was
                                                            not kept. A request band of eight rows
                                                            (run 035) met the crossing at 99.0 ps but
@@ -253,6 +253,13 @@ C11  The request crossing read 100.7 ps against  low       req_in keeps a minimu
                                                            sign-off's port buffer check (run 043),
                                                            and a BUFx6f input buffer found no room in
                                                            the band (record 033); neither was kept.
+                                                           f2d0661 then built each request bit as an
+                                                           inverting port buffer, an OAI21 merge gate
+                                                           and the output buffer, with the launch and
+                                                           station registers joined by an AOI21 gate
+                                                           of their own: four inverting stages where
+                                                           the buffer, AO221 and buffer had six
+                                                           (record 034).
 C12  The top's whole sign-off had never run to   medium    A whole run on the final layout, with its   runs/signoff.csv and record 029.            SIGNOFF PASS, 29 checks
      its end.                                              verdict recorded. The run on run 033 took                                               (record 029)
                                                            1 hour 44 minutes, most of it in the audit
@@ -284,4 +291,10 @@ C18  Review of C4: three core assertions         low       The assertions wait u
      before a short reset, and the four-state              back over; the four-state check starts at
      check started one edge early for the new              edge A+5.
      timing.
+C19  With the read inputs' ECO margin of 5 ps    medium    The slice's ECO gives a read input's        The top's flow gate and sign-off; the       top hold +2.23 ps at FF
+     the slice of run 050 kept RVT hold buffers            buffers their SLVT twins down to 2 ps of    windows per slice in record 034.            (run 053, record 034)
+     on 165 read inputs, and the top of run 051            the input's own hold, where the other ECO
+     missed hold at FF by 5.4 ps on slice 7's              steps keep 5 ps (0f38a7d); 49 inputs keep
+     read inputs, whose window between setup               some RVT cells.
+     and hold fell to 0.2 ps.
 ===  ==========================================  ========  ==========================================  ==========================================  ========================

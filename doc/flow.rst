@@ -126,9 +126,11 @@ past the south edge. Every supply shape now lies inside the die.
 4. Bus cells
 ============
 
-Every request bit passes a ``BUFx4f`` input buffer, an ``AO221x2`` gate and
-a ``BUFx12f`` output buffer, and every return, control and reset bit one
-``BUFx12f`` buffer, all SLVT and instantiated in the RTL. Each return bit
+Every request bit passes an ``INVx4`` port buffer, an ``OAI21x1`` merge
+gate and a ``BUFx12f`` output buffer, and takes its own launch and station
+registers through an ``AOI21xp5`` local gate (record 034), and every
+return, control and reset bit one ``BUFx12f`` buffer, all SLVT and
+instantiated in the RTL. Each return bit
 that a register takes also has a ``BUFx2`` tap cell on its repeater's
 input, from the RTL. Before global placement each cell is found from the
 output pin that it drives (a tap from its repeater's input net), kept from
@@ -187,9 +189,10 @@ in the layout tool's timer sees the port budgets as misses, removed most
 capture taps, so they are kept through every setup repair and freed for
 hold repair (record 033). Every other port that switches has a
 ``BUFx4`` port buffer, the scan ports from the moment the chains are
-stitched. The request inputs' ``BUFx4f`` input buffer serves as their port
-buffer: without it sign-off's electrical check failed on the 512
-``req_in`` ports (record 033).
+stitched. The request inputs' ``INVx4`` inverting buffer serves as their
+port buffer: without a port buffer sign-off's electrical check failed on
+the 512 ``req_in`` ports (record 033), and it takes an inverter as one
+(record 034).
 
 The register-file port registers sit in a band 12 um wide along the west
 edge, beside their pins, with their port buffers. Before global placement
@@ -239,11 +242,13 @@ that the final stage also takes, and writes a list of changes in four
 steps:
 
 - Each register-file read input's port and hold buffers take their SLVT
-  twins, from the port on, while the input's hold in the slice keeps the
-  5 ps margin. An RVT buffer's delay at SS is about 2.5 times that at FF,
-  an SLVT one's about 2.0, so each ps of hold costs less setup, and the
-  top's window between setup and hold on those inputs widened from 1 to
-  10 ps to 22 to 34 ps (record 032).
+  twins, from the port on, while the input's hold in the slice keeps a
+  read margin of 2 ps. An RVT buffer's delay at SS is about 2.5 times that
+  at FF, an SLVT one's about 2.0, so each ps of hold costs less setup, and
+  the top's window between setup and hold on those inputs widened from 1
+  to 10 ps to 22 to 34 ps (record 032). With the ECO's 5 ps margin the
+  slice of run 050 kept RVT cells on 165 read inputs, and the top's window
+  on slice 7 fell to 0.2 ps (record 034).
 - Every register below 5 ps of setup slack whose hold into and out of it
   keeps the hold margin takes its LVT twin.
 - Every hold buffer whose setup path keeps less than 10 ps takes its SLVT

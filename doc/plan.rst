@@ -450,7 +450,8 @@ is captured in slice 7 in the same cycle. A request bit leaves slice 7 and
 is captured in the station of slice 3, and leaves that station and is
 captured in the top, each in one cycle. A slice crossing is 98 um of M5 (88
 um of slice and 10 um of channel) and, on the request bus, an input buffer,
-one complex gate and an output buffer. The budget at the slow corner with
+one complex gate and an output buffer (as built, an inverting port buffer,
+an OAI21 gate and a buffer). The budget at the slow corner with
 the 5% derate is derived below.
 
 ===================================  ==============  ==============  ==============
