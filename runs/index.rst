@@ -77,6 +77,10 @@ Run   Commit    Level Stage reached   WNS    TNS    Hold   Overflow DRC   Area (
 047   f12c92c+  top   9_final         -21.1         0.7             1
 048   ccbee58   top   9_final         5.9           2.9             1
 049   e0b6b2d   top   9_final         3.6    0.0    3.9             0     129535 (84%)
+050   f2d0661   slice 9_final         2.0           0.8             0
+051   f2d0661   top   9_final         1.0           -5.4            0
+052   0f38a7d   slice 9_final         2.0           0.8             0     10663 (71%)
+053   0f38a7d   top   9_final         4.3           2.2             0
 ===== ========= ===== =============== ====== ====== ====== ======== ===== ===============
 
 Run 007 ran the uncommitted first version of the routing stages on
@@ -126,7 +130,13 @@ final logs of those runs were written over. Run 047 ran an uncommitted
 change of the top's read-input trim, not taken; runs 048 and 049 ran the
 top's repair changes before they were committed. The slice of run 045 and
 the top of run 049 are the layouts that ``make signoff`` builds at
-``c4651e0``.
+``c4651e0`` and ``3c3a2ef``.
+
+Runs 050 to 053 built both levels at ``THREADS=4`` in a second build
+tree, with the changes of ``f2d0661`` and ``0f38a7d`` before they were
+committed (record 034). WNS and hold are the flow gate's. The slice of run
+052 and the top of run 053 are the layouts that ``make signoff`` builds
+from ``0f38a7d`` on (final DEFs ``5c93f664...`` and ``339223ab...``).
 
 2. Records
 ==========
@@ -194,3 +204,6 @@ The records are as follows.
   (run 043, not taken), the return capture tap (runs 043 to 049), the top's
   slice clock balance before repair, the slice feed bench, the port budget
   search, and ``make signoff`` on the new layouts.
+- ``034_request_inverting_stages.rst``: the request crossing in four
+  inverting stages (runs 050 and 051), the read inputs' ECO margin (runs
+  052 and 053), and ``make signoff`` on those layouts.
