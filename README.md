@@ -11,11 +11,9 @@ shared top (`tsr_top`) that holds the sequencer, sampler and AHB-Lite ports.
 
 <img src="doc/images/tsr_top.png" alt="Routed top level with its eight slices" height="420">
 
-**Status: both levels are signed off at `3c3a2ef`: `make signoff` from a clean checkout gives SIGNOFF PASS for `tsr_slice` (29 checks) and `tsr_top` (30 checks) on the slice of run 045 and the top of run 049 (record 033). The last release is still 1.1 (tag `v1.1`); no release has been cut from these layouts.**
-Since release 1.1 the slice takes its return beat through a tap cell of its own on the repeater's input, so that its timing view no longer depends on the load on `ret_out`, and the top balances the slices' clocks on routed clock nets before repair (release notes, section 9). `make signoff` in a fresh clone of `3c3a2ef` on an empty build folder (63 minutes) rebuilt both layouts (final DEFs `528bdd46...` and `dd07deca...`), ran the whole sign-off command on each level, whose record check passed at both against `runs/signoff.csv`, and then the project's own scripts. The figures below come from that run.
-The project's own scripts pass the bus register count, the SLVT share, the IR sum, the scan shift simulation, flat timing and both floorplan checks; the port budgets still list one miss, the request crossing, which stands in `signoff/pending` with its figure, cause and attempts, and in the list below.
-The release runs of the sign-off command (`signoff run --release`) last passed on the release 1.1 layouts at `865928c` (record 032); they have not been run on these layouts.
-The hand-off views are built by `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode); `make handoff` ran at `083ff51` on these layouts, and the views of release 1.1 are those of `865928c`;
+**Status: both levels are signed off at `d670ddd`, and every project script passes: `make signoff` from a clean checkout gives SIGNOFF PASS for `tsr_slice` (29 checks) and `tsr_top` (30 checks) on the slice of run 052 and the top of run 053 (record 034), and `signoff/pending` is empty. The last release is still 1.1 (tag `v1.1`); no release has been cut from these layouts.**
+Since `3c3a2ef` each request bit crosses the slice in four inverting stages (an inverting port buffer, an OAI21 merge gate and the output buffer, with an AOI21 gate for the slice's own registers) in place of six, which takes the request crossing from 101.2 ps to 75.4 ps against its 100 ps budget, and the slice's ECO gives the register-file read inputs their SLVT cells down to a hold margin of 2 ps, which keeps the top's read window open (record 034). `make signoff` in a fresh clone of `d670ddd` on an empty build folder (55 minutes) rebuilt both layouts (final DEFs `5c93f664...` and `339223ab...`), ran the whole sign-off command on each level, whose record check passed at both against `runs/signoff.csv`, and then the project's own scripts, which all pass. The figures below come from that run. The top's rows of `runs/signoff.csv` are still those of `3c3a2ef`, within tolerance of this run.
+The release runs of the sign-off command (`signoff run --release`) last passed on the release 1.1 layouts at `865928c` (record 032); they have not been run on these layouts, and `make handoff` has not been run on them either (it last ran at `083ff51`, on the layouts of `3c3a2ef`).
 what the chip needs from the block is in the [integration notes](doc/integration.rst).
 
 ## Targets and results
@@ -26,23 +24,23 @@ SRAM model (typical timing only, no layout) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +0.96 ps; top +6.02 ps (slices timed by their views); flat +6.5 ps, every strip traverse +69.2 ps or more | sign-off and `make flat-timing`, record 033 |
-| Hold at SS and FF | 0 ps or more | slice +4.60 ps; top +2.91 ps; flat +2.7 ps at FF | sign-off and `make flat-timing`, record 033 |
+| Clock, setup at SS with 5% OCV | 740.7 ps (1.35 GHz) | slice +1.97 ps; top +4.26 ps (slices timed by their views); flat +1.0 ps, every strip traverse +104.1 ps or more | sign-off and `make flat-timing`, record 034 |
+| Hold at SS and FF | 0 ps or more | slice +0.85 ps; top +2.23 ps; flat +2.2 ps at FF | sign-off and `make flat-timing`, record 034 |
 | Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
 | Request latency | at most 5 cycles | 4 on every bit from every slice | `make latency`, `make bus-depth` |
 | Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
 | Request-link cycles per full wave | at most 16.1 | 16.00 (8.00 at four lanes per slice) | bench run `test=workload` |
-| Slice outline, frozen | 196.02 x 76.68 um | 196.02 x 76.68 um (15,031 um2) | sign-off goal `die_area_um2`, record 033 |
-| Die outline, frozen | 204.228 x 754.920 um | 204.228 x 754.920 um (154,176 um2) | sign-off goal `die_area_um2`, record 033 |
+| Slice outline, frozen | 196.02 x 76.68 um | 196.02 x 76.68 um (15,031 um2) | sign-off goal `die_area_um2`, record 034 |
+| Die outline, frozen | 204.228 x 754.920 um | 204.228 x 754.920 um (154,176 um2) | sign-off goal `die_area_um2`, record 034 |
 | Channels between slices | at most 12 um | 9.72 um | floorplan check |
-| SLVT share of cells | at most 35% | slice 29.5%, top 18.9%, flat 27.2% | `make vt-share`, record 033 |
-| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.36% on VDD and 0.43% on VSS; top 0.93% and 1.01%; slice and top 1.29% and 1.44% (estimate) | sign-off; `make ir-sum`, record 033 |
-| Cells | about 270,000 flat | 16,374 per slice and 35,523 in the top synthesized; 267,348 flat, fill, decap and tap cells set aside | sign-off; `make vt-share` |
+| SLVT share of cells | at most 35% | slice 29.4%, top 18.6%, flat 27.2% | `make vt-share`, record 034 |
+| Static IR drop per rail, 3 mW per SRAM | 3% in all, slice 1%, top 2% | slice 0.44% on VDD and 0.37% on VSS; top 0.93% and 1.01%; slice and top 1.37% and 1.38% (estimate) | sign-off; `make ir-sum`, record 034 |
+| Cells | about 270,000 flat | 17,397 per slice and 35,523 in the top synthesized; 275,538 flat, fill, decap and tap cells set aside | sign-off; `make vt-share` |
 | SRAM macros | 32 | 32 (`fakeram7_64x256`) | |
 | DRC and LVS | clean | both levels clean in sign-off (LVS by tracing metal and vias to the cell pins, since the kit has no LVS deck) | sign-off |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | slice 100% and 100%, top 100% and 99.2%; slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | sign-off |
 | Clock-domain crossings | every crossing synchronized or qualified | slice and top pass, both resets synchronized on assertion and release | sign-off `crossings` |
-| Power, workload at TT (no target; an estimate, since it rests on the SRAM model) | none | slice 34.87 mW, top 306.3 mW with its eight slices | sign-off `power` |
+| Power, workload at TT (no target; an estimate, since it rests on the SRAM model) | none | slice 34.85 mW, top 306.5 mW with its eight slices | sign-off `power` |
 
 The sizing parameter `LANES_PER_SLICE` stays at 8, the largest value that
 the specification accepts: the first synthesis gave about 13,000 cells per
@@ -93,11 +91,12 @@ The changes made after the freeze, and their reasons, are listed below.
 | `931da6f` | Three core assertions that look back over several edges wait until the core has been out of reset for all of them | The reset phase test stopped on them after short resets |
 | `92a5349` | A written register value enters a register image only two fabric edges after it lands | A write cut by a fabric reset reached the core (design review C14) |
 | `0045812`, `8dec9d4` | The slice takes the return beat through a tap cell of its own on the repeater's input | The views gave the return traverse 18.2 ps less setup than flat timing, since the capture's check moved with the load on `ret_out` (record 033) |
+| `f2d0661` | Each request bit crosses an inverting port buffer, an OAI21 merge gate and the output buffer, and takes the slice's own registers through an AOI21 gate | The port budget script read the request crossing 101.2 ps against 100, through six inverting stages; now 75.4 ps (record 034) |
 
 ## What is closed and what is open
 
-Closed at `3c3a2ef`: SIGNOFF PASS of both levels in both modes at every
-corner, inside the frozen outlines (record 033); flat timing, whose view
+Closed at `d670ddd`: the port budgets, whose request crossing reads 75.4 ps against 100 (record 034); SIGNOFF PASS of both levels in both modes at every
+corner, inside the frozen outlines (record 034); flat timing, whose view
 comparison of the return traverse now agrees within 1.4 ps (18.2 ps in
 release 1.1), after the slice took its return beat through a tap cell and
 the top's repair balanced the slices' clocks on routed clock nets (design
@@ -107,21 +106,9 @@ the register-file write outputs (C7); the top's register-file read window
 gate, which times in OpenROAD's timer and reads sign-off's slack (C6); the
 bus register count, the SLVT share, the IR sum and the scan shift
 simulation.
-CI passes in a fresh clone with an empty home: 16 of 16 steps in 18 minutes at `3c3a2ef`, beside the slice's and the top's sign-off runs of `make signoff`.
+CI passes in a fresh clone with an empty home: 16 of 16 steps in 16 minutes at `0f38a7d`, the flow of these layouts.
 
-Open, in `signoff/pending` with its figure, cause and attempts:
-
-- **Port budgets**: the project's script reads the request crossing
-  101.2 ps against its 100 ps budget on `req_in[400]` and `req_in[379]`,
-  and 100.1 to 100.3 ps on three more bits (100.8 ps in release 1.1),
-  where the bus cells stand up to 3.2 um from their pins in the crowded
-  middle of the request band; sign-off passes the same crossings. A
-  request band of eight rows met the crossing but moved the slice's clock
-  tree past its insertion budget (run 035), a larger input buffer on the
-  slowest bits found no room in the packed band (run 041), the merge gate
-  fed straight from the pin met it at 81.0 ps but failed sign-off's port
-  buffer check on the 512 `req_in` ports (run 043), and a larger input
-  buffer on every bit found no room in the band (record 033).
+Open: nothing; `signoff/pending` is empty.
 
 Weaknesses found and listed:
 
@@ -131,8 +118,11 @@ Weaknesses found and listed:
   whose repair over-padded slice 6's read inputs (runs 044 and 046, before
   the repair was corrected). A later change of either level needs the
   whole sign-off of both.
-- The top's hold at FF is thin: +2.91 ps in sign-off, +2.7 ps in flat
-  timing (record 033).
+- Margins are thin: hold at FF +0.85 ps in the slice and +2.23 ps in the
+  top in sign-off, flat setup +1.0 ps; the slice's launch class reads
+  152.6 of 160 ps and its clock insertion 208.7 of 210 ps (record 034).
+- The bus plan's generated tables and the layout pictures still show runs
+  045 and 049; they were not made again from runs 052 and 053.
 - The slice ECO session's list of worst ends left out an end that the same
   session timed at +0.3 ps alone; the ECO's register swaps still take their
   ends from that list (record 033).
