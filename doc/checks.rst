@@ -287,7 +287,7 @@ Target                     Planted fault                                       E
                            a merge gate of bit 5 with its feed held open, and  launch depth by slice, and
                            a register behind the ``ret_out[85]`` repeater      ``ret_in[85]`` count by slice
 ``vt-share-selftest``      every slice cell renamed to its SLVT twin           slice share 100%
-``port-budgets-selftest``  the ``req_out[5]`` gate swapped for its RVT twin,   request crossing violator,
+``port-budgets-selftest``  the four cells of request bit 5 set to RVT,         request crossing violator,
                            the launch and station registers swapped for        launch violators, a port
                            theirs, one port of each test and strap class cut   without a path in each of
                            from its cells, and every clock-tree buffer         those classes, and the
@@ -306,30 +306,28 @@ Target                     Planted fault                                       E
 =========
 
 The last results are given below. They were run by ``make signoff`` from a
-clean checkout of ``c4651e0`` (record 033), which built the slice of run
-045 and the top of run 049. The IR sum read the slice's figures from the
-slice's sign-off run at ``c49be4a`` on the same build.
+clean checkout of ``d670ddd`` (record 034), which built the slice of run
+052 and the top of run 053, and every script passed.
 
 ================  ======  ==============================================================
 Target            Result  Figures
 ================  ======  ==============================================================
 ``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
                           return, control and reset bit captured 1 cycle after the top
-``vt-share``      pass    SLVT 29.5% in the slice, 18.9% in the top, 27.2% flat
-``port-budgets``  fail    request crossing 101.2 ps against 100 on ``req_in[400]`` and
-                          ``req_in[379]``, 100.1 to 100.3 ps on three more bits, every
-                          other class within its limit, clock insertion 204.0 ps
-                          against 210
-``ir-sum``        pass    slice 0.36% and 0.43%, top 0.93% and 1.01%, sums 1.29% and
-                          1.44% (VDD, VSS), both levels from their sign-off runs
-``flat-timing``   pass    setup +6.5 ps and hold +24.1 ps at SS, hold +2.7 ps at FF in
-                          the functional mode and +5.8 ps in the shift mode
+``vt-share``      pass    SLVT 29.4% in the slice, 18.6% in the top, 27.2% flat
+``port-budgets``  pass    request crossing 75.4 ps against 100, launch 152.6 ps
+                          against 160, every other class within its limit, clock
+                          insertion 208.7 ps against 210
+``ir-sum``        pass    slice 0.44% and 0.37%, top 0.93% and 1.01%, sums 1.37% and
+                          1.38% (VDD, VSS), both levels from their sign-off runs
+``flat-timing``   pass    setup +1.0 ps and hold +22.2 ps at SS, hold +2.2 ps at FF in
+                          the functional mode and +6.0 ps in the shift mode
 ``scan-shift``    pass    8 slice chains and 80 top chains traced and shifted, no error
 ================  ======  ==============================================================
 
 Flat timing reads every strip traverse with margin at the slow corner:
-request +138.0 ps, request station +199.0 ps, return +69.2 ps and control
-+94.8 ps. The views agree with flat timing within 4.5 ps on every traverse,
+request +206.5 ps, request station +272.7 ps, return +111.9 ps and control
++104.1 ps. The views agree with flat timing within 3.9 ps on every traverse,
 in both modes and at both corners; the return traverse's setup, which the
 views gave 18.2 ps low in release 1.1, now agrees within 1.4 ps, since the
 slice takes the return beat through a tap cell on the repeater's input

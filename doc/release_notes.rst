@@ -353,3 +353,25 @@ budget (81.0 ps) but failed sign-off's port buffer check on the 512
 request crossing stays open at 101.2 ps. ``5f1260c`` had set the slice back
 to release 1.1 while the top's miss on slice 6 was unexplained, and
 ``8dec9d4`` took that back once ``ccbee58`` had found its cause.
+
+=====================
+10 After ``3c3a2ef``
+=====================
+
+``make signoff`` from a clean checkout of ``d670ddd`` gives SIGNOFF PASS at
+both levels, and every project script passes (record 034). No release has
+been cut from these layouts; the release runs of the sign-off command and
+``make handoff`` were not run on them.
+
+==================  ===========================================  ===========================================
+Commit              Change                                       Reason
+==================  ===========================================  ===========================================
+``f2d0661``         Each request bit crosses an inverting port   The port budget script read the request
+                    buffer, an OAI21 merge gate and the output   crossing 101.2 ps against 100 through six
+                    buffer, and takes the slice's own launch     inverting stages; now 75.4 ps.
+                    and station registers through an AOI21
+                    gate.
+``0f38a7d``         The slice's ECO gives the read inputs'       With the 5 ps margin 165 read inputs kept
+                    buffers their SLVT twins down to a hold      RVT hold buffers, and the top missed hold at
+                    margin of 2 ps.                              FF by 5.4 ps on slice 7's read inputs.
+==================  ===========================================  ===========================================
