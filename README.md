@@ -106,7 +106,7 @@ the register-file write outputs (C7); the top's register-file read window
 gate, which times in OpenROAD's timer and reads sign-off's slack (C6); the
 bus register count, the SLVT share, the IR sum and the scan shift
 simulation.
-CI passes in a fresh clone with an empty home: 16 of 16 steps in 16 minutes at `0f38a7d`, the flow of these layouts.
+CI passes in a fresh clone with an empty home: 16 of 16 steps in 16 minutes at `0f38a7d`, the flow of these layouts, and again at `7e6238d` (the documents of this run) in 16 minutes.
 
 Open: nothing; `signoff/pending` is empty.
 
