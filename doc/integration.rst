@@ -81,14 +81,16 @@ sampler and register-file banks at that arrival, and ``fab_clk`` to the
 AHB-Lite fabric in the same way.
 
 ``core_rst_n`` is the shader core's reset, shared with the sequencer, the
-sampler's side of the link and the register-file banks. It asserts
-asynchronously and is released inside the block through a two-stage
-synchronizer. ``fab_rst_n`` is the fabric's HRESETn, released synchronously
-to ``fab_clk``. Either reset can be asserted alone. A core reset alone
-leaves the AHB-Lite registers as they are, and a fabric reset alone leaves
-the core ports running. What each reset does at every port, during the
-reset and after its release, is specified in the TSR Block Interface
-Specification, section 8 (Resets).
+sampler's side of the link and the register-file banks. ``fab_rst_n`` is
+the fabric's HRESETn. Each pin passes a two-stage synchronizer on its clock,
+which takes the assertion as well as the release at a clock edge, so a reset
+is seen only while its clock runs. A chip that asserts ``core_rst_n`` with
+``core_clk`` stopped does not reset the block. Either reset can be asserted
+alone. A core reset alone leaves the AHB-Lite registers as they are, and a
+fabric reset alone leaves the core ports running. The minimum width of each
+reset, the order of the two at power-up, and what each reset does at every
+port, during the reset and after its release, are specified in the TSR Block
+Interface Specification, section 8 (Resets).
 
 ==============
 4 Port budgets
@@ -112,9 +114,9 @@ Clock uncertainty           22 ps for setup, 8 ps for hold
 The load of 10 fF is also written into the top's timing models as the
 ``max_capacitance`` of every output, so the chip's wire and load at each
 output must stay within it. The ``scan_in``, ``scan_out``, ``scan_en`` and
-``test_mode`` ports keep 200 ps outside the block. ``core_rst_n`` has no
-input delay and is bounded to one core period, and ``fab_rst_n`` is timed
-as an AHB-Lite input.
+``test_mode`` ports keep 200 ps outside the block. ``core_rst_n`` and
+``fab_rst_n`` have no input delay and no hold check, and are bounded to one
+core period and one fabric period respectively.
 
 ============
 5 Power grid
@@ -182,7 +184,7 @@ shift     1            1              scan shift with both clocks at 100 MHz
 ========  ===========  =============  ==============================================
 
 ``test_mode`` selects the reset source and is static in every mode. With
-it at 1, ``core_rst_n`` reaches the flip-flops directly and bypasses the
+it at 1, each reset pin reaches the flip-flops directly and bypasses its
 synchronizer, so that the tester controls the reset. Every clock gate has
 its test enable on ``scan_en``. In the functional mode ``scan_out`` carries
 no information.

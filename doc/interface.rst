@@ -205,9 +205,10 @@ other cycles. The sequencer need not hold ``seq_valid`` until it is taken.
 
 ``seq_ready`` depends on neither ``seq_valid`` nor ``seq_instr`` in the same
 cycle. It can be 0 whenever the block cannot take an instruction, for example
-when all 64 slots or both coordinate staging entries are in use. A non-empty
-instruction takes a slot and a staging entry when it is accepted. An empty
-instruction takes neither.
+when all 64 slots or both coordinate staging entries are in use.
+``seq_ready`` can also be 0 in the cycle after a non-empty instruction and the
+next one are taken at consecutive edges. A non-empty instruction takes a slot
+and a staging entry when it is accepted. An empty instruction takes neither.
 
 3.3 Coordinate reads and source release
 ---------------------------------------
@@ -247,9 +248,8 @@ to register 20 in cycle W and a to register 21 in cycle W+1.
 its wave and destination register on ``seq_done_wave`` and ``seq_done_reg``.
 For a non-empty instruction it occurs in cycle W+N or later, never before
 the bank has taken the last write. Write-backs of two instructions never
-interleave. A four-channel write-back can follow the previous one with no
-idle cycle between them. One-channel instructions are written back at most
-one every two cycles.
+interleave. Queued write-backs of N channels start every max(N, 2) cycles
+while no return arrives.
 
 Completion order is free. Instructions are written back in the order in
 which their final returns reach the block, which need not be the acceptance
@@ -428,8 +428,9 @@ sent to announce a reset.
 With the credit limits at their reset values and a sampler that releases and
 returns beats at one per cycle, the block sustains one request beat per
 cycle, one return beat per cycle and one write-back cycle per enabled
-channel. The sustained workload must show no more than 16.1 request-link
-cycles per fully active wave (``FIGURE wave_cycles``).
+channel. The sustained workload must show no more than 2L·16.1/16
+request-link cycles per fully active wave (16.1 at L = 8, 8.05 at L = 4),
+reported as ``FIGURE wave_cycles``.
 
 =====================
 6 Cycle relationships
@@ -488,8 +489,15 @@ Offset   Name             Access  Reset  Contents
 
 Unused bits read 0. Other addresses read 0 and ignore writes. The error
 counters saturate at 0xFFFF and are cleared only by a core reset. A written
-limit reads back as written, for example 20 in REQ_CREDITS, while 16 is
-applied.
+limit reads back as written within its field, for example 20 in REQ_CREDITS,
+while 16 is applied. A write keeps only the field's bits, so 32 in
+REQ_CREDITS is 0 and stops requests.
+
+STATUS shows the core's counters. A tag counts from the select of its
+packet's first quad, five cycles before the beat leaves, until its final
+return has been counted. A beat counts one edge after the port shows it, and
+a credit two edges after. A slot counts until its last read for write-back
+is on the return bus.
 
 7.2 Access rules
 ----------------
@@ -586,7 +594,8 @@ below, with the edges and cycles numbered as above.
 Port                                      From the assertion                            After release
 ========================================  ============================================  ==========================================
 ``seq_ready``                             can be 1 up to cycle A, 0 from cycle A+1      0 up to cycle 1, can be 1 from cycle 2,
-                                                                                        and is 1 by cycle 4 when nothing blocks
+                                                                                        and is 1 by cycle 4 unless section 3.2
+                                                                                        holds it at 0
 ``seq_valid``, ``seq_instr``              taken at edge A+1 at the latest               taken from edge 3
 ``seq_src_valid``, ``seq_done_valid``     can pulse up to cycle A+1, 0 from cycle A+2   no pulse until an instruction
                                                                                         accepted after the reset

@@ -131,9 +131,8 @@ Status and counter copies    0 until the next snapshot arrives  keep their value
                                                                 snapshot, which shows 0 counters
 ============================ ================================== ==================================
 
-At power-up, the two resets must overlap by at least two fabric cycles
-(4 ns), so that every synchronizer output is defined before either side
-leaves reset.
+The order of the two resets at power-up is given in the TSR Block Interface
+Specification, section 8.
 
 6 Delays
 ========

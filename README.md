@@ -29,7 +29,7 @@ SRAM model (typical timing only, no layout) are estimates.
 | Uncertainty, setup and hold | 22 ps and 8 ps | applied in both modes at both levels | constraints |
 | Request latency | at most 5 cycles | 4 on every bit from every slice | `make latency`, `make bus-depth` |
 | Return latency | at most 6 cycles | 5, or 6 when a write is held | `make latency`, `make bus-depth` |
-| Request-link cycles per full wave | at most 16.1 | 16.00 (8.00 at four lanes per slice) | bench run `test=workload` |
+| Request-link cycles per full wave | at most 16.1 (8.05 at four lanes per slice) | 16.00 (8.00 at four lanes per slice) | bench run `test=workload` |
 | Slice outline, frozen | 196.02 x 76.68 um | 196.02 x 76.68 um (15,031 um2) | sign-off goal `die_area_um2`, record 034 |
 | Die outline, frozen | 204.228 x 754.920 um | 204.228 x 754.920 um (154,176 um2) | sign-off goal `die_area_um2`, record 034 |
 | Channels between slices | at most 12 um | 9.72 um | floorplan check |
