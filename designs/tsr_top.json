@@ -92,7 +92,8 @@
       "+test=fab_reset +seed=5",
       "+test=registers +seed=6",
       "+test=core_reset_phases +seed=9",
-      "+test=fab_reset_phases +seed=10"
+      "+test=fab_reset_phases +seed=10",
+      "+test=tag_limit_churn +seed=11 +writes=400"
     ]
   },
   "spec": "doc/interface.rst",

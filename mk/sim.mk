@@ -46,7 +46,8 @@ SIM_RUNS := \
   test=random,seed=7 \
   test=core_reset,seed=8 \
   test=core_reset_phases,seed=9 \
-  test=fab_reset_phases,seed=10
+  test=fab_reset_phases,seed=10 \
+  test=tag_limit_churn,seed=11
 
 SIM_PERIOD_NS := 0.7407
 

@@ -1271,6 +1271,69 @@ class tsr_test;
     check_link_idle("registers");
   endtask
 
+  // ------------------------------------------------------------ tag limit churn
+  // TAG_LIMIT alternates between 1 and 128 under fully active waves. The
+  // writes are pipelined on the bus, so two of them can land on consecutive
+  // fab_clk edges, and the core can apply a new limit while a packet takes
+  // its tag.
+  localparam int CHURN_INTERVAL_MAX = 12;
+
+  // Destinations rotate with each pass over the wave slots, so a wave waits
+  // only for the source release of its previous instruction, never its done.
+  function instr_t churn_wave(int index);
+    return make_instr(index % 64, FULL, 128 + 4 * (index / 64 % 32), ALL_CHANNELS, 0, index % 64);
+  endfunction
+
+  task test_tag_limit_churn();
+    int          writes = 4000;
+    int          waves = 0;
+    int          written = 0;
+    int          interval = 1;
+    int          start;
+    int          beats;
+    bit          data_phase = 0;
+    logic [31:0] value = TAGS;
+
+    void'($value$plusargs("writes=%d", writes));
+    sampler_order = ORDER_RANDOM;
+    sampler_latency_min = 1;
+    sampler_latency_max = 6;
+    sampler_credit_delay_max = 0;
+    sequencer_gap_max = 0;
+    while (waves < 8) issue(churn_wave(waves++));
+    wait_cycles(40);
+
+    // one write every 1 to 12 fab_clk cycles, waves always queued
+    start = cycle;
+    beats = model.requests_sent;
+    ahb.next_edge();
+    while (written < writes || data_phase) begin
+      if (data_phase) ahb_hwdata = value;
+      data_phase = 0;
+      ahb.bus_idle();
+      interval--;
+      if (interval == 0 && written < writes) begin
+        value = value == 1 ? TAGS : 1;
+        model.register_write(cycle, TAG_LIMIT, value);
+        ahb.address_phase(1, 1, TAG_LIMIT, tsr_ahb_master::WORD, tsr_ahb_master::NONSEQ);
+        data_phase = 1;
+        written++;
+        interval = random_range(1, CHURN_INTERVAL_MAX);
+      end
+      while (instruction_queue.size() < 4) issue(churn_wave(waves++));
+      ahb.next_edge();
+    end
+    $display("tag limit churn: %0d writes in %0d cycles, %0d waves, %0d request beats, at most %0d tags in use",
+             written, cycle - start, waves, model.requests_sent - beats, model.tags_in_use_max);
+
+    // the last write, 128, restores the default
+    drain();
+    probe_tag_limit(TAGS, "tag limit after churn");
+    drain();
+    check_link_idle("tag limit churn");
+    register_check_all("tag limit churn");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1310,6 +1373,7 @@ class tsr_test;
       "fab_reset_phases":  test_fabric_reset_phases();
       "registers":         test_registers();
       "slot_counts":       test_slot_counts();
+      "tag_limit_churn":   test_tag_limit_churn();
       default:             bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

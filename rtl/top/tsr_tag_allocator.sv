@@ -112,9 +112,12 @@ module tsr_tag_allocator
   // Checks
   // ==========================================================================
 
+  // A new limit reaches room one edge after it is loaded and the held tag
+  // two edges after, so a take is held to the limits that were applied.
   take_when_valid: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    take |-> alloc_valid && !tag_in_use[alloc_tag] && 8'(alloc_tag) < cfg_tag_limit
+    take |-> alloc_valid && !tag_in_use[alloc_tag]
+             && 8'(alloc_tag) < $past(cfg_tag_limit, 2) && in_use_count < $past(cfg_tag_limit)
   );
 
   count_in_range: assert property (
