@@ -47,48 +47,6 @@ set_propagated_clock [all_clocks]
 # reference pins included, are written for the flat session.
 write_sdc -no_timestamp -digits 4 $out_dir/tsr_top_${mode}_$corner.sdc
 
-# ---------------------------------------------------------------- scan enable
-# The shift constraints hold scan_en at 1. With that constant on an ASAP7
-# clock gate's SE pin, OpenROAD's timer disables the gate's unconditional
-# clock arc, because the condition of one of its conditional falling arcs
-# holds, so only the falling edge passes and every register behind a gate
-# loses its clock: 11,402 of 13,827 register clock pins in the shift mode
-# (record 031). Here the constant is moved from
-# the port to every pin that the scan enable's buffer tree reaches but the
-# gates' SE pins, which are left free: a gate passes the clock with SE at
-# either value. The flat session reads the constraints as written above;
-# its timer keeps the gates' clock arc.
-proc hold_scan_enable_off_gates {} {
-  set held 0
-  set free 0
-  set nets [list [list [get_nets scan_en] 1]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets entry]
-    lassign $entry net value
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set master [get_property [$pin instance] ref_name]
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend nets [list [get_nets -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]] $value]
-      } elseif {[regexp {^INV} $master]} {
-        lappend nets [list [get_nets -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]] [expr {1 - $value}]]
-      } elseif {[regexp {^ICG} $master]} {
-        incr free
-      } else {
-        set_case_analysis $value $pin
-        incr held
-      }
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  puts "view_timing: scan_en held at $held pins, $free clock gate pins left free"
-  if {$held == 0 || $free == 0} {
-    error "view_timing: the scan enable tree reached $held pins and $free clock gates"
-  }
-}
-if {$mode eq "shift"} {
-  hold_scan_enable_off_gates
-}
-
 # ---------------------------------------------------------------- clocked registers
 # Every register of the top and every slice must see a rising clock, or the
 # paths into it go untimed and the traverses below compare less than all.

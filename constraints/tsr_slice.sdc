@@ -18,9 +18,19 @@ set_clock_uncertainty -hold  8                  [get_clocks core_clk]
 
 # ---------------------------------------------------------------- mode
 if {[info exists test_inputs]} {
-  # Sign-off modes hold scan_en and test_mode. The flow leaves them free, so
+  # Sign-off modes hold test_mode. The flow leaves it and scan_en free, so
   # that shift paths through the scan muxes get hold repair.
-  set_case_analysis $test_inputs [get_ports {scan_en test_mode}]
+  set_case_analysis $test_inputs [get_ports test_mode]
+  if {$test_inputs} {
+    # Shift holds scan_en at 1 on the flops, never on the clock gates, whose
+    # clock it would stop. Its transition into the flops, between shift and
+    # capture, is timed in neither mode, because both hold it there.
+    source [file dirname [info script]]/scan_enable.tcl
+    hold_scan_enable_at_registers 1
+  } else {
+    # Functional mode never shifts
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # ---------------------------------------------------------------- derates

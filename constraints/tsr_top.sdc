@@ -21,17 +21,29 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk fab_clk}]
 
 # ---------------------------------------------------------------- mode
 if {[info exists test_inputs]} {
-  # Sign-off modes hold scan_en and test_mode. The flow leaves scan_en free, so
-  # that shift paths through the scan muxes get hold repair.
-  set_case_analysis $test_inputs [get_ports {scan_en test_mode}]
+  # Sign-off modes hold test_mode, which selects the reset source and is
+  # static in every mode. The flow leaves it and scan_en free, so that shift
+  # paths through the scan muxes get hold repair.
+  set_case_analysis $test_inputs [get_ports test_mode]
+  if {$test_inputs} {
+    # Shift holds scan_en at 1 on the flops and slice pins, never on the clock
+    # gates, whose clock it would stop. Its transition into the flops, between
+    # shift and capture, is timed in neither mode, because both hold it there.
+    source [file dirname [info script]]/scan_enable.tcl
+    hold_scan_enable_at_registers 1
+  } else {
+    # Functional mode never shifts
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   # test_mode only selects the reset source and is static in every mode. The
   # flow holds it at 0, so that its port delay is not timed through the reset
   # multiplexer into every flop; the shift mode times the other arm.
   set_case_analysis 0 [get_ports test_mode]
-  # scan_en changes only in test, where the shift mode times it at 10 ns. Its
-  # setup at the functional period is dropped, since it reaches slice 7 over
-  # 700 um and repair would chain buffers for it; hold stays checked.
+  # scan_en switches between shift and capture, which no sign-off mode times
+  # at the flops. Its setup at the functional period is dropped in the flow,
+  # since it reaches slice 7 over 700 um and repair would chain buffers for
+  # it; hold stays checked.
   set_false_path -setup -from [get_ports scan_en]
 }
 

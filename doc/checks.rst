@@ -11,9 +11,10 @@ TSR Own Sign-Off Scripts
 1 Design
 ========
 
-Six short scripts measure what the sign-off command does not: the register
+Seven short scripts measure what the sign-off command does not: the register
 count on every bus bit, the SLVT share, the slice port budgets, the sum of
-the two levels' IR drops, flat timing across both levels and the scan shift.
+the two levels' IR drops, flat timing across both levels, the scan shift and
+a rising clock at every register in both modes.
 They read the files that the flow leaves under ``build/`` and never start a
 layout stage, so a missing input fails the check instead of rebuilding it.
 Python reads netlists, DEF and reports. Scripts that read a layout database
@@ -38,6 +39,8 @@ Target            Script                       Measures                         
 ``ir-sum``        ``checks/ir_sum.py``         slice and top static drop per rail  3% sum, 1% and 2%
 ``flat-timing``   ``checks/flat_timing.tcl``   flat setup and hold slack           0 ps
 ``scan-shift``    ``checks/scan_shift.py``     shift through every chain           no error
+``clocked-``      ``checks/``                  register clock pins without a       none
+``registers``     ``clocked_registers.tcl``    rising clock
 ================  ===========================  ==================================  ===================
 
 ``make own-checks`` runs all six and ``make own-checks-selftest`` all self-
@@ -198,16 +201,8 @@ top's constraints as it resolved them, with the register on which each
 port budget hangs. The flat session reads that file, so both sessions hold
 the top's ports to the same budgets on the same reference register.
 
-In the shift mode the constraints hold ``scan_en`` at 1. With that constant
-on an ASAP7 clock gate's ``SE`` pin, OpenROAD's timer disables the gate's
-clock arc that has no condition, since the condition of one of its falling
-arcs holds, and only the falling edge passes: 11,402 of 13,827 register
-clock pins lost their rising clock (record 031). The view session therefore
-moves the constant, after writing the constraints for the flat session,
-from the port to every pin that the scan enable's buffer tree reaches but
-the gates' ``SE`` pins, which it leaves free, and it fails when any
-register clock pin has no rising clock. The layout tool's timer, in the
-flat session, keeps the gates' clock with the constant on the port.
+The view session fails when any register clock pin of the top or of a
+slice instance has no rising clock (section 8).
 
 In the flat session the top's netlist and the slice netlist are linked with
 the hierarchy kept. Each slice instance reads the slice's parasitics by its
@@ -273,8 +268,27 @@ The kit has models of its RVT cells only. LVT and SLVT cells are simulated
 as renamed RVT models, which have the same logic. Capture and the chains'
 timing are not checked here.
 
+===================
+8 Clocked registers
+===================
+
+With a constant 1 on an ASAP7 clock gate's ``SE`` pin, OpenROAD's timer
+disables the gate's clock arc that has no condition, because the condition
+of one of its falling arcs holds, so only the falling edge passes the gate
+and the registers behind it are left untimed with only a warning. The
+shift constraints of both levels therefore hold ``scan_en`` at 1 on every
+pin that its buffer tree reaches except the clock gates' ``SE`` pins
+(``constraints/scan_enable.tcl``), and fail to load when the tree misses a
+gate.
+
+``checks/clocked_registers.tcl`` reads each level's routed netlist in
+OpenROAD, as sign-off does, with the slice as its timing view at the top,
+and loads the level's constraints of each mode. It fails when a register
+clock pin has no rising arrival. Parasitics do not decide which edges reach
+a pin, so none are read.
+
 ============
-8 Self-tests
+9 Self-tests
 ============
 
 Each self-test plants its faults with ``checks/plant_fault.py`` in copies
@@ -299,11 +313,13 @@ Target                     Planted fault                                       E
                            asks 50 ps more setup of every ``ret_in`` bit       traverse parted from flat by
                                                                                more than 40 ps
 ``scan-shift-selftest``    one chain cut, and one flop's scan enable tied low  trace, and then simulation
+``clocked-registers-``     the slice's shift constraints with ``scan_en``      slice shift, clock pins
+``selftest``               held at 1 on its port                               without a rising clock
 =========================  ==================================================  ===========================
 
-=========
-9 Results
-=========
+==========
+10 Results
+==========
 
 The last results are given below. They were run by ``make signoff`` from a
 clean checkout of ``d670ddd`` (record 034), which built the slice of run
@@ -334,9 +350,7 @@ slice takes the return beat through a tap cell on the repeater's input
 (record 033). The register-file write outputs, which flat timing read at
 -15.5 ps on release 1.0 because the layout tool times an output budget's
 capture side on the reference register's early clock arrival, are closed
-by the slice's ECO on that reading (record 032). In the shift mode the
-view session holds the scan enable off the clock gates (``4c08894``,
-record 031).
+by the slice's ECO on that reading (record 032).
 
 The IR figures rest on the abstract SRAM model. Both levels' come from
 their sign-off runs (record 033); before the top's run
@@ -352,5 +366,5 @@ outputs of the earlier run it holds for the fault (-64.6 ps) and not for
 the real design.
 
 The bus register count and port budget self-tests with the faults of
-section 8 were run again on the layouts of runs 021 and 022 and failed as
+section 9 were run again on the layouts of runs 021 and 022 and failed as
 they must.

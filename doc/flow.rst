@@ -159,7 +159,9 @@ runs east along the lower half of its band and back west along the upper
 half, so that it starts and ends near the scan pins on the west edge, and
 leaves the slice through a ``DLLx1`` lockup latch. The flow's constraints
 leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold
-repair. The sign-off modes hold them by case analysis.
+repair. The sign-off modes hold them by case analysis, ``scan_en`` in the
+shift mode on the flops and slice pins only, never on a clock gate's ``SE``
+pin.
 
 6. Clock tree and ports
 =======================

@@ -565,9 +565,12 @@ Port               Dir   ``func``        ``shift``       Inside the slice       
 
 The crossings keep 100 ps and 50 ps in the ``shift`` mode as well, because
 both ends of a crossing are fixed delays. In both sign-off modes
-``scan_en`` and ``test_mode`` are held by case analysis (0 in ``func``, 1 in
-``shift``), so their delays bind only in the flow's own constraints, which
-leave them free. The slice's sign-off configuration carries the ``func``
+``test_mode`` is held by case analysis (0 in ``func``, 1 in ``shift``). So is
+``scan_en``, at its port in ``func`` and in ``shift`` at every pin that its
+buffer tree reaches but the clock gates' ``SE`` pins, because a constant 1
+there stops the rising clock at the gate in OpenROAD's timer. Their delays
+therefore bind only in the flow's own constraints, which leave them free,
+and in ``shift`` at the clock gates. The slice's sign-off configuration carries the ``func``
 delays as its port bounds, with the constraints' ``BUFx4`` driver on every
 input and their 10 fF load on every output.
 

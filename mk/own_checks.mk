@@ -24,7 +24,7 @@ SLICE_DEF       := $(BUILD)/tsr_slice/final.def
 TOP_DEF         := $(BUILD)/tsr_top/$(OWN_TOP_STAGE).def
 TOP_NETLIST     := $(if $(filter final,$(OWN_TOP_STAGE)),$(BUILD)/tsr_top/final.v,$(OWN_DIR)/tsr_top_$(OWN_TOP_STAGE).v)
 
-OWN_CHECKS := bus-depth vt-share port-budgets ir-sum flat-timing scan-shift
+OWN_CHECKS := bus-depth vt-share port-budgets ir-sum flat-timing scan-shift clocked-registers
 
 # The checks read what the flow has left and never start a layout stage, so
 # no rule names a flow product as a prerequisite. A missing input fails.
@@ -299,3 +299,41 @@ scan-shift-selftest:
 	timeout $(OWN_TIMEOUT) $(call four_state_sim,$(SCAN_OFF)/files.f,tsr_scan_tb,1) > $(SCAN_OFF)/sim.log 2>&1
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_OFF)/sim.log
 	@echo "scan shift fails on a cut chain and on a flop out of shift, as it must"
+
+# ---------------------------------------------------------------- clocked registers
+# Every register clock pin of each level must see a rising clock in both
+# modes, read in OpenROAD on the level's own constraints.
+CLOCKED_DIR     := $(OWN_DIR)/clocked
+CLOCKED_SESSION  = timeout $(OWN_TIMEOUT) $(RUN_TIMING) checks/clocked_registers.tcl
+CLOCKED_MODES   := func shift
+
+# $(call clocked_run,LEVEL,NETLIST,MODE,SDC,REPORT,LOG)
+clocked_run = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SLICE_VIEWS=$(SLICE_VIEWS) CLOCK_NETLIST=$(2) CLOCK_MODE=$(3) \
+              CLOCK_SDC=$(4) CLOCK_REPORT=$(5) $(CLOCKED_SESSION) > $(6) 2>&1
+
+clocked-registers: $(filter $(OWN_DIR)/%,$(TOP_NETLIST))
+	$(call own_inputs,$(SLICE_NETLIST) $(TOP_NETLIST) $(SLICE_VIEWS)/tsr_slice_SS.lib)
+	@mkdir -p $(CLOCKED_DIR)
+	@status=0; for mode in $(CLOCKED_MODES); do \
+	  for level in tsr_slice tsr_top; do \
+	    netlist=$$( [ $$level = tsr_top ] && echo $(TOP_NETLIST) || echo $(SLICE_NETLIST) ); \
+	    report=$(CLOCKED_DIR)/$${level}_$$mode.txt; log=$(CLOCKED_DIR)/$${level}_$$mode.log; rm -f $$report; \
+	    $(call clocked_run,$$level,$$netlist,$$mode,constraints/$$level.$$mode.sdc,$$report,$$log) || status=1; \
+	    cat $$report 2>/dev/null || { tail -20 $$log; status=1; }; \
+	    grep -q "^CLOCKED REGISTERS PASS" $$report 2>/dev/null || status=1; \
+	  done; \
+	done; exit $$status
+
+# The shift constraints with scan_en held at 1 on its port, as they were
+# before the constant moved to the registers, which stops the clock at
+# every clock gate of the slice
+CLOCKED_FAULT := $(OWN_SELFTEST)/clocked
+
+clocked-registers-selftest:
+	$(call own_inputs,$(SLICE_NETLIST))
+	@mkdir -p $(CLOCKED_FAULT)
+	printf 'source %s\n# Fault: scan_en held on its port\nset_case_analysis 1 [get_ports scan_en]\n' \
+	  $(CURDIR)/constraints/tsr_slice.shift.sdc > $(CLOCKED_FAULT)/port_held.sdc
+	! $(call clocked_run,tsr_slice,$(SLICE_NETLIST),shift,$(CLOCKED_FAULT)/port_held.sdc,$(CLOCKED_FAULT)/report.txt,$(CLOCKED_FAULT)/run.log)
+	grep -qE "^FAIL tsr_slice shift: [0-9]+ of [0-9]+ register clock pins without a rising clock" $(CLOCKED_FAULT)/report.txt
+	@echo "clocked registers fail when scan_en is held at its port, as they must"
