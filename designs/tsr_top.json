@@ -90,10 +90,9 @@
       "+test=errors +seed=3",
       "+test=core_reset +seed=4",
       "+test=fab_reset +seed=5",
-      "+test=registers +seed=6",
+      "+test=registers+tag_limit_churn +seed=6 +writes=400",
       "+test=core_reset_phases +seed=9",
-      "+test=fab_reset_phases +seed=10",
-      "+test=tag_limit_churn +seed=11 +writes=400"
+      "+test=fab_reset_phases +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1338,7 +1338,28 @@ class tsr_test;
   // Run
   // ==========================================================================
 
+  task run_test(string name);
+    case (name)
+      "workload":          test_workload();
+      "random":            test_random();
+      "reverse":           test_order(ORDER_REVERSE, "reverse");
+      "even_first":        test_order(ORDER_EVEN_FIRST, "even_first");
+      "directed":          test_directed();
+      "errors":            test_errors();
+      "core_reset":        test_core_reset();
+      "fab_reset":         test_fabric_reset();
+      "core_reset_phases": test_core_reset_phases();
+      "fab_reset_phases":  test_fabric_reset_phases();
+      "registers":         test_registers();
+      "slot_counts":       test_slot_counts();
+      "tag_limit_churn":   test_tag_limit_churn();
+      default:             bench_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task run();
+    int start;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_seed(seed);
@@ -1359,23 +1380,16 @@ class tsr_test;
     sequencer_rst_drive = 1;
     wait_cycles(4);
 
+    // A run can chain tests with '+', such as registers+tag_limit_churn,
+    // because the sign-off bench takes at most 12 runs.
     $display("test %s, seed %0d, lanes per slice %0d", test_name, seed, LANES_PER_SLICE);
-    case (test_name)
-      "workload":          test_workload();
-      "random":            test_random();
-      "reverse":           test_order(ORDER_REVERSE, "reverse");
-      "even_first":        test_order(ORDER_EVEN_FIRST, "even_first");
-      "directed":          test_directed();
-      "errors":            test_errors();
-      "core_reset":        test_core_reset();
-      "fab_reset":         test_fabric_reset();
-      "core_reset_phases": test_core_reset_phases();
-      "fab_reset_phases":  test_fabric_reset_phases();
-      "registers":         test_registers();
-      "slot_counts":       test_slot_counts();
-      "tag_limit_churn":   test_tag_limit_churn();
-      default:             bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     finish();
   endtask
 
