@@ -207,3 +207,7 @@ The records are as follows.
 - ``034_request_inverting_stages.rst``: the request crossing in four
   inverting stages (runs 050 and 051), the read inputs' ECO margin (runs
   052 and 053), and ``make signoff`` on those layouts.
+- ``035_tag_limit_and_shift_clocks.rst``: the tag allocator assertion and
+  its churn run, the shift constraints that stopped the clock at every
+  clock gate, the rising-clock check, and the sign-off and release runs on
+  the layouts of runs 052 and 053.

@@ -14,7 +14,7 @@ tsr_slice,synth_cells,17397
 tsr_slice,timed_endpoints,30160
 tsr_slice,wire_length_um,411035
 tsr_top,bench_wave_cycles,16
-tsr_top,cell_area_um2,9098.02
+tsr_top,cell_area_um2,8938.04
 tsr_top,core_area_um2,154176
 tsr_top,die_area_um2,154176
 tsr_top,excepted_endpoints,3770
@@ -22,8 +22,8 @@ tsr_top,exceptions,14
 tsr_top,hold_slack_ns,0.002225
 tsr_top,max_delays_ns,12.7407
 tsr_top,period_ns,0.7407
-tsr_top,power_mw,306.259
+tsr_top,power_mw,306.447
 tsr_top,setup_slack_ns,0.004255
 tsr_top,synth_cells,35523
 tsr_top,timed_endpoints,83292
-tsr_top,wire_length_um,488891
+tsr_top,wire_length_um,482688
