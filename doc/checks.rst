@@ -322,24 +322,27 @@ Target                     Planted fault                                       E
 ==========
 
 The last results are given below. They were run by ``make signoff`` from a
-clean checkout of ``d670ddd`` (record 034), which built the slice of run
-052 and the top of run 053, and every script passed.
+clean checkout of ``0d835b9`` (record 035), which built the slice of run
+052 and the top of run 053 unchanged, and every script passed.
 
-================  ======  ==============================================================
-Target            Result  Figures
-================  ======  ==============================================================
-``bus-depth``     pass    request 4 cycles from every slice, return data 5 to 6, every
-                          return, control and reset bit captured 1 cycle after the top
-``vt-share``      pass    SLVT 29.4% in the slice, 18.6% in the top, 27.2% flat
-``port-budgets``  pass    request crossing 75.4 ps against 100, launch 152.6 ps
-                          against 160, every other class within its limit, clock
-                          insertion 208.7 ps against 210
-``ir-sum``        pass    slice 0.44% and 0.37%, top 0.93% and 1.01%, sums 1.37% and
-                          1.38% (VDD, VSS), both levels from their sign-off runs
-``flat-timing``   pass    setup +1.0 ps and hold +22.2 ps at SS, hold +2.2 ps at FF in
-                          the functional mode and +6.0 ps in the shift mode
-``scan-shift``    pass    8 slice chains and 80 top chains traced and shifted, no error
-================  ======  ==============================================================
+=====================  ======  ==============================================================
+Target                 Result  Figures
+=====================  ======  ==============================================================
+``bus-depth``          pass    request 4 cycles from every slice, return data 5 to 6, every
+                               return, control and reset bit captured 1 cycle after the top
+``vt-share``           pass    SLVT 29.4% in the slice, 18.6% in the top, 27.2% flat
+``port-budgets``       pass    request crossing 75.4 ps against 100, launch 152.6 ps
+                               against 160, every other class within its limit, clock
+                               insertion 208.7 ps against 210
+``ir-sum``             pass    slice 0.44% and 0.37%, top 1.29% and 1.23%, sums 1.73% and
+                               1.60% (VDD, VSS); the top from the layout tool's analysis,
+                               because its sign-off run was stopped in that build
+``flat-timing``        pass    setup +1.0 ps and hold +22.2 ps at SS, hold +2.2 ps at FF in
+                               both modes
+``scan-shift``         pass    8 slice chains and 80 top chains traced and shifted, no error
+``clocked-registers``  pass    every register clock pin rising in both modes: 6,280 in the
+                               slice, 13,827 in the top
+=====================  ======  ==============================================================
 
 Flat timing reads every strip traverse with margin at the slow corner:
 request +206.5 ps, request station +272.7 ps, return +111.9 ps and control
@@ -352,12 +355,13 @@ slice takes the return beat through a tap cell on the repeater's input
 capture side on the reference register's early clock arrival, are closed
 by the slice's ECO on that reading (record 032).
 
-The IR figures rest on the abstract SRAM model. Both levels' come from
-their sign-off runs (record 033); before the top's run
-existed the script read the top from the layout tool's own analysis (1.19%
-and 1.20%).
+The IR figures rest on the abstract SRAM model. With both levels read from
+their sign-off runs, the sums were 1.37% and 1.38% (record 034).
 
-All six self-tests failed as they must, in the CI run of commit ``5461dbf``,
+The clocked-register check failed on the shift constraints that held
+``scan_en`` on its port (slice 6,155 of 6,280 clock pins without a rising
+clock, top 11,403 of 13,827), and its self-test fails on the slice
+(record 035). All six earlier self-tests failed as they must, in the CI run of commit ``5461dbf``,
 again in the CI run of ``8bb5d7c``, and in that of ``c49be4a``, with the
 port budget script's search of section 4. The flat-timing self-test's condition
 on the late view was tightened after it (``65f6910``), because the real

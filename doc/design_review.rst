@@ -297,4 +297,13 @@ C19  With the read inputs' ECO margin of 5 ps    medium    The slice's ECO gives
      missed hold at FF by 5.4 ps on slice 7's              steps keep 5 ps (0f38a7d); 49 inputs keep
      read inputs, whose window between setup               some RVT cells.
      and hold fell to 0.2 ps.
+C20  The tag allocator's assertion compared a    medium    The assertion holds the tag to the limit    Bench run test=tag_limit_churn at L = 8     pass at both lane
+     take with the limit of the same cycle, so             of two cycles before and the count to the   and 4, which fails on the previous          counts; netlist
+     a legal TAG_LIMIT write of 1 over 128                 limit of one cycle before, as the logic     assertion; equivalence of the top.          unchanged (record 035)
+     during full-wave traffic fired it.                    applies them (775c70d).
+C21  The shift constraints held scan_en at 1 on  high      The shift constraints hold scan_en on the   make clocked-registers at both levels in    every clock pin rising;
+     its port, which stops the rising clock at             pins that its tree reaches and leave the    both modes, which fails on the previous     shift hold +0.85 ps
+     every clock gate in OpenROAD's timer, so              gates' SE pins free (47b6db5).              constraints; sign-off's shift mode.         (slice), +2.23 ps (top)
+     sign-off's shift mode timed no scan hop                                                                                                       (record 035)
+     behind a gate at either level.
 ===  ==========================================  ========  ==========================================  ==========================================  ========================

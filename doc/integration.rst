@@ -189,6 +189,16 @@ synchronizer, so that the tester controls the reset. Every clock gate has
 its test enable on ``scan_en``. In the functional mode ``scan_out`` carries
 no information.
 
+The shift constraints hold ``scan_en`` at 1 on every pin that its buffer
+tree reaches except the clock gates' ``SE`` pins, which stay free. A
+constant 1 on a gate's ``SE`` pin makes OpenROAD's timer, and OpenSTA,
+disable the gate's clock arc that has no condition, so that only the
+falling edge passes the gate and the registers behind it go untimed with
+only a warning. A chip that times the block's scan shift with its own
+constraints should hold ``scan_en`` in the same way. The transition of
+``scan_en`` into the flops, between shift and capture, is timed in neither
+mode.
+
 The block has 80 chains, each with its own ``scan_in`` and ``scan_out`` bit.
 A chain ends in a lockup latch where it leaves a slice or changes clock
 tree. The scan flip-flops drive only an inverted output, so a chain with an
@@ -267,13 +277,13 @@ The release that the views belong to is named below.
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
-Release             1.1, tag ``v1.1``
-Layouts             slice of runs 039 to 042 and top of run 042, built by the
-                    flow of ``87614a3``
-Sign-off runs       record 032: ``make signoff`` from a clean checkout of
-                    ``865928c``, SIGNOFF PASS at both levels
-Superseded          release 1.0, commit ``0d12ba9`` (tag ``v1.0``), layouts of
-                    runs 031 and 033, records 027 and 029
+Release             1.2, tag ``v1.2``
+Layouts             slice of run 052 and top of run 053, built by the flow
+                    of ``0f38a7d``
+Sign-off runs       record 035: release runs of the sign-off command at
+                    ``c992161``, SIGNOFF PASS at both levels
+Superseded          release 1.1, commit ``a2afb4d`` (tag ``v1.1``), layouts of
+                    runs 039 to 042, record 032
 ==================  ==========================================================
 
 =====================
@@ -291,43 +301,25 @@ Superseded          release 1.0, commit ``0d12ba9`` (tag ``v1.0``), layouts of
 * The top's timing models bound every output at 10 fF, and the slice's at
   24 fF, the largest load on a slice pin inside the top.
 * The top's worst setup and hold slack in sign-off, which times each slice
-  by its view, is +4.01 ps and +3.80 ps (record 032). The register-file
-  read inputs keep 20 to 29 ps between their setup and hold checks (setup
-  slack plus twice hold slack, per slice), where release 1.0 kept 1 to 10
-  ps, but the chip should still take the block's register-file input
-  budget as exact, with no margin left in it.
+  by its view, is +4.26 ps and +2.23 ps, the hold on a register-file read
+  input of slice 6 at FF (records 034 and 035). The chip should take the
+  block's register-file input budget as exact, with no margin left in it.
 * The stand-alone SDC files of the hand-off hang every port budget on the
   clock pin of one register as a reference pin, as sign-off's SDC helper
   does in the layout tool. A timer that checks an output budget against
   that pin's early clock arrival, as the layout tool's does, reads the
   block's output budgets 29.5 ps (slice) and 47 to 52 ps (top) worse than
-  sign-off, which takes the same arrival at both ends of the check: the
-  top's worst setup then reads about -20 ps (-20.3 ps when ``make
-  handoff`` reads its files back) where sign-off gives +0.08 ps (records
-  023 and 028). OpenROAD's timer, with sign-off's helper and the
-  project's constraints, reads sign-off's figures. The slice closes its
+  sign-off, which takes the same arrival at both ends of the check (records
+  023 and 028). When ``make handoff`` reads the files of this release back
+  in the layout tool, the slice's worst setup reads -27.6 ps and its worst
+  hold -0.03 ps, on the ``ctl_in[21]`` capture that sign-off passes at
+  +0.85 ps; the top reads +0.007 ps and +2.17 ps (record 035). OpenROAD's
+  timer, with sign-off's helper and the project's constraints, reads
+  sign-off's figures. The slice closes its
   outputs on the stricter, early reading (record 032), and flat timing in
   the layout tool, on the constraints that OpenROAD resolved, reads setup
-  +2.4 ps at SS.
-* In release 1.1 the slice view times the ``ret_in`` setup with
-  ``ret_out`` at 24 fF. At slice 7, whose ``ret_out`` is open, the view is
-  18.2 ps pessimistic against flat timing (record 032); at slices 0 to 6
-  it is within about 4 ps. From ``0045812`` on, the slice captures the
-  return beat through a tap cell on the repeater's input, and the views
-  agree with flat timing within 1.4 ps on every traverse (runs 045 and
-  049, record 033); no release has been cut from those layouts yet.
-* In the shift mode (``scan_en`` held at 1 by ``tsr_top.shift.sdc``),
-  OpenROAD's timer disables the ASAP7 clock gates' clock arc that has no
-  condition, because the condition of one of their falling arcs holds, so
-  the rising clock stops at every gate: 11,402 of the 13,827 register
-  clock pins of the top on its slice views lost it (record 031). A chip
-  timed in that timer in the shift mode should hold ``scan_en`` at 1 on
-  the scan flops and leave the gates' ``SE`` pins free, as the project's
-  view session does. The layout tool's timer keeps the gates' clock; in it
-  the flat shift mode reads setup +3335.7 ps and hold +4.4 ps at FF (record 032).
-* The slice's request crossing reads 100.8 ps on ``req_in[395]`` and
-  100.4 ps on ``req_in[394]`` against its 100 ps budget in the project's
-  port-budget script (101.2 ps on the slice of run 045); sign-off passes
-  the same paths.
+  +1.0 ps at SS (record 035).
+* The slice's timing views agree with flat timing within 3.9 ps on every
+  strip traverse, in both modes and at both corners (record 035).
 * Every miss that is still open stands in the sign-off configuration's
   pending list (``signoff/pending``), with its figure and cause.

@@ -20,13 +20,14 @@ is identified below.
 ==================  ======================================================
 Item                Value
 ==================  ======================================================
-Release             1.1, tag ``v1.1`` (section 8)
-Layouts             slice of runs 039 to 042 and top of run 042, flow of
-                    ``87614a3``
-Sign-off            SIGNOFF PASS at both levels in ``make signoff`` from a
-                    clean checkout of ``865928c`` (record 032)
-Superseded          1.0, commit ``0d12ba9`` (tag ``v1.0``), layouts of runs
-                    031 and 033, flow of ``f6b48da`` (records 027 and 029)
+Release             1.2, tag ``v1.2`` (section 11)
+Layouts             slice of run 052 and top of run 053, flow of
+                    ``0f38a7d``
+Sign-off            SIGNOFF PASS at both levels in the release runs at
+                    ``c992161`` (record 035)
+Superseded          1.1, commit ``a2afb4d`` (tag ``v1.1``), layouts of runs
+                    039 to 042 (record 032); 1.0, commit ``0d12ba9`` (tag
+                    ``v1.0``), layouts of runs 031 and 033
 RTL freeze          ``0800107``
 Slice outline       196.020 x 76.680 um
 Die outline         204.228 x 754.920 um
@@ -359,9 +360,8 @@ to release 1.1 while the top's miss on slice 6 was unexplained, and
 =====================
 
 ``make signoff`` from a clean checkout of ``d670ddd`` gives SIGNOFF PASS at
-both levels, and every project script passes (record 034). No release has
-been cut from these layouts; the release runs of the sign-off command and
-``make handoff`` were not run on them.
+both levels, and every project script passes (record 034). Release 1.2
+(section 11) is cut from these layouts.
 
 ==================  ===========================================  ===========================================
 Commit              Change                                       Reason
@@ -375,3 +375,31 @@ Commit              Change                                       Reason
                     buffers their SLVT twins down to a hold      RVT hold buffers, and the top missed hold at
                     margin of 2 ps.                              FF by 5.4 ps on slice 7's read inputs.
 ==================  ===========================================  ===========================================
+
+=================
+11 Release 1.2
+=================
+
+Release 1.2 hands over the layouts of section 10 with two corrections made
+after them. Neither changes a layout: the flow rebuilds the same final
+databases. Record 035 holds the figures before and after.
+
+==================  ===========================================  ===========================================
+Commit              Change                                       Reason
+==================  ===========================================  ===========================================
+``775c70d``         The tag allocator's assertion checks a take  A legal TAG_LIMIT write of 1 over 128
+                    against the limits that the allocator has    during full-wave traffic fired it. The
+                    applied, two and one edges after a write.    netlist is unchanged.
+``47b6db5``         The shift constraints of both levels hold    With the constant on the port, sign-off's
+                    ``scan_en`` at 1 on the pins that its        timer passed only the falling edge through
+                    buffer tree reaches and leave the clock      every clock gate, and timed no scan hop
+                    gates' ``SE`` pins free. The hand-off's      behind one (6,155 of the slice's 6,280
+                    shift SDC files carry the same constants.    clock pins, 11,403 of the top's 13,827).
+``c992161``         The sign-off bench runs the TAG_LIMIT churn  The sign-off bench takes at most 12 runs.
+                    behind the register test in one run.
+==================  ===========================================  ===========================================
+
+The new check ``make clocked-registers`` fails when any register of either
+level has no rising clock in either mode. Both levels pass the release
+runs of the sign-off command (``signoff run --release``) at ``c992161``, in
+both modes at every corner, and ``signoff/pending`` is empty.
