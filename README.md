@@ -104,7 +104,7 @@ the register-file write outputs (C7); the top's register-file read window
 gate, which times in OpenROAD's timer and reads sign-off's slack (C6); the
 bus register count, the SLVT share, the IR sum and the scan shift
 simulation.
-CI last passed in a fresh clone with an empty home at `7e6238d` (16 of 16 steps in 16 minutes); it has not yet run at this release.
+CI passes in a fresh clone with an empty home at `1e8eb50`, the documents of release 1.2: 16 of 16 steps in 18 minutes, the clocked-register self-test among the own self-tests.
 
 Open: nothing; `signoff/pending` is empty.
 
